@@ -154,11 +154,12 @@ The steering and weight memories hold sixteen complex 16-bit values per
 bin, ``v(s, c)`` for sub-band ``s`` and channel ``c``. Word ``w`` holds
 ``v(w div 2, 2*(w mod 2))`` in bits ``[31:0]`` and
 ``v(w div 2, 2*(w mod 2)+1)`` in bits ``[63:32]``, each value with its
-real part in the low 16 bits. Steering values and weights are Q15.
+real part in the low 16 bits. Steering values are Q15 and weights Q14.
 
 Software writes the steering vectors through the register map. It should
-give each sub-band's vector a norm close to 1, because the weights are
-Q15 and saturate.
+give each sub-band's vector a norm close to 1. A unit-norm vector gives
+weights of about 0.5 per channel when the noise is white, and Q14 leaves
+12 dB above that for nulling before a weight saturates.
 
 Updater
 -------
@@ -223,7 +224,7 @@ Then for each sub-band ``s``, with ``a = a_s``:
   ``q <= 0`` the solve faults. ``invq = min(floor(2**34 / q), 2**23 - 1)``, Q20;
 * back: for ``i = 3`` down to 0,
   ``v_i = sat24(rnd((y_i << 18) - sum_{k>i} conj(L_ki) * v_k, 18))``, Q14;
-* weight: ``w(s, i) = sat16(rnd(v_i * invq, 19))``, Q15.
+* weight: ``w(s, i) = sat16(rnd(v_i * invq, 20))``, Q14.
 
 Complex products are the usual ones: ``(a*b).re = a.re*b.re - a.im*b.im``
 and ``(a*b).im = a.re*b.im + a.im*b.re``, with ``conj`` negating the
@@ -235,7 +236,8 @@ Combiner
 
 For a snapshot ``x`` of bin ``j`` and each sub-band ``s``,
 ``acc = sum_c conj(w(s, c)) * x_c`` exactly, and
-``y_s = sat16(rnd(acc, 13))`` in each part. The combiner outputs zero for
+``y_s = sat16(rnd(acc, 12))`` in each part, which is a quarter of the
+input's LSB. The combiner outputs zero for
 a bin whose weights-written flag is clear. It reads the weights that are
 in the memory when it handles the snapshot. Because the solve of a bin
 starts 9 to 16 snapshots after its last update and ends before its next

@@ -1,0 +1,103 @@
+Clydesdale-ARF design review
+============================
+
+The plan was reviewed twice by reading only, against the requirements, with
+concrete cases worked through it. Each row gives the failing case, its
+severity, the fix taken into the plan and the interface document, and the
+test or run that covers it. Bench runs are named as ``bench:run``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A solve schedule on the global bin (``b mod 8 = r mod 8``) gives lane 0 all 32 solves of range sample 0 (8,192 cycles in 2,048) and idles the others.
+     - blocking
+     - Schedules are written on the lane's own bin ``j = b div 4``.
+     - ``arf_lane`` assertion that starts are at least 256 cycles apart, live in every lane and top bench run
+   * - 2
+     - With a data-tied trigger, bin 63 and bin 0 are taken 32 cycles apart at the range-sample boundary, and after a stall two catch-up snapshots bring triggers 224 cycles apart.
+     - serious
+     - A solve starts at every eighth lane snapshot, on bin ``(j + (r mod 8) - 16) mod 64``, and a lane takes at most one snapshot per 32 cycles.
+     - the same assertion, plus the assertion that no weight write meets the combiner's reads of the same bin; ``lane:stall``, ``top:dma_stall``
+   * - 3
+     - Two 685.5 um delay-line macros per spine edge in the east half leave about 89 um beside the east lanes' pin clusters.
+     - blocking
+     - The macros sit at the spine's ends and the spine centre stays clear.
+     - placed top floorplan and its floorplan check
+   * - 4
+     - AXI4-Lite with clock, reset and interrupt is about 155 wires against 166 tracks in the 40 um channel between the upper lanes.
+     - serious
+     - A north strip holds the AXI pins and slave; only the ``clk``-domain configuration bus runs down the channel.
+     - placed top floorplan and its floorplan check
+   * - 5
+     - ``rst_n`` alone during an AXI read of a steering word loses RVALID; an access after ``aresetn`` is taken while ``rst_n`` is held; a toggle handshake sees a false request after ``aresetn``; a one-cycle event is missed by ``aclk``.
+     - blocking
+     - Level request and acknowledge, each reset seen by the other domain through a synchronizer, SLVERR while ``rst_n`` is asserted or if it asserts during an access, sticky events.
+     - ``top:reset_clk``, ``top:reset_axi``, ``top:reset_both`` (each reset in each cycle of a read and a write)
+   * - 6
+     - After scan shift a covariance diagonal can read -2**31; with ``k = 8`` the pivots stay negative for about 1,420 range samples and outputs depend on the start state.
+     - serious
+     - Per-bin covariance-written and weights-written flags cleared by ``rst_n``; macro control flops also clear on a clock edge.
+     - ``lane:reset_start``, ``top:reset_both``, and the gate-level runs from random starts
+   * - 7
+     - A lane output loaded while ``out_ready`` is on its way down waits out the whole DMA stall, S + 3 cycles.
+     - serious
+     - A lane loads its output register only while its registered ``out_ready`` is high, and the top grants one lane at a time with an entry reserved.
+     - ``arf_ifft`` assertion of the 3-cycle bound, live in ``top:dma_stall`` with stalls of 1 to 300 cycles
+   * - 8
+     - The top's macro grid used Metal5, which the top keeps for signals.
+     - minor
+     - TopMetal2 straps cross the macros' Metal4 supply pins with stacked vias.
+     - top power-grid script
+   * - 9
+     - The two-port macro's clock-to-output was quoted as 6.4 to 6.7 ns; its slow library gives up to 6.86 ns.
+     - minor
+     - The plan quotes 6.86 ns and sets the early macro clock from it.
+     - slow-corner timing of the top
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - In range sample 0 the solves of bins 48 and 56 factor covariance words that were never written, and mark the arbitrary weights valid.
+     - serious
+     - The solver skips a bin whose covariance-written flag is clear and leaves its weights-written flag clear, in the RTL and the reference model.
+     - ``lane:basic`` (the first solves are skipped, so those bins output zero), ``lane:reset_start``
+   * - 2
+     - After one range sample the IFFT holds 1,020 results, and no rule lets them out without more input.
+     - serious
+     - Every feedback stage keeps a fill and a drain position, so its stored results leave without new input and a new range sample can start during a drain.
+     - ``top:gap`` (range sample 8 must leave completely during a 4,000-cycle pause), ``top:workload`` (the last range sample drains)
+   * - 3
+     - After a 200-cycle DMA stall several lanes load their outputs at once and overrun the single spare entry.
+     - serious
+     - The top grants ``out_ready`` to one lane at a time, in bin order, and only with an IFFT input entry reserved.
+     - ``arf_ifft`` 3-cycle assertion in ``top:dma_stall``
+   * - 4
+     - ``aresetn`` falling just before a ``clk`` edge clears the held request, address and data flops at slightly different times, so the ``clk`` side can write a wrong steering word.
+     - serious
+     - Flops that feed the other domain or a macro's control pins also clear synchronously on their own domain's synchronized reset.
+     - RTL structure, and ``top:reset_axi`` at the logic level (simulation clears all bits together, so the race itself is not simulated)
+   * - 5
+     - ``rst_n`` asserted while bin 100 is offered makes it bin 0 after the reset, and every later spectrum mixes two range samples.
+     - serious
+     - A ``snap_first`` input marks bin 0; after ``rst_n`` the top discards snapshots until it arrives.
+     - ``top:framing``, ``top:reset_clk``

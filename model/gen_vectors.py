@@ -1,0 +1,170 @@
+"""Writes the lane and top test vectors into tests/cases/."""
+
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import arf_model as arf
+
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+# Along-track channel positions in units of the nominal spacing. We keep them
+# slightly off the uniform grid so that the sub-band steering vectors of a bin
+# are not exactly orthogonal.
+POSITIONS = np.array([0.0, 1.04, 1.97, 3.02])
+POINTS_HALF = arf.POINTS // 2
+
+
+# Scenario
+
+def response(k):
+    """Unit-magnitude channel response for full-band frequency index k."""
+    f = (k - POINTS_HALF) / arf.POINTS
+    return np.exp(2j * np.pi * f * POSITIONS)
+
+
+def steering_vectors(b):
+    vectors = []
+    for s in range(4):
+        a = 0.5 * response(arf.BINS * s + b)
+        vectors.append([(int(np.rint(32768 * v.real)), int(np.rint(32768 * v.imag))) for v in a])
+    return vectors
+
+
+def clutter_pattern(k):
+    return np.sinc(1.6 * (k - POINTS_HALF) / arf.POINTS)
+
+
+def plane_wave(direction, drift, b):
+    return np.exp(2j * np.pi * (direction + drift * b / arf.BINS) * POSITIONS)
+
+
+def complex_normal(rng, sigma, shape):
+    return sigma * (rng.standard_normal(shape) + 1j * rng.standard_normal(shape))
+
+
+def scenario(seed, bins, range_samples, clutter_sigma, interferers, noise_sigma):
+    """Quantized snapshots[r][i] for global bins[i].
+
+    Each interferer is (direction, drift, sigma, constant_modulus). A
+    constant-modulus interferer has a fixed amplitude of sigma and a random
+    phase, and keeps a strong source inside the 12-bit range.
+    """
+    rng = np.random.default_rng(seed)
+    bins = np.asarray(bins)
+    count = len(bins)
+    frames = []
+    for r in range(range_samples):
+        x = complex_normal(rng, noise_sigma, (count, 4))
+
+        for s in range(4):
+            k = arf.BINS * s + bins
+            amplitude = complex_normal(rng, clutter_sigma, count) * clutter_pattern(k)
+            x += amplitude[:, None] * np.array([response(kk) for kk in k])
+
+        for direction, drift, sigma, constant_modulus in interferers:
+            if constant_modulus:
+                amplitude = sigma * np.exp(2j * np.pi * rng.random(count))
+            else:
+                amplitude = complex_normal(rng, sigma, count)
+            x += amplitude[:, None] * np.array([plane_wave(direction, drift, b) for b in bins])
+
+        parts = np.rint(np.stack([x.real, x.imag], axis=-1)).astype(int)
+        assert np.abs(parts).max() < 2047, "scenario clips"
+        frames.append([[tuple(int(v) for v in channel) for channel in snapshot] for snapshot in parts])
+    return frames
+
+
+BASIC = dict(clutter_sigma=100.0, noise_sigma=10.0,
+             interferers=[(0.31, 0.05, 250.0, False), (-0.18, -0.03, 150.0, False)])
+
+# The interferer is 60 dB above the noise, with power 1300**2 against 2 * 0.92**2.
+ILLCOND = dict(clutter_sigma=0.0, noise_sigma=0.92,
+               interferers=[(0.22, 0.04, 1300.0, True)])
+
+
+# Cases
+
+def lane_case(seed, forget_shift, load_shift, enable, range_samples, signal, position=0):
+    bins = [arf.LANES * j + position for j in range(arf.LANE_BINS)]
+    steering = [steering_vectors(b) for b in bins]
+    frames = scenario(seed, bins, range_samples, **signal)
+    lane = arf.Lane(steering, forget_shift, load_shift, enable)
+
+    snaps = []
+    outputs = []
+    for frame in frames:
+        for x in frame:
+            snaps.append(x)
+            outputs.append(lane.step(x))
+    return dict(forget_shift=forget_shift, load_shift=load_shift, enable=enable,
+                steering=steering, snaps=snaps, outputs=outputs, faults=lane.faults)
+
+
+def top_case(seed, forget_shift, load_shift, ctrl, range_samples, signal):
+    steering = [[steering_vectors(arf.LANES * j + l) for j in range(arf.LANE_BINS)] for l in range(arf.LANES)]
+    frames = scenario(seed, range(arf.BINS), range_samples, **signal)
+    top = arf.Top(steering, forget_shift, load_shift, ctrl)
+
+    snaps = []
+    dma = []
+    for frame in frames:
+        for b, x in enumerate(frame):
+            snaps.append((x, b == 0))
+            dma.extend(top.step(x, b == 0))
+    return dict(forget_shift=forget_shift, load_shift=load_shift, ctrl=ctrl,
+                steering=steering, snaps=snaps, dma=dma, irq_status=top.irq_status)
+
+
+def build_cases():
+    return {
+        "lane_basic": lane_case(11, 4, 3, 1, 12, BASIC),
+        "lane_illcond": lane_case(12, 2, 7, 1, 12, ILLCOND),
+        "lane_disabled": lane_case(13, 4, 3, 0, 2, BASIC),
+        "top_workload": top_case(21, 4, 3, 0xF, 10, BASIC),
+        "top_illcond": top_case(22, 2, 7, 0xF, 9, ILLCOND),
+    }
+
+
+# Files
+
+def write_hex(folder, name, values, digits):
+    with open(os.path.join(folder, name), "w") as handle:
+        for value in values:
+            handle.write(f"{value:0{digits}x}\n")
+
+
+def write_lane(folder, case):
+    config = [case["forget_shift"], case["load_shift"], case["enable"], len(case["snaps"]), case["faults"]]
+    write_hex(folder, "config.hex", config, 8)
+    write_hex(folder, "steer.hex", [w for vectors in case["steering"] for w in arf.pack_vectors(vectors)], 16)
+    write_hex(folder, "snap.hex", [arf.pack_snapshot(x) for x in case["snaps"]], 24)
+    write_hex(folder, "out.hex", [arf.pack_output(y) for y in case["outputs"]], 32)
+
+
+def write_top(folder, case):
+    config = [case["forget_shift"], case["load_shift"], case["ctrl"], len(case["snaps"]), len(case["dma"]),
+              case["irq_status"]]
+    write_hex(folder, "config.hex", config, 8)
+    write_hex(folder, "steer.hex",
+              [w for lane in case["steering"] for vectors in lane for w in arf.pack_vectors(vectors)], 16)
+    write_hex(folder, "snap.hex", [(int(first) << 96) | arf.pack_snapshot(x) for x, first in case["snaps"]], 25)
+    write_hex(folder, "dma.hex", case["dma"], 11)
+
+
+def main():
+    for name, case in build_cases().items():
+        folder = os.path.join(CASES, name)
+        os.makedirs(folder, exist_ok=True)
+        if name.startswith("lane_"):
+            write_lane(folder, case)
+        else:
+            write_top(folder, case)
+        faults = case.get("faults", case.get("irq_status"))
+        print(f"{name}: {len(case['snaps'])} snapshots, faults/irq {faults:#x}")
+
+
+if __name__ == "__main__":
+    main()
