@@ -115,7 +115,9 @@ reset and for at least 31 cycles after each accepted snapshot.
 
 The lane loads its output register only in a cycle where its registered
 copy of ``out_ready`` is high, and then holds ``out_valid`` and
-``out_data`` until the transfer. The top raises ``out_ready`` to one lane
+``out_data`` until the transfer. A transfer clears the registered copy, so
+the lane never loads again in the cycle after a transfer, and it needs a
+new grant for its next result. The top raises ``out_ready`` to one lane
 at a time, the lane that owns the next bin in order, and only while the
 IFFT input has an entry reserved for that result. A result therefore
 reaches the IFFT input register at most 3 cycles after the lane's output
@@ -265,6 +267,10 @@ Radix-4 stage, for each bin ``b`` with inputs ``X_s = y_s``:
   ``A3.re = rnd(t1.re + t3.im, 1)``, ``A3.im = rnd(t1.im - t3.re, 1)``;
 * ``B_p[b] = A_p`` times twiddle ``(b*p) mod 1024``.
 
+Every butterfly result above and below is saturated, ``sat16(rnd(..., 1))``,
+because a sum that takes the multiplication by ``j`` of -32,768 can reach
++32,768.
+
 The four streams ``B_p`` (``p`` = 0 to 3) enter the 256-point pipeline
 interleaved, ``B_0[b], B_1[b], B_2[b], B_3[b]`` for each bin. Each stream
 goes through four radix-2^2 decimation-in-frequency stages, for block
@@ -350,9 +356,10 @@ was handling, and the datapath goes on with the reset values. The slave
 accepts no transfer until ``aresetn`` has been released and synchronized.
 
 Flops that send a value across the two domains, and flops that drive a
-memory's enables, strobes and address, also clear synchronously on their
-own domain's synchronized reset, so that an asynchronous assertion never
-changes them between two edges of the other clock.
+memory's enables, strobes and address, have no asynchronous reset. They
+clear on a clock edge from their own domain's synchronized reset, so that
+an asynchronous assertion never changes them between two edges of the
+other clock or inside a memory's setup window.
 
 Test mode
 ---------

@@ -286,12 +286,16 @@ def twiddle(a, t):
     return round_complex((a[0] * c - a[1] * s, a[0] * s + a[1] * c), 14, 16)
 
 
+def half(value):
+    return sat(rnd(value, 1), 16)
+
+
 def half_sum(a, b):
-    return (rnd(a[0] + b[0], 1), rnd(a[1] + b[1], 1))
+    return (half(a[0] + b[0]), half(a[1] + b[1]))
 
 
 def half_difference(a, b):
-    return (rnd(a[0] - b[0], 1), rnd(a[1] - b[1], 1))
+    return (half(a[0] - b[0]), half(a[1] - b[1]))
 
 
 def radix4(b, x):
@@ -300,9 +304,9 @@ def radix4(b, x):
     t2 = half_sum(x[1], x[3])
     t3 = half_difference(x[1], x[3])
     a = [half_sum(t0, t2),
-         (rnd(t1[0] - t3[1], 1), rnd(t1[1] + t3[0], 1)),
+         (half(t1[0] - t3[1]), half(t1[1] + t3[0])),
          half_difference(t0, t2),
-         (rnd(t1[0] + t3[1], 1), rnd(t1[1] - t3[0], 1))]
+         (half(t1[0] + t3[1]), half(t1[1] - t3[0]))]
     return [twiddle(a[p], b * p) for p in range(4)]
 
 
