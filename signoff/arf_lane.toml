@@ -1,0 +1,24 @@
+include = "signoff/arf_lane.limits.toml"
+design = "designs/arf_lane.json"
+
+[files]
+synth = "build/arf_lane/1_synth.v"
+odb = "build/arf_lane/6_final.odb"
+gds = "build/arf_lane/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["flow/lane/arf_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/lane/arf_lane.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces flops with scan flops and stitches the chains after placement"

@@ -1,0 +1,532 @@
+// Self-checking testbench of arf_lane
+`timescale 1ns/1ps
+
+module arf_lane_tb;
+
+  localparam int MAX_SNAPSHOTS = 768;
+  localparam int STEER_WORDS = 512;
+  localparam int RESET_CYCLES = 16;
+  localparam int CFG_TIMEOUT = 2000;
+  localparam int DRAIN_CYCLES = 800;
+  localparam longint WATCHDOG_CYCLES = 400000;
+
+  // Clock
+  real period_ns = 8.62;
+  logic clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // Device under test
+  logic rst_n = 1'b0;
+  logic in_valid = 1'b0;
+  logic in_ready;
+  logic [95:0] in_data = '0;
+  logic out_valid;
+  logic out_ready = 1'b0;
+  logic [127:0] out_data;
+  logic cfg_req = 1'b0;
+  logic cfg_write = 1'b0;
+  logic [9:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  logic cfg_ack;
+  logic [31:0] cfg_rdata;
+  logic cfg_solve_enable = 1'b0;
+  logic [3:0] cfg_forget_shift = 4'd4;
+  logic [2:0] cfg_load_shift = 3'd3;
+  logic evt_fault;
+  logic [7:0] scan_out;
+
+  arf_lane dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .in_valid         (in_valid),
+    .in_ready         (in_ready),
+    .in_data          (in_data),
+    .out_valid        (out_valid),
+    .out_ready        (out_ready),
+    .out_data         (out_data),
+    .cfg_req          (cfg_req),
+    .cfg_write        (cfg_write),
+    .cfg_addr         (cfg_addr),
+    .cfg_wdata        (cfg_wdata),
+    .cfg_ack          (cfg_ack),
+    .cfg_rdata        (cfg_rdata),
+    .cfg_solve_enable (cfg_solve_enable),
+    .cfg_forget_shift (cfg_forget_shift),
+    .cfg_load_shift   (cfg_load_shift),
+    .evt_fault        (evt_fault),
+    .scan_en          (1'b0),
+    .test_mode        (1'b0),
+    .scan_in          (8'h00),
+    .scan_out         (scan_out)
+  );
+
+  // Failure report
+  longint cycle = 0;
+
+  task automatic fail(input string reason);
+    $display("BENCH FAIL %s (cycle %0d)", reason, cycle);
+    $fatal(1, "%s", reason);
+  endtask
+
+  // Case vectors
+  // Each entry is one bit wider than its file line, and the spare bit marks a line that was never read.
+  logic [32:0] config_vec [0:4];
+  logic [64:0] steer_vec [0:STEER_WORDS-1];
+  logic [96:0] snap_vec [0:MAX_SNAPSHOTS-1];
+  logic [128:0] out_vec [0:MAX_SNAPSHOTS-1];
+  int snapshot_count = 0;
+  int faults_expected = 0;
+
+  task automatic load_case(input string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+
+    for (int i = 0; i < 5; i++) config_vec[i] = {1'b1, 32'h0};
+    $readmemh({folder, "config.hex"}, config_vec);
+    for (int i = 0; i < 5; i++)
+      if (config_vec[i][32]) fail({folder, "config.hex is short"});
+    snapshot_count = int'(config_vec[3][31:0]);
+    faults_expected = int'(config_vec[4][31:0]);
+    if (snapshot_count < 1 || snapshot_count > MAX_SNAPSHOTS)
+      fail($sformatf("%sconfig.hex gives %0d snapshots", folder, snapshot_count));
+
+    for (int i = 0; i < STEER_WORDS; i++) steer_vec[i] = {1'b1, 64'h0};
+    for (int i = 0; i < MAX_SNAPSHOTS; i++) begin
+      snap_vec[i] = {1'b1, 96'h0};
+      out_vec[i] = {1'b1, 128'h0};
+    end
+    $readmemh({folder, "steer.hex"}, steer_vec);
+    $readmemh({folder, "snap.hex"}, snap_vec, 0, snapshot_count - 1);
+    $readmemh({folder, "out.hex"}, out_vec, 0, snapshot_count - 1);
+    for (int i = 0; i < STEER_WORDS; i++)
+      if (steer_vec[i][64]) fail({folder, "steer.hex is short"});
+    for (int i = 0; i < snapshot_count; i++)
+      if (snap_vec[i][96] || out_vec[i][128]) fail({folder, "snap.hex or out.hex is short"});
+  endtask
+
+  task automatic apply_config();
+    @(negedge clk);
+    cfg_forget_shift = config_vec[0][3:0];
+    cfg_load_shift = config_vec[1][2:0];
+    cfg_solve_enable = config_vec[2][0];
+  endtask
+
+  // Traffic state
+  // The test thread changes these only after a rising edge, and the monitor below acts only on falling edges.
+  int source_index = 0;
+  int source_end = 0;
+  bit source_random = 1'b0;
+  bit source_gaps = 1'b0;
+  bit sink_check = 1'b0;
+  bit sink_stalls = 1'b0;
+  int expect_index = 0;
+  int fault_pulses = 0;
+  longint watchdog_limit = WATCHDOG_CYCLES;
+
+  // Rising-edge samples
+  bit edge_in_reset = 1'b1;
+  bit cfg_req_at_edge = 1'b0;
+
+  always @(posedge clk) begin
+    edge_in_reset = !rst_n;
+    cfg_req_at_edge = cfg_req;
+  end
+
+  // Falling-edge monitor, source and sink
+  // Transfers decided at one falling edge are taken at the next, unless the rising edge between them saw rst_n low.
+  bit in_fire = 1'b0;
+  bit out_fire = 1'b0;
+  bit out_hold = 1'b0;
+  logic [127:0] out_seen = '0;
+  logic [95:0] random_snapshot = '0;
+  int since_accept = 31;
+  int gap_left = 0;
+  int stall_left = 0;
+  bit fault_before = 1'b0;
+
+  always @(negedge clk) begin
+    cycle++;
+    if (cycle > watchdog_limit) fail("watchdog expired");
+
+    if (edge_in_reset) begin
+      in_fire = 1'b0;
+      out_fire = 1'b0;
+      out_hold = 1'b0;
+      since_accept = 31;
+    end
+
+    if (in_fire) begin
+      source_index++;
+      since_accept = 0;
+      random_snapshot = {$urandom, $urandom, $urandom};
+      if (source_gaps && $urandom_range(0, 3) == 0) gap_left = $urandom_range(1, 100);
+    end
+
+    if (out_fire && sink_check) begin
+      if (expect_index >= snapshot_count)
+        fail($sformatf("output %0d beyond the %0d of the case", expect_index, snapshot_count));
+      if (out_seen !== out_vec[expect_index][127:0])
+        fail($sformatf("out_data of snapshot %0d expected %h got %h", expect_index, out_vec[expect_index][127:0], out_seen));
+      expect_index++;
+    end
+
+    // Port rules
+    if (edge_in_reset) begin
+      if (in_ready !== 1'b0) fail("in_ready high in reset");
+      if (out_valid !== 1'b0) fail("out_valid high in reset");
+      if (cfg_ack !== 1'b0) fail("cfg_ack high in reset");
+      if (evt_fault !== 1'b0) fail("evt_fault high in reset");
+    end
+    else begin
+      if (since_accept < 31 && in_ready !== 1'b0)
+        fail($sformatf("in_ready high %0d cycles after an accepted snapshot", since_accept));
+      if (out_hold && (out_valid !== 1'b1 || out_data !== out_seen))
+        fail($sformatf("out_valid or out_data changed before the transfer, held %h now %b %h", out_seen, out_valid, out_data));
+      if (cfg_ack === 1'b1 && !cfg_req_at_edge) fail("cfg_ack without a request");
+      if (evt_fault === 1'b1) begin
+        if (fault_before) fail("evt_fault longer than one cycle");
+        fault_pulses++;
+      end
+    end
+    fault_before = evt_fault === 1'b1 && !edge_in_reset;
+    if (since_accept < 1000) since_accept++;
+
+    // Source
+    if (gap_left > 0) begin
+      gap_left--;
+      in_valid = 1'b0;
+    end
+    else if (source_index < source_end) begin
+      in_valid = 1'b1;
+      in_data = source_random ? random_snapshot : snap_vec[source_index][95:0];
+    end
+    else begin
+      in_valid = 1'b0;
+    end
+
+    // Sink
+    if (stall_left > 0) begin
+      stall_left--;
+      out_ready = 1'b0;
+    end
+    else if (sink_stalls && $urandom_range(0, 63) == 0) begin
+      stall_left = $urandom_range(0, 199);
+      out_ready = 1'b0;
+    end
+    else begin
+      out_ready = 1'b1;
+    end
+
+    in_fire = rst_n && in_valid && in_ready === 1'b1;
+    out_fire = rst_n && out_ready && out_valid === 1'b1;
+    out_hold = rst_n && !out_ready && out_valid === 1'b1;
+    out_seen = out_data;
+  end
+
+  // Waits
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_outputs(input int count);
+    while (expect_index < count) @(posedge clk);
+  endtask
+
+  task automatic wait_accepted(input int count);
+    while (source_index < count) @(posedge clk);
+  endtask
+
+  // Resets
+  // Reset edges are placed between clock edges so that no edge sees rst_n change at the same time.
+  function automatic real random_phase();
+    real fraction;
+    fraction = 0.05 + 0.4 * real'($urandom_range(0, 1000)) / 1000.0;
+    if ($urandom_range(0, 1) == 1) fraction = fraction + 0.5;
+    return fraction * period_ns;
+  endfunction
+
+  // The bench starts over at the first rising edge in reset, with the source limited to source_restart snapshots.
+  int faults_before_reset = 0;
+
+  task automatic pulse_reset(input int source_restart);
+    realtime asserted;
+    @(posedge clk);
+    #(random_phase());
+    rst_n = 1'b0;
+    asserted = $realtime;
+    @(posedge clk);
+    faults_before_reset = fault_pulses;
+    fault_pulses = 0;
+    expect_index = 0;
+    source_index = 0;
+    source_end = source_restart;
+    #(RESET_CYCLES * period_ns - ($realtime - asserted));
+    rst_n = 1'b1;
+  endtask
+
+  task automatic first_reset();
+    rst_n = 1'b0;
+    wait_cycles(RESET_CYCLES + 4);
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // Configuration port
+  task automatic cfg_access(input bit write, input int word, input bit half, input logic [31:0] data,
+                            output logic [31:0] read_data, input bit aligned = 1'b0);
+    int waited;
+    if (!aligned) @(negedge clk);
+    cfg_req = 1'b1;
+    cfg_write = write;
+    cfg_addr = {word[8:0], half};
+    cfg_wdata = data;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      if (waited > CFG_TIMEOUT)
+        fail($sformatf("no cfg_ack for %s of word %0d half %0d", write ? "write" : "read", word, half));
+    end while (cfg_ack !== 1'b1);
+    read_data = cfg_rdata;
+    cfg_req = 1'b0;
+    cfg_write = 1'b0;
+  endtask
+
+  task automatic cfg_write_word(input int word, input bit half, input logic [31:0] data);
+    logic [31:0] ignored;
+    cfg_access(1'b1, word, half, data, ignored);
+  endtask
+
+  task automatic cfg_check_word(input int word, input bit half, input logic [31:0] expected);
+    logic [31:0] value;
+    cfg_access(1'b0, word, half, 32'h0, value);
+    if (value !== expected)
+      fail($sformatf("steering word %0d half %0d read %h expected %h", word, half, value, expected));
+  endtask
+
+  function automatic logic [31:0] steer_half(input int word, input bit half);
+    return half ? steer_vec[word][63:32] : steer_vec[word][31:0];
+  endfunction
+
+  task automatic load_steering();
+    for (int word = 0; word < STEER_WORDS; word++)
+      for (int half = 0; half < 2; half++)
+        cfg_write_word(word, half[0], steer_half(word, half[0]));
+  endtask
+
+  task automatic check_steering();
+    for (int word = 0; word < STEER_WORDS; word++)
+      for (int half = 0; half < 2; half++)
+        cfg_check_word(word, half[0], steer_half(word, half[0]));
+  endtask
+
+  // Traffic
+  task automatic start_case(input int count);
+    @(posedge clk);
+    expect_index = 0;
+    fault_pulses = 0;
+    sink_check = 1'b1;
+    source_random = 1'b0;
+    source_index = 0;
+    source_end = count;
+  endtask
+
+  task automatic finish_case(input int count, input bit check_faults);
+    wait_outputs(count);
+    wait_cycles(DRAIN_CYCLES);
+    if (expect_index != count) fail($sformatf("%0d outputs, expected %0d", expect_index, count));
+    if (check_faults && fault_pulses != faults_expected)
+      fail($sformatf("%0d evt_fault pulses, expected %0d", fault_pulses, faults_expected));
+  endtask
+
+  task automatic bring_up(input string name);
+    load_case(name);
+    first_reset();
+    wait_cycles(4);
+    load_steering();
+    apply_config();
+  endtask
+
+  // Runs
+  task automatic run_plain(input string name, input bit stalls);
+    bring_up(name);
+    source_gaps = stalls;
+    sink_stalls = stalls;
+    start_case(snapshot_count);
+    finish_case(snapshot_count, 1'b1);
+  endtask
+
+  task automatic run_reset_mid();
+    int reset_at;
+
+    bring_up("lane_basic");
+    start_case(snapshot_count);
+    reset_at = $urandom_range(snapshot_count / 4, snapshot_count * 3 / 4);
+    wait_accepted(reset_at);
+    wait_cycles($urandom_range(0, 31));
+    pulse_reset(snapshot_count);
+
+    // Outputs taken before the reset have been checked, so the case starts over.
+    if (faults_before_reset > faults_expected)
+      fail($sformatf("%0d evt_fault pulses before the reset, expected at most %0d", faults_before_reset, faults_expected));
+    finish_case(snapshot_count, 1'b1);
+  endtask
+
+  task automatic run_reset_start();
+    logic [31:0] ignored;
+
+    load_case("lane_basic");
+    first_reset();
+    wait_cycles(4);
+
+    // Random state
+    @(negedge clk);
+    cfg_solve_enable = 1'b1;
+    cfg_forget_shift = 4'($urandom);
+    cfg_load_shift = 3'($urandom);
+    @(posedge clk);
+    sink_check = 1'b0;
+    source_random = 1'b1;
+    source_gaps = 1'b1;
+    sink_stalls = 1'b1;
+    source_index = 0;
+    source_end = 1 << 30;
+    for (int i = 0; i < 400; i++) begin
+      cfg_access($urandom_range(0, 2) != 0, $urandom_range(0, STEER_WORDS - 1), 1'($urandom), $urandom, ignored);
+      wait_cycles($urandom_range(0, 12));
+    end
+    wait_cycles($urandom_range(0, 63));
+    pulse_reset(0);
+    @(posedge clk);
+    source_gaps = 1'b0;
+    sink_stalls = 1'b0;
+    wait_cycles(8);
+
+    // Replay
+    @(negedge clk);
+    cfg_solve_enable = 1'b0;
+    load_steering();
+    apply_config();
+    start_case(snapshot_count);
+    finish_case(snapshot_count, 1'b1);
+  endtask
+
+  // Steering traffic during solving, limited to the first four range samples to keep the run short
+  localparam int CFG_RUN_SNAPSHOTS = 256;
+
+  bit background_cfg = 1'b0;
+  bit background_done = 1'b0;
+  int background_accesses = 0;
+
+  task automatic background_steering();
+    int word;
+    bit half;
+    background_done = 1'b0;
+    while (background_cfg) begin
+      word = $urandom_range(0, STEER_WORDS - 1);
+      half = 1'($urandom);
+      if ($urandom_range(0, 1) == 0) cfg_write_word(word, half, steer_half(word, half));
+      else cfg_check_word(word, half, steer_half(word, half));
+      background_accesses++;
+      wait_cycles($urandom_range(0, 40));
+    end
+    background_done = 1'b1;
+  endtask
+
+  task automatic run_cfg();
+    logic [31:0] value;
+    logic [31:0] low [0:STEER_WORDS-1];
+    logic [31:0] high [0:STEER_WORDS-1];
+    int word;
+
+    load_case("lane_basic");
+
+    // Access in the first cycle after reset
+    rst_n = 1'b0;
+    wait_cycles(RESET_CYCLES + 4);
+    @(negedge clk);
+    rst_n = 1'b1;
+    cfg_access(1'b1, 300, 1'b1, 32'h5A5A_C3C3, value, 1'b1);
+    cfg_check_word(300, 1'b1, 32'h5A5A_C3C3);
+
+    // Both halves of every word
+    for (int i = 0; i < STEER_WORDS; i++) begin
+      low[i] = $urandom;
+      high[i] = $urandom;
+      cfg_write_word(i, 1'b0, low[i]);
+      cfg_write_word(i, 1'b1, high[i]);
+    end
+    for (int i = 0; i < STEER_WORDS; i++) begin
+      cfg_check_word(i, 1'b0, low[i]);
+      cfg_check_word(i, 1'b1, high[i]);
+    end
+
+    // One half written alone must leave the other
+    for (int i = 0; i < 64; i++) begin
+      word = $urandom_range(0, STEER_WORDS - 1);
+      value = $urandom;
+      if (i % 2 == 0) begin
+        cfg_write_word(word, 1'b0, value);
+        low[word] = value;
+      end
+      else begin
+        cfg_write_word(word, 1'b1, value);
+        high[word] = value;
+      end
+      cfg_check_word(word, 1'b0, low[word]);
+      cfg_check_word(word, 1'b1, high[word]);
+    end
+
+    // Steering of the case, read back
+    load_steering();
+    check_steering();
+    apply_config();
+
+    // Accesses while traffic and solving run
+    start_case(CFG_RUN_SNAPSHOTS);
+    background_cfg = 1'b1;
+    background_accesses = 0;
+    fork
+      background_steering();
+    join_none
+    wait_outputs(CFG_RUN_SNAPSHOTS);
+    background_cfg = 1'b0;
+    wait (background_done);
+    if (background_accesses < 50) fail($sformatf("only %0d steering accesses ran during traffic", background_accesses));
+    finish_case(CFG_RUN_SNAPSHOTS, 1'b0);
+    check_steering();
+  endtask
+
+  // Run selection
+  string test_name = "basic";
+  int seed = 1;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+
+    case (test_name)
+      "basic":       run_plain("lane_basic", 1'b0);
+      "illcond":     run_plain("lane_illcond", 1'b0);
+      "disabled":    run_plain("lane_disabled", 1'b0);
+      "stall":       run_plain("lane_basic", 1'b1);
+      "reset_mid":   run_reset_mid();
+      "reset_start": run_reset_start();
+      "cfg":         run_cfg();
+      default:       fail({"unknown test ", test_name});
+    endcase
+
+    $display("lane run %s done at cycle %0d", test_name, cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
