@@ -299,6 +299,7 @@ Register map
 The AXI4-Lite slave decodes ``s_axi_awaddr[15:0]`` and ``s_axi_araddr[15:0]``
 on 32-bit words. Byte strobes other than all ones are treated as all ones.
 Addresses that are not listed answer DECERR, and writes to them do nothing.
+Writes to the read-only registers answer OKAY and do nothing.
 
 =========  ============  ======  ======  ===========================================
 address    name          domain  access  contents
@@ -310,7 +311,7 @@ address    name          domain  access  contents
 0x0010     ``IRQ_EN``    aclk    RW      [4:0] interrupt enables, reset 0
 0x0014     ``IRQ_STATUS`` clk    RW1C    [3:0] solver fault in lane 0 to 3, [4] framing error
 0x0018     ``STATUS``    aclk    RO      [0] the ``clk`` domain is in reset
-0x4000     ``STEER``     clk     RW      lane ``l`` at ``0x4000 + 0x1000*l``, word ``w`` at ``+8*w``,
+0x4000     ``STEER``     clk     RW      0x4000 to 0x7FFF, lane ``l`` at ``0x4000 + 0x1000*l``, word ``w`` at ``+8*w``,
                                          bits [31:0] at ``+0`` and [63:32] at ``+4``
 =========  ============  ======  ======  ===========================================
 
@@ -322,8 +323,8 @@ Accesses to the two ``clk``-domain targets cross to ``clk`` by a level
 request, held until the ``clk`` side raises a level acknowledge, which is
 held until the request falls. A read of ``IRQ_STATUS`` returns its value at
 the time the ``clk`` side takes the request. The slave handles one access
-at a time, and when a read and a write are both pending it takes the write
-first.
+at a time. A write is pending once AWVALID or WVALID is high, and when a
+read and a write are both pending the slave takes the write first.
 
 A steering write and a solver read of the same word may meet. Each 32-bit
 half is written at once, so the solver sees each complex value either old
@@ -345,10 +346,14 @@ IFFT pipeline (a range sample in progress is lost), the output port, and
 ``dma_valid`` are low from the first ``clk`` edge of the reset until it is
 released. The ``aclk`` registers keep their values. While ``rst_n`` is
 asserted, and while ``STATUS[0]`` reads 1, accesses to ``IRQ_STATUS`` and
-``STEER`` answer SLVERR and do nothing; an access that was waiting for
-the ``clk`` side when ``rst_n`` asserted also ends with SLVERR, and a
-write of it may or may not have been done. Other registers answer as
-usual.
+``STEER`` answer SLVERR and do nothing. ``STATUS[0]`` follows ``rst_n``
+through a synchronizer in the ``aclk`` domain, so it rises up to two
+``aclk`` cycles after the assertion and falls about two ``aclk`` cycles
+after the release. An access that is waiting for the ``clk`` side when
+``rst_n`` asserts ends with SLVERR, and a write of it may or may not have
+been done. Only an access that the ``clk`` side had already acknowledged
+before the reset reached it ends with OKAY, because it was done. Other
+registers answer as usual.
 
 ``aresetn`` alone clears the AXI slave and the ``aclk`` registers to their
 reset values (solvers disabled). The ``clk`` side drops an access that it

@@ -128,7 +128,6 @@ module arf_lane_tb;
   bit sink_stalls = 1'b0;
   int expect_index = 0;
   int fault_pulses = 0;
-  longint watchdog_limit = WATCHDOG_CYCLES;
 
   // Rising-edge samples
   bit edge_in_reset = 1'b1;
@@ -141,6 +140,7 @@ module arf_lane_tb;
 
   // Falling-edge monitor, source and sink
   // Transfers decided at one falling edge are taken at the next, unless the rising edge between them saw rst_n low.
+  // A reset asserted after that rising edge clears the outputs early, so the port rules are checked only out of reset.
   bit in_fire = 1'b0;
   bit out_fire = 1'b0;
   bit out_hold = 1'b0;
@@ -153,7 +153,7 @@ module arf_lane_tb;
 
   always @(negedge clk) begin
     cycle++;
-    if (cycle > watchdog_limit) fail("watchdog expired");
+    if (cycle > WATCHDOG_CYCLES) fail("watchdog expired");
 
     if (edge_in_reset) begin
       in_fire = 1'b0;
@@ -184,7 +184,7 @@ module arf_lane_tb;
       if (cfg_ack !== 1'b0) fail("cfg_ack high in reset");
       if (evt_fault !== 1'b0) fail("evt_fault high in reset");
     end
-    else begin
+    else if (rst_n) begin
       if (since_accept < 31 && in_ready !== 1'b0)
         fail($sformatf("in_ready high %0d cycles after an accepted snapshot", since_accept));
       if (out_hold && (out_valid !== 1'b1 || out_data !== out_seen))
@@ -279,6 +279,11 @@ module arf_lane_tb;
   endtask
 
   // Configuration port
+  function automatic string access_name(input bit write);
+    if (write) return "write";
+    return "read";
+  endfunction
+
   task automatic cfg_access(input bit write, input int word, input bit half, input logic [31:0] data,
                             output logic [31:0] read_data, input bit aligned = 1'b0);
     int waited;
@@ -292,7 +297,7 @@ module arf_lane_tb;
       @(negedge clk);
       waited++;
       if (waited > CFG_TIMEOUT)
-        fail($sformatf("no cfg_ack for %s of word %0d half %0d", write ? "write" : "read", word, half));
+        fail($sformatf("no cfg_ack for a %s of word %0d half %0d", access_name(write), word, half));
     end while (cfg_ack !== 1'b1);
     read_data = cfg_rdata;
     cfg_req = 1'b0;
@@ -418,9 +423,7 @@ module arf_lane_tb;
     finish_case(snapshot_count, 1'b1);
   endtask
 
-  // Steering traffic during solving, limited to the first four range samples to keep the run short
-  localparam int CFG_RUN_SNAPSHOTS = 256;
-
+  // Steering traffic during solving
   bit background_cfg = 1'b0;
   bit background_done = 1'b0;
   int background_accesses = 0;
@@ -490,17 +493,17 @@ module arf_lane_tb;
     apply_config();
 
     // Accesses while traffic and solving run
-    start_case(CFG_RUN_SNAPSHOTS);
+    start_case(snapshot_count);
     background_cfg = 1'b1;
     background_accesses = 0;
     fork
       background_steering();
     join_none
-    wait_outputs(CFG_RUN_SNAPSHOTS);
+    wait_outputs(snapshot_count);
     background_cfg = 1'b0;
     wait (background_done);
     if (background_accesses < 50) fail($sformatf("only %0d steering accesses ran during traffic", background_accesses));
-    finish_case(CFG_RUN_SNAPSHOTS, 1'b0);
+    finish_case(snapshot_count, 1'b1);
     check_steering();
   endtask
 

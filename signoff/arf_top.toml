@@ -1,0 +1,36 @@
+include = "signoff/arf_top.limits.toml"
+design = "design.json"
+patience = 4
+# aclk is clk divided by two outside, timed together
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/arf_top/1_synth.v"
+odb = "build/arf_top/6_final.odb"
+gds = "build/arf_top/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "arf_lane"
+lef = "build/arf_lane_views/arf_lane.lef"
+gds = "build/arf_lane/6_final.gds"
+lib = { slow = "build/arf_lane_views/arf_lane_slow.lib", fast = "build/arf_lane_views/arf_lane_fast.lib", typical = "build/arf_lane_views/arf_lane_typ.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["flow/top/arf_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/top/arf_top.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces flops with scan flops and stitches the chains after placement"

@@ -1,0 +1,1156 @@
+// Self-checking testbench of arf_top
+`timescale 1ns/1ps
+
+module arf_top_tb;
+
+  localparam int MAX_SNAPSHOTS = 2560;
+  localparam int MAX_SAMPLES = 10240;
+  localparam int STEER_LINES = 2048;
+  localparam int BINS = 256;
+  localparam int SAMPLES_PER_RANGE = 1024;
+  localparam int RESET_CYCLES = 16;
+  localparam int AXI_TIMEOUT = 3000;
+  localparam int DRAIN_CYCLES = 400;
+  localparam longint WATCHDOG_CYCLES = 600000;
+
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_CTRL = 16'h0004;
+  localparam logic [15:0] ADDR_FORGET = 16'h0008;
+  localparam logic [15:0] ADDR_LOADING = 16'h000C;
+  localparam logic [15:0] ADDR_IRQ_EN = 16'h0010;
+  localparam logic [15:0] ADDR_IRQ_STATUS = 16'h0014;
+  localparam logic [15:0] ADDR_STATUS = 16'h0018;
+  localparam logic [31:0] ID_VALUE = 32'hA4F0_0001;
+
+  localparam int OKAY = 0;
+  localparam int SLVERR = 2;
+  localparam int DECERR = 3;
+  localparam int ABORTED = -1;
+
+  // Clocks
+  // aclk toggles on every rising clk edge, so its rising edges fall on every other rising clk edge.
+  real period_ns = 8.62;
+  logic clk = 1'b0;
+  logic aclk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      aclk = ~aclk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // Device under test
+  logic rst_n = 1'b0;
+  logic aresetn = 1'b0;
+  logic [95:0] snap_data = '0;
+  logic snap_first = 1'b0;
+  logic snap_valid = 1'b0;
+  logic snap_ready;
+  logic [31:0] dma_data;
+  logic [9:0] dma_index;
+  logic dma_last;
+  logic dma_valid;
+  logic dma_ready = 1'b0;
+  logic [15:0] s_axi_awaddr = '0;
+  logic [2:0] s_axi_awprot = '0;
+  logic s_axi_awvalid = 1'b0;
+  logic s_axi_awready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  logic s_axi_wvalid = 1'b0;
+  logic s_axi_wready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_bvalid;
+  logic s_axi_bready = 1'b1;
+  logic [15:0] s_axi_araddr = '0;
+  logic [2:0] s_axi_arprot = '0;
+  logic s_axi_arvalid = 1'b0;
+  logic s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic s_axi_rvalid;
+  logic s_axi_rready = 1'b1;
+  logic irq;
+  logic [39:0] scan_out;
+
+  arf_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .aclk          (aclk),
+    .aresetn       (aresetn),
+    .snap_data     (snap_data),
+    .snap_first    (snap_first),
+    .snap_valid    (snap_valid),
+    .snap_ready    (snap_ready),
+    .dma_data      (dma_data),
+    .dma_index     (dma_index),
+    .dma_last      (dma_last),
+    .dma_valid     (dma_valid),
+    .dma_ready     (dma_ready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awprot  (s_axi_awprot),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arprot  (s_axi_arprot),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .irq           (irq),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (40'h0),
+    .scan_out      (scan_out)
+  );
+
+  // Failure report
+  longint cycle = 0;
+
+  task automatic fail(input string reason);
+    $display("BENCH FAIL %s (cycle %0d)", reason, cycle);
+    $fatal(1, "%s", reason);
+  endtask
+
+  // Case vectors
+  // Each entry is one bit wider than its file line, and the spare bit marks a line that was never read.
+  logic [32:0] config_vec [0:5];
+  logic [64:0] steer_vec [0:STEER_LINES-1];
+  logic [100:0] snap_vec [0:MAX_SNAPSHOTS-1];
+  logic [44:0] dma_vec [0:MAX_SAMPLES-1];
+  logic [3:0] case_forget = 4'd4;
+  logic [2:0] case_loading = 3'd3;
+  logic [3:0] case_ctrl = 4'd0;
+  logic [4:0] case_irq_status = 5'd0;
+  int snapshot_count = 0;
+  int sample_count = 0;
+
+  task automatic load_case(input string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+
+    for (int i = 0; i < 6; i++) config_vec[i] = {1'b1, 32'h0};
+    $readmemh({folder, "config.hex"}, config_vec);
+    for (int i = 0; i < 6; i++)
+      if (config_vec[i][32]) fail({folder, "config.hex is short"});
+    case_forget = config_vec[0][3:0];
+    case_loading = config_vec[1][2:0];
+    case_ctrl = config_vec[2][3:0];
+    snapshot_count = int'(config_vec[3][31:0]);
+    sample_count = int'(config_vec[4][31:0]);
+    case_irq_status = config_vec[5][4:0];
+    if (snapshot_count < BINS || snapshot_count > MAX_SNAPSHOTS || snapshot_count % BINS != 0)
+      fail($sformatf("%sconfig.hex gives %0d snapshots", folder, snapshot_count));
+    if (sample_count != snapshot_count / BINS * SAMPLES_PER_RANGE)
+      fail($sformatf("%sconfig.hex gives %0d samples for %0d snapshots", folder, sample_count, snapshot_count));
+
+    for (int i = 0; i < STEER_LINES; i++) steer_vec[i] = {1'b1, 64'h0};
+    for (int i = 0; i < MAX_SNAPSHOTS; i++) snap_vec[i] = {1'b1, 100'h0};
+    for (int i = 0; i < MAX_SAMPLES; i++) dma_vec[i] = {1'b1, 44'h0};
+    $readmemh({folder, "steer.hex"}, steer_vec);
+    $readmemh({folder, "snap.hex"}, snap_vec, 0, snapshot_count - 1);
+    $readmemh({folder, "dma.hex"}, dma_vec, 0, sample_count - 1);
+    for (int i = 0; i < STEER_LINES; i++)
+      if (steer_vec[i][64]) fail({folder, "steer.hex is short"});
+    for (int i = 0; i < snapshot_count; i++)
+      if (snap_vec[i][100]) fail({folder, "snap.hex is short"});
+    for (int i = 0; i < sample_count; i++)
+      if (dma_vec[i][44]) fail({folder, "dma.hex is short"});
+    if (snap_vec[0][96] !== 1'b1) fail({folder, "snap.hex does not start with snap_first"});
+  endtask
+
+  // Traffic state
+  // The test thread changes these only after a rising clk edge, and the monitor below acts only on falling edges.
+  int source_index = 0;
+  int source_end = 0;
+  int source_credit = 0;
+  int source_timer = 0;
+  int source_hold_at = -1;
+  int junk_left = 0;
+  bit source_random = 1'b0;
+  int expect_index = 0;
+  int expect_end = 0;
+  bit sink_check = 1'b0;
+  bit sink_stalls = 1'b0;
+  longint first_sample_cycle [0:15];
+
+  // Rising-edge samples
+  bit edge_in_reset = 1'b1;
+  bit aclk_edge_in_reset = 1'b1;
+  bit write_outstanding = 1'b0;
+  bit read_outstanding = 1'b0;
+  bit write_outstanding_at_edge = 1'b0;
+  bit read_outstanding_at_edge = 1'b0;
+
+  always @(posedge clk) edge_in_reset = !rst_n;
+
+  always @(posedge aclk) begin
+    aclk_edge_in_reset = !aresetn;
+    write_outstanding_at_edge = write_outstanding;
+    read_outstanding_at_edge = read_outstanding;
+  end
+
+  // Falling-edge monitor, source and sink
+  // Transfers decided at one falling edge are taken at the next, unless the rising edge between them saw rst_n low.
+  // A reset asserted after that rising edge clears the outputs early, so the hold rule is checked only out of reset.
+  bit snap_fire = 1'b0;
+  bit dma_fire = 1'b0;
+  bit dma_hold = 1'b0;
+  logic [42:0] dma_seen = '0;
+  logic [96:0] random_snapshot = '0;
+  int stall_left = 0;
+
+  function automatic logic [96:0] new_random_snapshot();
+    return {$urandom_range(0, 63) == 0, $urandom, $urandom, $urandom};
+  endfunction
+
+  always @(negedge clk) begin
+    cycle++;
+    if (cycle > WATCHDOG_CYCLES) fail("watchdog expired");
+
+    if (edge_in_reset) begin
+      snap_fire = 1'b0;
+      dma_fire = 1'b0;
+      dma_hold = 1'b0;
+    end
+
+    if (snap_fire) begin
+      if (junk_left > 0) junk_left--;
+      else source_index++;
+      if (source_credit > 0) source_credit--;
+      random_snapshot = new_random_snapshot();
+    end
+
+    if (dma_fire && sink_check) begin
+      if (expect_index >= expect_end)
+        fail($sformatf("sample %0d beyond the %0d expected", expect_index, expect_end));
+      if (dma_seen !== dma_vec[expect_index][42:0])
+        fail($sformatf("sample %0d (range sample %0d, slot %0d) expected last %b index %0d data %h, got last %b index %0d data %h",
+                       expect_index, expect_index / SAMPLES_PER_RANGE, expect_index % SAMPLES_PER_RANGE,
+                       dma_vec[expect_index][42], dma_vec[expect_index][41:32], dma_vec[expect_index][31:0],
+                       dma_seen[42], dma_seen[41:32], dma_seen[31:0]));
+      if (expect_index % SAMPLES_PER_RANGE == 0 && expect_index / SAMPLES_PER_RANGE < 16)
+        first_sample_cycle[expect_index / SAMPLES_PER_RANGE] = cycle;
+      expect_index++;
+    end
+
+    // Port rules
+    if (edge_in_reset) begin
+      if (snap_ready !== 1'b0) fail("snap_ready high in reset");
+      if (dma_valid !== 1'b0) fail("dma_valid high in reset");
+    end
+    else if (rst_n && dma_hold && (dma_valid !== 1'b1 || {dma_last, dma_index, dma_data} !== dma_seen)) begin
+      fail($sformatf("dma_valid or data changed before the transfer, held %h now %b %h", dma_seen, dma_valid,
+                     {dma_last, dma_index, dma_data}));
+    end
+
+    if (!aclk) begin
+      if (aclk_edge_in_reset) begin
+        if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) fail("bvalid or rvalid high in aresetn");
+      end
+      else begin
+        if (s_axi_bvalid === 1'b1 && !write_outstanding_at_edge) fail("bvalid without a write");
+        if (s_axi_rvalid === 1'b1 && !read_outstanding_at_edge) fail("rvalid without a read");
+      end
+    end
+
+    // Source
+    if (source_timer > 0) begin
+      source_timer--;
+    end
+    else begin
+      source_timer = 7;
+      if (source_credit < junk_left + source_end - source_index) source_credit++;
+    end
+    snap_valid = source_credit > 0 && (junk_left > 0 || source_index != source_hold_at);
+    if (junk_left > 0 || source_random) begin
+      snap_first = junk_left > 0 ? 1'b0 : random_snapshot[96];
+      snap_data = random_snapshot[95:0];
+    end
+    else if (source_index < MAX_SNAPSHOTS) begin
+      snap_first = snap_vec[source_index][96];
+      snap_data = snap_vec[source_index][95:0];
+    end
+
+    // Sink
+    if (stall_left > 0) begin
+      stall_left--;
+      dma_ready = 1'b0;
+    end
+    else if (sink_stalls && $urandom_range(0, 31) == 0) begin
+      stall_left = $urandom_range(0, 299);
+      dma_ready = 1'b0;
+    end
+    else begin
+      dma_ready = 1'b1;
+    end
+
+    snap_fire = rst_n && snap_valid && snap_ready === 1'b1;
+    dma_fire = rst_n && dma_ready && dma_valid === 1'b1;
+    dma_hold = rst_n && !dma_ready && dma_valid === 1'b1;
+    dma_seen = {dma_last, dma_index, dma_data};
+  end
+
+  // Waits
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_samples(input int count);
+    while (expect_index < count) @(posedge clk);
+  endtask
+
+  task automatic wait_accepted(input int count);
+    while (source_index < count) @(posedge clk);
+  endtask
+
+  // AXI4-Lite master
+  // Every access starts and ends on a falling clk edge just before a rising aclk edge.
+  bit axi_busy = 1'b0;
+  bit axi_abort = 1'b0;
+  bit axi_started = 1'b0;
+
+  task automatic aclk_tick();
+    do @(negedge clk); while (aclk !== 1'b0);
+  endtask
+
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, output int response,
+                           input logic [3:0] strobe = 4'hF);
+    bit address_go;
+    bit data_go;
+    bit address_done;
+    bit data_done;
+    int waited;
+
+    if (axi_busy) fail("two AXI accesses at once");
+    axi_busy = 1'b1;
+    aclk_tick();
+    response = ABORTED;
+    if (aresetn) begin
+      axi_abort = 1'b0;
+      write_outstanding = 1'b1;
+      axi_started = 1'b1;
+      s_axi_awaddr = address;
+      s_axi_awvalid = 1'b1;
+      s_axi_wdata = data;
+      s_axi_wstrb = strobe;
+      s_axi_wvalid = 1'b1;
+      address_done = 1'b0;
+      data_done = 1'b0;
+      waited = 0;
+      forever begin
+        address_go = s_axi_awvalid && s_axi_awready === 1'b1;
+        data_go = s_axi_wvalid && s_axi_wready === 1'b1;
+        if (s_axi_bvalid === 1'b1) begin
+          if (!address_done || !data_done) fail($sformatf("write response to %h before its address and data", address));
+          response = int'(s_axi_bresp);
+          break;
+        end
+        aclk_tick();
+        if (axi_abort) break;
+        if (address_go) begin
+          s_axi_awvalid = 1'b0;
+          address_done = 1'b1;
+        end
+        if (data_go) begin
+          s_axi_wvalid = 1'b0;
+          data_done = 1'b1;
+        end
+        waited++;
+        if (waited > AXI_TIMEOUT) fail($sformatf("AXI write to %h hangs", address));
+      end
+      write_outstanding = 1'b0;
+      axi_started = 1'b0;
+    end
+    axi_busy = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output int response);
+    bit address_go;
+    bit address_done;
+    int waited;
+
+    if (axi_busy) fail("two AXI accesses at once");
+    axi_busy = 1'b1;
+    aclk_tick();
+    response = ABORTED;
+    data = '0;
+    if (aresetn) begin
+      axi_abort = 1'b0;
+      read_outstanding = 1'b1;
+      axi_started = 1'b1;
+      s_axi_araddr = address;
+      s_axi_arvalid = 1'b1;
+      address_done = 1'b0;
+      waited = 0;
+      forever begin
+        address_go = s_axi_arvalid && s_axi_arready === 1'b1;
+        if (s_axi_rvalid === 1'b1) begin
+          if (!address_done) fail($sformatf("read response from %h before its address", address));
+          response = int'(s_axi_rresp);
+          data = s_axi_rdata;
+          break;
+        end
+        aclk_tick();
+        if (axi_abort) break;
+        if (address_go) begin
+          s_axi_arvalid = 1'b0;
+          address_done = 1'b1;
+        end
+        waited++;
+        if (waited > AXI_TIMEOUT) fail($sformatf("AXI read from %h hangs", address));
+      end
+      read_outstanding = 1'b0;
+      axi_started = 1'b0;
+    end
+    axi_busy = 1'b0;
+  endtask
+
+  function automatic string access_name(input bit write);
+    if (write) return "write";
+    return "read";
+  endfunction
+
+  function automatic string response_name(input int response);
+    case (response)
+      OKAY: return "OKAY";
+      1: return "EXOKAY";
+      SLVERR: return "SLVERR";
+      DECERR: return "DECERR";
+      default: return "no response";
+    endcase
+  endfunction
+
+  task automatic write_expect(input logic [15:0] address, input logic [31:0] data, input int expected,
+                              input logic [3:0] strobe = 4'hF);
+    int response;
+    axi_write(address, data, response, strobe);
+    if (response != expected)
+      fail($sformatf("write of %h to %h answered %s, expected %s", data, address, response_name(response),
+                     response_name(expected)));
+  endtask
+
+  task automatic read_expect(input logic [15:0] address, input logic [31:0] expected, input int expected_response = OKAY);
+    logic [31:0] data;
+    int response;
+    axi_read(address, data, response);
+    if (response != expected_response)
+      fail($sformatf("read of %h answered %s, expected %s", address, response_name(response),
+                     response_name(expected_response)));
+    if (response == OKAY && data !== expected)
+      fail($sformatf("read of %h gave %h, expected %h", address, data, expected));
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data);
+    write_expect(address, data, OKAY);
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] data);
+    int response;
+    axi_read(address, data, response);
+    if (response != OKAY) fail($sformatf("read of %h answered %s", address, response_name(response)));
+  endtask
+
+  // irq may follow a register change a few aclk cycles late, since IRQ_STATUS sits in the clk domain.
+  task automatic check_irq(input bit expected);
+    int waited;
+    waited = 0;
+    do begin
+      aclk_tick();
+      waited++;
+      if (waited > 4) fail($sformatf("irq is %b, expected %b", irq, expected));
+    end while (irq !== expected);
+  endtask
+
+  // Steering windows
+  function automatic logic [15:0] steer_address(input int lane, input int word, input bit half);
+    return 16'h4000 + 16'(lane * 16'h1000) + 16'(word * 8) + (half ? 16'h4 : 16'h0);
+  endfunction
+
+  function automatic logic [31:0] steer_half(input int line, input bit half);
+    return half ? steer_vec[line][63:32] : steer_vec[line][31:0];
+  endfunction
+
+  task automatic load_steering();
+    for (int line = 0; line < STEER_LINES; line++)
+      for (int half = 0; half < 2; half++)
+        write_register(steer_address(line / 512, line % 512, half[0]), steer_half(line, half[0]));
+  endtask
+
+  task automatic program_case();
+    write_register(ADDR_FORGET, 32'(case_forget));
+    write_register(ADDR_LOADING, 32'(case_loading));
+    load_steering();
+    write_register(ADDR_IRQ_EN, 32'h1F);
+    write_register(ADDR_CTRL, 32'(case_ctrl));
+  endtask
+
+  task automatic program_registers();
+    write_register(ADDR_FORGET, 32'(case_forget));
+    write_register(ADDR_LOADING, 32'(case_loading));
+    write_register(ADDR_IRQ_EN, 32'h1F);
+    write_register(ADDR_CTRL, 32'(case_ctrl));
+  endtask
+
+  task automatic wait_clk_domain_ready();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      read_register(ADDR_STATUS, status);
+      polls++;
+      if (polls > 100) fail("STATUS[0] stays set after rst_n is released");
+    end while (status[0]);
+  endtask
+
+  // Resets
+  // Reset edges are placed between clock edges so that no edge sees a reset change at the same time.
+  function automatic real random_phase();
+    real fraction;
+    fraction = 0.05 + 0.4 * real'($urandom_range(0, 1000)) / 1000.0;
+    if ($urandom_range(0, 1) == 1) fraction = fraction + 0.5;
+    return fraction * period_ns;
+  endfunction
+
+  task automatic assert_aresetn();
+    aresetn = 1'b0;
+    axi_abort = 1'b1;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+  endtask
+
+  // The case starts over at the first rising edge in reset, with the source limited to source_restart snapshots.
+  task automatic restart_traffic(input int source_restart, input int samples);
+    expect_index = 0;
+    expect_end = samples;
+    source_index = 0;
+    source_end = source_restart;
+    source_credit = 0;
+    junk_left = 0;
+    source_random = 1'b0;
+    sink_check = 1'b1;
+  endtask
+
+  task automatic pulse_rst_n(input int source_restart, input int samples);
+    realtime asserted;
+    @(posedge clk);
+    #(random_phase());
+    rst_n = 1'b0;
+    asserted = $realtime;
+    @(posedge clk);
+    if (source_restart >= 0) restart_traffic(source_restart, samples);
+    #(RESET_CYCLES * period_ns - ($realtime - asserted));
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_aresetn();
+    @(posedge clk);
+    #(random_phase());
+    assert_aresetn();
+    #(RESET_CYCLES * period_ns);
+    aresetn = 1'b1;
+  endtask
+
+  task automatic first_reset();
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    wait_cycles(RESET_CYCLES + 4);
+    #(random_phase());
+    rst_n = 1'b1;
+    aresetn = 1'b1;
+    wait_clk_domain_ready();
+  endtask
+
+  // Traffic
+  task automatic start_case(input int snapshots, input int samples);
+    @(posedge clk);
+    restart_traffic(snapshots, samples);
+  endtask
+
+  task automatic finish_case(input int samples);
+    wait_samples(samples);
+    wait_cycles(DRAIN_CYCLES);
+    if (expect_index != samples) fail($sformatf("%0d samples, expected %0d", expect_index, samples));
+  endtask
+
+  task automatic check_irq_status(input logic [4:0] expected, input logic [4:0] mask = 5'h1F);
+    logic [31:0] status;
+    logic [31:0] enable;
+    read_register(ADDR_IRQ_STATUS, status);
+    if ((status[4:0] & mask) !== (expected & mask) || status[31:5] !== '0)
+      fail($sformatf("IRQ_STATUS is %h, expected %h under mask %h", status, expected, mask));
+    read_register(ADDR_IRQ_EN, enable);
+    check_irq((status[4:0] & enable[4:0]) != 0);
+  endtask
+
+  task automatic bring_up(input string name);
+    load_case(name);
+    first_reset();
+    program_case();
+  endtask
+
+  // Runs
+  task automatic run_workload();
+    int ranges;
+    longint total;
+
+    bring_up("top_workload");
+    start_case(snapshot_count, sample_count);
+    finish_case(sample_count);
+    check_irq_status(case_irq_status);
+
+    ranges = sample_count / SAMPLES_PER_RANGE;
+    if (ranges < 9) fail("the workload has fewer than 9 range samples");
+    total = first_sample_cycle[ranges - 1] - first_sample_cycle[0];
+    $display("FIGURE range_sample_cycles %0d", (total + ranges - 2) / (ranges - 1));
+  endtask
+
+  task automatic run_gap();
+    bring_up("top_workload");
+    start_case(9 * BINS, sample_count);
+    wait_accepted(9 * BINS);
+    wait_cycles(4000);
+    if (expect_index != 9 * SAMPLES_PER_RANGE)
+      fail($sformatf("%0d samples out after 4000 idle cycles, expected %0d", expect_index, 9 * SAMPLES_PER_RANGE));
+    source_end = snapshot_count;
+    finish_case(sample_count);
+    check_irq_status(case_irq_status);
+  endtask
+
+  // Four range samples keep the stalled run short.
+  task automatic run_dma_stall();
+    bring_up("top_workload");
+    sink_stalls = 1'b1;
+    start_case(4 * BINS, 4 * SAMPLES_PER_RANGE);
+    finish_case(4 * SAMPLES_PER_RANGE);
+  endtask
+
+  task automatic run_illcond();
+    bring_up("top_illcond");
+    start_case(snapshot_count, sample_count);
+    finish_case(sample_count);
+    check_irq_status(case_irq_status);
+  endtask
+
+  task automatic run_regs();
+    logic [31:0] value;
+    logic [15:0] unmapped [0:10];
+
+    first_reset();
+
+    // Reset values
+    read_expect(ADDR_ID, ID_VALUE);
+    read_expect(ADDR_CTRL, 32'h0);
+    read_expect(ADDR_FORGET, 32'h4);
+    read_expect(ADDR_LOADING, 32'h3);
+    read_expect(ADDR_IRQ_EN, 32'h0);
+    read_expect(ADDR_IRQ_STATUS, 32'h0);
+    read_expect(ADDR_STATUS, 32'h0);
+    check_irq(1'b0);
+
+    // Read-write bits
+    write_register(ADDR_CTRL, 32'hFFFF_FFFF);
+    write_register(ADDR_FORGET, 32'hFFFF_FFFF);
+    write_register(ADDR_LOADING, 32'hFFFF_FFFF);
+    write_register(ADDR_IRQ_EN, 32'hFFFF_FFE0);
+    read_expect(ADDR_CTRL, 32'hF);
+    read_expect(ADDR_FORGET, 32'hF);
+    read_expect(ADDR_LOADING, 32'h7);
+    read_expect(ADDR_IRQ_EN, 32'h0);
+    for (int i = 0; i < 8; i++) begin
+      value = $urandom;
+      write_register(ADDR_CTRL, value);
+      write_register(ADDR_FORGET, ~value);
+      write_register(ADDR_LOADING, value >> 4);
+      write_register(ADDR_IRQ_EN, value >> 8);
+      read_expect(ADDR_CTRL, value & 32'hF);
+      read_expect(ADDR_FORGET, ~value & 32'hF);
+      read_expect(ADDR_LOADING, (value >> 4) & 32'h7);
+      read_expect(ADDR_IRQ_EN, (value >> 8) & 32'h1F);
+    end
+
+    // Partial strobes count as full ones
+    write_expect(ADDR_FORGET, 32'h0000_0009, OKAY, 4'b0000);
+    read_expect(ADDR_FORGET, 32'h9);
+    write_expect(ADDR_CTRL, 32'h0000_0006, OKAY, 4'b0010);
+    read_expect(ADDR_CTRL, 32'h6);
+
+    // Read-only registers keep their values
+    begin
+      int response;
+      axi_write(ADDR_ID, 32'h1234_5678, response);
+      if (response != OKAY && response != SLVERR) fail($sformatf("write to ID answered %s", response_name(response)));
+      axi_write(ADDR_STATUS, 32'hFFFF_FFFF, response);
+      if (response != OKAY && response != SLVERR) fail($sformatf("write to STATUS answered %s", response_name(response)));
+    end
+    read_expect(ADDR_ID, ID_VALUE);
+    read_expect(ADDR_STATUS, 32'h0);
+
+    // Unmapped addresses
+    write_register(ADDR_CTRL, 32'h5);
+    write_register(ADDR_FORGET, 32'hA);
+    write_register(ADDR_LOADING, 32'h2);
+    write_register(ADDR_IRQ_EN, 32'h0);
+    write_register(steer_address(0, 0, 1'b0), 32'h1111_2222);
+    write_register(steer_address(0, 1, 1'b0), 32'h3333_4444);
+    unmapped[0] = 16'h001C;
+    unmapped[1] = 16'h0020;
+    unmapped[2] = 16'h0024;
+    unmapped[3] = 16'h0104;
+    unmapped[4] = 16'h1004;
+    unmapped[5] = 16'h2008;
+    unmapped[6] = 16'h3FFC;
+    unmapped[7] = 16'h8004;
+    unmapped[8] = 16'h8008;
+    unmapped[9] = 16'hC000;
+    unmapped[10] = 16'hC008;
+    for (int i = 0; i < 11; i++) begin
+      write_expect(unmapped[i], 32'hFFFF_FFFF, DECERR);
+      read_expect(unmapped[i], 32'h0, DECERR);
+    end
+    read_expect(ADDR_CTRL, 32'h5);
+    read_expect(ADDR_FORGET, 32'hA);
+    read_expect(ADDR_LOADING, 32'h2);
+    read_expect(ADDR_IRQ_EN, 32'h0);
+    read_expect(steer_address(0, 0, 1'b0), 32'h1111_2222);
+    read_expect(steer_address(0, 1, 1'b0), 32'h3333_4444);
+
+    // Steering windows of all four lanes
+    for (int lane = 0; lane < 4; lane++)
+      for (int i = 0; i < 4; i++)
+        write_register(steer_address(lane, i * 170, i[0]), {lane[7:0], 8'(i), 16'hBEEF});
+    for (int lane = 0; lane < 4; lane++)
+      for (int i = 0; i < 4; i++)
+        read_expect(steer_address(lane, i * 170, i[0]), {lane[7:0], 8'(i), 16'hBEEF});
+
+    // Framing error, interrupt enable and clearing
+    write_register(ADDR_CTRL, 32'h0);
+    @(posedge clk);
+    source_random = 1'b0;
+    sink_check = 1'b0;
+    snap_vec[0] = {4'h0, 1'b1, 96'h0};
+    snap_vec[1] = {4'h0, 1'b1, 96'h0};
+    snap_vec[2] = {4'h0, 1'b0, 96'h0};
+    source_index = 0;
+    source_end = 3;
+    wait_accepted(3);
+    wait_cycles(20);
+    read_expect(ADDR_IRQ_STATUS, 32'h10);
+    check_irq(1'b0);
+    write_register(ADDR_IRQ_EN, 32'h0F);
+    check_irq(1'b0);
+    write_register(ADDR_IRQ_EN, 32'h10);
+    check_irq(1'b1);
+    write_register(ADDR_IRQ_STATUS, 32'h0F);
+    read_expect(ADDR_IRQ_STATUS, 32'h10);
+    check_irq(1'b1);
+    write_register(ADDR_IRQ_STATUS, 32'h10);
+    read_expect(ADDR_IRQ_STATUS, 32'h0);
+    check_irq(1'b0);
+
+    // STATUS and clk-domain targets in rst_n
+    @(posedge clk);
+    #(random_phase());
+    rst_n = 1'b0;
+    read_expect(ADDR_CTRL, 32'h0);
+    read_expect(ADDR_STATUS, 32'h1);
+    read_expect(ADDR_IRQ_STATUS, 32'h0, SLVERR);
+    write_expect(ADDR_IRQ_STATUS, 32'h1F, SLVERR);
+    read_expect(steer_address(1, 170, 1'b1), 32'h0, SLVERR);
+    write_expect(steer_address(1, 170, 1'b1), 32'h0, SLVERR);
+    write_register(ADDR_IRQ_EN, 32'h1F);
+    read_expect(ADDR_IRQ_EN, 32'h1F);
+    @(posedge clk);
+    #(random_phase());
+    rst_n = 1'b1;
+    wait_clk_domain_ready();
+    read_expect(ADDR_IRQ_STATUS, 32'h0);
+    read_expect(steer_address(1, 170, 1'b1), {8'd1, 8'd1, 16'hBEEF});
+    check_irq(1'b0);
+  endtask
+
+  // Junk ahead of the first snap_first and a stray snap_first later, on four range samples
+  task automatic run_framing();
+    bring_up("top_workload");
+    @(posedge clk);
+    snap_vec[BINS + 77][96] = 1'b1;
+    restart_traffic(4 * BINS, 4 * SAMPLES_PER_RANGE);
+    junk_left = 37;
+    finish_case(4 * SAMPLES_PER_RANGE);
+    check_irq_status(5'h10, 5'h10);
+    write_register(ADDR_IRQ_STATUS, 32'h10);
+    check_irq_status(5'h00, 5'h10);
+  endtask
+
+  // rst_n asserted in each cycle of one steering access
+  task automatic sweep_rst_n(input bit write, input int lane, input int word, input bit half);
+    logic [15:0] address;
+    logic [31:0] current;
+    logic [31:0] next;
+    logic [31:0] data;
+    int response;
+    longint started;
+    int length;
+    int answers [0:1];
+
+    address = steer_address(lane, word, half);
+    current = 32'hC0DE_0000;
+    write_register(address, current);
+
+    started = cycle;
+    if (write) write_register(address, current);
+    else read_expect(address, current);
+    length = int'(cycle - started) + 4;
+
+    answers[0] = 0;
+    answers[1] = 0;
+    for (int offset = 0; offset <= length; offset++) begin
+      next = current ^ (32'h0001_0001 << (offset % 16));
+      fork
+        begin
+          if (write) axi_write(address, next, response);
+          else axi_read(address, data, response);
+        end
+        begin
+          wait (axi_started);
+          #(offset * period_ns + 0.1 * period_ns + 0.3 * period_ns * real'($urandom_range(0, 100)) / 100.0);
+          rst_n = 1'b0;
+          #(RESET_CYCLES * period_ns);
+          rst_n = 1'b1;
+        end
+      join
+      if (response != OKAY && response != SLVERR)
+        fail($sformatf("%s of %h with rst_n at offset %0d answered %s", access_name(write), address, offset,
+                       response_name(response)));
+      answers[response == OKAY ? 0 : 1]++;
+      wait_clk_domain_ready();
+      read_register(address, data);
+      if (write) begin
+        if (data !== next && (response == OKAY || data !== current))
+          fail($sformatf("write of %h to %h with rst_n at offset %0d answered %s and left %h", next, address, offset,
+                         response_name(response), data));
+        current = data;
+      end
+      else if (response == OKAY && data !== current) begin
+        fail($sformatf("read of %h with rst_n at offset %0d gave %h, expected %h", address, offset, data, current));
+      end
+    end
+    $display("rst_n over a steering %s of %0d cycles: %0d OKAY, %0d SLVERR", access_name(write), length - 4,
+             answers[0], answers[1]);
+    write_register(address, steer_half(lane * 512 + word, half));
+  endtask
+
+  // The replay after the reset covers four range samples to keep the run short.
+  localparam int REPLAY_RANGES = 4;
+
+  task automatic run_reset_clk();
+    int reset_at;
+    logic [31:0] data;
+    int response;
+
+    bring_up("top_workload");
+    sweep_rst_n(1'b1, 1, 300, 1'b0);
+    sweep_rst_n(1'b0, 2, 17, 1'b1);
+
+    // Framing error ahead of the reset, cleared by it
+    @(posedge clk);
+    snap_vec[40][96] = 1'b1;
+    restart_traffic(snapshot_count, sample_count);
+    wait_accepted(60);
+    check_irq_status(5'h10, 5'h10);
+    reset_at = $urandom_range(BINS + 50, 2 * BINS + 200);
+    wait_accepted(reset_at);
+    snap_vec[40][96] = 1'b0;
+    pulse_rst_n(REPLAY_RANGES * BINS, REPLAY_RANGES * SAMPLES_PER_RANGE);
+
+    // Accesses in the first aclk cycle after the release
+    axi_read(steer_address(3, 511, 1'b1), data, response);
+    if (response == OKAY && data !== steer_half(3 * 512 + 511, 1'b1))
+      fail($sformatf("steering read right after rst_n gave %h", data));
+    if (response != OKAY && response != SLVERR)
+      fail($sformatf("steering read right after rst_n answered %s", response_name(response)));
+    read_expect(ADDR_CTRL, 32'(case_ctrl));
+    wait_clk_domain_ready();
+    read_expect(ADDR_IRQ_STATUS, 32'h0);
+    read_expect(steer_address(3, 511, 1'b1), steer_half(3 * 512 + 511, 1'b1));
+
+    finish_case(REPLAY_RANGES * SAMPLES_PER_RANGE);
+    check_irq_status(5'h00, 5'h10);
+  endtask
+
+  // aresetn asserted in each cycle of one steering access
+  task automatic sweep_aresetn(input bit write, input int lane, input int word, input bit half);
+    logic [15:0] address;
+    logic [31:0] current;
+    logic [31:0] next;
+    logic [31:0] data;
+    int response;
+    longint started;
+    int length;
+    int answers [0:1];
+
+    address = steer_address(lane, word, half);
+    current = 32'h0BAD_0000;
+    write_register(address, current);
+
+    started = cycle;
+    if (write) write_register(address, current);
+    else read_expect(address, current);
+    length = int'(cycle - started) + 4;
+
+    answers[0] = 0;
+    answers[1] = 0;
+    for (int offset = 0; offset <= length; offset++) begin
+      next = current ^ (32'h0001_0001 << (offset % 16));
+      fork
+        begin
+          if (write) axi_write(address, next, response);
+          else axi_read(address, data, response);
+        end
+        begin
+          wait (axi_started);
+          #(offset * period_ns + 0.1 * period_ns + 0.3 * period_ns * real'($urandom_range(0, 100)) / 100.0);
+          assert_aresetn();
+          #(RESET_CYCLES * period_ns);
+          aresetn = 1'b1;
+        end
+      join
+      if (response != OKAY && response != ABORTED)
+        fail($sformatf("%s of %h with aresetn at offset %0d answered %s", access_name(write), address, offset,
+                       response_name(response)));
+      answers[response == OKAY ? 0 : 1]++;
+      read_register(address, data);
+      if (write) begin
+        if (data !== next && (response == OKAY || data !== current))
+          fail($sformatf("write of %h to %h with aresetn at offset %0d answered %s and left %h", next, address, offset,
+                         response_name(response), data));
+        current = data;
+      end
+      else if (response == OKAY && data !== current) begin
+        fail($sformatf("read of %h with aresetn at offset %0d gave %h, expected %h", address, offset, data, current));
+      end
+    end
+    $display("aresetn over a steering %s of %0d cycles: %0d OKAY, %0d cut", access_name(write), length - 4,
+             answers[0], answers[1]);
+    write_register(address, steer_half(lane * 512 + word, half));
+  endtask
+
+  // aresetn in traffic
+  // The snapshot that would start the next solves is held back until CTRL is restored, because a solve
+  // skipped while CTRL is at its reset value would change the weights. FORGET and LOADING of the case
+  // equal their reset values, so the updaters run on unchanged.
+  task automatic aresetn_in_traffic(input bit during_read);
+    logic [31:0] data;
+    int response;
+    int hold_at;
+
+    while (source_index % 32 < 12 || source_index % 32 > 16) @(posedge clk);
+    hold_at = (source_index / 32 + 1) * 32;
+    source_hold_at = hold_at;
+
+    fork
+      begin
+        if (during_read) axi_read(steer_address(2, 222, 1'b0), data, response);
+        else axi_write(ADDR_IRQ_EN, 32'h1F, response);
+      end
+      begin
+        wait (axi_started);
+        wait_cycles($urandom_range(1, 6));
+        pulse_aresetn();
+      end
+    join
+    if (response != OKAY && response != ABORTED)
+      fail($sformatf("access cut by aresetn answered %s", response_name(response)));
+    if (during_read && response == OKAY && data !== steer_half(2 * 512 + 222, 1'b0))
+      fail($sformatf("steering read cut by aresetn gave %h", data));
+
+    // First access right after the release, then the reset values
+    read_expect(ADDR_CTRL, 32'h0);
+    write_register(ADDR_CTRL, 32'(case_ctrl));
+    read_expect(ADDR_FORGET, 32'h4);
+    read_expect(ADDR_LOADING, 32'h3);
+    read_expect(ADDR_IRQ_EN, 32'h0);
+    check_irq(1'b0);
+    write_register(ADDR_IRQ_EN, 32'h1F);
+    read_expect(ADDR_CTRL, 32'(case_ctrl));
+    read_expect(ADDR_ID, ID_VALUE);
+    read_expect(ADDR_STATUS, 32'h0);
+    read_expect(steer_address(2, 222, 1'b0), steer_half(2 * 512 + 222, 1'b0));
+    wait_cycles(16);
+    source_hold_at = -1;
+  endtask
+
+  // Six range samples keep this run short.
+  task automatic run_reset_axi();
+    bring_up("top_workload");
+    if (case_forget != 4'd4 || case_loading != 3'd3)
+      fail("top_workload must use the reset values of FORGET and LOADING");
+    sweep_aresetn(1'b1, 0, 5, 1'b1);
+    sweep_aresetn(1'b0, 3, 400, 1'b0);
+    program_registers();
+
+    start_case(6 * BINS, 6 * SAMPLES_PER_RANGE);
+    wait_accepted(BINS + 40);
+    aresetn_in_traffic(1'b1);
+    wait_accepted(3 * BINS + 100);
+    aresetn_in_traffic(1'b0);
+    finish_case(6 * SAMPLES_PER_RANGE);
+  endtask
+
+  // Random traffic and register writes, leaving arbitrary state in every unit
+  int touched_lines [0:15];
+
+  task automatic random_activity(input int accesses);
+    logic [31:0] data;
+    int response;
+    int line;
+    @(posedge clk);
+    source_random = 1'b1;
+    sink_check = 1'b0;
+    sink_stalls = 1'b1;
+    source_index = 0;
+    source_end = 1 << 30;
+    for (int i = 0; i < accesses; i++) begin
+      case ($urandom_range(0, 7))
+        0: axi_write(ADDR_CTRL, $urandom, response);
+        1: axi_write(ADDR_FORGET, $urandom, response);
+        2: axi_write(ADDR_LOADING, $urandom, response);
+        3: axi_write(ADDR_IRQ_EN, $urandom, response);
+        4: begin
+          line = touched_lines[$urandom_range(0, 15)];
+          axi_write(steer_address(line / 512, line % 512, 1'($urandom)), $urandom, response);
+        end
+        5: axi_write(ADDR_IRQ_STATUS, $urandom, response);
+        6: axi_read(steer_address($urandom_range(0, 3), $urandom_range(0, 511), 1'($urandom)), data, response);
+        default: axi_read(ADDR_IRQ_STATUS, data, response);
+      endcase
+      wait_cycles($urandom_range(0, 20));
+    end
+  endtask
+
+  task automatic run_reset_both();
+    bit rst_n_first;
+    int lead;
+    realtime asserted;
+
+    bring_up("top_workload");
+    for (int i = 0; i < 16; i++) touched_lines[i] = $urandom_range(0, STEER_LINES - 1);
+
+    // Both together
+    random_activity(150);
+    @(posedge clk);
+    #(random_phase());
+    rst_n = 1'b0;
+    assert_aresetn();
+    #(RESET_CYCLES * period_ns);
+    rst_n = 1'b1;
+    aresetn = 1'b1;
+
+    // Overlapping, in a random order
+    random_activity(80);
+    rst_n_first = 1'($urandom);
+    lead = $urandom_range(1, 12);
+    @(posedge clk);
+    #(random_phase());
+    asserted = $realtime;
+    if (rst_n_first) rst_n = 1'b0;
+    else assert_aresetn();
+    #(lead * period_ns);
+    if (rst_n_first) assert_aresetn();
+    else rst_n = 1'b0;
+    @(posedge clk);
+    restart_traffic(0, 0);
+    sink_stalls = 1'b0;
+    #(asserted + RESET_CYCLES * period_ns - $realtime);
+    if (rst_n_first) rst_n = 1'b1;
+    else aresetn = 1'b1;
+    #(lead * period_ns);
+    if (rst_n_first) aresetn = 1'b1;
+    else rst_n = 1'b1;
+
+    // Full replay
+    wait_clk_domain_ready();
+    read_expect(ADDR_CTRL, 32'h0);
+    read_expect(ADDR_IRQ_STATUS, 32'h0);
+    for (int i = 0; i < 16; i++)
+      for (int half = 0; half < 2; half++)
+        write_register(steer_address(touched_lines[i] / 512, touched_lines[i] % 512, half[0]),
+                       steer_half(touched_lines[i], half[0]));
+    program_registers();
+    start_case(snapshot_count, sample_count);
+    finish_case(sample_count);
+    check_irq_status(case_irq_status);
+  endtask
+
+  // Steering read back while traffic and solving run
+  // Lanes take turns so that every lane is read while the traffic runs.
+  bit reads_done = 1'b0;
+
+  task automatic run_axi_vs_solver();
+    int line;
+    bit half;
+    bring_up("top_workload");
+    start_case(snapshot_count, sample_count);
+    fork
+      begin
+        for (int i = 0; i < 2 * STEER_LINES; i++) begin
+          line = (i % 4) * 512 + (i / 4) % 512;
+          half = i >= STEER_LINES;
+          if (i % 16 == 5) write_register(steer_address(line / 512, line % 512, half), steer_half(line, half));
+          read_expect(steer_address(line / 512, line % 512, half), steer_half(line, half));
+        end
+        reads_done = 1'b1;
+      end
+    join_none
+    wait_samples(sample_count / 2);
+    if (reads_done) fail("steering reads ended before half of the traffic");
+    finish_case(sample_count);
+    wait (reads_done);
+    check_irq_status(case_irq_status);
+  endtask
+
+  // Run selection
+  string test_name = "workload";
+  int seed = 1;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    for (int i = 0; i < 16; i++) first_sample_cycle[i] = 0;
+
+    case (test_name)
+      "workload":      run_workload();
+      "gap":           run_gap();
+      "dma_stall":     run_dma_stall();
+      "illcond":       run_illcond();
+      "regs":          run_regs();
+      "framing":       run_framing();
+      "reset_clk":     run_reset_clk();
+      "reset_axi":     run_reset_axi();
+      "reset_both":    run_reset_both();
+      "axi_vs_solver": run_axi_vs_solver();
+      default:         fail({"unknown test ", test_name});
+    endcase
+
+    $display("top run %s done at cycle %0d", test_name, cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
