@@ -1,0 +1,124 @@
+# Flat timing of the top with its hardened lanes, for sta: one corner and mode a run
+
+proc setting {name fallback} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $fallback
+}
+
+proc give_up {message} {
+    puts "FLAT FAIL: $message"
+    exit 1
+}
+
+# Corner and mode
+set corner [setting FLAT_CORNER ""]
+set mode [setting FLAT_MODE ""]
+switch -- $corner {
+    slow {
+        set judged max
+        set stdcell_corner slow_1p08V_125C
+        set sram_corner slow_1p08V_125C
+    }
+    fast {
+        set judged min
+        set stdcell_corner fast_1p32V_m40C
+        set sram_corner fast_1p32V_m55C
+    }
+    default { give_up "FLAT_CORNER must be slow or fast, not '$corner'" }
+}
+if {$mode ni {func shift}} {
+    give_up "FLAT_MODE must be func or shift, not '$mode'"
+}
+
+# Inputs
+set top [setting FLAT_TOP arf_top]
+set block [setting FLAT_BLOCK arf_lane]
+set instances [setting FLAT_INSTANCES {u_lane0 u_lane1 u_lane2 u_lane3}]
+set top_netlist [setting FLAT_TOP_NETLIST build/arf_top/6_final.v]
+set top_spef [setting FLAT_TOP_SPEF build/arf_top/6_final.spef]
+set block_netlist [setting FLAT_BLOCK_NETLIST build/arf_lane/6_final.v]
+set block_spef [setting FLAT_BLOCK_SPEF build/arf_lane/6_final.spef]
+set sdc [setting FLAT_SDC flow/top/$top.$mode.sdc]
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set liberty [setting FLAT_LIBERTY [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$stdcell_corner.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_corner.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$sram_corner.lib]]
+foreach file [list {*}$liberty $top_netlist $top_spef $block_netlist $block_spef $sdc] {
+    if {![file readable $file]} {
+        give_up "cannot read $file"
+    }
+}
+puts "flat timing of $top at $corner/$mode: $top_netlist, $block_netlist into [join $instances {, }]"
+
+# Libraries and netlists
+# Only the kit's Liberty is read. A Liberty view of the block would turn each
+# lane into a black box and hide its inner paths.
+foreach file $liberty {
+    read_liberty $file
+}
+read_verilog $top_netlist
+read_verilog $block_netlist
+if {![link_design $top]} {
+    give_up "$top does not link"
+}
+
+# Lanes must be netlists
+foreach instance $instances {
+    set cell [get_cells -quiet $instance]
+    if {$cell eq ""} {
+        give_up "no instance $instance in $top"
+    }
+    if {[get_property $cell ref_name] ne $block || ![get_property $cell is_hierarchical]} {
+        give_up "$instance is not a linked netlist of $block"
+    }
+}
+foreach cell [get_cells -hierarchical *] {
+    if {![get_property $cell is_hierarchical] && [get_property $cell liberty_cell] eq ""} {
+        give_up "[get_full_name $cell] ([get_property $cell ref_name]) has no Liberty cell"
+    }
+}
+
+# Parasitics
+read_spef $top_spef
+foreach instance $instances {
+    read_spef -path $instance $block_spef
+}
+
+# Constraints
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# Every driver must be annotated, since a SPEF that misses its netlist is
+# otherwise read with warnings only and leaves wire delays out.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    give_up "no parasitic annotation report"
+}
+if {$unannotated > 0} {
+    puts $annotation
+    give_up "$unannotated drivers have no parasitics"
+}
+
+# Worst paths
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap} -digits 3
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap} -digits 3
+report_tns -digits 3
+
+# Verdict
+set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+puts [format "worst setup slack %.3f ns, worst hold slack %.3f ns" $setup $hold]
+set slack [expr {$judged eq "max" ? $setup : $hold}]
+set check [expr {$judged eq "max" ? "setup" : "hold"}]
+# An analysis without constrained paths reports a huge slack.
+if {$slack > 1e6} {
+    give_up "no constrained $check path at $corner/$mode"
+}
+if {$slack < 0} {
+    give_up [format "%s slack %.3f ns at %s/%s" $check $slack $corner $mode]
+}
+puts [format "FLAT PASS: %s slack %.3f ns at %s/%s" $check $slack $corner $mode]
+exit 0
