@@ -144,6 +144,8 @@ module arf_solver #(
     logic        [2:0]  cov_word_index;
     logic        [63:0] cov_word;
     logic signed [31:0] raw_diagonal [4];
+    logic        [63:0] low_pair;
+    logic        [63:0] high_pair;
     logic signed [31:0] peak;
     logic signed [31:0] peak_low;
     logic signed [31:0] peak_high;
@@ -208,15 +210,18 @@ module arf_solver #(
     );
 
     always_ff @(posedge low_pair_clk) begin
-        raw_diagonal[0] <= cov_word[31:0];
-        raw_diagonal[1] <= cov_word[63:32];
+        low_pair <= cov_word;
     end
 
     always_ff @(posedge high_pair_clk) begin
-        raw_diagonal[2] <= cov_word[31:0];
-        raw_diagonal[3] <= cov_word[63:32];
+        high_pair <= cov_word;
         peak <= (peak_low > peak_high) ? peak_low : peak_high;
     end
+
+    assign raw_diagonal[0] = low_pair[31:0];
+    assign raw_diagonal[1] = low_pair[63:32];
+    assign raw_diagonal[2] = high_pair[31:0];
+    assign raw_diagonal[3] = high_pair[63:32];
 
     // shift and loading
     function automatic logic [4:0] leading_zeros(input logic [31:0] value);

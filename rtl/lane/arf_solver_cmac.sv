@@ -1,9 +1,9 @@
 // Complex multiply-accumulate unit of the solver, built on two real 24x24
 // multipliers that feed the real and the imaginary accumulator. A complex
 // product takes two issue cycles and a real-scaled product or a dot term one.
-// Each multiply is split into two 24x12 halves that are summed a stage later,
-// and the last term of an operation is rounded and saturated after the
-// accumulator, so a dependent operation can issue five cycles after it.
+// Each multiply is split into two 24x12 halves that the accumulator adds, and
+// the last term of an operation is rounded and saturated after the
+// accumulator, so a dependent operation can issue four cycles after it.
 module arf_solver_cmac (
     input  logic               clk,
     input  logic               rst_n,
@@ -27,7 +27,7 @@ module arf_solver_cmac (
     input  logic        [2:0]  dest_group,
     input  logic        [3:0]  dest_index,
 
-    // accumulator start value, read in the accumulate stage
+    // accumulator start value, read in the partial product stage
     output logic        [2:0]  acc_init_group,
     output logic        [3:0]  acc_init_index,
     input  logic signed [23:0] init_re,
@@ -96,6 +96,8 @@ module arf_solver_cmac (
     logic signed [35:0] partial_high0;
     logic signed [36:0] partial_low1;
     logic signed [35:0] partial_high1;
+    logic signed [23:0] partial_init_re;
+    logic signed [23:0] partial_init_im;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -117,89 +119,75 @@ module arf_solver_cmac (
         partial_high0 <= operand_left0 * $signed(operand_right0[23:12]);
         partial_low1 <= operand_left1 * $signed({1'b0, operand_right1[11:0]});
         partial_high1 <= operand_left1 * $signed(operand_right1[23:12]);
+        partial_init_re <= init_re;
+        partial_init_im <= init_im;
         partial_control <= operand_control;
     end
 
-    // product stage
-    logic               product_valid;
-    logic               product_clk;
-    control_t           product_control;
-    logic signed [47:0] product0;
-    logic signed [47:0] product1;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            product_valid <= 1'b0;
-        end else begin
-            product_valid <= partial_valid && !clear;
-        end
-    end
-
-    arf_clock_gate u_product_gate (
-        .clk        (clk),
-        .enable     (partial_valid),
-        .test_enable(test_mode),
-        .gated_clk  (product_clk)
-    );
-
-    always_ff @(posedge product_clk) begin
-        product0 <= (48'(partial_high0) <<< 12) + 48'(partial_low0);
-        product1 <= (48'(partial_high1) <<< 12) + 48'(partial_low1);
-        product_control <= partial_control;
-    end
-
     // accumulate stage
-    // The rounding constant goes into the start value. A dot product keeps its
-    // second half in the imaginary accumulator and adds the two at the end.
+    // The two partial products of a multiply, the start value and the rounding
+    // constant meet in one carry-save sum, so there is no separate product
+    // stage. A negated product enters as the complement of both partials plus
+    // two, and a dot product adds both multipliers into the real accumulator.
     logic               acc_last;
     logic               acc_clk;
     control_t           acc_control;
     logic signed [55:0] acc_re;
     logic signed [55:0] acc_im;
-    logic signed [55:0] start_re;
-    logic signed [55:0] start_im;
+    logic signed [55:0] base_re;
+    logic signed [55:0] base_im;
     logic signed [55:0] round_bit;
-    logic signed [55:0] addend_re;
-    logic signed [55:0] addend_im;
+    logic signed [55:0] high0;
+    logic signed [55:0] low0;
+    logic signed [55:0] high1;
+    logic signed [55:0] low1;
+    logic signed [55:0] cross_high;
+    logic signed [55:0] cross_low;
+    logic        [2:0]  carry_re;
+    logic        [1:0]  carry_im;
 
-    assign acc_init_group = product_control.init_group;
-    assign acc_init_index = product_control.init_index;
+    assign acc_init_group = operand_control.init_group;
+    assign acc_init_index = operand_control.init_index;
 
-    assign round_bit = product_control.weight ? 56'sd524288 : 56'sd131072;
-    assign start_re = (56'(init_re) <<< 18) + round_bit;
-    assign start_im = product_control.dot ? 56'sd0 : (56'(init_im) <<< 18) + round_bit;
+    assign round_bit = !partial_control.first ? 56'sd0 : partial_control.weight ? 56'sd524288 : 56'sd131072;
+    assign base_re = partial_control.first ? 56'(partial_init_re) <<< 18 : acc_re;
+    assign base_im = partial_control.first ? 56'(partial_init_im) <<< 18 : acc_im;
 
-    assign addend_re = product_control.negate0 ? -56'(product0) : 56'(product0);
-    assign addend_im = product_control.negate1 ? -56'(product1) : 56'(product1);
+    assign high0 = (56'(partial_high0) <<< 12) ^ {56{partial_control.negate0}};
+    assign low0 = 56'(partial_low0) ^ {56{partial_control.negate0}};
+    assign high1 = (56'(partial_high1) <<< 12) ^ {56{partial_control.negate1}};
+    assign low1 = 56'(partial_low1) ^ {56{partial_control.negate1}};
+    assign cross_high = partial_control.dot ? high1 : 56'sd0;
+    assign cross_low = partial_control.dot ? low1 : 56'sd0;
+    assign carry_re = {1'b0, partial_control.negate0, 1'b0} + {1'b0, partial_control.dot && partial_control.negate1, 1'b0};
+    assign carry_im = {partial_control.negate1, 1'b0};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             acc_last <= 1'b0;
         end else begin
-            acc_last <= product_valid && product_control.last && !clear;
+            acc_last <= partial_valid && partial_control.last && !clear;
         end
     end
 
     arf_clock_gate u_acc_gate (
         .clk        (clk),
-        .enable     (product_valid),
+        .enable     (partial_valid),
         .test_enable(test_mode),
         .gated_clk  (acc_clk)
     );
 
     always_ff @(posedge acc_clk) begin
-        acc_re <= (product_control.first ? start_re : acc_re) + addend_re;
-        acc_im <= (product_control.first ? start_im : acc_im) + addend_im;
-        acc_control <= product_control;
+        acc_re <= base_re + round_bit + high0 + low0 + cross_high + cross_low + 56'(carry_re);
+        acc_im <= base_im + round_bit + high1 + low1 + 56'(carry_im);
+        acc_control <= partial_control;
     end
 
     // round and saturate
-    logic signed [55:0] total_re;
     logic signed [37:0] rounded_re;
     logic signed [37:0] rounded_im;
 
-    assign total_re = acc_control.dot ? acc_re + acc_im : acc_re;
-    assign rounded_re = acc_control.weight ? 38'(total_re >>> 20) : 38'(total_re >>> 18);
+    assign rounded_re = acc_control.weight ? 38'(acc_re >>> 20) : 38'(acc_re >>> 18);
     assign rounded_im = acc_control.weight ? 38'(acc_im >>> 20) : 38'(acc_im >>> 18);
 
     function automatic logic signed [23:0] saturate(input logic signed [37:0] value, input logic narrow);
