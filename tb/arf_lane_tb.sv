@@ -23,7 +23,7 @@ module arf_lane_tb;
   end
 
   // Device under test
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic in_valid = 1'b0;
   logic in_ready;
   logic [95:0] in_data = '0;
@@ -515,6 +515,10 @@ module arf_lane_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+
+    // rst_n falls after time zero so that asynchronous resets act before the first clock edge from any start state.
+    #1;
+    rst_n = 1'b0;
 
     case (test_name)
       "basic":       run_plain("lane_basic", 1'b0);

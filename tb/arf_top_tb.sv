@@ -45,8 +45,8 @@ module arf_top_tb;
   end
 
   // Device under test
-  logic rst_n = 1'b0;
-  logic aresetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic aresetn = 1'b1;
   logic [95:0] snap_data = '0;
   logic snap_first = 1'b0;
   logic snap_valid = 1'b0;
@@ -1133,6 +1133,11 @@ module arf_top_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     for (int i = 0; i < 16; i++) first_sample_cycle[i] = 0;
+
+    // Both resets fall after time zero so that asynchronous resets act before the first clock edge from any start state.
+    #1;
+    rst_n = 1'b0;
+    assert_aresetn();
 
     case (test_name)
       "workload":      run_workload();

@@ -284,9 +284,19 @@ module arf_lane #(
     end
 
     // solver starts at least 256 cycles apart and only when idle
-    for (genvar lag = 1; lag < 256; lag++) begin : g_start_spacing
-        start_spacing: assert property (@(posedge clk) !lane_rst_n || !solver_start || !$past(solver_start, lag));
+    logic [8:0] start_age;
+
+    always_ff @(posedge clk or negedge lane_rst_n) begin
+        if (!lane_rst_n) begin
+            start_age <= 9'd256;
+        end else if (solver_start) begin
+            start_age <= 9'd1;
+        end else if (start_age != 9'd256) begin
+            start_age <= start_age + 9'd1;
+        end
     end
+
+    start_spacing: assert property (@(posedge clk) !lane_rst_n || !solver_start || start_age == 9'd256);
 
     start_when_idle: assert property (@(posedge clk) !lane_rst_n || !launch_request || !solver_busy);
 

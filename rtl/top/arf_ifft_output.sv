@@ -44,9 +44,11 @@ module arf_ifft_output (
     // clock gates
     assign spare_load = push && !(advance && !spare_valid);
 
+    // The head also clocks in reset, so the port clears on a clock edge even
+    // when the asynchronous clear arrived before any edge of the reset.
     arf_clock_gate u_head_gate (
         .clk        (clk),
-        .enable     (advance),
+        .enable     (advance || !rst_n),
         .test_enable(test_mode),
         .gated_clk  (head_clk)
     );
