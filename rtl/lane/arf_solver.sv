@@ -162,6 +162,11 @@ module arf_solver #(
     logic signed [23:0] second_scaled;
     logic               off_diagonal;
     logic               diagonal_write;
+    logic               normalize_enable;
+    logic               upper_pending;
+    logic        [2:0]  upper_slot;
+    logic               diagonal_pending;
+    logic        [1:0]  pending_pair;
     logic signed [62:0] peak_shifted;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -269,23 +274,51 @@ module arf_solver #(
 
     // normalization
     // The off-diagonal words take the two normalizers as they return, and the
-    // diagonal pairs use the cycles in between.
+    // diagonal pairs use the cycles in between. Each normalizer registers its
+    // result, and the destination controls are delayed by the same cycle.
     assign off_diagonal = cov_word_valid && (cov_word_index >= 3'd2);
     assign diagonal_write = delta_valid && (diagonal_pair != 2'd2) && !off_diagonal;
+    assign normalize_enable = off_diagonal || diagonal_write;
     assign first_value = off_diagonal ? $signed(cov_word[31:0]) : raw_diagonal[{diagonal_pair[0], 1'b0}];
     assign second_value = off_diagonal ? $signed(cov_word[63:32]) : raw_diagonal[{diagonal_pair[0], 1'b1}];
 
     arf_solver_normalize u_normalize_first (
-        .value (first_value),
-        .shift (shift),
-        .result(first_scaled)
+        .clk      (clk),
+        .test_mode(test_mode),
+        .enable   (normalize_enable),
+        .value    (first_value),
+        .shift    (shift),
+        .result   (first_scaled)
     );
 
     arf_solver_normalize u_normalize_second (
-        .value (second_value),
-        .shift (shift),
-        .result(second_scaled)
+        .clk      (clk),
+        .test_mode(test_mode),
+        .enable   (normalize_enable),
+        .value    (second_value),
+        .shift    (shift),
+        .result   (second_scaled)
     );
+
+    // destination controls
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            upper_pending <= 1'b0;
+            upper_slot <= 3'd0;
+            diagonal_pending <= 1'b0;
+            pending_pair <= 2'd0;
+        end else if (start) begin
+            upper_pending <= 1'b0;
+            upper_slot <= 3'd0;
+            diagonal_pending <= 1'b0;
+            pending_pair <= 2'd0;
+        end else begin
+            upper_pending <= off_diagonal;
+            upper_slot <= cov_word_index - 3'd2;
+            diagonal_pending <= diagonal_write;
+            pending_pair <= diagonal_pair;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -345,6 +378,7 @@ module arf_solver #(
     end
 
     assign loaded = (diagonal_pair == 2'd2) && (cov_return == 4'd8) && !cov_word_valid
+                 && !upper_pending && !diagonal_pending
                  && (steer_return == 4'd8) && !steer_word_valid;
 
     // term issue
@@ -550,7 +584,6 @@ module arf_solver #(
     // register writes
     // Every entry has its own clock gate, so an entry holds without a load
     // mux and only the entries that take a value see the clock.
-    logic [2:0]  upper_slot;
     logic [15:0] forward_write;
     logic [15:0] scaled_write;
     logic [5:0]  lower_write;
@@ -559,8 +592,6 @@ module arf_solver #(
     logic [3:0]  norm_write;
     logic [3:0]  pivot_finish;
     logic [3:0]  norm_finish;
-
-    assign upper_slot = cov_word_index - 3'd2;
 
     always_comb begin
         lower_write = '0;
@@ -600,7 +631,7 @@ module arf_solver #(
         logic signed [23:0] upper_held_re;
         logic signed [23:0] upper_held_im;
 
-        assign upper_load = off_diagonal && (upper_slot == 3'(slot));
+        assign upper_load = upper_pending && (upper_slot == 3'(slot));
 
         arf_clock_gate u_lower_gate (
             .clk        (clk),
@@ -690,8 +721,8 @@ module arf_solver #(
         logic signed [23:0] pivot_held;
         logic signed [23:0] norm_held;
 
-        assign diagonal_load = diagonal_write && (diagonal_pair[0] == 1'(slot / 2));
-        assign pivot_load = (slot == 0) && diagonal_write && (diagonal_pair == 2'd0);
+        assign diagonal_load = diagonal_pending && (pending_pair[0] == 1'(slot / 2));
+        assign pivot_load = (slot == 0) && diagonal_pending && (pending_pair == 2'd0);
         assign diagonal_value = ((slot % 2) == 0) ? first_scaled + delta : second_scaled + delta;
 
         arf_clock_gate u_diagonal_gate (
@@ -763,14 +794,14 @@ module arf_solver #(
             norm_pending <= '0;
             weights_done <= 5'd0;
         end else begin
-            if (off_diagonal) begin
-                upper_ready[cov_word_index - 3'd2] <= 1'b1;
+            if (upper_pending) begin
+                upper_ready[upper_slot] <= 1'b1;
             end
             if (steer_word_valid) begin
                 forward_ready[{steer_word_index, 1'b0}] <= 1'b1;
                 forward_ready[{steer_word_index, 1'b1}] <= 1'b1;
             end
-            if (diagonal_write && diagonal_pair == 2'd0) begin
+            if (diagonal_pending && pending_pair == 2'd0) begin
                 pivot_pending[0] <= 1'b1;
             end
 
