@@ -368,19 +368,25 @@ module arf_lane_tb;
     finish_case(snapshot_count, 1'b1);
   endtask
 
+  // Resets at random phases of the slot and of the solves, each followed by a checked replay
+  localparam int MID_RESETS = 8;
+
   task automatic run_reset_mid();
     int reset_at;
 
     bring_up("lane_basic");
     start_case(snapshot_count);
-    reset_at = $urandom_range(snapshot_count / 4, snapshot_count * 3 / 4);
-    wait_accepted(reset_at);
-    wait_cycles($urandom_range(0, 31));
-    pulse_reset(snapshot_count);
+    for (int i = 0; i < MID_RESETS; i++) begin
+      reset_at = $urandom_range(2 * 64 + 2, 5 * 64);
+      wait_accepted(reset_at);
+      wait_cycles($urandom_range(0, 8 * 32 - 1));
+      pulse_reset(snapshot_count);
 
-    // Outputs taken before the reset have been checked, so the case starts over.
-    if (faults_before_reset > faults_expected)
-      fail($sformatf("%0d evt_fault pulses before the reset, expected at most %0d", faults_before_reset, faults_expected));
+      // Outputs taken before the reset have been checked, so the case starts over.
+      if (faults_before_reset > faults_expected)
+        fail($sformatf("%0d evt_fault pulses before reset %0d, expected at most %0d", faults_before_reset, i,
+                       faults_expected));
+    end
     finish_case(snapshot_count, 1'b1);
   endtask
 

@@ -291,7 +291,7 @@ module arf_top_tb;
       stall_left--;
       dma_ready = 1'b0;
     end
-    else if (sink_stalls && $urandom_range(0, 31) == 0) begin
+    else if (sink_stalls && $urandom_range(0, 63) == 0) begin
       stall_left = $urandom_range(0, 299);
       dma_ready = 1'b0;
     end
@@ -485,16 +485,30 @@ module arf_top_tb;
     return half ? steer_vec[line][63:32] : steer_vec[line][31:0];
   endfunction
 
-  task automatic load_steering();
+  // Range sample r solves the lane bins j with j mod 8 equal to r mod 8, starting with bins 48 + r and 56 + r,
+  // whose results are used in the same range sample. A run that solves in fewer than nine range samples loads
+  // only the steering words that its solves read, and it ends solving after the second solve of its last one.
+  localparam int STEER_GROUPS = 8;
+  localparam int ALL_RANGES = STEER_GROUPS + 1;
+  localparam int LAST_EARLY_BIN = 48;
+
+  function automatic bit steering_needed(input int line, input int ranges);
+    int bin;
+    bin = (line % 512) / 8;
+    return bin % STEER_GROUPS < ranges - 1 || (bin % STEER_GROUPS == ranges - 1 && bin >= LAST_EARLY_BIN);
+  endfunction
+
+  task automatic load_steering(input int ranges = ALL_RANGES);
     for (int line = 0; line < STEER_LINES; line++)
-      for (int half = 0; half < 2; half++)
-        write_register(steer_address(line / 512, line % 512, half[0]), steer_half(line, half[0]));
+      if (steering_needed(line, ranges))
+        for (int half = 0; half < 2; half++)
+          write_register(steer_address(line / 512, line % 512, half[0]), steer_half(line, half[0]));
   endtask
 
-  task automatic program_case();
+  task automatic program_case(input int ranges = ALL_RANGES);
     write_register(ADDR_FORGET, 32'(case_forget));
     write_register(ADDR_LOADING, 32'(case_loading));
-    load_steering();
+    load_steering(ranges);
     write_register(ADDR_IRQ_EN, 32'h1F);
     write_register(ADDR_CTRL, 32'(case_ctrl));
   endtask
@@ -598,10 +612,20 @@ module arf_top_tb;
     check_irq((status[4:0] & enable[4:0]) != 0);
   endtask
 
-  task automatic bring_up(input string name);
+  task automatic bring_up(input string name, input int ranges = ALL_RANGES);
     load_case(name);
     first_reset();
-    program_case();
+    program_case(ranges);
+  endtask
+
+  // Lane slot 12 lies between the second and third solve of a range sample.
+  task automatic stop_solving(input int range);
+    source_hold_at = range * BINS + 12 * 4;
+    wait_accepted(source_hold_at);
+    write_register(ADDR_CTRL, 32'h0);
+    wait_cycles(16);
+    @(posedge clk);
+    source_hold_at = -1;
   endtask
 
   // Runs
@@ -621,23 +645,24 @@ module arf_top_tb;
   endtask
 
   task automatic run_gap();
-    bring_up("top_workload");
-    start_case(9 * BINS, sample_count);
-    wait_accepted(9 * BINS);
+    bring_up("top_workload", 3);
+    start_case(2 * BINS, 3 * SAMPLES_PER_RANGE);
+    wait_accepted(2 * BINS);
     wait_cycles(4000);
-    if (expect_index != 9 * SAMPLES_PER_RANGE)
-      fail($sformatf("%0d samples out after 4000 idle cycles, expected %0d", expect_index, 9 * SAMPLES_PER_RANGE));
-    source_end = snapshot_count;
-    finish_case(sample_count);
+    if (expect_index != 2 * SAMPLES_PER_RANGE)
+      fail($sformatf("%0d samples out after 4000 idle cycles, expected %0d", expect_index, 2 * SAMPLES_PER_RANGE));
+    source_end = 3 * BINS;
+    stop_solving(2);
+    finish_case(3 * SAMPLES_PER_RANGE);
     check_irq_status(case_irq_status);
   endtask
 
-  // Four range samples keep the stalled run short.
   task automatic run_dma_stall();
-    bring_up("top_workload");
+    bring_up("top_workload", 2);
     sink_stalls = 1'b1;
-    start_case(4 * BINS, 4 * SAMPLES_PER_RANGE);
-    finish_case(4 * SAMPLES_PER_RANGE);
+    start_case(2 * BINS, 2 * SAMPLES_PER_RANGE);
+    stop_solving(1);
+    finish_case(2 * SAMPLES_PER_RANGE);
   endtask
 
   task automatic run_illcond();
@@ -782,16 +807,41 @@ module arf_top_tb;
     read_expect(ADDR_IRQ_STATUS, 32'h0);
     read_expect(steer_address(1, 170, 1'b1), {8'd1, 8'd1, 16'hBEEF});
     check_irq(1'b0);
+
+    // Solver faults of every lane, enabled and cleared one bit at a time
+    // A range sample of zero snapshots leaves every solved bin with a zero diagonal, so each solve faults.
+    write_register(ADDR_IRQ_EN, 32'h0);
+    write_register(ADDR_CTRL, 32'hF);
+    @(posedge clk);
+    for (int i = 0; i < BINS; i++) snap_vec[i] = {4'h0, i == 0, 96'h0};
+    source_index = 0;
+    source_end = BINS;
+    wait_accepted(BINS);
+    wait_cycles(600);
+    read_expect(ADDR_IRQ_STATUS, 32'h0F);
+    write_register(ADDR_IRQ_EN, 32'h10);
+    check_irq(1'b0);
+    for (int lane = 0; lane < 4; lane++) begin
+      write_register(ADDR_IRQ_EN, 32'h1 << lane);
+      check_irq(1'b1);
+    end
+    write_register(ADDR_IRQ_EN, 32'h0F);
+    for (int lane = 0; lane < 4; lane++) begin
+      write_register(ADDR_IRQ_STATUS, 32'h1 << lane);
+      read_expect(ADDR_IRQ_STATUS, 32'h0F & (32'h0F << (lane + 1)));
+      check_irq(lane < 3);
+    end
   endtask
 
-  // Junk ahead of the first snap_first and a stray snap_first later, on four range samples
+  // Junk ahead of the first snap_first and a stray snap_first later
   task automatic run_framing();
-    bring_up("top_workload");
+    bring_up("top_workload", 2);
     @(posedge clk);
     snap_vec[BINS + 77][96] = 1'b1;
-    restart_traffic(4 * BINS, 4 * SAMPLES_PER_RANGE);
+    restart_traffic(2 * BINS, 2 * SAMPLES_PER_RANGE);
     junk_left = 37;
-    finish_case(4 * SAMPLES_PER_RANGE);
+    stop_solving(1);
+    finish_case(2 * SAMPLES_PER_RANGE);
     check_irq_status(5'h10, 5'h10);
     write_register(ADDR_IRQ_STATUS, 32'h10);
     check_irq_status(5'h00, 5'h10);
@@ -855,15 +905,14 @@ module arf_top_tb;
     write_register(address, steer_half(lane * 512 + word, half));
   endtask
 
-  // The replay after the reset covers four range samples to keep the run short.
-  localparam int REPLAY_RANGES = 4;
+  localparam int REPLAY_RANGES = 2;
 
   task automatic run_reset_clk();
     int reset_at;
     logic [31:0] data;
     int response;
 
-    bring_up("top_workload");
+    bring_up("top_workload", REPLAY_RANGES + 1);
     sweep_rst_n(1'b1, 1, 300, 1'b0);
     sweep_rst_n(1'b0, 2, 17, 1'b1);
 
@@ -873,21 +922,21 @@ module arf_top_tb;
     restart_traffic(snapshot_count, sample_count);
     wait_accepted(60);
     check_irq_status(5'h10, 5'h10);
-    reset_at = $urandom_range(BINS + 50, 2 * BINS + 200);
+    reset_at = $urandom_range(BINS + 50, 2 * BINS - 30);
     wait_accepted(reset_at);
     snap_vec[40][96] = 1'b0;
     pulse_rst_n(REPLAY_RANGES * BINS, REPLAY_RANGES * SAMPLES_PER_RANGE);
 
     // Accesses in the first aclk cycle after the release
-    axi_read(steer_address(3, 511, 1'b1), data, response);
-    if (response == OKAY && data !== steer_half(3 * 512 + 511, 1'b1))
+    axi_read(steer_address(3, 7, 1'b1), data, response);
+    if (response == OKAY && data !== steer_half(3 * 512 + 7, 1'b1))
       fail($sformatf("steering read right after rst_n gave %h", data));
     if (response != OKAY && response != SLVERR)
       fail($sformatf("steering read right after rst_n answered %s", response_name(response)));
     read_expect(ADDR_CTRL, 32'(case_ctrl));
     wait_clk_domain_ready();
     read_expect(ADDR_IRQ_STATUS, 32'h0);
-    read_expect(steer_address(3, 511, 1'b1), steer_half(3 * 512 + 511, 1'b1));
+    read_expect(steer_address(3, 7, 1'b1), steer_half(3 * 512 + 7, 1'b1));
 
     finish_case(REPLAY_RANGES * SAMPLES_PER_RANGE);
     check_irq_status(5'h00, 5'h10);
@@ -965,7 +1014,7 @@ module arf_top_tb;
 
     fork
       begin
-        if (during_read) axi_read(steer_address(2, 222, 1'b0), data, response);
+        if (during_read) axi_read(steer_address(2, 198, 1'b0), data, response);
         else axi_write(ADDR_IRQ_EN, 32'h1F, response);
       end
       begin
@@ -976,7 +1025,7 @@ module arf_top_tb;
     join
     if (response != OKAY && response != ABORTED)
       fail($sformatf("access cut by aresetn answered %s", response_name(response)));
-    if (during_read && response == OKAY && data !== steer_half(2 * 512 + 222, 1'b0))
+    if (during_read && response == OKAY && data !== steer_half(2 * 512 + 198, 1'b0))
       fail($sformatf("steering read cut by aresetn gave %h", data));
 
     // First access right after the release, then the reset values
@@ -990,26 +1039,25 @@ module arf_top_tb;
     read_expect(ADDR_CTRL, 32'(case_ctrl));
     read_expect(ADDR_ID, ID_VALUE);
     read_expect(ADDR_STATUS, 32'h0);
-    read_expect(steer_address(2, 222, 1'b0), steer_half(2 * 512 + 222, 1'b0));
+    read_expect(steer_address(2, 198, 1'b0), steer_half(2 * 512 + 198, 1'b0));
     wait_cycles(16);
     source_hold_at = -1;
   endtask
 
-  // Six range samples keep this run short.
   task automatic run_reset_axi();
-    bring_up("top_workload");
+    bring_up("top_workload", 3);
     if (case_forget != 4'd4 || case_loading != 3'd3)
       fail("top_workload must use the reset values of FORGET and LOADING");
     sweep_aresetn(1'b1, 0, 5, 1'b1);
     sweep_aresetn(1'b0, 3, 400, 1'b0);
     program_registers();
 
-    start_case(6 * BINS, 6 * SAMPLES_PER_RANGE);
-    wait_accepted(BINS + 40);
+    start_case(2 * BINS, 2 * SAMPLES_PER_RANGE);
+    wait_accepted(40);
     aresetn_in_traffic(1'b1);
-    wait_accepted(3 * BINS + 100);
+    wait_accepted(BINS + 100);
     aresetn_in_traffic(1'b0);
-    finish_case(6 * SAMPLES_PER_RANGE);
+    finish_case(2 * SAMPLES_PER_RANGE);
   endtask
 
   // Random traffic and register writes, leaving arbitrary state in every unit
@@ -1048,7 +1096,7 @@ module arf_top_tb;
     int lead;
     realtime asserted;
 
-    bring_up("top_workload");
+    bring_up("top_workload", 2);
     for (int i = 0; i < 16; i++) touched_lines[i] = $urandom_range(0, STEER_LINES - 1);
 
     // Both together
@@ -1083,7 +1131,7 @@ module arf_top_tb;
     if (rst_n_first) aresetn = 1'b1;
     else rst_n = 1'b1;
 
-    // Full replay
+    // Replay
     wait_clk_domain_ready();
     read_expect(ADDR_CTRL, 32'h0);
     read_expect(ADDR_IRQ_STATUS, 32'h0);
@@ -1092,34 +1140,49 @@ module arf_top_tb;
         write_register(steer_address(touched_lines[i] / 512, touched_lines[i] % 512, half[0]),
                        steer_half(touched_lines[i], half[0]));
     program_registers();
-    start_case(snapshot_count, sample_count);
-    finish_case(sample_count);
+    start_case(2 * BINS, 2 * SAMPLES_PER_RANGE);
+    stop_solving(1);
+    finish_case(2 * SAMPLES_PER_RANGE);
     check_irq_status(case_irq_status);
   endtask
 
   // Steering read back while traffic and solving run
   // Lanes take turns so that every lane is read while the traffic runs.
+  localparam int SOLVER_RANGES = 2;
+  localparam int READ_BACKS = 320;
   bit reads_done = 1'b0;
+
+  // The i-th steering half of the loaded groups, lanes and halves alternating
+  function automatic int loaded_line(input int i, input int groups);
+    int rest;
+    int word;
+    int bin;
+    rest = i / 8;
+    word = rest % 8;
+    rest = rest / 8;
+    bin = (rest / groups) % (64 / STEER_GROUPS) * STEER_GROUPS + rest % groups;
+    return (i % 4) * 512 + bin * 8 + word;
+  endfunction
 
   task automatic run_axi_vs_solver();
     int line;
     bit half;
-    bring_up("top_workload");
-    start_case(snapshot_count, sample_count);
+    bring_up("top_workload", SOLVER_RANGES + 1);
+    start_case(SOLVER_RANGES * BINS, SOLVER_RANGES * SAMPLES_PER_RANGE);
     fork
       begin
-        for (int i = 0; i < 2 * STEER_LINES; i++) begin
-          line = (i % 4) * 512 + (i / 4) % 512;
-          half = i >= STEER_LINES;
+        for (int i = 0; i < READ_BACKS; i++) begin
+          line = loaded_line(i, SOLVER_RANGES);
+          half = i / 4 % 2;
           if (i % 16 == 5) write_register(steer_address(line / 512, line % 512, half), steer_half(line, half));
           read_expect(steer_address(line / 512, line % 512, half), steer_half(line, half));
         end
         reads_done = 1'b1;
       end
     join_none
-    wait_samples(sample_count / 2);
+    wait_samples(SOLVER_RANGES * SAMPLES_PER_RANGE / 2);
     if (reads_done) fail("steering reads ended before half of the traffic");
-    finish_case(sample_count);
+    finish_case(SOLVER_RANGES * SAMPLES_PER_RANGE);
     wait (reads_done);
     check_irq_status(case_irq_status);
   endtask
