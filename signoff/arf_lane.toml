@@ -22,3 +22,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces flops with scan flops and stitches the chains after placement"
+
+# lane port budgets, half the period on each side of every lane port, from the top floorplan
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_2"
+load_ff = 20

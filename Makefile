@@ -1,0 +1,67 @@
+# Clydesdale-ARF build
+
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+include flow/common/orfs.mk
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+.PHONY: help
+help:
+	@echo "Lane: synth-lane floorplan-lane scan-lane pdn-lane place-lane check-floorplan-lane check-flow-lane"
+	@echo "CI:   ci-flow"
+
+# Lane
+LANE := build/arf_lane
+LANE_CONFIG := flow/lane/config.mk
+LANE_RTL ?= $(sort $(wildcard rtl/lane/*.sv)) $(addprefix rtl/common/,arf_clock_gate.sv arf_reset_sync.sv arf_sram_sp512x64.sv)
+lane_orfs = $(call orfs,arf_lane,$(LANE_CONFIG)) VERILOG_FILES="$(LANE_RTL)"
+lane_stage = $(lane_orfs) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
+
+.PHONY: synth-lane floorplan-lane scan-lane pdn-lane place-lane check-floorplan-lane check-flow-lane clean-lane
+
+synth-lane: $(LANE)/synth_stat.txt
+floorplan-lane: $(LANE)/2_floorplan.odb
+scan-lane: $(LANE)/2_scan.odb
+pdn-lane: $(LANE)/3_pdn.odb
+place-lane: $(LANE)/4_place.odb
+
+# Synthesis is rerun from scratch whenever the RTL, the settings or the clock change.
+$(LANE)/1_synth.odb: $(LANE_RTL) $(LANE_CONFIG) flow/common/orfs.mk flow/lane/arf_lane.func.sdc
+	$(lane_orfs) clean_synth
+	$(lane_orfs) synth
+	cp $(LANE)/1_2_yosys.v $(LANE)/1_synth.v
+
+$(LANE)/synth_stat.txt: $(LANE)/1_synth.odb flow/common/synth_stat.tcl
+	$(call lane_stage,flow/common/synth_stat.tcl,1_3_synth_stat)
+
+$(LANE)/2_floorplan.odb: $(LANE)/1_synth.odb flow/lane/floorplan.tcl flow/common/stage.tcl flow/common/tracks.tcl
+	$(call lane_stage,flow/lane/floorplan.tcl,2_floorplan)
+
+$(LANE)/2_scan.odb: $(LANE)/2_floorplan.odb flow/lane/scan.tcl flow/common/stage.tcl
+	$(call lane_stage,flow/lane/scan.tcl,2_scan)
+
+$(LANE)/3_pdn.odb: $(LANE)/2_scan.odb flow/lane/pdn.tcl flow/common/stage.tcl
+	$(call lane_stage,flow/lane/pdn.tcl,3_pdn)
+
+$(LANE)/4_place.odb: $(LANE)/3_pdn.odb flow/lane/place.tcl flow/common/stage.tcl flow/lane/arf_lane.func.sdc
+	$(call lane_stage,flow/lane/place.tcl,4_place)
+
+check-floorplan-lane: $(LANE)/4_place.odb
+	$(call lane_stage,flow/check/check_floorplan.tcl,check_floorplan)
+
+check-flow-lane: $(LANE)/4_place.odb
+	$(call lane_stage,flow/check/check_flow.tcl,check_flow_func) CHECK_SDC=flow/lane/arf_lane.func.sdc
+	$(call lane_stage,flow/check/check_flow.tcl,check_flow_shift) CHECK_SDC=flow/lane/arf_lane.shift.sdc
+
+clean-lane:
+	rm -rf $(LANE)
+
+# CI
+.PHONY: ci-flow
+ci-flow: check-flow-lane check-floorplan-lane
+
+-include flow/top/top.mk
+-include mk/verify.mk

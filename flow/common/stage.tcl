@@ -1,0 +1,111 @@
+# Shared steps of the physical flow
+
+proc read_corners {} {
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    foreach library $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $library
+    }
+  }
+}
+
+# An SDC object that matches nothing only draws a warning from the timer, and the
+# constraint is silently lost. We read the file with its output captured and fail
+# on any timer warning.
+proc read_constraints {sdc} {
+  utl::teeStringBegin
+  set failed [catch {read_sdc $sdc} message]
+  set output [utl::teeStringEnd]
+  if {$failed} {
+    error "$sdc: $message"
+  }
+  set warnings [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $output]
+  if {[llength $warnings]} {
+    error "$sdc does not read cleanly:\n[join $warnings \n]"
+  }
+}
+
+proc open_stage {odb {sdc ""}} {
+  read_corners
+  read_db $::env(RESULTS_DIR)/$odb
+  if {$sdc eq ""} {
+    set sdc $::env(SDC_FILE)
+  }
+  read_constraints $sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+proc save_stage {name} {
+  write_db $::env(RESULTS_DIR)/$name.odb
+}
+
+proc buffer_masters {} {
+  set names {}
+  foreach cell [get_lib_cells */*] {
+    if {[get_property $cell is_buffer]} {
+      lappend names [get_name $cell]
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# Cell count and area of a block, with buffers counted apart
+proc cell_summary {} {
+  set buffers [buffer_masters]
+  set summary [dict create cells 0 buffers 0 flops 0 macros 0 cell_area 0.0 macro_area 0.0]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      dict incr summary macros
+      dict set summary macro_area [expr {[dict get $summary macro_area] + $area}]
+      continue
+    }
+    if {[$master getName] in $buffers} {
+      dict incr summary buffers
+      continue
+    }
+    dict incr summary cells
+    dict set summary cell_area [expr {[dict get $summary cell_area] + $area}]
+    if {[$master isSequential]} {
+      dict incr summary flops
+    }
+  }
+  return $summary
+}
+
+# The one instance of a macro master inside a wrapper instance
+proc find_macro {master wrapper} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [regexp "(^|\[./\])$wrapper\[./\]" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one $master inside $wrapper, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Flip-flops that are not scan flops (clock gates and memories are not counted)
+proc plain_flops {} {
+  set found {}
+  foreach cell [all_registers -edge_triggered -cells] {
+    set master [get_property [get_property $cell liberty_cell] name]
+    if {![string match sg13g2_sdf* $master] && ![get_property [get_property $cell liberty_cell] is_memory]} {
+      lappend found "[get_full_name $cell] ($master)"
+    }
+  }
+  return $found
+}

@@ -1,0 +1,171 @@
+# arf_top floorplan
+
+source flow/common/stage.tcl
+open_stage 1_synth.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Tie cells and synthesis buffers
+foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
+  repair_tie_fanout [lindex [get_lib_pins */$tie] 0]
+}
+if {$::env(REMOVE_ABC_BUFFERS)} {
+  remove_buffers
+}
+
+# Die
+# Two lanes and the channel set the width. Two lanes, the spine and the north
+# strip set the height. Both are rounded to whole sites and rows, so the
+# lanes' mirrored copies stay on the track grid.
+set lane_master [$db findMaster arf_lane]
+set lane_width [microns [$lane_master getWidth]]
+set lane_height [microns [$lane_master getHeight]]
+set channel 40.0
+set spine_height 550.0
+set strip_height 60.0
+set site_width 0.48
+set row_height 3.78
+
+set east_lane_x [expr {$site_width * floor(($lane_width + $channel) / $site_width)}]
+set upper_lane_y [expr {$row_height * ceil(($lane_height + $spine_height) / $row_height)}]
+set die_width [expr {$site_width * ceil(($east_lane_x + $lane_width) / $site_width)}]
+set die_height [expr {$row_height * ceil(($upper_lane_y + $lane_height + $strip_height) / $row_height)}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+source flow/common/tracks.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Lanes
+# Each lane has its pins at the east end of its north edge, and these
+# orientations turn all four clusters toward the die centre.
+set lanes [lsort [lmap inst [$block getInsts] {
+  if {[$inst getMaster] ne $lane_master} continue
+  $inst getName
+}]]
+if {[llength $lanes] != 4} {
+  error "expected four arf_lane instances, found: $lanes"
+}
+set lane_sites [list \
+  [list 0 0 R0] \
+  [list $east_lane_x 0 MY] \
+  [list 0 $upper_lane_y MX] \
+  [list $east_lane_x $upper_lane_y R180]]
+foreach name $lanes site $lane_sites {
+  lassign $site x y orientation
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  [$block findInst $name] setPlacementStatus LOCKED
+}
+
+# Delay lines
+# The 512- and 256-word lines sit at the west end of the spine and the 128-
+# and 64-word lines at the east end, one on each side of the middle band,
+# with their pins toward it.
+set memory RM_IHPSG13_2P_512x32_c2_bm_bist
+set memory_master [$db findMaster $memory]
+set memory_width [microns [$memory_master getWidth]]
+set memory_height [microns [$memory_master getHeight]]
+set edge_setback 100.0
+set west_x [expr {$site_width * round($edge_setback / $site_width)}]
+set east_x [expr {$site_width * round(($die_width - $edge_setback - $memory_width) / $site_width)}]
+set below_y [expr {$row_height * ceil($lane_height / $row_height)}]
+set above_y [expr {$row_height * floor(($upper_lane_y - $memory_height) / $row_height)}]
+set delay_sites [list \
+  u_delay512 $west_x $below_y MX \
+  u_delay256 $west_x $above_y R0 \
+  u_delay128 $east_x $below_y MX \
+  u_delay64 $east_x $above_y R0]
+foreach {line x y orientation} $delay_sites {
+  set inst [find_macro $memory $line]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus LOCKED
+}
+
+# Rows
+# The channels between the lanes carry only wires, so their rows go.
+cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+set channel_left [dbu $lane_width]
+set channel_right [dbu $east_lane_x]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $channel_left && [$box xMax] <= $channel_right} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# North strip
+# The AXI slave and its registers run on aclk. The aclk registers, and every
+# cell whose loads are all among them or the AXI outputs, are fenced into the
+# north strip. Only the crossing bus then runs down the channel, and nothing
+# else fills the strip.
+set strip_cells [lmap cell [all_registers -clock aclk -cells] { sta::sta_to_db_inst $cell }]
+set aclk_ends [concat [all_registers -clock aclk -data_pins] \
+  [get_ports {s_axi_awready s_axi_wready s_axi_b* s_axi_ar* s_axi_r* irq}]]
+set registers [lmap cell [all_registers -cells] { sta::sta_to_db_inst $cell }]
+set candidates [lmap cell [get_fanin -to $aclk_ends -flat -only_cells] { sta::sta_to_db_inst $cell }]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+    lappend candidates $inst
+  }
+}
+set candidates [lmap inst $candidates {
+  if {$inst eq "NULL" || $inst in $registers || [[$inst getMaster] isBlock]} continue
+  set inst
+}]
+set growing 1
+while {$growing} {
+  set growing 0
+  foreach inst $candidates {
+    if {$inst in $strip_cells} continue
+    set inside 1
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [$load getInst] ni $strip_cells} {
+          set inside 0
+        }
+      }
+      foreach port [$net getBTerms] {
+        if {![string match s_axi_* [$port getName]] && [$port getName] ne "irq"} {
+          set inside 0
+        }
+      }
+    }
+    if {$inside} {
+      lappend strip_cells $inst
+      set growing 1
+    }
+  }
+}
+set strip_bottom [dbu [expr {$row_height * ceil(($upper_lane_y + $lane_height) / $row_height)}]]
+set region [odb::dbRegion_create $block north_strip]
+odb::dbBox_create $region 0 $strip_bottom [dbu $die_width] [dbu $die_height]
+$region setRegionType EXCLUSIVE
+set group [odb::dbGroup_create $region north_strip]
+foreach inst $strip_cells {
+  $group addInst $inst
+}
+puts "north strip: [llength $strip_cells] cells fenced"
+
+# Pins
+# West and east pins stay within the spine, and the AXI pins are centred on
+# the north edge above the channel.
+proc port_names {patterns} {
+  lmap port [get_ports $patterns] { get_full_name $port }
+}
+set spine_bottom [expr {int(ceil($lane_height))}]
+set spine_top [expr {int(floor($upper_lane_y))}]
+set north_left [expr {int($die_width / 2 - 600)}]
+set north_right [expr {int($die_width / 2 + 600)}]
+set_io_pin_constraint -region left:$spine_bottom-$spine_top -pin_names [port_names {
+  clk rst_n snap_data[*] snap_first snap_valid snap_ready
+  scan_en test_mode scan_in[*]}]
+set_io_pin_constraint -region right:$spine_bottom-$spine_top -pin_names [port_names {
+  dma_data[*] dma_index[*] dma_last dma_valid dma_ready scan_out[*]}]
+set_io_pin_constraint -region top:$north_left-$north_right -pin_names [port_names {
+  aclk aresetn s_axi_* irq}]
+global_placement -skip_io -density 0.6
+place_pins -hor_layers Metal3 -ver_layers Metal2
+
+save_stage 2_floorplan

@@ -1,0 +1,78 @@
+# arf_top power grid
+
+source flow/common/stage.tcl
+read_db $::env(RESULTS_DIR)/2_floorplan.odb
+set block [ord::get_db_block]
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD!$}
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard-cell grid
+# TopMetal1 straps stay narrow, as in the lane, because each one drops a via
+# stack to the Metal1 rails in every row and that stack blocks Metal2 to
+# Metal5 under its whole width. They come in pairs, and one pair runs down
+# the channels between the lanes, where no rows are, to join the strip, the
+# spine and the straps over the lanes into one grid. TopMetal2 carries the
+# current across the die in 8 um pairs every 60 um, one of them along the
+# middle of the north strip.
+set lanes [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "arf_lane"} continue
+  set inst
+}]
+set lane_boxes [lmap inst $lanes { $inst getBBox }]
+set channel_left [microns [tcl::mathfunc::min {*}[lmap box $lane_boxes { $box xMax }]]]
+set channel_right [microns [tcl::mathfunc::max {*}[lmap box $lane_boxes { $box xMin }]]]
+set lane_top [microns [tcl::mathfunc::max {*}[lmap box $lane_boxes { $box yMax }]]]
+set die_top [microns [[$block getDieArea] yMax]]
+set upright_pitch 75.6
+set upright_offset [expr {fmod(($channel_left + $channel_right) / 2 - 4.2, $upright_pitch)}]
+set flat_pitch 60.0
+set flat_offset [expr {fmod(($lane_top + $die_top) / 2 - 10.0, $flat_pitch)}]
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 4.0 \
+  -pitch $upright_pitch -offset $upright_offset
+add_pdn_stripe -grid core -layer TopMetal2 -width 8.0 -spacing 4.0 \
+  -pitch $flat_pitch -offset $flat_offset
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Lanes
+define_pdn_grid -name lanes -macro -cells arf_lane -grid_over_boundary
+add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
+
+# Delay-line macros
+# Their supply pins run upright on Metal4. Stacked vias join them to the
+# TopMetal2 straps that cross them, and no Metal5 strap is added.
+define_pdn_grid -name delay_lines -macro -cells RM_IHPSG13_2P_512x32_c2_bm_bist \
+  -grid_over_pg_pins
+add_pdn_connect -grid delay_lines -layers {Metal4 TopMetal2}
+
+# Lane keep-out
+# pdngen stops the core's TopMetal1 straps only at the lanes' pins, not at
+# their TopMetal1 obstruction. A blockage over each lane keeps them out while
+# the grid is built, and is removed afterwards.
+set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
+set keep_outs [lmap box $lane_boxes {
+  odb::dbObstruction_create $block $top_metal1 \
+    [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+
+pdngen
+
+foreach keep_out $keep_outs {
+  odb::dbObstruction_destroy $keep_out
+}
+
+# Grid check
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+
+save_stage 3_pdn

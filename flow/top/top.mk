@@ -1,0 +1,61 @@
+# arf_top: lane views, synthesis, floorplan, power grid and placement
+
+TOP := build/arf_top
+TOP_CONFIG := flow/top/config.mk
+TOP_RTL ?= $(sort $(wildcard rtl/top/*.sv))
+TOP_COMMON_RTL := rtl/common/arf_sram_tp512x32.sv rtl/common/arf_clock_gate.sv rtl/common/arf_reset_sync.sv
+LANE_VIEWS ?= build/arf_lane_views
+top_orfs = $(call orfs,arf_top,$(TOP_CONFIG)) VERILOG_FILES="$(TOP_RTL) $(TOP_COMMON_RTL)" LANE_VIEWS=$(LANE_VIEWS)
+top_stage = $(top_orfs) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
+
+.PHONY: synth-top floorplan-top pdn-top place-top check-floorplan-top clean-top
+
+# Lane views
+# Each corner is written in a session of its own, because with several
+# corners loaded every view gets the slow clock-to-output.
+LANE_DB ?= build/arf_lane/4_place.odb
+views_orfs = $(call orfs,arf_lane_views,flow/lane/config.mk) LANE_DB=$(LANE_DB)
+views_stage = $(views_orfs) run RUN_SCRIPT=flow/lane_views/write_views.tcl RUN_LOG_NAME_STEM=$(1) VIEW_CORNER=$(1)
+LANE_VIEW_FILES := $(addprefix $(LANE_VIEWS)/,arf_lane.lef arf_lane_slow.lib arf_lane_fast.lib arf_lane_typ.lib)
+
+$(LANE_VIEWS)/arf_lane.lef $(LANE_VIEWS)/arf_lane_slow.lib &: $(LANE_DB) flow/lane/arf_lane.func.sdc flow/lane_views/write_views.tcl
+	$(call views_stage,slow)
+
+$(LANE_VIEWS)/arf_lane_fast.lib: $(LANE_VIEWS)/arf_lane_slow.lib
+	$(call views_stage,fast)
+
+$(LANE_VIEWS)/arf_lane_typ.lib: $(LANE_VIEWS)/arf_lane_fast.lib
+	$(call views_stage,typ)
+
+# Synthesis
+synth-top: $(TOP)/synth_stat.txt
+
+$(TOP)/1_synth.odb: $(TOP_RTL) $(TOP_COMMON_RTL) $(TOP_CONFIG) flow/common/orfs.mk flow/top/arf_top.func.sdc $(LANE_VIEW_FILES)
+	$(top_orfs) clean_synth
+	$(top_orfs) synth
+	cp $(TOP)/1_2_yosys.v $(TOP)/1_synth.v
+
+$(TOP)/synth_stat.txt: $(TOP)/1_synth.odb flow/common/synth_stat.tcl
+	$(call top_stage,flow/common/synth_stat.tcl,1_3_synth_stat)
+
+# Floorplan, power grid and placement
+floorplan-top: $(TOP)/2_floorplan.odb
+pdn-top: $(TOP)/3_pdn.odb
+place-top: $(TOP)/4_place.odb
+
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb flow/top/floorplan.tcl flow/common/stage.tcl
+	$(call top_stage,flow/top/floorplan.tcl,2_floorplan)
+
+$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb flow/top/pdn.tcl
+	$(call top_stage,flow/top/pdn.tcl,3_pdn)
+
+$(TOP)/4_place.odb: $(TOP)/3_pdn.odb flow/top/place.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc
+	QT_QPA_PLATFORM=offscreen $(call top_stage,flow/top/place.tcl,4_place)
+
+# The check reads any database, so a bad floorplan can be shown failing.
+FLOORPLAN_DB ?= $(TOP)/2_floorplan.odb
+check-floorplan-top: $(FLOORPLAN_DB)
+	$(top_orfs) run RUN_SCRIPT=flow/top/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan FLOORPLAN_DB=$(FLOORPLAN_DB)
+
+clean-top:
+	rm -rf $(TOP)
