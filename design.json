@@ -99,8 +99,7 @@
   "flow": {
     "config": "flow/top/config.mk",
     "sdc": [
-      "flow/top/arf_top.func.sdc",
-      "flow/top/arf_top.shift.sdc"
+      "flow/top/arf_top.func.sdc"
     ]
   },
   "goal": {

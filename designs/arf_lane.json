@@ -20,23 +20,59 @@
     "rtl/lane/arf_lane.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 8.62, "target_ns": 8.62}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.62,
+      "target_ns": 8.62
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "arf_lane_tb",
-    "files": ["tb/arf_lane_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/arf_lane_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=basic", "+test=illcond", "+test=disabled", "+test=stall +seed=3",
-                 "+test=reset_mid +seed=5", "+test=reset_start +seed=7", "+test=cfg +seed=11"]
+    "plusargs": [
+      "+test=basic",
+      "+test=illcond",
+      "+test=disabled",
+      "+test=stall +seed=3",
+      "+test=reset_mid +seed=5",
+      "+test=reset_start +seed=7",
+      "+test=cfg +seed=11"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/arf_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/lane/config.mk", "sdc": ["flow/lane/arf_lane.func.sdc", "flow/lane/arf_lane.shift.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/lane/config.mk",
+    "sdc": [
+      "flow/lane/arf_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -4,7 +4,7 @@ SIGNOFF_JOBS ?= 4
 signoff_only = signoff run signoff/$(1).toml --only $(2) --out build/signoff/$(1).$(subst $(comma),_,$(2)) -j $(SIGNOFF_JOBS)
 comma := ,
 
-.PHONY: test vectors model-test bench-lane bench-top mutants-lane mutants-top coverage-lane coverage-top \
+.PHONY: test vectors model-test bench-lane bench-top \
 	fourstate-lane fourstate-top checks-demo ci-early early-lane early-top signoff-lane signoff-top
 
 # The test command
@@ -21,13 +21,7 @@ bench-lane:
 	$(call signoff_only,arf_lane,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
 
 bench-top:
-	$(call signoff_only,arf_top,lock$(comma)design$(comma)bench)
-
-mutants-top:
-	$(call signoff_only,arf_top,mutants)
-
-coverage-top:
-	$(call signoff_only,arf_top,coverage)
+	$(call signoff_only,arf_top,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
 
 fourstate-lane:
 	tests/fourstate/run.sh lane
@@ -47,3 +41,12 @@ flat-timing:
 	for view in slow/func slow/shift fast/func fast/shift; do \
 		FLAT_CORNER=$${view%/*} FLAT_MODE=$${view#*/} sta -no_init -exit signoff/scripts/flat_timing.tcl || exit 1; \
 	done
+
+# Constraints and taps before routing, every level
+ci-early: early-lane early-top
+
+early-lane: build/arf_lane/4_place.odb
+	signoff run signoff/arf_lane.toml --early build/arf_lane/4_place.odb -j $(SIGNOFF_JOBS)
+
+early-top: build/arf_top/1_synth.odb
+	signoff run signoff/arf_top.toml --early build/arf_top/1_synth.v -j $(SIGNOFF_JOBS)
