@@ -1,0 +1,22 @@
+Runs
+====
+
+One row per run that reached a stage, newest last. Timing is the slow
+corner (1.08 V, 125 C) in mode ``func`` with 5% OCV and 0.26 ns setup
+uncertainty. Before the clock tree the clocks are ideal and parasitics are
+placement estimates, so hold figures there are not meaningful. Overflow and
+DRC need global and detailed routing, which no run has reached yet.
+
+======================  ========  ===========  =========  =========  =========  ========  =====  ===================================
+run                     RTL       stage        WNS (ns)   TNS (ns)   hold (ns)  overflow  DRC    area
+======================  ========  ===========  =========  =========  =========  ========  =====  ===================================
+``lane_place_1``        001677a   placement    -1.852     -153.388   -0.694     -         -      1800.96 x 1152.90 um, 60% utilized
+``lane_place_2``        85cdc25   placement    -0.275     -1.711     -0.686     -         -      1800.96 x 1152.90 um, 60% utilized
+======================  ========  ===========  =========  =========  =========  ========  =====  ===================================
+
+Records
+-------
+
+* ``lane_place.rst``: the lane's first two placements, and the solver path
+  that the first one exposed.
+* ``benches.rst``: the benches, coverage and mutant runs at both levels.
