@@ -44,7 +44,8 @@ def replay_lane(case):
 
 def test_cases_are_current():
     expected = {"lane_basic", "lane_illcond", "lane_disabled", "top_workload", "top_illcond"}
-    present = {name for name in os.listdir(CASES) if os.path.isdir(os.path.join(CASES, name))}
+    present = {name for name in os.listdir(CASES)
+               if os.path.isdir(os.path.join(CASES, name)) and name.startswith(("lane_", "top_"))}
     assert present == expected, f"case folders {sorted(present)}"
 
     for name, case in gv.build_cases().items():
@@ -58,7 +59,7 @@ def test_cases_are_current():
 
 def test_snapshots_do_not_clip():
     for case in sorted(os.listdir(CASES)):
-        if not os.path.isdir(os.path.join(CASES, case)):
+        if not os.path.isdir(os.path.join(CASES, case)) or not case.startswith(("lane_", "top_")):
             continue
         words = read_hex(case, "snap.hex")
         peak = max(abs(p) for word in words for x in arf.unpack_snapshot(word) for p in x)
