@@ -34,3 +34,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces flops with scan flops and stitches the chains after placement"
+
+# Ports that the specification gives no budget: scan, test controls, clocks
+# and resets in func, and every port in shift. The top's SDC gives each half
+# of its clock's period, as the lane's budgets do.
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
