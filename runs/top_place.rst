@@ -1,0 +1,47 @@
+Top placement
+=============
+
+.. image:: top_place.png
+
+The top was synthesized by ORFS with ``arf_lane`` as a black box (its
+Liberty and abstract written from the placed lane ``lane_place_2``, one
+corner per session) and taken through the project's floorplan, power grid
+and placement stages (``make place-top``, 4 threads).
+
+The die follows from the lane's real outline: two lanes and a 40 um channel
+across, two lanes, a 550 um spine and a 60 um north strip up. That gives
+3640.80 x 2918.16 um (1.25:1), against about 3,000 x 2,500 um in the plan,
+because the lane came out at 1800.96 x 1152.90 um instead of 1,480 x 940.
+The lanes are placed R0, MY, MX and R180, and all four pin clusters face
+the spine at the die centre. The four delay-line macros sit at the spine's
+ends about 100 um from the die edges, and the spine centre holds the
+dealer, the lane interfaces and the IFFT.
+
+The placement report, slow corner with ideal clocks::
+
+    Design area 9518642 um^2 90% utilization.
+      Macro                                     8 8905694.12
+      Timing Repair Buffer                   4358   34569.76
+      Sequential cell                        5448  266963.56
+      Multi-Input combinational cell        29660  286927.40
+      Total                                 43494 9518641.98
+    slow corner, ideal clocks: WNS 0.497 ns, TNS 0.000 ns
+
+The 90% counts the lanes as macros. Standard cells fill 35.7% of the area
+outside the macros. The worst ``clk`` paths are the snapshot port's credit
+counter and the IFFT's twiddle rotators (+0.50 ns). The ``aclk`` paths have
+more than 3.8 ns. These figures time the top's own paths against the
+lane's Liberty view, so a lane's inner paths are left out, and the lane's
+view is from its placed (not routed) database.
+
+The floorplan check (``make check-floorplan-top``) passes every item, among
+them::
+
+    PASS lower lanes 39.84 um apart, at most 40 um
+    PASS upper lanes 39.84 um apart, at most 40 um
+    PASS u_lane0 pins at (1610.88, 1152.40) face the spine toward the die centre
+    PASS 123 pins on the north edge
+    check-floorplan: all passed
+
+Not checked yet: the clock trees, routing, overflow, DRC, IR drop and
+flat timing.
