@@ -10,7 +10,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
 .PHONY: help
 help:
-	@echo "Lane: synth-lane floorplan-lane scan-lane pdn-lane place-lane check-floorplan-lane check-flow-lane"
+	@echo "Lane: synth-lane floorplan-lane scan-lane pdn-lane place-lane stitch-lane cts-lane grt-lane route-lane finish-lane"
+	@echo "      check-floorplan-lane check-flow-lane"
 	@echo "CI:   ci-flow"
 
 # Lane
@@ -20,13 +21,19 @@ LANE_RTL ?= $(sort $(wildcard rtl/lane/*.sv)) $(addprefix rtl/common/,arf_clock_
 lane_orfs = $(call orfs,arf_lane,$(LANE_CONFIG)) VERILOG_FILES="$(LANE_RTL)"
 lane_stage = $(lane_orfs) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth-lane floorplan-lane scan-lane pdn-lane place-lane check-floorplan-lane check-flow-lane clean-lane
+.PHONY: synth-lane floorplan-lane scan-lane pdn-lane place-lane stitch-lane cts-lane grt-lane route-lane finish-lane
+.PHONY: check-floorplan-lane check-flow-lane clean-lane
 
 synth-lane: $(LANE)/synth_stat.txt
 floorplan-lane: $(LANE)/2_floorplan.odb
 scan-lane: $(LANE)/2_scan.odb
 pdn-lane: $(LANE)/3_pdn.odb
 place-lane: $(LANE)/4_place.odb
+stitch-lane: $(LANE)/5_1_scan.odb
+cts-lane: $(LANE)/5_2_cts.odb
+grt-lane: $(LANE)/5_3_grt.odb
+route-lane: $(LANE)/5_4_route.odb
+finish-lane: $(LANE)/6_final.gds
 
 # Synthesis is rerun from scratch whenever the RTL, the settings or the clock change.
 $(LANE)/1_synth.odb: $(LANE_RTL) $(LANE_CONFIG) flow/common/orfs.mk flow/lane/arf_lane.func.sdc
@@ -48,6 +55,28 @@ $(LANE)/3_pdn.odb: $(LANE)/2_scan.odb flow/lane/pdn.tcl flow/common/stage.tcl
 
 $(LANE)/4_place.odb: $(LANE)/3_pdn.odb flow/lane/place.tcl flow/common/stage.tcl flow/lane/arf_lane.func.sdc
 	$(call lane_stage,flow/lane/place.tcl,4_place)
+
+$(LANE)/5_1_scan.odb: $(LANE)/4_place.odb flow/lane/scan_stitch.tcl flow/common/stage.tcl flow/lane/arf_lane.func.sdc
+	$(call lane_stage,flow/lane/scan_stitch.tcl,5_1_scan)
+
+$(LANE)/5_2_cts.odb: $(LANE)/5_1_scan.odb flow/lane/cts.tcl flow/lane/timing_report.tcl flow/common/stage.tcl \
+  flow/lane/arf_lane.func.sdc
+	$(call lane_stage,flow/lane/cts.tcl,5_2_cts)
+
+$(LANE)/5_3_grt.odb: $(LANE)/5_2_cts.odb flow/lane/global_route.tcl flow/lane/timing_report.tcl flow/common/stage.tcl \
+  flow/lane/arf_lane.func.sdc
+	$(call lane_stage,flow/lane/global_route.tcl,5_3_grt)
+
+$(LANE)/5_4_route.odb: $(LANE)/5_3_grt.odb flow/lane/route.tcl flow/common/stage.tcl
+	$(call lane_stage,flow/lane/route.tcl,5_4_route)
+
+$(LANE)/6_final.odb: $(LANE)/5_4_route.odb flow/lane/finish.tcl flow/lane/timing_report.tcl flow/common/stage.tcl \
+  flow/lane/arf_lane.func.sdc
+	$(call lane_stage,flow/lane/finish.tcl,6_final)
+
+# The GDS is streamed by the flow's KLayout step, which finds the LEFs from the DEF's folder.
+$(LANE)/6_final.gds: $(LANE)/6_final.odb
+	$(lane_orfs) do-gds ADDITIONAL_GDS=$(SRAM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 
 check-floorplan-lane: $(LANE)/4_place.odb
 	$(call lane_stage,flow/check/check_floorplan.tcl,check_floorplan)

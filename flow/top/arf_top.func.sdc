@@ -24,6 +24,7 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# Port budgets
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set aclk_outside [at_mean_arrival aclk]
@@ -64,9 +65,9 @@ set_output_delay {*}$clk_outside -min 0.0 [get_ports {scan_out[*]}]
 # Resets
 set_input_delay 0.0 -clock clk [get_ports rst_n]
 set_input_delay 0.0 -clock aclk [get_ports aresetn]
-# Both resets assert asynchronously. Assertion must clear every flop of
-# its domain within one clk period, through the synchronizer's clear arc
-# and the lanes' own synchronizers, and release is retimed inside, so the
-# hold check from the pin is false.
+# Both resets assert asynchronously. The assertion must reach every flop of
+# its domain within one clk period, through a synchronizer's clear arc or a
+# lane's own synchronizer. Release is retimed by the synchronizers, so hold
+# from the pins is false.
 set_max_delay 8.62 -ignore_clock_latency -from [get_ports {rst_n aresetn}]
 set_false_path -hold -from [get_ports {rst_n aresetn}]

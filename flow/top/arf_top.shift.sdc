@@ -23,6 +23,7 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# Port budgets
 # Every port gets half of the 40 ns cycle outside the chip.
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]

@@ -32,8 +32,8 @@ set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
 set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
 report [expr {$aspect <= 1.4}] "die $die_width x $die_height um, aspect ratio [format %.2f $aspect] <= 1.4"
-set centre_x [expr {[centre_x $die]}]
-set centre_y [expr {[centre_y $die]}]
+set centre_x [centre_x $die]
+set band_y [centre_y $die]
 
 # Lanes
 set lanes [dict create]
@@ -41,7 +41,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "arf_lane"} continue
   set box [$inst getBBox]
   set side [expr {[centre_x $box] < $centre_x ? "west" : "east"}]
-  set level [expr {[centre_y $box] < $centre_y ? "lower" : "upper"}]
+  set level [expr {[centre_y $box] < $band_y ? "lower" : "upper"}]
   dict lappend lanes "$level-$side" $inst
 }
 set lane_orientations {lower-west R0 lower-east MY upper-west MX upper-east R180}
@@ -69,6 +69,7 @@ if {[dict size $lanes] == 4} {
   set spine_top [expr {min([$upper_west yMin], [$upper_east yMin])}]
   report [expr {$spine_top > $spine_bottom}] \
     "spine [microns $spine_bottom] to [microns $spine_top] um between the lanes"
+  set band_y [expr {($spine_bottom + $spine_top) / 2}]
   dict for {quadrant inst} $lanes {
     set pin_x {}
     set pin_y {}
@@ -89,21 +90,33 @@ if {[dict size $lanes] == 4} {
   }
 }
 
+# North strip fence
+set region [$block findRegion north_strip]
+if {$region eq "NULL" || [$block findGroup north_strip] eq "NULL"} {
+  report 0 "north strip fence for the AXI logic"
+} else {
+  set strip [lindex [$region getBoundaries] 0]
+  set members [llength [[$block findGroup north_strip] getInsts]]
+  set above_lanes [expr {![info exists upper_west] || [$strip yMin] >= max([$upper_west yMax], [$upper_east yMax])}]
+  report [expr {$members > 0 && $above_lanes && [$strip yMax] == [$die yMax]}] \
+    "north strip fence from [microns [$strip yMin]] um holds $members cells"
+}
+
 # Delay-line macros
 # The centre of the spine, 700 um either side of the die centre, stays free
 # for the lanes' pin clusters.
 set delay_plan {u_delay512 west u_delay256 west u_delay128 east u_delay64 east}
 set free_left [expr {$centre_x - [ord::microns_to_dbu 700]}]
 set free_right [expr {$centre_x + [ord::microns_to_dbu 700]}]
-set found {}
+set delay_boxes [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "RM_IHPSG13_2P_512x32_c2_bm_bist"} continue
   if {![regexp {u_delay[0-9]+} [$inst getName] line] || ![dict exists $delay_plan $line]} {
     report 0 "[$inst getName] is a planned delay line"
     continue
   }
-  lappend found $line
   set box [$inst getBBox]
+  dict set delay_boxes $line $box
   set end [dict get $delay_plan $line]
   set setback [microns [expr {$end eq "west" ? [$box xMin] - [$die xMin] : [$die xMax] - [$box xMax]}]]
   report [expr {$setback >= 80.0 && $setback <= 120.0}] "$line at the $end end, $setback um from the die edge"
@@ -119,7 +132,7 @@ foreach inst [$block getInsts] {
     lappend pin_low [$pin_box yMin]
     lappend pin_high [$pin_box yMax]
   }
-  if {[centre_y $box] < $centre_y} {
+  if {[centre_y $box] < $band_y} {
     set faces_band [expr {[tcl::mathfunc::max {*}$pin_high] == [$box yMax]}]
     set position "below the band, pins up"
   } else {
@@ -128,18 +141,14 @@ foreach inst [$block getInsts] {
   }
   report $faces_band "$line $position"
 }
-foreach {west_pair east_pair} {{u_delay512 u_delay256} {u_delay128 u_delay64}} {
-  foreach pair [list $west_pair $east_pair] {
-    lassign $pair first second
-    if {$first ni $found || $second ni $found} {
-      report 0 "$first and $second both placed"
-      continue
-    }
-    set first_box [[$block findInst [lsearch -inline [lmap inst [$block getInsts] {$inst getName}] *$first*]] getBBox]
-    set second_box [[$block findInst [lsearch -inline [lmap inst [$block getInsts] {$inst getName}] *$second*]] getBBox]
-    set split [expr {([centre_y $first_box] - $centre_y) * ([centre_y $second_box] - $centre_y) < 0}]
-    report $split "$first and $second on opposite sides of the band"
+foreach {first second} {u_delay512 u_delay256 u_delay128 u_delay64} {
+  if {![dict exists $delay_boxes $first] || ![dict exists $delay_boxes $second]} {
+    report 0 "$first and $second both placed"
+    continue
   }
+  set first_side [expr {[centre_y [dict get $delay_boxes $first]] - $band_y}]
+  set second_side [expr {[centre_y [dict get $delay_boxes $second]] - $band_y}]
+  report [expr {$first_side * $second_side < 0}] "$first and $second on opposite sides of the band"
 }
 
 # Pins
@@ -149,6 +158,7 @@ set pin_edges {
   north {aclk aresetn s_axi_* irq}
 }
 set max_level [[[ord::get_db_tech] findLayer Metal5] getRoutingLevel]
+set pins_on_edge [dict create]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   set name [$bterm getName]

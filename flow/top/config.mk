@@ -10,7 +10,6 @@ export PLATFORM = ihp-sg13g2
 export VERILOG_FILES ?= $(sort $(wildcard rtl/top/*.sv)) \
   rtl/common/arf_sram_tp512x32.sv rtl/common/arf_clock_gate.sv rtl/common/arf_reset_sync.sv
 export SDC_FILE = flow/top/arf_top.func.sdc
-export SHIFT_SDC_FILE = flow/top/arf_top.shift.sdc
 
 # Macros
 TOP_MEMORY = RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -20,7 +19,6 @@ export ADDITIONAL_LIBS = $(call sram_typ_lib,$(TOP_MEMORY)) $(LANE_VIEWS)/arf_la
 export ADDITIONAL_TYP_LIBS = $(call sram_typ_lib,$(TOP_MEMORY)) $(LANE_VIEWS)/arf_lane_typ.lib
 export ADDITIONAL_SLOW_LIBS = $(call sram_slow_lib,$(TOP_MEMORY)) $(LANE_VIEWS)/arf_lane_slow.lib
 export ADDITIONAL_FAST_LIBS = $(call sram_fast_lib,$(TOP_MEMORY)) $(LANE_VIEWS)/arf_lane_fast.lib
-export LANE_VIEWS
 
 # Corners
 export CORNERS = slow fast

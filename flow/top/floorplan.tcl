@@ -5,10 +5,7 @@ open_stage 1_synth.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# Tie cells and synthesis buffers
-foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
-  repair_tie_fanout [lindex [get_lib_pins */$tie] 0]
-}
+# Synthesis buffers
 if {$::env(REMOVE_ABC_BUFFERS)} {
   remove_buffers
 }
@@ -26,10 +23,18 @@ set strip_height 60.0
 set site_width 0.48
 set row_height 3.78
 
-set east_lane_x [expr {$site_width * floor(($lane_width + $channel) / $site_width)}]
-set upper_lane_y [expr {$row_height * ceil(($lane_height + $spine_height) / $row_height)}]
-set die_width [expr {$site_width * ceil(($east_lane_x + $lane_width) / $site_width)}]
-set die_height [expr {$row_height * ceil(($upper_lane_y + $lane_height + $strip_height) / $row_height)}]
+# Sizes that are already on the grid must stay put, so the rounding allows
+# for floating-point error.
+proc grid_up {value pitch} {
+  expr {$pitch * ceil($value / $pitch - 1e-6)}
+}
+proc grid_down {value pitch} {
+  expr {$pitch * floor($value / $pitch + 1e-6)}
+}
+set east_lane_x [grid_down [expr {$lane_width + $channel}] $site_width]
+set upper_lane_y [grid_up [expr {$lane_height + $spine_height}] $row_height]
+set die_width [grid_up [expr {$east_lane_x + $lane_width}] $site_width]
+set die_height [grid_up [expr {$upper_lane_y + $lane_height + $strip_height}] $row_height]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height]
@@ -66,10 +71,10 @@ set memory_master [$db findMaster $memory]
 set memory_width [microns [$memory_master getWidth]]
 set memory_height [microns [$memory_master getHeight]]
 set edge_setback 100.0
-set west_x [expr {$site_width * round($edge_setback / $site_width)}]
-set east_x [expr {$site_width * round(($die_width - $edge_setback - $memory_width) / $site_width)}]
-set below_y [expr {$row_height * ceil($lane_height / $row_height)}]
-set above_y [expr {$row_height * floor(($upper_lane_y - $memory_height) / $row_height)}]
+set west_x [grid_up $edge_setback $site_width]
+set east_x [grid_down [expr {$die_width - $edge_setback - $memory_width}] $site_width]
+set below_y [grid_up $lane_height $row_height]
+set above_y [grid_down [expr {$upper_lane_y - $memory_height}] $row_height]
 set delay_sites [list \
   u_delay512 $west_x $below_y MX \
   u_delay256 $west_x $above_y R0 \
@@ -82,16 +87,7 @@ foreach {line x y orientation} $delay_sites {
 }
 
 # Rows
-# The channels between the lanes carry only wires, so their rows go.
 cut_rows -halo_width_x 2.0 -halo_width_y 2.0
-set channel_left [dbu $lane_width]
-set channel_right [dbu $east_lane_x]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box xMin] >= $channel_left && [$box xMax] <= $channel_right} {
-    odb::dbRow_destroy $row
-  }
-}
 
 # North strip
 # The AXI slave and its registers run on aclk. The aclk registers, and every
@@ -103,11 +99,6 @@ set aclk_ends [concat [all_registers -clock aclk -data_pins] \
   [get_ports {s_axi_awready s_axi_wready s_axi_b* s_axi_ar* s_axi_r* irq}]]
 set registers [lmap cell [all_registers -cells] { sta::sta_to_db_inst $cell }]
 set candidates [lmap cell [get_fanin -to $aclk_ends -flat -only_cells] { sta::sta_to_db_inst $cell }]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
-    lappend candidates $inst
-  }
-}
 set candidates [lmap inst $candidates {
   if {$inst eq "NULL" || $inst in $registers || [[$inst getMaster] isBlock]} continue
   set inst
@@ -138,7 +129,7 @@ while {$growing} {
     }
   }
 }
-set strip_bottom [dbu [expr {$row_height * ceil(($upper_lane_y + $lane_height) / $row_height)}]]
+set strip_bottom [dbu [grid_up [expr {$upper_lane_y + $lane_height}] $row_height]]
 set region [odb::dbRegion_create $block north_strip]
 odb::dbBox_create $region 0 $strip_bottom [dbu $die_width] [dbu $die_height]
 $region setRegionType EXCLUSIVE
@@ -167,5 +158,20 @@ set_io_pin_constraint -region top:$north_left-$north_right -pin_names [port_name
   aclk aresetn s_axi_* irq}]
 global_placement -skip_io -density 0.6
 place_pins -hor_layers Metal3 -ver_layers Metal2
+
+# Tie cells
+# Yosys leaves one tie cell per value for the whole design. Each load gets
+# its own once the pins and macros are placed, so that every new tie cell
+# starts beside its load and never inside a lane. Those beside the AXI logic
+# join its fence.
+foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
+  repair_tie_fanout [lindex [get_lib_pins */$tie] 0]
+}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in {sg13g2_tielo sg13g2_tiehi} && [lindex [$inst getLocation] 1] >= $strip_bottom} {
+    $group addInst $inst
+  }
+}
 
 save_stage 2_floorplan

@@ -17,8 +17,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TopMetal1 straps stay narrow, as in the lane, because each one drops a via
 # stack to the Metal1 rails in every row and that stack blocks Metal2 to
 # Metal5 under its whole width. They come in pairs, and one pair runs down
-# the channels between the lanes, where no rows are, to join the strip, the
-# spine and the straps over the lanes into one grid. TopMetal2 carries the
+# the channels between the lanes. That pair joins the strip, the spine and
+# the straps over the lanes into one grid, which would otherwise fall apart
+# into pieces tied together only at the die edge. TopMetal2 carries the
 # current across the die in 8 um pairs every 60 um, one of them along the
 # middle of the north strip.
 set lanes [lmap inst [$block getInsts] {

@@ -4,6 +4,12 @@ source flow/common/stage.tcl
 open_stage 3_pdn.odb
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Test controls
+# Case analysis would hide the scan_en and test_mode nets from repair, and
+# test_mode alone drives every clock gate and reset bypass. They are left
+# free here, and sign-off holds them in each mode.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 # Global placement
 # A 30% capacity reserve on Metal2 to Metal5 makes the congestion estimate
 # spread cells the way the detailed router will need later.
@@ -30,46 +36,44 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 optimize_mirroring
-
-# check_placement fails inside OpenROAD while a region exists, so the fence
-# is taken down once the cells are legal.
-foreach inst [$strip getInsts] {
-  $strip removeInst $inst
-}
-odb::dbGroup_destroy $strip
-odb::dbRegion_destroy [$block findRegion north_strip]
 check_placement
 
 # Reports
-# Clocks are still ideal, so the slack shows the logic and the port budgets
-# but no skew.
+# Clocks are ideal until the tree is built, so the slack here is the slow
+# corner's with placement parasitics and no skew.
 estimate_parasitics -placement
-set report $::env(RESULTS_DIR)/4_place_report.txt
-tee -file $report -quiet { report_design_area }
-tee -file $report -append -quiet { report_cell_usage }
+utl::teeFileBegin $::env(REPORTS_DIR)/4_place.rpt
+report_design_area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set die [$block getDieArea]
+set free_area [expr {[microns [$die dx]] * [microns [$die dy]] - $macro_area}]
+puts [format "standard cells %.0f um2, %.1f%% of the %.0f um2 outside the macros" \
+  $cell_area [expr {100.0 * $cell_area / $free_area}] $free_area]
+report_cell_usage
 set slow [sta::find_scene slow]
-set worst [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
-set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]
-set summary [format "slow corner, ideal clocks: WNS %.3f ns, TNS %.3f ns" $worst $total]
-puts $summary
-set channel [open $report a]
-puts $channel $summary
-close $channel
-tee -file $report -append -quiet {
-  report_checks -path_delay max -scenes slow -group_path_count 5 -format end
-}
-tee -file $report -append -quiet {
-  report_checks -path_delay max -scenes slow -fields {fanout capacitance slew}
-}
-tee -file $report -append -quiet {
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
+puts [format "slow corner: WNS %.3f ns, TNS %.3f ns" \
+  [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
+  [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]]
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end -digits 3
+report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+utl::teeFileEnd
 
 save_stage 4_place
 
 # Picture
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Layers/TopMetal1" visible false
-gui::set_display_controls "Layers/TopMetal2" visible false
-save_image -resolution 2.0 $::env(RESULTS_DIR)/4_place.png
+save_image -resolution 2.0 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} \
+  $::env(RESULTS_DIR)/4_place.png

@@ -18,7 +18,8 @@ views_orfs = $(call orfs,arf_lane_views,flow/lane/config.mk) LANE_DB=$(LANE_DB)
 views_stage = $(views_orfs) run RUN_SCRIPT=flow/lane_views/write_views.tcl RUN_LOG_NAME_STEM=$(1) VIEW_CORNER=$(1)
 LANE_VIEW_FILES := $(addprefix $(LANE_VIEWS)/,arf_lane.lef arf_lane_slow.lib arf_lane_fast.lib arf_lane_typ.lib)
 
-$(LANE_VIEWS)/arf_lane.lef $(LANE_VIEWS)/arf_lane_slow.lib &: $(LANE_DB) flow/lane/arf_lane.func.sdc flow/lane_views/write_views.tcl
+$(LANE_VIEWS)/arf_lane.lef $(LANE_VIEWS)/arf_lane_slow.lib &: $(LANE_DB) flow/lane/config.mk flow/lane/arf_lane.func.sdc \
+    flow/lane_views/write_views.tcl
 	$(call views_stage,slow)
 
 $(LANE_VIEWS)/arf_lane_fast.lib: $(LANE_VIEWS)/arf_lane_slow.lib

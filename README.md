@@ -24,8 +24,8 @@ sign-off run are open (see `signoff/pending`).
 | solve latency | at most 256 cycles | 202 to 225 cycles (assertion live in every bench run) | solver unit bench, 85cdc25 |
 | lane to IFFT | at most 3 cycles | assertion live, never fired (DMA stalls of 1 to 300 cycles) | top bench `dma_stall`, 3488633 |
 | core clock | 116 MHz (8.62 ns), slow corner | lane WNS -0.275 ns at placement, ideal clocks | `lane_place_2`, 85cdc25 |
-| top core clock | 116 MHz (8.62 ns), slow corner | top WNS +0.497 ns at placement, ideal clocks, lanes by their placed view | `top_place_1`, ed306ae |
-| AXI4-Lite clock | 58 MHz (17.24 ns) | top `aclk` paths +3.87 ns at placement | `top_place_1`, ed306ae |
+| top core clock | 116 MHz (8.62 ns), slow corner | top WNS +0.497 ns at placement, ideal clocks, lanes by their placed view | `top_place_1`, RTL 85cdc25 |
+| AXI4-Lite clock | 58 MHz (17.24 ns) | top `aclk` paths +3.87 ns at placement | `top_place_1`, RTL 85cdc25 |
 | scan shift | 25 MHz (40 ns) | constrained (early run passes), not timed yet | |
 | hold, fast corner | 50 ps uncertainty | not timed yet (no clock tree) | |
 | snapshot, DMA, AXI port budgets | 5.6, 3.9, 8.6 ns | in the SDC, not timed on a layout yet | |
