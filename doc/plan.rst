@@ -143,10 +143,14 @@ write inputs have negative setup, so they can afford it.
 Floorplan
 ---------
 
-The lane is about 1,480 x 940 um (1.57:1) at 54% utilization, counted as
-OpenROAD does (standard cells and macros over the core). The three macros
-(784.5 x 191.3 um each, 450,300 um2 together) stack in a column on the west
-side. The weight macro is on the north edge with its pins down and the
+The lane's core is sized for 54% utilization, counted as OpenROAD does
+(standard cells and macros over the core), and is redone from every
+synthesis. The plan's 16,000 cells gave about 1,480 x 940 um. The first full
+synthesis gave 597,400 um2 of cells and 450,300 um2 of macros (three
+784.5 x 191.3 um memories), so the core needs 1,047,700 / 0.54 = 1,940,000
+um2. At an aspect ratio of 1.56:1 that is a die of 1800.96 x 1152.90 um,
+with a 10 um margin for the grid. The three macros stack in a column on the
+west side. The weight macro is on the north edge with its pins down and the
 covariance macro below it with its pins up, so both open into one logic
 channel that holds the updater, the combiner and their memory ports. The
 steering macro is on the south edge with its pins up into a second channel
@@ -155,9 +159,13 @@ solver's datapath and joins the channels. The lane's pins are on its north
 edge at its east end, with the scan pins beside them. The outline is
 resized from each synthesis, keeping 54%.
 
-The top is about 3,000 x 2,500 um (1.2:1). A horizontal spine about 550 um
-tall runs across the middle, with two lanes above it and two below, and a
-strip about 60 um tall runs along the north edge. The lanes stand 40 um
+The top's outline follows from the lane's. Across are two lanes and a
+40 um channel, 2 x 1,800.96 + 40 = 3,641.9 um, rounded down to the site grid
+so that the channel is 39.84 um. Up are two lanes, a spine about 550 um tall
+and a strip about 60 um tall along the north edge, 2 x 1,152.90 + 552 + 60
+= 2,918 um. The die is 3640.80 x 2918.16 um (1.25:1, against at most
+1.4:1). A horizontal spine runs across the middle, with two lanes above it
+and two below. The lanes stand 40 um
 apart, placed R0 (lower west), MY (lower east), MX (upper west) and R180
 (upper east). All four pin clusters then face the spine at the die centre
 and every instance sees the same distances, so one set of lane budgets
@@ -204,4 +212,10 @@ Size
 
 The estimate is 16,000 cells per lane and 18,000 of the top's own, 34,000
 unique and about 82,000 placed. The number of solver multiply-accumulate
-units moves the lane most. Measured counts are in the run records.
+units moves the lane most, and one unit already meets the 256-cycle solve,
+so ``SOLVER_CMACS`` is 1. The first synthesis came out well above the
+estimate, with 41,331 cells per lane and 37,877 of the top's own (buffers
+aside). The solver alone is about 30,000 cells, most of it the register
+file of four sub-bands in flight with its operand multiplexers, and the IFFT
+is about 24,000, most of it four twiddle rotators and 60 words of flop delay
+lines. The run records give the figures, and the size stays an open item.
