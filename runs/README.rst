@@ -12,7 +12,8 @@ run                     RTL       stage        WNS (ns)   TNS (ns)   hold (ns)  
 ======================  ========  ===========  =========  =========  =========  ========  =====  ===================================
 ``lane_place_1``        001677a   placement    -1.852     -153.388   -0.694     -         -      1800.96 x 1152.90 um, 60% utilized
 ``lane_place_2``        85cdc25   placement    -0.275     -1.711     -0.686     -         -      1800.96 x 1152.90 um, 60% utilized
-``top_place_1``         85cdc25   placement    +0.497     0.000      -          -         -      3640.80 x 2918.16 um, 35.7% of the
+``top_place_1``         85cdc25   placement    +0.497     0.000      -          -         -      3640.80 x 2918.16 um
+``top_place_2``         85cdc25   placement    +0.217     0.000      -          -         -      3641.28 x 2918.16 um, 35.7% of the
                                                                                                   area outside the macros
 ======================  ========  ===========  =========  =========  =========  ========  =====  ===================================
 

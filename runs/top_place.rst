@@ -10,27 +10,35 @@ and placement stages (``make place-top``, 4 threads).
 
 The die follows from the lane's real outline: two lanes and a 40 um channel
 across, two lanes, a 550 um spine and a 60 um north strip up. That gives
-3640.80 x 2918.16 um (1.25:1), against about 3,000 x 2,500 um in the plan,
-because the lane came out at 1800.96 x 1152.90 um instead of 1,480 x 940.
+3641.28 x 2918.16 um (1.25:1), against about 3,000 x 2,500 um in the plan,
+because the lane came out at about 1,800 x 1,153 um instead of 1,480 x 940.
 The lanes are placed R0, MY, MX and R180, and all four pin clusters face
 the spine at the die centre. The four delay-line macros sit at the spine's
 ends about 100 um from the die edges, and the spine centre holds the
 dealer, the lane interfaces and the IFFT.
 
-The placement report, slow corner with ideal clocks::
+The placement report of the final run (``top_place_2``, the scripts of
+commit 69723a3), slow corner with ideal clocks::
 
-    Design area 9518642 um^2 90% utilization.
+    Design area 9519682 um^2 90% utilization.
+    standard cells 613988 um2, 35.7% of the 1718743 um2 outside the macros
       Macro                                     8 8905694.12
-      Timing Repair Buffer                   4358   34569.76
-      Sequential cell                        5448  266963.56
-      Multi-Input combinational cell        29660  286927.40
-      Total                                 43494 9518641.98
-    slow corner, ideal clocks: WNS 0.497 ns, TNS 0.000 ns
+      Timing Repair Buffer                   4506   35654.77
+      Sequential cell                        5448  266949.04
+      Multi-Input combinational cell        29660  286898.37
+      Total                                 43642 9519681.63
+    slow corner: WNS 0.217 ns, TNS 0.000 ns
+
+An earlier run with the same RTL (``top_place_1``) gave +0.497 ns. Between
+the two, the placement script lifts the case analysis on ``scan_en`` and
+``test_mode`` before repair, because repair had left ``test_mode``
+unbuffered with a 33 ns slew at every clock gate, and the AXI logic is
+fenced into the north strip. The worst paths are now in the first twiddle
+rotator of the IFFT (``u_ifft.g_rotate[0]``, +0.217 ns).
 
 The 90% counts the lanes as macros. Standard cells fill 35.7% of the area
-outside the macros. The worst ``clk`` paths are the snapshot port's credit
-counter and the IFFT's twiddle rotators (+0.50 ns). The ``aclk`` paths have
-more than 3.8 ns. These figures time the top's own paths against the
+outside the macros. The ``aclk`` paths have more than
+2.6 ns. These figures time the top's own paths against the
 lane's Liberty view, so a lane's inner paths are left out, and the lane's
 view is from its placed (not routed) database.
 

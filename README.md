@@ -24,14 +24,14 @@ sign-off run are open (see `signoff/pending`).
 | solve latency | at most 256 cycles | 202 to 225 cycles (assertion live in every bench run) | solver unit bench, 85cdc25 |
 | lane to IFFT | at most 3 cycles | assertion live, never fired (DMA stalls of 1 to 300 cycles) | top bench `dma_stall`, 3488633 |
 | core clock | 116 MHz (8.62 ns), slow corner | lane WNS -0.275 ns at placement, ideal clocks | `lane_place_2`, 85cdc25 |
-| top core clock | 116 MHz (8.62 ns), slow corner | top WNS +0.497 ns at placement, ideal clocks, lanes by their placed view | `top_place_1`, RTL 85cdc25 |
-| AXI4-Lite clock | 58 MHz (17.24 ns) | top `aclk` paths +3.87 ns at placement | `top_place_1`, RTL 85cdc25 |
+| top core clock | 116 MHz (8.62 ns), slow corner | top WNS +0.217 ns at placement, ideal clocks, lanes by their placed view | `top_place_2`, RTL 85cdc25 |
+| AXI4-Lite clock | 58 MHz (17.24 ns) | top `aclk` paths +2.70 ns at placement | `top_place_2`, RTL 85cdc25 |
 | scan shift | 25 MHz (40 ns) | constrained (early run passes), not timed yet | |
 | hold, fast corner | 50 ps uncertainty | not timed yet (no clock tree) | |
 | snapshot, DMA, AXI port budgets | 5.6, 3.9, 8.6 ns | in the SDC, not timed on a layout yet | |
 | lane outline | rectangle up to 1.6:1, 54% starting | 1800.96 x 1152.90 um, 1.56:1, 54.0% | `lane_place_2` |
 | lane layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified (floorplan check) | `lane_place_2` |
-| top outline | rectangle up to 1.4:1, channels at most 40 um | 3640.80 x 2918.16 um, 1.25:1, channels 39.84 um | `top_place_1` |
+| top outline | rectangle up to 1.4:1, channels at most 40 um | 3641.28 x 2918.16 um, 1.25:1, channels 39.84 um | `top_place_2` |
 | static IR drop | 3% (1.5% per level) | not measured | |
 | grid current density | technology LEF DC limits | not measured | |
 | lane size | about 16,000 cells | 41,331 cells at synthesis, buffers aside | `make synth-lane`, 85cdc25 |
