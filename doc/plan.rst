@@ -163,7 +163,7 @@ The top's outline follows from the lane's. Across are two lanes and a
 40 um channel, about 2 x 1,800 + 40 = 3,640 um. The east lanes' position is
 rounded down to the site grid, so the channel comes out at 39.84 um. Up are two lanes, a spine about 550 um tall
 and a strip about 60 um tall along the north edge, 2 x 1,152.90 + 552 + 60
-= 2,918 um. The die is 3640.80 x 2918.16 um (1.25:1, against at most
+= 2,918 um. The die is 3641.28 x 2918.16 um (1.25:1, against at most
 1.4:1). A horizontal spine runs across the middle, with two lanes above it
 and two below. The lanes stand 40 um
 apart, placed R0 (lower west), MY (lower east), MX (upper west) and R180
