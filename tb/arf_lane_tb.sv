@@ -4,23 +4,14 @@
 module arf_lane_tb;
 
   localparam int MAX_SNAPSHOTS = 768;
-  localparam int STEER_WORDS = 512;
+  localparam int CONFIG_LINES = 5;
+  localparam int STEER_LINES = 512;
   localparam int RESET_CYCLES = 16;
   localparam int CFG_TIMEOUT = 2000;
   localparam int DRAIN_CYCLES = 800;
   localparam longint WATCHDOG_CYCLES = 400000;
 
-  // Clock
-  real period_ns = 8.62;
-  logic clk = 1'b0;
-
-  initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
-    forever begin
-      #(period_ns / 2.0);
-      clk = ~clk;
-    end
-  end
+  `include "arf_bench_common.svh"
 
   // Device under test
   logic rst_n = 1'b1;
@@ -67,18 +58,7 @@ module arf_lane_tb;
     .scan_out         (scan_out)
   );
 
-  // Failure report
-  longint cycle = 0;
-
-  task automatic fail(input string reason);
-    $display("BENCH FAIL %s (cycle %0d)", reason, cycle);
-    $fatal(1, "%s", reason);
-  endtask
-
   // Case vectors
-  // Each entry is one bit wider than its file line, and the spare bit marks a line that was never read.
-  logic [32:0] config_vec [0:4];
-  logic [64:0] steer_vec [0:STEER_WORDS-1];
   logic [96:0] snap_vec [0:MAX_SNAPSHOTS-1];
   logic [128:0] out_vec [0:MAX_SNAPSHOTS-1];
   int snapshot_count = 0;
@@ -88,25 +68,19 @@ module arf_lane_tb;
     string folder;
     folder = {"tests/cases/", name, "/"};
 
-    for (int i = 0; i < 5; i++) config_vec[i] = {1'b1, 32'h0};
-    $readmemh({folder, "config.hex"}, config_vec);
-    for (int i = 0; i < 5; i++)
-      if (config_vec[i][32]) fail({folder, "config.hex is short"});
+    read_config(folder);
     snapshot_count = int'(config_vec[3][31:0]);
     faults_expected = int'(config_vec[4][31:0]);
     if (snapshot_count < 1 || snapshot_count > MAX_SNAPSHOTS)
       fail($sformatf("%sconfig.hex gives %0d snapshots", folder, snapshot_count));
 
-    for (int i = 0; i < STEER_WORDS; i++) steer_vec[i] = {1'b1, 64'h0};
+    read_steering(folder);
     for (int i = 0; i < MAX_SNAPSHOTS; i++) begin
       snap_vec[i] = {1'b1, 96'h0};
       out_vec[i] = {1'b1, 128'h0};
     end
-    $readmemh({folder, "steer.hex"}, steer_vec);
     $readmemh({folder, "snap.hex"}, snap_vec, 0, snapshot_count - 1);
     $readmemh({folder, "out.hex"}, out_vec, 0, snapshot_count - 1);
-    for (int i = 0; i < STEER_WORDS; i++)
-      if (steer_vec[i][64]) fail({folder, "steer.hex is short"});
     for (int i = 0; i < snapshot_count; i++)
       if (snap_vec[i][96] || out_vec[i][128]) fail({folder, "snap.hex or out.hex is short"});
   endtask
@@ -119,14 +93,7 @@ module arf_lane_tb;
   endtask
 
   // Traffic state
-  // The test thread changes these only after a rising edge, and the monitor below acts only on falling edges.
-  int source_index = 0;
-  int source_end = 0;
-  bit source_random = 1'b0;
   bit source_gaps = 1'b0;
-  bit sink_check = 1'b0;
-  bit sink_stalls = 1'b0;
-  int expect_index = 0;
   int fault_pulses = 0;
 
   // Rising-edge samples
@@ -148,12 +115,10 @@ module arf_lane_tb;
   logic [95:0] random_snapshot = '0;
   int since_accept = 31;
   int gap_left = 0;
-  int stall_left = 0;
   bit fault_before = 1'b0;
 
   always @(negedge clk) begin
-    cycle++;
-    if (cycle > WATCHDOG_CYCLES) fail("watchdog expired");
+    count_cycle();
 
     if (edge_in_reset) begin
       in_fire = 1'b0;
@@ -212,17 +177,7 @@ module arf_lane_tb;
     end
 
     // Sink
-    if (stall_left > 0) begin
-      stall_left--;
-      out_ready = 1'b0;
-    end
-    else if (sink_stalls && $urandom_range(0, 63) == 0) begin
-      stall_left = $urandom_range(0, 199);
-      out_ready = 1'b0;
-    end
-    else begin
-      out_ready = 1'b1;
-    end
+    out_ready = sink_ready(199);
 
     in_fire = rst_n && in_valid && in_ready === 1'b1;
     out_fire = rst_n && out_ready && out_valid === 1'b1;
@@ -230,28 +185,7 @@ module arf_lane_tb;
     out_seen = out_data;
   end
 
-  // Waits
-  task automatic wait_cycles(input int count);
-    repeat (count) @(posedge clk);
-  endtask
-
-  task automatic wait_outputs(input int count);
-    while (expect_index < count) @(posedge clk);
-  endtask
-
-  task automatic wait_accepted(input int count);
-    while (source_index < count) @(posedge clk);
-  endtask
-
   // Resets
-  // Reset edges are placed between clock edges so that no edge sees rst_n change at the same time.
-  function automatic real random_phase();
-    real fraction;
-    fraction = 0.05 + 0.4 * real'($urandom_range(0, 1000)) / 1000.0;
-    if ($urandom_range(0, 1) == 1) fraction = fraction + 0.5;
-    return fraction * period_ns;
-  endfunction
-
   // The bench starts over at the first rising edge in reset, with the source limited to source_restart snapshots.
   int faults_before_reset = 0;
 
@@ -279,11 +213,6 @@ module arf_lane_tb;
   endtask
 
   // Configuration port
-  function automatic string access_name(input bit write);
-    if (write) return "write";
-    return "read";
-  endfunction
-
   task automatic cfg_access(input bit write, input int word, input bit half, input logic [31:0] data,
                             output logic [31:0] read_data, input bit aligned = 1'b0);
     int waited;
@@ -316,18 +245,14 @@ module arf_lane_tb;
       fail($sformatf("steering word %0d half %0d read %h expected %h", word, half, value, expected));
   endtask
 
-  function automatic logic [31:0] steer_half(input int word, input bit half);
-    return half ? steer_vec[word][63:32] : steer_vec[word][31:0];
-  endfunction
-
   task automatic load_steering();
-    for (int word = 0; word < STEER_WORDS; word++)
+    for (int word = 0; word < STEER_LINES; word++)
       for (int half = 0; half < 2; half++)
         cfg_write_word(word, half[0], steer_half(word, half[0]));
   endtask
 
   task automatic check_steering();
-    for (int word = 0; word < STEER_WORDS; word++)
+    for (int word = 0; word < STEER_LINES; word++)
       for (int half = 0; half < 2; half++)
         cfg_check_word(word, half[0], steer_half(word, half[0]));
   endtask
@@ -344,7 +269,7 @@ module arf_lane_tb;
   endtask
 
   task automatic finish_case(input int count, input bit check_faults);
-    wait_outputs(count);
+    wait_checked(count);
     wait_cycles(DRAIN_CYCLES);
     if (expect_index != count) fail($sformatf("%0d outputs, expected %0d", expect_index, count));
     if (check_faults && fault_pulses != faults_expected)
@@ -410,7 +335,7 @@ module arf_lane_tb;
     source_index = 0;
     source_end = 1 << 30;
     for (int i = 0; i < 400; i++) begin
-      cfg_access($urandom_range(0, 2) != 0, $urandom_range(0, STEER_WORDS - 1), 1'($urandom), $urandom, ignored);
+      cfg_access($urandom_range(0, 2) != 0, $urandom_range(0, STEER_LINES - 1), 1'($urandom), $urandom, ignored);
       wait_cycles($urandom_range(0, 12));
     end
     wait_cycles($urandom_range(0, 63));
@@ -439,7 +364,7 @@ module arf_lane_tb;
     bit half;
     background_done = 1'b0;
     while (background_cfg) begin
-      word = $urandom_range(0, STEER_WORDS - 1);
+      word = $urandom_range(0, STEER_LINES - 1);
       half = 1'($urandom);
       if ($urandom_range(0, 1) == 0) cfg_write_word(word, half, steer_half(word, half));
       else cfg_check_word(word, half, steer_half(word, half));
@@ -451,8 +376,8 @@ module arf_lane_tb;
 
   task automatic run_cfg();
     logic [31:0] value;
-    logic [31:0] low [0:STEER_WORDS-1];
-    logic [31:0] high [0:STEER_WORDS-1];
+    logic [31:0] low [0:STEER_LINES-1];
+    logic [31:0] high [0:STEER_LINES-1];
     int word;
 
     load_case("lane_basic");
@@ -466,20 +391,20 @@ module arf_lane_tb;
     cfg_check_word(300, 1'b1, 32'h5A5A_C3C3);
 
     // Both halves of every word
-    for (int i = 0; i < STEER_WORDS; i++) begin
+    for (int i = 0; i < STEER_LINES; i++) begin
       low[i] = $urandom;
       high[i] = $urandom;
       cfg_write_word(i, 1'b0, low[i]);
       cfg_write_word(i, 1'b1, high[i]);
     end
-    for (int i = 0; i < STEER_WORDS; i++) begin
+    for (int i = 0; i < STEER_LINES; i++) begin
       cfg_check_word(i, 1'b0, low[i]);
       cfg_check_word(i, 1'b1, high[i]);
     end
 
     // One half written alone must leave the other
     for (int i = 0; i < 64; i++) begin
-      word = $urandom_range(0, STEER_WORDS - 1);
+      word = $urandom_range(0, STEER_LINES - 1);
       value = $urandom;
       if (i % 2 == 0) begin
         cfg_write_word(word, 1'b0, value);
@@ -505,7 +430,7 @@ module arf_lane_tb;
     fork
       background_steering();
     join_none
-    wait_outputs(snapshot_count);
+    wait_checked(snapshot_count);
     background_cfg = 1'b0;
     wait (background_done);
     if (background_accesses < 50) fail($sformatf("only %0d steering accesses ran during traffic", background_accesses));
@@ -514,13 +439,8 @@ module arf_lane_tb;
   endtask
 
   // Run selection
-  string test_name = "basic";
-  int seed = 1;
-
   initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
+    read_run_options("basic");
 
     // rst_n falls after time zero so that asynchronous resets act before the first clock edge from any start state.
     #1;
@@ -537,9 +457,7 @@ module arf_lane_tb;
       default:       fail({"unknown test ", test_name});
     endcase
 
-    $display("lane run %s done at cycle %0d", test_name, cycle);
-    $display("BENCH PASS");
-    $finish;
+    report_pass("lane");
   end
 
 endmodule

@@ -5,6 +5,7 @@ module arf_top_tb;
 
   localparam int MAX_SNAPSHOTS = 2560;
   localparam int MAX_SAMPLES = 10240;
+  localparam int CONFIG_LINES = 6;
   localparam int STEER_LINES = 2048;
   localparam int BINS = 256;
   localparam int SAMPLES_PER_RANGE = 1024;
@@ -27,22 +28,7 @@ module arf_top_tb;
   localparam int DECERR = 3;
   localparam int ABORTED = -1;
 
-  // Clocks
-  // aclk toggles on every rising clk edge, so its rising edges fall on every other rising clk edge.
-  real period_ns = 8.62;
-  logic clk = 1'b0;
-  logic aclk = 1'b0;
-
-  initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
-    forever begin
-      #(period_ns / 2.0);
-      clk = 1'b1;
-      aclk = ~aclk;
-      #(period_ns / 2.0);
-      clk = 1'b0;
-    end
-  end
+  `include "arf_bench_common.svh"
 
   // Device under test
   logic rst_n = 1'b1;
@@ -118,18 +104,7 @@ module arf_top_tb;
     .scan_out      (scan_out)
   );
 
-  // Failure report
-  longint cycle = 0;
-
-  task automatic fail(input string reason);
-    $display("BENCH FAIL %s (cycle %0d)", reason, cycle);
-    $fatal(1, "%s", reason);
-  endtask
-
   // Case vectors
-  // Each entry is one bit wider than its file line, and the spare bit marks a line that was never read.
-  logic [32:0] config_vec [0:5];
-  logic [64:0] steer_vec [0:STEER_LINES-1];
   logic [100:0] snap_vec [0:MAX_SNAPSHOTS-1];
   logic [44:0] dma_vec [0:MAX_SAMPLES-1];
   logic [3:0] case_forget = 4'd4;
@@ -143,10 +118,7 @@ module arf_top_tb;
     string folder;
     folder = {"tests/cases/", name, "/"};
 
-    for (int i = 0; i < 6; i++) config_vec[i] = {1'b1, 32'h0};
-    $readmemh({folder, "config.hex"}, config_vec);
-    for (int i = 0; i < 6; i++)
-      if (config_vec[i][32]) fail({folder, "config.hex is short"});
+    read_config(folder);
     case_forget = config_vec[0][3:0];
     case_loading = config_vec[1][2:0];
     case_ctrl = config_vec[2][3:0];
@@ -158,14 +130,11 @@ module arf_top_tb;
     if (sample_count != snapshot_count / BINS * SAMPLES_PER_RANGE)
       fail($sformatf("%sconfig.hex gives %0d samples for %0d snapshots", folder, sample_count, snapshot_count));
 
-    for (int i = 0; i < STEER_LINES; i++) steer_vec[i] = {1'b1, 64'h0};
+    read_steering(folder);
     for (int i = 0; i < MAX_SNAPSHOTS; i++) snap_vec[i] = {1'b1, 100'h0};
     for (int i = 0; i < MAX_SAMPLES; i++) dma_vec[i] = {1'b1, 44'h0};
-    $readmemh({folder, "steer.hex"}, steer_vec);
     $readmemh({folder, "snap.hex"}, snap_vec, 0, snapshot_count - 1);
     $readmemh({folder, "dma.hex"}, dma_vec, 0, sample_count - 1);
-    for (int i = 0; i < STEER_LINES; i++)
-      if (steer_vec[i][64]) fail({folder, "steer.hex is short"});
     for (int i = 0; i < snapshot_count; i++)
       if (snap_vec[i][100]) fail({folder, "snap.hex is short"});
     for (int i = 0; i < sample_count; i++)
@@ -174,18 +143,11 @@ module arf_top_tb;
   endtask
 
   // Traffic state
-  // The test thread changes these only after a rising clk edge, and the monitor below acts only on falling edges.
-  int source_index = 0;
-  int source_end = 0;
   int source_credit = 0;
   int source_timer = 0;
   int source_hold_at = -1;
   int junk_left = 0;
-  bit source_random = 1'b0;
-  int expect_index = 0;
   int expect_end = 0;
-  bit sink_check = 1'b0;
-  bit sink_stalls = 1'b0;
   longint first_sample_cycle [0:15];
 
   // Rising-edge samples
@@ -212,15 +174,13 @@ module arf_top_tb;
   bit dma_hold = 1'b0;
   logic [42:0] dma_seen = '0;
   logic [96:0] random_snapshot = '0;
-  int stall_left = 0;
 
   function automatic logic [96:0] new_random_snapshot();
     return {$urandom_range(0, 63) == 0, $urandom, $urandom, $urandom};
   endfunction
 
   always @(negedge clk) begin
-    cycle++;
-    if (cycle > WATCHDOG_CYCLES) fail("watchdog expired");
+    count_cycle();
 
     if (edge_in_reset) begin
       snap_fire = 1'b0;
@@ -287,36 +247,13 @@ module arf_top_tb;
     end
 
     // Sink
-    if (stall_left > 0) begin
-      stall_left--;
-      dma_ready = 1'b0;
-    end
-    else if (sink_stalls && $urandom_range(0, 63) == 0) begin
-      stall_left = $urandom_range(0, 299);
-      dma_ready = 1'b0;
-    end
-    else begin
-      dma_ready = 1'b1;
-    end
+    dma_ready = sink_ready(299);
 
     snap_fire = rst_n && snap_valid && snap_ready === 1'b1;
     dma_fire = rst_n && dma_ready && dma_valid === 1'b1;
     dma_hold = rst_n && !dma_ready && dma_valid === 1'b1;
     dma_seen = {dma_last, dma_index, dma_data};
   end
-
-  // Waits
-  task automatic wait_cycles(input int count);
-    repeat (count) @(posedge clk);
-  endtask
-
-  task automatic wait_samples(input int count);
-    while (expect_index < count) @(posedge clk);
-  endtask
-
-  task automatic wait_accepted(input int count);
-    while (source_index < count) @(posedge clk);
-  endtask
 
   // AXI4-Lite master
   // Every access starts and ends on a falling clk edge just before a rising aclk edge.
@@ -420,11 +357,6 @@ module arf_top_tb;
     axi_busy = 1'b0;
   endtask
 
-  function automatic string access_name(input bit write);
-    if (write) return "write";
-    return "read";
-  endfunction
-
   function automatic string response_name(input int response);
     case (response)
       OKAY: return "OKAY";
@@ -481,10 +413,6 @@ module arf_top_tb;
     return 16'h4000 + 16'(lane * 16'h1000) + 16'(word * 8) + (half ? 16'h4 : 16'h0);
   endfunction
 
-  function automatic logic [31:0] steer_half(input int line, input bit half);
-    return half ? steer_vec[line][63:32] : steer_vec[line][31:0];
-  endfunction
-
   // Range sample r solves the lane bins j with j mod 8 equal to r mod 8, starting with bins 48 + r and 56 + r,
   // whose results are used in the same range sample. A run that solves in fewer than nine range samples loads
   // only the steering words that its solves read, and it ends solving after the second solve of its last one.
@@ -532,14 +460,6 @@ module arf_top_tb;
   endtask
 
   // Resets
-  // Reset edges are placed between clock edges so that no edge sees a reset change at the same time.
-  function automatic real random_phase();
-    real fraction;
-    fraction = 0.05 + 0.4 * real'($urandom_range(0, 1000)) / 1000.0;
-    if ($urandom_range(0, 1) == 1) fraction = fraction + 0.5;
-    return fraction * period_ns;
-  endfunction
-
   task automatic assert_aresetn();
     aresetn = 1'b0;
     axi_abort = 1'b1;
@@ -597,7 +517,7 @@ module arf_top_tb;
   endtask
 
   task automatic finish_case(input int samples);
-    wait_samples(samples);
+    wait_checked(samples);
     wait_cycles(DRAIN_CYCLES);
     if (expect_index != samples) fail($sformatf("%0d samples, expected %0d", expect_index, samples));
   endtask
@@ -847,19 +767,21 @@ module arf_top_tb;
     check_irq_status(5'h00, 5'h10);
   endtask
 
-  // rst_n asserted in each cycle of one steering access
-  task automatic sweep_rst_n(input bit write, input int lane, input int word, input bit half);
-    logic [15:0] address;
-    logic [31:0] current;
+  // One reset asserted in each cycle of one steering access
+  // An access cut by rst_n may answer SLVERR, and one cut by aresetn may get no answer at all.
+  task automatic sweep_reset(input bit axi_reset, input bit write, input int lane, input int word, input bit half);
+    string reset_name = axi_reset ? "aresetn" : "rst_n";
+    string cut_name = axi_reset ? "cut" : "SLVERR";
+    int cut_response = axi_reset ? ABORTED : SLVERR;
+    logic [15:0] address = steer_address(lane, word, half);
+    logic [31:0] current = axi_reset ? 32'h0BAD_0000 : 32'hC0DE_0000;
     logic [31:0] next;
     logic [31:0] data;
     int response;
     longint started;
     int length;
-    int answers [0:1];
+    int answers [0:1] = '{0, 0};
 
-    address = steer_address(lane, word, half);
-    current = 32'hC0DE_0000;
     write_register(address, current);
 
     started = cycle;
@@ -867,8 +789,6 @@ module arf_top_tb;
     else read_expect(address, current);
     length = int'(cycle - started) + 4;
 
-    answers[0] = 0;
-    answers[1] = 0;
     for (int offset = 0; offset <= length; offset++) begin
       next = current ^ (32'h0001_0001 << (offset % 16));
       fork
@@ -879,29 +799,32 @@ module arf_top_tb;
         begin
           wait (axi_started);
           #(offset * period_ns + 0.1 * period_ns + 0.3 * period_ns * real'($urandom_range(0, 100)) / 100.0);
-          rst_n = 1'b0;
+          if (axi_reset) assert_aresetn();
+          else rst_n = 1'b0;
           #(RESET_CYCLES * period_ns);
-          rst_n = 1'b1;
+          if (axi_reset) aresetn = 1'b1;
+          else rst_n = 1'b1;
         end
       join
-      if (response != OKAY && response != SLVERR)
-        fail($sformatf("%s of %h with rst_n at offset %0d answered %s", access_name(write), address, offset,
+      if (response != OKAY && response != cut_response)
+        fail($sformatf("%s of %h with %s at offset %0d answered %s", access_name(write), address, reset_name, offset,
                        response_name(response)));
       answers[response == OKAY ? 0 : 1]++;
-      wait_clk_domain_ready();
+      if (!axi_reset) wait_clk_domain_ready();
       read_register(address, data);
       if (write) begin
         if (data !== next && (response == OKAY || data !== current))
-          fail($sformatf("write of %h to %h with rst_n at offset %0d answered %s and left %h", next, address, offset,
-                         response_name(response), data));
+          fail($sformatf("write of %h to %h with %s at offset %0d answered %s and left %h", next, address, reset_name,
+                         offset, response_name(response), data));
         current = data;
       end
       else if (response == OKAY && data !== current) begin
-        fail($sformatf("read of %h with rst_n at offset %0d gave %h, expected %h", address, offset, data, current));
+        fail($sformatf("read of %h with %s at offset %0d gave %h, expected %h", address, reset_name, offset, data,
+                       current));
       end
     end
-    $display("rst_n over a steering %s of %0d cycles: %0d OKAY, %0d SLVERR", access_name(write), length - 4,
-             answers[0], answers[1]);
+    $display("%s over a steering %s of %0d cycles: %0d OKAY, %0d %s", reset_name, access_name(write), length - 4,
+             answers[0], answers[1], cut_name);
     write_register(address, steer_half(lane * 512 + word, half));
   endtask
 
@@ -913,8 +836,8 @@ module arf_top_tb;
     int response;
 
     bring_up("top_workload", REPLAY_RANGES + 1);
-    sweep_rst_n(1'b1, 1, 300, 1'b0);
-    sweep_rst_n(1'b0, 2, 17, 1'b1);
+    sweep_reset(1'b0, 1'b1, 1, 300, 1'b0);
+    sweep_reset(1'b0, 1'b0, 2, 17, 1'b1);
 
     // Framing error ahead of the reset, cleared by it
     @(posedge clk);
@@ -940,63 +863,6 @@ module arf_top_tb;
 
     finish_case(REPLAY_RANGES * SAMPLES_PER_RANGE);
     check_irq_status(5'h00, 5'h10);
-  endtask
-
-  // aresetn asserted in each cycle of one steering access
-  task automatic sweep_aresetn(input bit write, input int lane, input int word, input bit half);
-    logic [15:0] address;
-    logic [31:0] current;
-    logic [31:0] next;
-    logic [31:0] data;
-    int response;
-    longint started;
-    int length;
-    int answers [0:1];
-
-    address = steer_address(lane, word, half);
-    current = 32'h0BAD_0000;
-    write_register(address, current);
-
-    started = cycle;
-    if (write) write_register(address, current);
-    else read_expect(address, current);
-    length = int'(cycle - started) + 4;
-
-    answers[0] = 0;
-    answers[1] = 0;
-    for (int offset = 0; offset <= length; offset++) begin
-      next = current ^ (32'h0001_0001 << (offset % 16));
-      fork
-        begin
-          if (write) axi_write(address, next, response);
-          else axi_read(address, data, response);
-        end
-        begin
-          wait (axi_started);
-          #(offset * period_ns + 0.1 * period_ns + 0.3 * period_ns * real'($urandom_range(0, 100)) / 100.0);
-          assert_aresetn();
-          #(RESET_CYCLES * period_ns);
-          aresetn = 1'b1;
-        end
-      join
-      if (response != OKAY && response != ABORTED)
-        fail($sformatf("%s of %h with aresetn at offset %0d answered %s", access_name(write), address, offset,
-                       response_name(response)));
-      answers[response == OKAY ? 0 : 1]++;
-      read_register(address, data);
-      if (write) begin
-        if (data !== next && (response == OKAY || data !== current))
-          fail($sformatf("write of %h to %h with aresetn at offset %0d answered %s and left %h", next, address, offset,
-                         response_name(response), data));
-        current = data;
-      end
-      else if (response == OKAY && data !== current) begin
-        fail($sformatf("read of %h with aresetn at offset %0d gave %h, expected %h", address, offset, data, current));
-      end
-    end
-    $display("aresetn over a steering %s of %0d cycles: %0d OKAY, %0d cut", access_name(write), length - 4,
-             answers[0], answers[1]);
-    write_register(address, steer_half(lane * 512 + word, half));
   endtask
 
   // aresetn in traffic
@@ -1048,8 +914,8 @@ module arf_top_tb;
     bring_up("top_workload", 3);
     if (case_forget != 4'd4 || case_loading != 3'd3)
       fail("top_workload must use the reset values of FORGET and LOADING");
-    sweep_aresetn(1'b1, 0, 5, 1'b1);
-    sweep_aresetn(1'b0, 3, 400, 1'b0);
+    sweep_reset(1'b1, 1'b1, 0, 5, 1'b1);
+    sweep_reset(1'b1, 1'b0, 3, 400, 1'b0);
     program_registers();
 
     start_case(2 * BINS, 2 * SAMPLES_PER_RANGE);
@@ -1180,7 +1046,7 @@ module arf_top_tb;
         reads_done = 1'b1;
       end
     join_none
-    wait_samples(SOLVER_RANGES * SAMPLES_PER_RANGE / 2);
+    wait_checked(SOLVER_RANGES * SAMPLES_PER_RANGE / 2);
     if (reads_done) fail("steering reads ended before half of the traffic");
     finish_case(SOLVER_RANGES * SAMPLES_PER_RANGE);
     wait (reads_done);
@@ -1188,13 +1054,8 @@ module arf_top_tb;
   endtask
 
   // Run selection
-  string test_name = "workload";
-  int seed = 1;
-
   initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
+    read_run_options("workload");
     for (int i = 0; i < 16; i++) first_sample_cycle[i] = 0;
 
     // Both resets fall after time zero so that asynchronous resets act before the first clock edge from any start state.
@@ -1216,9 +1077,7 @@ module arf_top_tb;
       default:         fail({"unknown test ", test_name});
     endcase
 
-    $display("top run %s done at cycle %0d", test_name, cycle);
-    $display("BENCH PASS");
-    $finish;
+    report_pass("top");
   end
 
 endmodule
