@@ -5,13 +5,15 @@ One row per run that reached a stage, newest last. Timing is the slow
 corner (1.08 V, 125 C) in mode ``func`` with 5% OCV and 0.26 ns setup
 uncertainty. Before the clock tree the clocks are ideal and parasitics are
 placement estimates, so hold figures there are not meaningful. Overflow and
-DRC need global and detailed routing, which no run has reached yet.
+DRC come from the router's own reports, not from the kit's deck.
 
 ======================  ========  ===========  =========  =========  =========  ========  =====  ===================================
 run                     RTL       stage        WNS (ns)   TNS (ns)   hold (ns)  overflow  DRC    area
 ======================  ========  ===========  =========  =========  =========  ========  =====  ===================================
 ``lane_place_1``        001677a   placement    -1.852     -153.388   -0.694     -         -      1800.96 x 1152.90 um, 60% utilized
 ``lane_place_2``        85cdc25   placement    -0.275     -1.711     -0.686     -         -      1800.96 x 1152.90 um, 60% utilized
+``lane_cts_1``          85cdc25   clock tree   -0.066     -0.066     +0.038     -         -      slow setup, fast hold, propagated clocks
+``lane_route_1``        85cdc25   global route -1.018     -92.034    -0.317     0         0      detailed route 0 violations, 8 antenna
 ``top_place_1``         85cdc25   placement    +0.497     0.000      -          -         -      3640.80 x 2918.16 um
 ``top_place_2``         85cdc25   placement    +0.217     0.000      -          -         -      3641.28 x 2918.16 um, 35.7% of the
                                                                                                   area outside the macros
@@ -23,5 +25,6 @@ Records
 * ``lane_place.rst``: the lane's first two placements, and the solver path
   that the first one exposed.
 * ``benches.rst``: the benches, coverage and mutant runs at both levels.
+* ``lane_route.rst``: the lane's scan stitching, clock tree and routing.
 * ``top_place.rst``: the top's floorplan and placement with the lane as a
   hard macro.

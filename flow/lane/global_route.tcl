@@ -1,0 +1,44 @@
+# arf_lane global routing and antenna repair
+
+source flow/common/stage.tcl
+source flow/lane/timing_report.tcl
+open_stage 5_2_cts.odb
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Layers
+# Crowding Metal2 slows the detailed router most, so the lower layers give up more of their
+# capacity to the global router than the upper ones.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# Global routing
+pin_access
+global_route -congestion_iterations 50 \
+  -congestion_report_file $::env(REPORTS_DIR)/5_3_congestion.rpt -verbose
+
+# Antenna repair
+repair_antennas sg13g2_antennanp -iterations 5
+check_placement -verbose
+global_connect
+check_antennas -report_file $::env(REPORTS_DIR)/5_3_antennas.rpt
+save_stage 5_3_grt
+
+# Reports
+# The estimator skips the wires of ideal clocks, and the port budgets count from the registers'
+# mean arrival, so the clocks are propagated before the estimate and the SDC is read again after it.
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+utl::teeFileBegin $::env(REPORTS_DIR)/5_3_grt.rpt
+report_design_area
+report_corner_slack
+report_clock_arrivals {u_wgt_port.u_wgt_mem.u_macro u_cov_port.u_cov_mem.u_macro u_steer_port.u_steer_mem.u_macro}
+report_checks -path_delay max -group_path_count 10 -format end -digits 3
+report_checks -path_delay min -group_path_count 10 -format end -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+utl::teeFileEnd
