@@ -14,6 +14,8 @@ run                     RTL       stage        WNS (ns)   TNS (ns)   hold (ns)  
 ``lane_place_2``        85cdc25   placement    -0.275     -1.711     -0.686     -         -      1800.96 x 1152.90 um, 60% utilized
 ``lane_cts_1``          85cdc25   clock tree   -0.066     -0.066     +0.038     -         -      slow setup, fast hold, propagated clocks
 ``lane_route_1``        85cdc25   global route -1.018     -92.034    -0.317     0         0      detailed route 0 violations, 8 antenna
+``lane_final_1``        85cdc25   extracted    -2.205     -104.4     -0.448     0         0      GDS written, 8 antenna nets,
+                                                                                                  193 slew and 84 capacitance misses
 ``top_place_1``         85cdc25   placement    +0.497     0.000      -          -         -      3640.80 x 2918.16 um
 ``top_place_2``         85cdc25   placement    +0.217     0.000      -          -         -      3641.28 x 2918.16 um, 35.7% of the
                                                                                                   area outside the macros

@@ -60,7 +60,8 @@ trial-netlist aim of -0.43 ns (5% of the period). The memory reads had
 +0.81 ns and the ports at least +1.9 ns in an earlier placement of the same
 floorplan. Placed hold (-0.686 ns) sits at the memories' data inputs, whose
 hold time is 0.94 ns at the slow corner; it needs repair after the clock
-tree, and the planned early memory clock makes it larger.
+tree. The planned early memory clock eases it, at a cost in setup at those
+inputs.
 
 The floorplan check (``make check-floorplan-lane``) passes all 16 items on
 this database and fails on a copy with the covariance memory turned R0::

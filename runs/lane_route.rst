@@ -6,8 +6,9 @@ back-end stages (``make`` targets for ``5_1_scan`` to ``5_4_route``, 4
 threads): scan stitching by location into the eight chains
 (``build/arf_lane/scan_chains.txt``, 678 flops in chain 0), the clock tree,
 timing repair at both corners, global route with antenna repair, and
-detailed route. The finishing stage (fill, final database, GDS) had not run
-when this record was written.
+detailed route, then fill, extraction and the GDS (``6_final``).
+
+.. image:: lane_final.png
 
 After the clock tree, with propagated clocks::
 
@@ -32,9 +33,35 @@ slow setup TNS (ns)        -0.066        -92.034
 fast hold WNS (ns)         +0.038        -0.317
 =========================  ============  ============
 
-The loss from the clock tree to global route is larger than the usual
-estimate pessimism, and the register clock arrivals spread over 0.853 ns,
-so the next step is to read the worst routed paths with extracted
-parasitics before any repair, and to look at the clock tree's balance. Not
-run yet: extraction, the finishing stage, the GDS, the kit's DRC and LVS,
-and sign-off timing.
+After extraction (``lane_final_1``) the slow corner misses setup by
+2.205 ns (TNS -104.4 ns), the fast corner misses hold by 0.448 ns (TNS
+-24.3 ns), and 193 slew, 84 capacitance and 3 fanout limits are broken.
+
+=========================  ============  ============  ============
+figure                     clock tree    global route  extracted
+=========================  ============  ============  ============
+slow setup WNS (ns)        -0.066        -1.018        -2.205
+fast hold WNS (ns)         +0.038        -0.317        -0.448
+register clock spread (ns) 0.44          0.85          1.015
+=========================  ============  ============  ============
+
+The main cause is the clock tree's balance. The tree builder puts the 77
+clock gates on one tree with the memories, its leaf buffers sit up to
+334 um from the gates they drive, and each gated branch hangs off one
+``sg13g2_slgcp_1``. Placement estimates undervalue those wires, so the
+balance is lost once they are routed (a 0.36 pF leaf net gives 0.52 ns into
+``u_steer_word_gate`` at the fast corner). Nothing repairs timing or slew
+after the tree stage either, so long routed nets such as the memory read
+captures (0.59 pF) stay unbuffered. The fixes for the next run are tighter
+clustering of the gated tree or a leaf buffer at each gate, judged at
+global route, and ``repair_design`` with ``repair_timing`` at global route.
+
+An earlier chain order in vertical strips sent scan links over the
+covariance memory (0.226 pF on ``u_solver.cov_word[42]``, -1.09 ns at
+global route). The chains are now stitched row by row and never cross a
+memory. All eight chains trace from ``scan_in`` to ``scan_out`` in the
+final netlist as ``scan_chains.txt`` lists them.
+
+Not run yet: antenna repair after detailed route, shift-mode timing on the
+layout, the kit's DRC and LVS, and the sign-off command. Extraction used
+one RC corner for both timing corners.

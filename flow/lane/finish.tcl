@@ -35,13 +35,6 @@ report_checks -path_delay max -group_path_count 10 -format end -digits 3
 report_checks -path_delay min -group_path_count 10 -format end -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 check_antennas
-set wire_length 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    incr wire_length [[$net getWire] getLength]
-  }
-}
-puts [format "signal wire length %.0f um" [microns $wire_length]]
 utl::teeFileEnd
 
 # Scan chain trace

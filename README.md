@@ -13,8 +13,9 @@ input dealer, the IFFT, the DMA port and the AXI4-Lite registers.
 ![placed top with its four lanes](runs/top_place.png)
 
 **Status: trial netlist, not signed off.** Both levels are synthesized at
-full size and placed, and the lane is routed (0 router violations, 8
-antenna violations) but not finished or signed off. Clock trees, routing, GDS and the full
+full size and placed. The lane has a first routed layout and GDS
+(0 router violations, 8 antenna nets) that misses setup by 2.2 ns and hold
+by 0.45 ns after extraction (run `lane_final_1`). Clock trees, routing, GDS and the full
 sign-off run are open (see `signoff/pending`).
 
 ## Targets and results
@@ -28,7 +29,7 @@ sign-off run are open (see `signoff/pending`).
 | top core clock | 116 MHz (8.62 ns), slow corner | top WNS +0.217 ns at placement, ideal clocks, lanes by their placed view | `top_place_2`, RTL 85cdc25 |
 | AXI4-Lite clock | 58 MHz (17.24 ns) | top `aclk` paths +2.70 ns at placement | `top_place_2`, RTL 85cdc25 |
 | scan shift | 25 MHz (40 ns) | constrained (early run passes), not timed yet | |
-| hold, fast corner | 50 ps uncertainty | lane +0.038 ns after the clock tree, -0.317 ns at global route | `lane_route_1`, RTL 85cdc25 |
+| hold, fast corner | 50 ps uncertainty | lane +0.038 ns after the clock tree, -0.448 ns extracted | `lane_final_1`, RTL 85cdc25 |
 | snapshot, DMA, AXI port budgets | 5.6, 3.9, 8.6 ns | in the SDC, not timed on a layout yet | |
 | lane outline | rectangle up to 1.6:1, 54% starting | 1800.96 x 1152.90 um, 1.56:1, 54.0% | `lane_place_2` |
 | lane layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified (floorplan check) | `lane_place_2` |
