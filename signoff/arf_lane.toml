@@ -30,3 +30,18 @@ input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# rst_n asserts at any time and releases through the lane's two-stage reset synchronizer.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1_n", "u_reset_sync.stage2_n"]
+modes = ["func"]
+reason = "the asynchronous reset reaches only the two-stage reset synchronizer, whose output resets the lane (interface document, Resets)"
+
+# In shift mode test_mode is high and rst_n bypasses the synchronizer to every reset pin, as scan needs.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan shift holds rst_n inactive; with test_mode high the tester drives every reset pin directly through the synchronizer's bypass"

@@ -14,7 +14,12 @@ unset_case_analysis [get_ports scan_en]
 # Clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take at most 8 sinks
 # and the long trunks get a buffer every 100 um.
+# The tree builder puts the 77 clock gates on the memories' tree. With its default cluster diameter
+# one leaf buffer drove gates up to 334 um apart: 0.47 pF, 0.71 ns of slew at a gate's clock pin
+# and 0.37 ns of wire delay after routing (run lane_final_1). Clusters of at most 4 gates within
+# 100 um keep those leaf nets short.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 100 \
   -repair_clock_nets
 detailed_placement
 

@@ -19,6 +19,27 @@ pin_access
 global_route -congestion_iterations 50 \
   -congestion_report_file $::env(REPORTS_DIR)/5_3_congestion.rpt -verbose
 
+# Repair with routing estimates
+# After the tree stage nothing repaired the lane, and long routed nets stayed unbuffered
+# (a memory read capture drove 0.66 pF against the kit's 0.30 pF, run lane_final_1), so slew,
+# capacitance, setup and hold are repaired here on global-route parasitics with propagated
+# clocks and the port budgets read against the built tree. The changed nets are routed again.
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_3_congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_3_congestion_repair_timing.rpt
+
 # Antenna repair
 repair_antennas sg13g2_antennanp -iterations 5
 check_placement -verbose
