@@ -5,7 +5,8 @@ signoff_only = signoff run signoff/$(1).toml --only $(2) --out build/signoff/$(1
 comma := ,
 
 .PHONY: test vectors model-test bench-lane bench-top \
-	fourstate-lane fourstate-top checks-demo ci-early early-lane early-top signoff-lane signoff-top
+	fourstate-lane fourstate-top checks-demo ci-early early-lane early-top signoff-lane signoff-top \
+	scan-shift-lane scan-shift-top fourstate-netlist-lane fourstate-netlist-top netlist-checks-demo
 
 # The test command
 test: model-test fourstate-lane fourstate-top bench-lane bench-top
@@ -50,3 +51,40 @@ early-lane: build/arf_lane/4_place.odb
 
 early-top: build/arf_top/1_synth.odb
 	signoff run signoff/arf_top.toml --early build/arf_top/1_synth.v -j $(SIGNOFF_JOBS)
+
+# Netlist simulations, after the back end
+# They are not part of the test command, because they need the back end's
+# netlists. A missing input fails the target.
+SCAN_WORK ?= build/scan_sim
+need_files = for file in $(1); do test -s $$file || { echo "FAIL: $$file is missing"; exit 1; }; done
+
+scan-shift-lane:
+	SCAN_WORK=$(SCAN_WORK)/$@ tests/scan/run.sh lane build/arf_lane/6_final.v build/arf_lane/scan_chains.txt
+
+scan-shift-top:
+	SCAN_WORK=$(SCAN_WORK)/$@ tests/scan/run.sh top build/arf_top/6_final.v build/arf_top/scan_chains.txt \
+		build/arf_lane/6_final.v build/arf_lane/scan_chains.txt
+
+fourstate-netlist-lane:
+	FOURSTATE_WORK=$(SCAN_WORK)/$@/synth tests/fourstate/run.sh lane build/arf_lane/1_synth.v
+	FOURSTATE_WORK=$(SCAN_WORK)/$@/final tests/fourstate/run.sh lane build/arf_lane/6_final.v
+
+fourstate-netlist-top:
+	FOURSTATE_WORK=$(SCAN_WORK)/$@/synth tests/fourstate/run.sh top build/arf_top/1_synth.v build/arf_lane/1_synth.v
+	FOURSTATE_WORK=$(SCAN_WORK)/$@/final tests/fourstate/run.sh top build/arf_top/6_final.v build/arf_lane/6_final.v
+
+# The lane's final netlist with a fault of each kind, every check failing
+netlist_demo = $(SCAN_WORK)/netlist-checks-demo
+netlist-checks-demo:
+	@$(call need_files,build/arf_lane/6_final.v build/arf_lane/scan_chains.txt)
+	rm -rf $(netlist_demo)
+	mkdir -p $(netlist_demo)
+	python3 tests/scan/netlist.py swap-scan build/arf_lane/6_final.v build/arf_lane/scan_chains.txt $(netlist_demo)/swap_scan.v
+	tests/scan/expect_fail.sh '^scan shift: chain 0 .* FAIL' \
+		env SCAN_WORK=$(netlist_demo)/swap_scan tests/scan/run.sh lane $(netlist_demo)/swap_scan.v build/arf_lane/scan_chains.txt
+	python3 tests/scan/netlist.py break-scan build/arf_lane/6_final.v build/arf_lane/scan_chains.txt $(netlist_demo)/break_scan.v
+	tests/scan/expect_fail.sh '^scan shift: chain 2 .* FAIL' \
+		env SCAN_WORK=$(netlist_demo)/break_scan tests/scan/run.sh lane $(netlist_demo)/break_scan.v build/arf_lane/scan_chains.txt
+	python3 tests/scan/netlist.py tie-reset build/arf_lane/6_final.v out_valid $(netlist_demo)/tie_reset.v
+	tests/scan/expect_fail.sh 'out_valid is X' \
+		env FOURSTATE_WORK=$(netlist_demo)/tie_reset tests/fourstate/run.sh lane $(netlist_demo)/tie_reset.v

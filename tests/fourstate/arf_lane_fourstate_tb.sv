@@ -3,6 +3,10 @@
 
 module arf_lane_fourstate_tb;
 
+    // Stitched chains end on flops without reset, so netlist runs leave
+    // scan_out unchecked.
+    parameter bit CHECK_SCAN_OUT = 1'b1;
+
     localparam real CLK_HALF_NS = 4.31;
     localparam int RESET_CYCLES = 16;
     localparam int IDLE_CYCLES = 200;
@@ -90,7 +94,8 @@ module arf_lane_fourstate_tb;
             check("out_valid", 64'(out_valid));
             check("cfg_ack", 64'(cfg_ack));
             check("evt_fault", 64'(evt_fault));
-            check("scan_out", 64'(scan_out));
+            if (CHECK_SCAN_OUT)
+                check("scan_out", 64'(scan_out));
         end
     end
 
@@ -111,7 +116,7 @@ module arf_lane_fourstate_tb;
             $fatal(1, "FOURSTATE FAIL arf_lane: nothing was checked");
         if (failures != 0)
             $fatal(1, "FOURSTATE FAIL arf_lane: %0d unknown values in %0d samples", failures, samples);
-        $display("FOURSTATE PASS arf_lane: 5 control outputs known in all %0d samples", samples);
+        $display("FOURSTATE PASS arf_lane: %0d control outputs known in all %0d samples", CHECK_SCAN_OUT ? 5 : 4, samples);
         $finish;
     end
 

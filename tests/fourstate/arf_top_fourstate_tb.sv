@@ -3,6 +3,10 @@
 
 module arf_top_fourstate_tb;
 
+    // Stitched chains end on flops without reset, so netlist runs leave
+    // scan_out unchecked.
+    parameter bit CHECK_SCAN_OUT = 1'b1;
+
     localparam real CLK_HALF_NS = 4.31;
     localparam int RESET_CYCLES = 16;
     localparam int IDLE_CYCLES = 200;
@@ -133,7 +137,8 @@ module arf_top_fourstate_tb;
             check("s_axi_arready", 64'(s_axi_arready));
             check("s_axi_rvalid", 64'(s_axi_rvalid));
             check("irq", 64'(irq));
-            check("scan_out", 64'(scan_out));
+            if (CHECK_SCAN_OUT)
+                check("scan_out", 64'(scan_out));
         end
     end
 
@@ -156,7 +161,7 @@ module arf_top_fourstate_tb;
             $fatal(1, "FOURSTATE FAIL arf_top: nothing was checked");
         if (failures != 0)
             $fatal(1, "FOURSTATE FAIL arf_top: %0d unknown values in %0d samples", failures, samples);
-        $display("FOURSTATE PASS arf_top: 10 control outputs known in all %0d samples", samples);
+        $display("FOURSTATE PASS arf_top: %0d control outputs known in all %0d samples", CHECK_SCAN_OUT ? 10 : 9, samples);
         $finish;
     end
 

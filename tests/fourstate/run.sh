@@ -13,6 +13,10 @@ esac
 
 netlists=()
 for file in "$@"; do
+    if [ ! -s "$file" ]; then
+        echo "FOURSTATE FAIL $design: $file is missing"
+        exit 1
+    fi
     netlists+=("$(realpath "$file")")
 done
 
@@ -25,6 +29,7 @@ mkdir -p "$work"
 cd "$root"
 
 # design sources
+options=()
 # Icarus 13 cannot parse the implication operator in the RTL's concurrent
 # assertions, even with -gno-assertions, so we compile copies without them.
 if [ $# -eq 0 ]; then
@@ -32,7 +37,13 @@ if [ $# -eq 0 ]; then
     mapfile -t sources < <(python3 "$here/strip_assertions.py" "$work/rtl" "${rtl[@]}")
     view=RTL
 else
-    sources=("${netlists[@]}")
+    # Icarus runs the kit's flop models with zero delay, so a flop behind a
+    # deeper clock tree branch can take its neighbour's new value. The copies
+    # put a small delay on every flop output.
+    python3 tests/scan/netlist.py delay --kit "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+        "$work/netlist" "${netlists[@]}" >"$work/sources.txt"
+    mapfile -t sources <"$work/sources.txt"
+    options+=(-P "${design}_fourstate_tb.CHECK_SCAN_OUT=0")
     view="netlist ${netlists[*]}"
 fi
 
@@ -47,7 +58,7 @@ models=(
 )
 
 echo "four-state check of $design on $view"
-if ! iverilog -g2012 -gno-assertions -DFUNCTIONAL -s "${design}_fourstate_tb" \
+if ! iverilog -g2012 -gno-assertions -DFUNCTIONAL -s "${design}_fourstate_tb" "${options[@]}" \
         -o "$work/sim.vvp" "$here/${design}_fourstate_tb.sv" "${sources[@]}" "${models[@]}" \
         >"$work/compile.log" 2>&1; then
     grep -v "ifnone with an edge-sensitive path" "$work/compile.log" | head -40
