@@ -22,7 +22,7 @@ done
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/fourstate
-work=${FOURSTATE_WORK:-/var/cache/arf/checks/fourstate}/$design
+work=${FOURSTATE_WORK:-$root/build/checks/fourstate}/$design
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 rm -rf "$work"
 mkdir -p "$work"

@@ -20,7 +20,7 @@ done
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/scan
-work=${SCAN_WORK:-/var/cache/arf/scan_sim/scan}/$design
+work=${SCAN_WORK:-$root/build/scan_sim/scan}/$design
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 netlist=$(realpath "$1")
 chains=$(realpath "$2")

@@ -42,5 +42,5 @@ The four-state check on a netlist leaves `scan_out` out, because the
 stitched chains end on flops without a reset. The demo copies are made at
 run time, with two scan inputs swapped between chains 0 and 1, one scan
 input in chain 2 tied low, and the reset of the flop behind `out_valid`
-tied inactive. Work files go to `/var/cache/arf/scan_sim` unless
+tied inactive. Work files go to `build/scan_sim` unless
 `SCAN_WORK` is set.
