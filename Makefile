@@ -10,9 +10,10 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
 .PHONY: help
 help:
-	@echo "Lane: synth-lane floorplan-lane scan-lane pdn-lane place-lane stitch-lane cts-lane grt-lane route-lane finish-lane"
+	@echo "Lane: synth-lane floorplan-lane scan-lane pdn-lane place-lane stitch-lane cts-lane grt-lane route-lane eco-lane finish-lane"
 	@echo "      check-floorplan-lane check-flow-lane"
 	@echo "CI:   ci-flow"
+	@echo "Sign-off: make signoff"
 
 # Lane
 LANE := build/arf_lane
@@ -21,7 +22,7 @@ LANE_RTL ?= $(sort $(wildcard rtl/lane/*.sv)) $(addprefix rtl/common/,arf_clock_
 lane_orfs = $(call orfs,arf_lane,$(LANE_CONFIG)) VERILOG_FILES="$(LANE_RTL)"
 lane_stage = $(lane_orfs) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth-lane floorplan-lane scan-lane pdn-lane place-lane stitch-lane cts-lane grt-lane route-lane finish-lane
+.PHONY: synth-lane floorplan-lane scan-lane pdn-lane place-lane stitch-lane cts-lane grt-lane route-lane eco-lane finish-lane
 .PHONY: check-floorplan-lane check-flow-lane clean-lane
 
 synth-lane: $(LANE)/synth_stat.txt
@@ -33,6 +34,7 @@ stitch-lane: $(LANE)/5_1_scan.odb
 cts-lane: $(LANE)/5_2_cts.odb
 grt-lane: $(LANE)/5_3_grt.odb
 route-lane: $(LANE)/5_4_route.odb
+eco-lane: $(LANE)/5_5_eco.odb
 finish-lane: $(LANE)/6_final.gds
 
 # Synthesis is rerun from scratch whenever the RTL, the settings or the clock change.
@@ -70,7 +72,15 @@ $(LANE)/5_3_grt.odb: $(LANE)/5_2_cts.odb flow/lane/global_route.tcl flow/lane/ti
 $(LANE)/5_4_route.odb: $(LANE)/5_3_grt.odb flow/lane/route.tcl flow/common/stage.tcl
 	$(call lane_stage,flow/lane/route.tcl,5_4_route)
 
-$(LANE)/6_final.odb: $(LANE)/5_4_route.odb flow/lane/finish.tcl flow/lane/timing_report.tcl flow/common/stage.tcl \
+$(LANE)/5_4_route.spef: $(LANE)/5_4_route.odb flow/lane/extract_route.tcl flow/common/stage.tcl
+	$(call lane_stage,flow/lane/extract_route.tcl,5_5_extract)
+	touch $@
+
+$(LANE)/5_5_eco.odb: $(LANE)/5_4_route.spef flow/lane/eco.tcl flow/lane/timing_report.tcl flow/common/stage.tcl \
+  flow/lane/arf_lane.func.sdc
+	$(call lane_stage,flow/lane/eco.tcl,5_5_eco)
+
+$(LANE)/6_final.odb: $(LANE)/5_5_eco.odb flow/lane/finish.tcl flow/lane/timing_report.tcl flow/common/stage.tcl \
   flow/lane/arf_lane.func.sdc
 	$(call lane_stage,flow/lane/finish.tcl,6_final)
 
@@ -94,3 +104,30 @@ ci-flow: check-flow-lane check-floorplan-lane
 
 -include flow/top/top.mk
 -include mk/verify.mk
+
+# Sign-off
+# Each level is built to GDS from the committed files, then the sign-off command, flat timing
+# and the project's own checks run on the results. Every check reports, and the target fails if
+# any one did. The top's views of the lane come from the routed lane here, while CI's early top
+# runs take them from the placed lane.
+.PHONY: signoff signoff-all signoff-lane signoff-top current-density-lane current-density-top
+signoff:
+	$(MAKE) -k signoff-all LANE_DB=$(LANE)/6_final.odb
+
+signoff-all: signoff-lane signoff-top flat-timing current-density-lane current-density-top \
+  scan-shift-lane scan-shift-top fourstate-netlist-lane fourstate-netlist-top
+
+signoff-lane: $(LANE)/6_final.gds
+	signoff run signoff/arf_lane.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: $(TOP)/6_final.gds $(LANE)/6_final.gds $(LANE_VIEW_FILES)
+	signoff run signoff/arf_top.toml -j $(SIGNOFF_JOBS)
+
+current_density = python3 signoff/scripts/current_density.py --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	--def build/$(1)/6_final.def build/signoff/$(1)/ir/VDD.current.csv build/signoff/$(1)/ir/VSS.current.csv
+
+current-density-lane: signoff-lane
+	$(call current_density,arf_lane)
+
+current-density-top: signoff-top
+	$(call current_density,arf_top)

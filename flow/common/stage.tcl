@@ -109,3 +109,22 @@ proc plain_flops {} {
   }
   return $found
 }
+
+# Extraction for every corner
+# The kit's rules are nominal only, so the slow corner takes their capacitance times 1.12 and the
+# fast corner times 0.88, as sign-off does. The nominal file serves the typical corner.
+proc extract_corners {stem} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$stem.spef
+  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+  write_spef $::env(RESULTS_DIR)/${stem}_slow.spef
+  adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+  write_spef $::env(RESULTS_DIR)/${stem}_fast.spef
+}
+
+proc read_corner_spefs {stem} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
+  }
+}

@@ -2,7 +2,8 @@
 
 source flow/common/stage.tcl
 source flow/lane/timing_report.tcl
-open_stage 5_4_route.odb
+# FINISH_FROM names another stage's database, to finish a lane whose ECO has not run.
+open_stage [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "5_5_eco.odb"}]
 global_connect
 
 # Outputs
@@ -12,12 +13,8 @@ write_def $::env(RESULTS_DIR)/6_final.def
 write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells {sg13g2_fill_1 sg13g2_fill_2}
 
 # Extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_final.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
+extract_corners 6_final
+read_corner_spefs 6_final
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)

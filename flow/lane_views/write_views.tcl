@@ -40,10 +40,17 @@ rename set_driving_cell_all_ports set_driving_cell
 unset_path_exceptions -from [all_inputs]
 
 # Parasitics and clocks
+# A routed lane brings its extracted parasitics, one file for each corner.
 # A placed lane has no clock tree yet and is modelled with ideal clocks. Once
 # the clock port drives fewer pins than there are registers, the tree is in.
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set spef [expr {$corner eq "typ" ? "6_final.spef" : "6_final_$corner.spef"}]
+set spef [file join [file dirname $::env(LANE_DB)] $spef]
+if {[file tail $::env(LANE_DB)] eq "6_final.odb"} {
+  read_spef $spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 set clock_loads [get_pins -of_objects [get_nets clk] -filter "direction == input"]
 if {[llength $clock_loads] < [llength [all_registers]]} {
   set_propagated_clock [all_clocks]
