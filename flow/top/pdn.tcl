@@ -1,7 +1,7 @@
 # arf_top power grid
 
 source flow/common/stage.tcl
-read_db $::env(RESULTS_DIR)/2_floorplan.odb
+read_db $::env(RESULTS_DIR)/2_scan.odb
 set block [ord::get_db_block]
 
 # Supply nets

@@ -1,4 +1,4 @@
-# arf_top: lane views, synthesis, floorplan, power grid and placement
+# arf_top: lane views, synthesis, floorplan, scan, power grid, placement and back end
 
 TOP := build/arf_top
 TOP_CONFIG := flow/top/config.mk
@@ -8,7 +8,8 @@ LANE_VIEWS ?= build/arf_lane_views
 top_orfs = $(call orfs,arf_top,$(TOP_CONFIG)) VERILOG_FILES="$(TOP_RTL) $(TOP_COMMON_RTL)" LANE_VIEWS=$(LANE_VIEWS)
 top_stage = $(top_orfs) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth-top floorplan-top pdn-top place-top check-floorplan-top clean-top
+.PHONY: synth-top floorplan-top scan-top pdn-top place-top check-floorplan-top clean-top
+.PHONY: stitch-top cts-top grt-top route-top finish-top
 
 # Lane views
 # Each corner is written in a session of its own, because with several
@@ -39,19 +40,55 @@ $(TOP)/1_synth.odb: $(TOP_RTL) $(TOP_COMMON_RTL) $(TOP_CONFIG) flow/common/orfs.
 $(TOP)/synth_stat.txt: $(TOP)/1_synth.odb flow/common/synth_stat.tcl
 	$(call top_stage,flow/common/synth_stat.tcl,1_3_synth_stat)
 
-# Floorplan, power grid and placement
+# Floorplan, scan, power grid and placement
 floorplan-top: $(TOP)/2_floorplan.odb
+scan-top: $(TOP)/2_scan.odb
 pdn-top: $(TOP)/3_pdn.odb
 place-top: $(TOP)/4_place.odb
 
 $(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb flow/top/floorplan.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/floorplan.tcl,2_floorplan)
 
-$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb flow/top/pdn.tcl
+$(TOP)/2_scan.odb: $(TOP)/2_floorplan.odb flow/top/scan.tcl flow/common/stage.tcl
+	$(call top_stage,flow/top/scan.tcl,2_scan)
+
+$(TOP)/3_pdn.odb: $(TOP)/2_scan.odb flow/top/pdn.tcl
 	$(call top_stage,flow/top/pdn.tcl,3_pdn)
 
 $(TOP)/4_place.odb: $(TOP)/3_pdn.odb flow/top/place.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc
 	QT_QPA_PLATFORM=offscreen $(call top_stage,flow/top/place.tcl,4_place)
+
+# Back end
+stitch-top: $(TOP)/5_1_scan.odb
+cts-top: $(TOP)/5_2_cts.odb
+grt-top: $(TOP)/5_3_grt.odb
+route-top: $(TOP)/5_4_route.odb
+finish-top: $(TOP)/6_final.gds
+
+$(TOP)/5_1_scan.odb: $(TOP)/4_place.odb flow/top/scan_stitch.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc
+	$(call top_stage,flow/top/scan_stitch.tcl,5_1_scan)
+
+$(TOP)/5_2_cts.odb: $(TOP)/5_1_scan.odb flow/top/cts.tcl flow/top/timing_report.tcl flow/common/stage.tcl \
+  flow/top/arf_top.func.sdc
+	$(call top_stage,flow/top/cts.tcl,5_2_cts)
+
+$(TOP)/5_3_grt.odb: $(TOP)/5_2_cts.odb flow/top/global_route.tcl flow/top/timing_report.tcl flow/common/stage.tcl \
+  flow/top/arf_top.func.sdc
+	$(call top_stage,flow/top/global_route.tcl,5_3_grt)
+
+$(TOP)/5_4_route.odb: $(TOP)/5_3_grt.odb flow/top/route.tcl flow/common/stage.tcl
+	$(call top_stage,flow/top/route.tcl,5_4_route)
+
+$(TOP)/6_final.odb: $(TOP)/5_4_route.odb flow/top/finish.tcl flow/top/timing_report.tcl flow/common/stage.tcl \
+  flow/top/arf_top.func.sdc
+	QT_QPA_PLATFORM=offscreen $(call top_stage,flow/top/finish.tcl,6_final)
+
+# The GDS is streamed by the flow's KLayout step, which finds the LEFs from the DEF's folder. The lane
+# comes in as its own merged GDS, and the delay lines as the kit's memory. The lane's GDS is not a
+# prerequisite, so that make never rebuilds the lane from here.
+LANE_GDS ?= build/arf_lane/6_final.gds
+$(TOP)/6_final.gds: $(TOP)/6_final.odb
+	$(top_orfs) do-gds ADDITIONAL_GDS="$(abspath $(LANE_GDS)) $(SRAM_DIR)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds"
 
 # The check reads any database, so a bad floorplan can be shown failing.
 FLOORPLAN_DB ?= $(TOP)/2_floorplan.odb
