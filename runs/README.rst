@@ -19,6 +19,15 @@ run                     RTL       stage        WNS (ns)   TNS (ns)   hold (ns)  
 ``top_place_1``         85cdc25   placement    +0.497     0.000      -          -         -      3640.80 x 2918.16 um
 ``top_place_2``         85cdc25   placement    +0.217     0.000      -          -         -      3641.28 x 2918.16 um, 35.7% of the
                                                                                                   area outside the macros
+``lane_signoff_1``      85cdc25   sign-off     -2.942     -353.1     -0.499     0         0      ``lane_final_1`` by the command: DRC,
+                                                                                                  LVS, grid, routing, IR, power, gatesim
+                                                                                                  and equiv pass
+``lane_route_2``        85cdc25   global route -0.438     -6.657     +0.035     0         0      gate clusters within 100 um, repair
+                                                                                                  at global route; 66% utilized
+``lane_final_2``        85cdc25   extracted    -1.364     -190.55    -0.163     0         0      0 antenna nets after one repair round,
+                                                                                                  GDS written; clock spread 1.333 ns
+``top_cts_1``           85cdc25   clock tree   -0.223     -2.926     -0.036     -         -      scan stitched (8 chains of 681), lanes'
+                                                                                                  clk pins 2.94 ns ahead of the mean
 ======================  ========  ===========  =========  =========  =========  ========  =====  ===================================
 
 Records
@@ -29,4 +38,5 @@ Records
 * ``benches.rst``: the benches, coverage and mutant runs at both levels.
 * ``lane_route.rst``: the lane's scan stitching, clock tree and routing.
 * ``top_place.rst``: the top's floorplan and placement with the lane as a
-  hard macro.
+  hard macro, and its scan stitching and clock tree.
+* ``lane_signoff.rst``: the first sign-off run on the routed lane.

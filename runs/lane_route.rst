@@ -65,3 +65,50 @@ final netlist as ``scan_chains.txt`` lists them.
 Not run yet: antenna repair after detailed route, shift-mode timing on the
 layout, the kit's DRC and LVS, and the sign-off command. Extraction used
 one RC corner for both timing corners.
+
+Second pass
+-----------
+
+The first pass showed two causes, and both were taken up in
+``lane_route_2`` (same placement, RTL 85cdc25). The tree builder had put
+the 77 clock gates on the memories' tree with clusters up to 1,569 um
+across, so one leaf buffer drove gates 334 um apart through 0.47 pF, and
+the gates saw 0.71 ns of slew. Gate clusters are now at most four within
+100 um. Global route now repairs slew, capacitance, setup and hold on its
+own parasitics and routes the changed nets again, and detailed route ends
+with an antenna round (8 nets in the first check, 0 after one repair).
+
+=========================  ============  ============  ============
+figure                     lane_route_1  lane_route_2  lane_final_2
+=========================  ============  ============  ============
+slow setup WNS (ns)        -1.018        -0.438        -1.364
+slow setup TNS (ns)        -92.034       -6.657        -190.55
+fast hold WNS (ns)         -0.317        +0.035        -0.163
+register clock spread (ns) 0.853         0.990         1.333
+antenna nets               8             -             0
+=========================  ============  ============  ============
+
+.. image:: lane_final_2.png
+
+Global route improved a lot, but the extracted lane is again worse than its
+global-route estimate, and the clock spread is still the reason. The gates'
+own clock pins arrive anywhere from 1.75 to 2.58 ns (placement estimate),
+and the subtrees under them take 0.5 to 1.37 ns, so the latest registers
+(the solver's forward register file and the output stage) sit 1 ns behind
+the earliest. The worst setup paths end in the solver's operand and
+normalization registers::
+
+    u_solver.u_cmac.operand_right0[15]$_DFF_P_/D        10.663   12.027   -1.364 (VIOLATED)
+    u_solver.u_normalize_first.result[3]$_DFF_P_/D      10.722   12.078   -1.356 (VIOLATED)
+    u_steer_port.read_capture[4]$_DFF_P_/SCD (hold)      1.539    1.376   -0.163 (VIOLATED)
+
+The timing ECO stage (``flow/lane/eco.tcl``) repairs on the routed lane's
+own extraction and routes only the nets that changed (3,378). Its repair
+reached slow setup -0.162 ns (TNS -0.2 ns) and fast hold +0.050 ns before
+routing, with 191 hold buffers, 11 repair buffers and 165 resized cells.
+
+The next step is to balance the gated branches at global route, where the
+estimate is close enough: each gate whose registers arrive late moves up
+the tree, as the memories already do, and each early one gets a delay
+cell. The extraction now writes one file per corner with the capacitance
+scaled by 1.12 and 0.88, as sign-off does.
