@@ -28,6 +28,11 @@ run                     RTL       stage        WNS (ns)   TNS (ns)   hold (ns)  
                                                                                                   GDS written; clock spread 1.333 ns
 ``top_cts_1``           85cdc25   clock tree   -0.223     -2.926     -0.036     -         -      scan stitched (8 chains of 681), lanes'
                                                                                                   clk pins 2.94 ns ahead of the mean
+``lane_eco_1``          85cdc25   ECO          -0.162     -0.2       +0.050     -         -      repair on extracted lane_final_2;
+                                                                                                  incremental global route stopped
+                                                                                                  after 40 min, not converging
+``top_grt_1``           85cdc25   global route -          -          -          yes       -      stopped after 50 extra iterations
+                                                                                                  and a second round, not converging
 ======================  ========  ===========  =========  =========  =========  ========  =====  ===================================
 
 Records

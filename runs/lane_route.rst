@@ -103,9 +103,15 @@ normalization registers::
     u_steer_port.read_capture[4]$_DFF_P_/SCD (hold)      1.539    1.376   -0.163 (VIOLATED)
 
 The timing ECO stage (``flow/lane/eco.tcl``) repairs on the routed lane's
-own extraction and routes only the nets that changed (3,378). Its repair
-reached slow setup -0.162 ns (TNS -0.2 ns) and fast hold +0.050 ns before
-routing, with 191 hold buffers, 11 repair buffers and 165 resized cells.
+own extraction and routes only the nets that changed (3,378). In
+``lane_eco_1`` its repair reached slow setup -0.162 ns (TNS -0.2 ns) and
+fast hold +0.050 ns before routing, with 191 hold buffers, 11 repair
+buffers and 165 resized cells. Its incremental global route did not
+converge, though. It ran for 40 minutes, dropping the non-default rules of
+the forward register file's clock nets to relieve congestion, and was
+stopped. The router appears to treat the kept detailed wires as fixed
+blockage around the solver, so the next attempt hands the changed nets to
+the detailed router directly, and no figure after routing exists yet.
 
 The next step is to balance the gated branches at global route, where the
 estimate is close enough: each gate whose registers arrive late moves up

@@ -53,3 +53,35 @@ them::
 
 Not checked yet: the clock trees, routing, overflow, DRC, IR drop and
 flat timing.
+
+Scan and clock tree
+-------------------
+
+Scan replacement now runs before the grid, and placement was run again on
+the scan netlist. Scan adds enough area that the placed top went from
++0.217 ns to -3.078 ns with ideal clocks, since ``place.tcl`` has no timing
+repair. The top's 5,448 own flops are stitched by location into eight chains
+of 681 on ``scan_in[39:32]`` and ``scan_out[39:32]``. The 113 ``aclk`` flops
+sit in chain 39 among its spine flops, so that chain mixes the two clocks
+(they run in phase in shift mode).
+
+The tree builder reads the lanes' clock-tree path from their routed views
+(slow 1.71 to 2.85 ns) and pulls the lanes' clk pins ahead of the top's
+registers. ``aclk`` is delayed at its root by a buffer chain to meet clk at
+the crossing registers. After the tree and repair (``top_cts_1``)::
+
+    slow corner: setup WNS -0.223 ns, TNS -2.929 ns, hold WNS 0.014 ns, TNS 0.000 ns
+    fast corner: setup WNS 1.498 ns, TNS 0.000 ns, hold WNS -0.041 ns, TNS -0.078 ns
+    slow corner: clk reaches 5335 register clock pins from 4.988 to 6.162 ns, mean 5.705 ns, spread 1.174 ns
+    slow corner: aclk reaches 113 register clock pins from 5.872 to 5.897 ns, mean 5.884 ns, spread 0.025 ns
+      u_lane0/clk 2.761 ns, -2.944 ns from the clk mean
+
+The ``aclk`` chain matches clk at the slow corner (-0.061 ns) but not at the
+fast one (+0.65 ns), because buffers do not track the clk tree across
+corners. The worst clock-pin slew is 0.86 ns, well over sign-off's 150 ps.
+
+Global route (``top_grt_1``) did not converge. After 50 extra iterations
+it began a second round, dropping the non-default rules of clock nets in
+the IFFT, and it was stopped. The router printed no overflow figure before
+it was stopped, so where the congestion lies has not been read yet. Nothing
+after global route has run.
