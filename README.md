@@ -20,8 +20,8 @@ setup (-2.94 ns), hold (-0.50 ns), clock-pin slew, slew and capacitance,
 8 antenna nets and the RTL comparison miss. The second layout
 (`lane_final_2`) has no antenna violation and misses setup by 1.36 ns and
 hold by 0.16 ns after extraction, because its gated clock branches spread
-over 1.33 ns. The top has its scan chains and clock tree (`top_cts_1`) and
-is not routed. Every open item is in `signoff/pending`.
+over 1.33 ns. The top has its scan chains and clock tree (`top_cts_1`), and its
+first global route did not converge (`top_grt_1`). Every open item is in `signoff/pending`.
 
 RTL freeze: the RTL is frozen at commit 85cdc25, the RTL of every layout in
 `runs/`. Later RTL changes need a reason from a report, a review or a
