@@ -33,13 +33,15 @@ if {$mode ni {func shift}} {
 }
 
 # Inputs
+# Each corner reads its own parasitics, which the flows' extraction writes with the kit's nominal
+# capacitance times 1.12 for slow and 0.88 for fast.
 set top [setting FLAT_TOP arf_top]
 set block [setting FLAT_BLOCK arf_lane]
 set instances [setting FLAT_INSTANCES {u_lane0 u_lane1 u_lane2 u_lane3}]
 set top_netlist [setting FLAT_TOP_NETLIST build/arf_top/6_final.v]
-set top_spef [setting FLAT_TOP_SPEF build/arf_top/6_final.spef]
+set top_spef [setting FLAT_TOP_SPEF build/arf_top/6_final_$corner.spef]
 set block_netlist [setting FLAT_BLOCK_NETLIST build/arf_lane/6_final.v]
-set block_spef [setting FLAT_BLOCK_SPEF build/arf_lane/6_final.spef]
+set block_spef [setting FLAT_BLOCK_SPEF build/arf_lane/6_final_$corner.spef]
 set sdc [setting FLAT_SDC flow/top/$top.$mode.sdc]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set liberty [setting FLAT_LIBERTY [list \
