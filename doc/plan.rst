@@ -172,9 +172,19 @@ and every instance sees the same distances, so one set of lane budgets
 serves all four. The top's four macros sit at the spine's ends, facing the
 lanes' weight macros, one above and one below the spine's middle band at
 each end with pins facing the band: the 512- and 256-word delay lines at
-the west end, the 128- and 64-word ones at the east end. The centre of the
-spine (x from about 785 to 2,215 um) holds the dealer, the lane interfaces,
-the IFFT input register, the radix-4 stage and the flop delay lines. The
+the west end, the 128- and 64-word ones at the east end. The two at each
+end are staggered rather than stacked: stacked, they left their 750 pins a
+109 um channel, which the west pins' nets crossed too, and the top's first
+global route overflowed there (``top_grt_1`` and the probe on its clock-tree
+database, in the run record of the top placement). The outer one (512 west, 64 east) sits on the
+north side 20 um from the die edge with its pins down, and the inner one
+(256 west, 128 east) on the south side with its pins up, ending 30 um short
+of the lanes' pin clusters; each faces the spine's full height beside the
+other. The west and east pins sit below the outer ones. The centre of the
+spine, between the inner delay lines (x from about 1,411 to 2,229 um),
+holds the lanes' pin clusters, and the spine beside it the dealer, the lane
+interfaces, the IFFT input register, the radix-4 stage and the flop delay
+lines. The
 input skid register is at the west pins, the DMA register at the east pins,
 and the AXI slave with its pins in the north strip, so only the
 configuration bus runs down the channel between the upper lanes.

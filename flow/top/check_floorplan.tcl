@@ -80,6 +80,7 @@ if {[dict size $lanes] == 4} {
       lappend pin_y [centre_y $box]
     }
     set cluster_x [expr {([tcl::mathfunc::min {*}$pin_x] + [tcl::mathfunc::max {*}$pin_x]) / 2}]
+    lappend lane_pin_ranges [list [tcl::mathfunc::min {*}$pin_x] [tcl::mathfunc::max {*}$pin_x]]
     set cluster_y [expr {([tcl::mathfunc::min {*}$pin_y] + [tcl::mathfunc::max {*}$pin_y]) / 2}]
     set lane_box [$inst getBBox]
     set tolerance [ord::microns_to_dbu 2.0]
@@ -103,11 +104,11 @@ if {$region eq "NULL" || [$block findGroup north_strip] eq "NULL"} {
 }
 
 # Delay-line macros
-# The centre of the spine, 700 um either side of the die centre, stays free
-# for the lanes' pin clusters.
+# Two at each end, one on each side of the band with its pins toward it, and
+# staggered so that no two face each other across the band: the outer one at
+# least 15 um from the die edge, the inner one at least 25 um clear of the
+# lanes' pin clusters.
 set delay_plan {u_delay512 west u_delay256 west u_delay128 east u_delay64 east}
-set free_left [expr {$centre_x - [ord::microns_to_dbu 700]}]
-set free_right [expr {$centre_x + [ord::microns_to_dbu 700]}]
 set delay_boxes [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "RM_IHPSG13_2P_512x32_c2_bm_bist"} continue
@@ -118,9 +119,19 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict set delay_boxes $line $box
   set end [dict get $delay_plan $line]
-  set setback [microns [expr {$end eq "west" ? [$box xMin] - [$die xMin] : [$die xMax] - [$box xMax]}]]
-  report [expr {$setback >= 80.0 && $setback <= 120.0}] "$line at the $end end, $setback um from the die edge"
-  report [expr {[$box xMax] <= $free_left || [$box xMin] >= $free_right}] "$line clear of the spine centre"
+  report [expr {($end eq "west") == ([centre_x $box] < $centre_x)}] "$line at the $end end"
+  set setback [microns [expr {min([$box xMin] - [$die xMin], [$die xMax] - [$box xMax])}]]
+  report [expr {$setback >= 15.0}] "$line $setback um from the die edge, at least 15 um"
+  if {[info exists lane_pin_ranges]} {
+    set clearance inf
+    foreach range $lane_pin_ranges {
+      lassign $range low high
+      set gap [expr {max($low - [$box xMax], [$box xMin] - $high)}]
+      set clearance [expr {min($clearance, $gap)}]
+    }
+    report [expr {$clearance >= [ord::microns_to_dbu 25.0]}] \
+      "$line [microns $clearance] um clear of the lanes' pin clusters, at least 25 um"
+  }
   if {[info exists spine_bottom]} {
     report [expr {[$box yMin] >= $spine_bottom && [$box yMax] <= $spine_top}] "$line inside the spine"
   }
@@ -149,6 +160,10 @@ foreach {first second} {u_delay512 u_delay256 u_delay128 u_delay64} {
   set first_side [expr {[centre_y [dict get $delay_boxes $first]] - $band_y}]
   set second_side [expr {[centre_y [dict get $delay_boxes $second]] - $band_y}]
   report [expr {$first_side * $second_side < 0}] "$first and $second on opposite sides of the band"
+  set first_box [dict get $delay_boxes $first]
+  set second_box [dict get $delay_boxes $second]
+  set overlap [expr {min([$first_box xMax], [$second_box xMax]) - max([$first_box xMin], [$second_box xMin])}]
+  report [expr {$overlap <= 0}] "$first and $second staggered, not facing each other across the band"
 }
 
 # Pins

@@ -63,23 +63,46 @@ foreach name $lanes site $lane_sites {
 }
 
 # Delay lines
-# The 512- and 256-word lines sit at the west end of the spine and the 128-
-# and 64-word lines at the east end, one on each side of the middle band,
-# with their pins toward it.
+# Each memory has all its pins on one long edge. Facing each other across the
+# spine at one end, two memories left their 750 pins a 109 um channel, which
+# the west pins' nets crossed too, and global route overflowed there (probe on
+# run top_cts_1: 3,566 overflows, the worst tiles in those channels). So the
+# two at each end are staggered: the outer one on the spine's north side with
+# its pins down, the inner one on its south side with its pins up, each facing
+# the spine's full height beside the other. The inner ones end clear of the
+# lanes' pin clusters, and the west and east pins sit below the outer ones.
 set memory RM_IHPSG13_2P_512x32_c2_bm_bist
 set memory_master [$db findMaster $memory]
 set memory_width [microns [$memory_master getWidth]]
 set memory_height [microns [$memory_master getHeight]]
-set edge_setback 100.0
-set west_x [grid_up $edge_setback $site_width]
-set east_x [grid_down [expr {$die_width - $edge_setback - $memory_width}] $site_width]
+set edge_setback 20.0
+set pin_clearance 30.0
+set lane_pin_left inf
+set lane_pin_right -inf
+foreach mterm [$lane_master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} continue
+  foreach mpin [$mterm getMPins] {
+    set box [$mpin getBBox]
+    set lane_pin_left [expr {min($lane_pin_left, [microns [$box xMin]])}]
+    set lane_pin_right [expr {max($lane_pin_right, [microns [$box xMax]])}]
+  }
+}
+# The west lanes are R0 and MX, the east lanes MY and R180, so the clusters
+# mirror about the die's centre line.
+set west_outer_x [grid_up $edge_setback $site_width]
+set west_inner_x [grid_down [expr {$lane_pin_left - $pin_clearance - $memory_width}] $site_width]
+set east_inner_x [grid_up [expr {$east_lane_x + $lane_width - $lane_pin_left + $pin_clearance}] $site_width]
+set east_outer_x [grid_down [expr {$die_width - $edge_setback - $memory_width}] $site_width]
+if {$west_outer_x + $memory_width > $west_inner_x || $east_inner_x + $memory_width > $east_outer_x} {
+  error "the staggered delay lines overlap"
+}
 set below_y [grid_up $lane_height $row_height]
 set above_y [grid_down [expr {$upper_lane_y - $memory_height}] $row_height]
 set delay_sites [list \
-  u_delay512 $west_x $below_y MX \
-  u_delay256 $west_x $above_y R0 \
-  u_delay128 $east_x $below_y MX \
-  u_delay64 $east_x $above_y R0]
+  u_delay512 $west_outer_x $above_y R0 \
+  u_delay256 $west_inner_x $below_y MX \
+  u_delay128 $east_inner_x $below_y MX \
+  u_delay64 $east_outer_x $above_y R0]
 foreach {line x y orientation} $delay_sites {
   set inst [find_macro $memory $line]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
@@ -88,6 +111,18 @@ foreach {line x y orientation} $delay_sites {
 
 # Rows
 cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+
+# Channels
+# The channel between the upper lanes carries the configuration bus from the north strip down to
+# the spine. Left open, it drew 229 cells of the configuration hub and bridge, and global route
+# spilled the nets that no longer fitted over the upper lanes (probe on the second top placement).
+# A soft blockage keeps global placement out of both channels, while repair buffers may still go
+# there.
+foreach y [list 0 $upper_lane_y] {
+  set blockage [odb::dbBlockage_create $block [dbu $lane_width] [dbu $y] [dbu $east_lane_x] \
+    [dbu [expr {$y + $lane_height}]]]
+  $blockage setSoft
+}
 
 # North strip
 # The AXI slave and its registers run on aclk. The aclk registers, and every
@@ -140,19 +175,19 @@ foreach inst $strip_cells {
 puts "north strip: [llength $strip_cells] cells fenced"
 
 # Pins
-# West and east pins stay within the spine, and the AXI pins are centred on
+# West and east pins stay within the spine below the outer delay lines, and the AXI pins are centred on
 # the north edge above the channel.
 proc port_names {patterns} {
   lmap port [get_ports $patterns] { get_full_name $port }
 }
 set spine_bottom [expr {int(ceil($lane_height))}]
-set spine_top [expr {int(floor($upper_lane_y))}]
+set side_pin_top [expr {int(floor($above_y)) - 10}]
 set north_left [expr {int($die_width / 2 - 600)}]
 set north_right [expr {int($die_width / 2 + 600)}]
-set_io_pin_constraint -region left:$spine_bottom-$spine_top -pin_names [port_names {
+set_io_pin_constraint -region left:$spine_bottom-$side_pin_top -pin_names [port_names {
   clk rst_n snap_data[*] snap_first snap_valid snap_ready
   scan_en test_mode scan_in[*]}]
-set_io_pin_constraint -region right:$spine_bottom-$spine_top -pin_names [port_names {
+set_io_pin_constraint -region right:$spine_bottom-$side_pin_top -pin_names [port_names {
   dma_data[*] dma_index[*] dma_last dma_valid dma_ready scan_out[*]}]
 set_io_pin_constraint -region top:$north_left-$north_right -pin_names [port_names {
   aclk aresetn s_axi_* irq}]
