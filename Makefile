@@ -65,18 +65,18 @@ $(LANE)/5_2_cts.odb: $(LANE)/5_1_scan.odb flow/lane/cts.tcl flow/lane/timing_rep
   flow/lane/arf_lane.func.sdc
 	$(call lane_stage,flow/lane/cts.tcl,5_2_cts)
 
-$(LANE)/5_3_grt.odb: $(LANE)/5_2_cts.odb flow/lane/global_route.tcl flow/lane/timing_report.tcl flow/common/stage.tcl \
+$(LANE)/5_3_grt.odb: $(LANE)/5_2_cts.odb flow/lane/global_route.tcl flow/lane/routing.tcl flow/lane/timing_report.tcl flow/common/stage.tcl \
   flow/lane/arf_lane.func.sdc
 	$(call lane_stage,flow/lane/global_route.tcl,5_3_grt)
 
-$(LANE)/5_4_route.odb: $(LANE)/5_3_grt.odb flow/lane/route.tcl flow/common/stage.tcl
+$(LANE)/5_4_route.odb: $(LANE)/5_3_grt.odb flow/lane/route.tcl flow/lane/routing.tcl flow/common/stage.tcl
 	$(call lane_stage,flow/lane/route.tcl,5_4_route)
 
 $(LANE)/5_4_route.spef: $(LANE)/5_4_route.odb flow/lane/extract_route.tcl flow/common/stage.tcl
 	$(call lane_stage,flow/lane/extract_route.tcl,5_5_extract)
 	touch $@
 
-$(LANE)/5_5_eco.odb: $(LANE)/5_4_route.spef flow/lane/eco.tcl flow/lane/timing_report.tcl flow/common/stage.tcl \
+$(LANE)/5_5_eco.odb: $(LANE)/5_4_route.spef flow/lane/eco.tcl flow/lane/routing.tcl flow/lane/timing_report.tcl flow/common/stage.tcl \
   flow/lane/arf_lane.func.sdc
 	$(call lane_stage,flow/lane/eco.tcl,5_5_eco)
 

@@ -2,6 +2,7 @@
 
 source flow/common/stage.tcl
 source flow/lane/timing_report.tcl
+source flow/lane/routing.tcl
 open_stage 5_4_route.odb
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -19,49 +20,50 @@ report_corner_slack
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 utl::teeFileEnd
 
-# Net signatures
-# A net whose pins changed, or whose cells moved or changed size, loses its wires so the router
-# routes it again. Every other net keeps its wiring.
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-      [$inst getLocation] [$inst getOrient]]
-  }
-  return [lsort $pins]
-}
-set signatures {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set signatures [$net getName] [net_signature $net]
-}
-
 # Repair
+# Slew, capacitance, setup and hold are repaired on the extracted parasitics.
 remove_fillers
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -verbose
 detailed_placement
-
-set changed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr changed
-}
-puts "eco: $changed nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_5_congestion.rpt
+utl::teeFileBegin $::env(REPORTS_DIR)/5_5_eco_repaired.rpt
+report_corner_slack
+utl::teeFileEnd
 
 # Routing
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-global_connect
+# Routing only the changed nets did not work here. The repair changes about 3,400 nets, most of
+# them in the solver. With the clock nets' non-default rules the incremental global route went on
+# dropping those rules a few nets at a time for over 40 minutes (run lane_eco_1); without them it
+# ended at once with its overflow, and the detailed router stalled near 2,600 violations after 12
+# iterations (run lane_eco_2). So every signal wire comes off and the repaired lane is routed again
+# as the route stages do it.
+set block [ord::get_db_block]
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr unrouted
+}
+puts "eco: wires taken off $unrouted nets"
+# A full global route of the repaired lane also ran its 50 iterations and began dropping the clock
+# nets' non-default rules a few at a time (run lane_eco_3, stopped), where the lane's first global
+# route, before its own repair, had converged after 16. The rules come off before routing, and what
+# overflow is left after the iterations goes to the detailed router, which routes every net.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "eco: non-default rules taken off $ndr_nets nets"
+lane_routing_layers
+pin_access
+global_route -congestion_iterations 50 -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/5_5_congestion.rpt -verbose
+repair_antennas sg13g2_antennanp -iterations 5
 check_placement -verbose
-detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/5_5_antennas.rpt
+global_connect
+lane_detailed_route 5_5_eco
 save_stage 5_5_eco

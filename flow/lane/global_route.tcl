@@ -2,17 +2,11 @@
 
 source flow/common/stage.tcl
 source flow/lane/timing_report.tcl
+source flow/lane/routing.tcl
 open_stage 5_2_cts.odb
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Layers
-# Crowding Metal2 slows the detailed router most, so the lower layers give up more of their
-# capacity to the global router than the upper ones.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+lane_routing_layers
 
 # Global routing
 pin_access
