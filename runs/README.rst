@@ -7,33 +7,53 @@ uncertainty. Before the clock tree the clocks are ideal and parasitics are
 placement estimates, so hold figures there are not meaningful. Overflow and
 DRC come from the router's own reports, not from the kit's deck.
 
-======================  ========  ===========  =========  =========  =========  ========  =====  ===================================
-run                     RTL       stage        WNS (ns)   TNS (ns)   hold (ns)  overflow  DRC    area
-======================  ========  ===========  =========  =========  =========  ========  =====  ===================================
-``lane_place_1``        001677a   placement    -1.852     -153.388   -0.694     -         -      1800.96 x 1152.90 um, 60% utilized
-``lane_place_2``        85cdc25   placement    -0.275     -1.711     -0.686     -         -      1800.96 x 1152.90 um, 60% utilized
-``lane_cts_1``          85cdc25   clock tree   -0.066     -0.066     +0.038     -         -      slow setup, fast hold, propagated clocks
-``lane_route_1``        85cdc25   global route -1.018     -92.034    -0.317     0         0      detailed route 0 violations, 8 antenna
-``lane_final_1``        85cdc25   extracted    -2.205     -104.4     -0.448     0         0      GDS written, 8 antenna nets,
-                                                                                                  193 slew and 84 capacitance misses
-``top_place_1``         85cdc25   placement    +0.497     0.000      -          -         -      3640.80 x 2918.16 um
-``top_place_2``         85cdc25   placement    +0.217     0.000      -          -         -      3641.28 x 2918.16 um, 35.7% of the
-                                                                                                  area outside the macros
-``lane_signoff_1``      85cdc25   sign-off     -2.942     -353.1     -0.499     0         0      ``lane_final_1`` by the command: DRC,
-                                                                                                  LVS, grid, routing, IR, power, gatesim
-                                                                                                  and equiv pass
-``lane_route_2``        85cdc25   global route -0.438     -6.657     +0.035     0         0      gate clusters within 100 um, repair
-                                                                                                  at global route; 66% utilized
-``lane_final_2``        85cdc25   extracted    -1.364     -190.55    -0.163     0         0      0 antenna nets after one repair round,
-                                                                                                  GDS written; clock spread 1.333 ns
-``top_cts_1``           85cdc25   clock tree   -0.223     -2.926     -0.036     -         -      scan stitched (8 chains of 681), lanes'
-                                                                                                  clk pins 2.94 ns ahead of the mean
-``lane_eco_1``          85cdc25   ECO          -0.162     -0.2       +0.050     -         -      repair on extracted lane_final_2;
-                                                                                                  incremental global route stopped
-                                                                                                  after 40 min, not converging
-``top_grt_1``           85cdc25   global route -          -          -          yes       -      stopped after 50 extra iterations
-                                                                                                  and a second round, not converging
-======================  ========  ===========  =========  =========  =========  ========  =====  ===================================
+======================  ========  ============  =========  =========  =========  ========  =====  ===================================
+run                     RTL       stage         WNS (ns)   TNS (ns)   hold (ns)  overflow  DRC    area
+======================  ========  ============  =========  =========  =========  ========  =====  ===================================
+``lane_place_1``        001677a   placement     -1.852     -153.388   -0.694     -         -      1800.96 x 1152.90 um, 60% utilized
+``lane_place_2``        85cdc25   placement     -0.275     -1.711     -0.686     -         -      1800.96 x 1152.90 um, 60% utilized
+``lane_cts_1``          85cdc25   clock tree    -0.066     -0.066     +0.038     -         -      slow setup, fast hold, propagated clocks
+``lane_route_1``        85cdc25   global route  -1.018     -92.034    -0.317     0         0      detailed route 0 violations, 8 antenna
+``lane_final_1``        85cdc25   extracted     -2.205     -104.4     -0.448     0         0      GDS written, 8 antenna nets,
+                                                                                                   193 slew and 84 capacitance misses
+``top_place_1``         85cdc25   placement     +0.497     0.000      -          -         -      3640.80 x 2918.16 um
+``top_place_2``         85cdc25   placement     +0.217     0.000      -          -         -      3641.28 x 2918.16 um, 35.7% of the
+                                                                                                   area outside the macros
+``lane_signoff_1``      85cdc25   sign-off      -2.942     -353.1     -0.499     0         0      ``lane_final_1`` by the command: DRC,
+                                                                                                   LVS, grid, routing, IR, power, gatesim
+                                                                                                   and equiv pass
+``lane_route_2``        85cdc25   global route  -0.438     -6.657     +0.035     0         0      gate clusters within 100 um, repair
+                                                                                                   at global route; 66% utilized
+``lane_final_2``        85cdc25   extracted     -1.364     -190.55    -0.163     0         0      0 antenna nets after one repair round,
+                                                                                                   GDS written; clock spread 1.333 ns
+``top_cts_1``           85cdc25   clock tree    -0.223     -2.926     -0.036     -         -      scan stitched (8 chains of 681), lanes'
+                                                                                                   clk pins 2.94 ns ahead of the mean
+``lane_eco_1``          85cdc25   ECO           -0.162     -0.2       +0.050     -         -      repair on extracted lane_final_2;
+                                                                                                   incremental global route stopped
+                                                                                                   after 40 min, not converging
+``top_grt_1``           85cdc25   global route  -          -          -          yes       -      stopped after 50 extra iterations
+                                                                                                   and a second round, not converging
+``lane_eco_2``          85cdc25   ECO           -          -          -          yes       2594   incremental route with default rules:
+                                                                                                   detailed route stalled near 2,600
+                                                                                                   violations after 12 iterations, stopped
+``lane_eco_3``          85cdc25   ECO           -          -          -          yes       -      full global route of the repaired lane
+                                                                                                   began dropping clock rules, stopped
+``lane_signoff_2``      85cdc25   sign-off      -1.364     -190.5     -0.188     0         0      ``lane_final_2`` by the command; see
+                                                                                                   runs/lane_signoff.rst
+``top_place_3``         85cdc25   placement     -0.387     -10.255    -          -         -      delay lines staggered; 40.5% of the
+                                                                                                   area outside the macros
+``top_cts_2``           85cdc25   clock tree    -0.228     -1.576     -0.080     -         -      lanes by ``lane_final_2``'s views;
+                                                                                                   clk register spread 0.980 ns
+``top_grt_2``           85cdc25   global route  -          -          -          yes       -      50 iterations, then dropping clock
+                                                                                                   rules; stopped
+``top_place_4``         85cdc25   placement     -0.563     -20.861    -          -         -      soft blockages over the lane
+                                                                                                   channels: 20 cells left there
+``top_cts_3``           85cdc25   clock tree    -0.870     -21.985    -0.345     -         -      clk register spread 1.223 ns
+``top_grt_3``           85cdc25   global route  -          -          -          yes       -      50 iterations, then dropping clock
+                                                                                                   rules; stopped
+``top_grt_4``           85cdc25   global route  -1.467     -261.7     -          11828     -      clock rules off beforehand; nets over
+                                                                                                   the upper lanes; stopped in repair
+======================  ========  ============  =========  =========  =========  ========  =====  ===================================
 
 Records
 -------
@@ -44,4 +64,6 @@ Records
 * ``lane_route.rst``: the lane's scan stitching, clock tree and routing.
 * ``top_place.rst``: the top's floorplan and placement with the lane as a
   hard macro, and its scan stitching and clock tree.
-* ``lane_signoff.rst``: the first sign-off run on the routed lane.
+* ``lane_signoff.rst``: the sign-off runs on the routed lane.
+* ``top_route.rst``: the top's global route, and the floorplan changes that
+  it called for.

@@ -1,5 +1,8 @@
-Lane sign-off, first run
-========================
+Lane sign-off
+=============
+
+First run
+---------
 
 ``lane_signoff_1`` is ``signoff run signoff/arf_lane.toml --only
 logic,layout,decks,timing,gatesim`` on the first routed lane
@@ -52,3 +55,61 @@ limit::
     VSS: 290895 segments and vias, worst at 30.1% of its limit
     CURRENT DENSITY PASS: VDD
     CURRENT DENSITY PASS: VSS
+
+Second run
+----------
+
+``lane_signoff_2`` is the whole ``signoff run signoff/arf_lane.toml -j 6
+--record`` on the second layout (``lane_final_2``, RTL 85cdc25), the first
+whole run at this level. It wrote ``runs/signoff.csv``. Its verdict was
+SIGNOFF FAIL only because three rows of the pending list no longer had a
+miss under them (crossings, antenna, record); those rows are gone.
+
+========================  =======  =============================================
+check                     result   note
+========================  =======  =============================================
+lock, design, bench,      pass     coverage leaves out 34 points in code that
+coverage, mutants                  constants switch off
+size, structure, equiv    pass     equiv compared with scan_en and test_mode low
+gatesim                   pass     synthesized and final netlists
+crossings                 pass     the reset entries hold in func; the shift
+                                   entry is taken on its reason
+placement, macros, grid   pass
+routing, antenna          pass
+drc, lvs                  pass     the memories are black boxes; drc took 105 min
+power, ir                 pass     39.4 mW; worst static drop 0.09%
+corners, parasitics,      pass
+sdc, constrained,
+exceptions
+rtl                       open     50 registers, cause below
+slack                     open     setup -1.364 ns (486 endpoints), hold
+                                   -0.188 ns fast, -0.086 ns typical
+clocks                    open     clock-pin slew 586 ps at typical (86 pins);
+                                   port registers 1.04 ns from the mean (18)
+electrical                open     182 slew, 80 capacitance misses at slow
+========================  =======  =============================================
+
+Its worst setup path, as the command reports it::
+
+    setup/func/slow_1p08V_125C: -1.3635 ns, u_solver.u_sequencer.phase[2]$_DFFE_PN0P_/Q
+      to u_solver.u_cmac.operand_right0[15]$_DFF_P_/D; 486 of 11086 endpoints miss, by 190.5 ns in all
+    hold/func/fast_1p32V_m40C: -0.18815 ns, u_solver.steer_word[59]$_DFF_P_/Q
+      to u_steer_port.cfg_rdata[19]$_DFFE_PN0P_/SCD; 93 of 11084 endpoints miss
+
+The command's setup slack equals the flow's own extracted figure for this
+layout (-1.364 ns). The port-register skew and the clock-pin slew come from
+the gated branches: ``u_steer_port.cfg_rdata[21]`` is clocked at 3.899 ns
+against a mean of 2.856 ns, and the worst clock-pin slew is in the solver's
+forward register file.
+
+The ``rtl`` miss has its cause now. The netlist has four flops
+``acc_init_group[1..4]`` and the RTL three bits: Yosys's FSM pass takes the
+multiplier's registered ``init_group`` field for a state machine and
+re-encodes it one-hot. A trial synthesis of the same RTL with
+``SYNTH_ARGS = -nofsm`` keeps three flops ``acc_init_group[0..2]`` under the
+RTL's names (cell area +0.9%). It goes into the next lane layout, which
+needs a new synthesis.
+
+Grid current density on this run's IR currents passes: VDD worst at 31.5%
+of its limit, VSS at 29.3%, both on 0.16 um Metal1 rails
+(``signoff/scripts/current_density.py``).

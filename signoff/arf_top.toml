@@ -45,3 +45,28 @@ input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# rst_n asserts at any time and releases through the top's clk-domain reset synchronizer. Each
+# lane takes rst_n on its own synchronizer, inside the lane (interface document, Resets).
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_clk.stage1_n", "u_reset_clk.stage2_n"]
+modes = ["func"]
+reason = "the asynchronous clk-domain reset reaches only the two-stage reset synchronizers, the top's and each lane's, whose outputs reset the logic (interface document, Resets)"
+
+# aresetn asserts at any time and releases through the aclk-domain reset synchronizer.
+[[crossing]]
+scheme = "reset"
+from = ["aresetn"]
+to = ["u_reset_aclk.stage1_n", "u_reset_aclk.stage2_n"]
+modes = ["func"]
+reason = "the asynchronous aclk-domain reset reaches only its two-stage reset synchronizer, whose output resets the AXI side (interface document, Resets)"
+
+# In shift mode test_mode is high and both resets bypass their synchronizers to every reset pin,
+# as scan needs.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["shift"]
+reason = "scan shift holds both resets inactive; with test_mode high the tester drives every reset pin directly through the synchronizers' bypass"
