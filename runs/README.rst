@@ -53,6 +53,11 @@ run                     RTL       stage         WNS (ns)   TNS (ns)   hold (ns) 
                                                                                                    rules; stopped
 ``top_grt_4``           85cdc25   global route  -1.467     -261.7     -          11828     -      clock rules off beforehand; nets over
                                                                                                    the upper lanes; stopped in repair
+``top_grt_5``           85cdc25   global route  -          -          -          3338      -      adjustments 0.3, 0.3, 0.1, 0.1;
+                                                                                                   repair buffer over a lane failed
+                                                                                                   to legalize, stopped
+``lane_eco_4``          85cdc25   ECO           -          -          -          80        -      antenna repair on global routes had
+                                                                                                   not ended after an hour, stopped
 ======================  ========  ============  =========  =========  =========  ========  =====  ===================================
 
 Records
@@ -65,5 +70,7 @@ Records
 * ``top_place.rst``: the top's floorplan and placement with the lane as a
   hard macro, and its scan stitching and clock tree.
 * ``lane_signoff.rst``: the sign-off runs on the routed lane.
+* ``signoff.csv``: written by ``signoff run ... --record`` (run
+  ``lane_signoff_2``), the figures that the check ``record`` compares with.
 * ``top_route.rst``: the top's global route, and the floorplan changes that
   it called for.

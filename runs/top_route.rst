@@ -1,0 +1,113 @@
+Top routing
+===========
+
+Why the first global route did not converge
+-------------------------------------------
+
+The first global route (``top_grt_1``) ran 50 extra iterations and then
+began dropping the clock nets' non-default rules a few nets at a time, and
+was stopped. A probe on its clock-tree database routed once with the same
+layer settings, the non-default rules taken off and at most three extra
+iterations, and wrote the overflow by tile::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          164530         84546           51.39%             0 /  4 / 370
+    Metal3          287970        142876           49.61%             4 /  1 / 728
+    Metal4          403095        123183           30.56%             1 /  6 / 817
+    Metal5          498701        129149           25.90%             6 /  0 / 1651
+    Total          1354296        479754           35.42%            11 / 11 / 3566
+
+.. image:: top_grt_1_congestion_west.png
+
+The probe's congestion map of the spine's west end (x 0 to 1,200 um, y
+1,000 to 1,900 um) shows the channel between the stacked delay lines
+darkest. Usage is low overall, so the overflow is local. Binned by 200 x 100 um
+tiles, the worst tiles with spare capacity left (1,290 of the overflow)
+lie in the 109 um channels between the two delay-line macros at each end
+of the spine: both macros have all their pins on the edge that faces the
+other, about 750 pins, and the nets of the 143 west pins crossed the same
+channel. The rest (2,276) is on gcells with no capacity at all, at the
+macros' pin edges and along the lanes' pin clusters.
+
+The delay lines are now staggered (plan, Floorplan): the outer one of each
+pair on the north side of the spine 20 um from the die edge with its pins
+down, the inner one on the south side with its pins up, ending 30 um short
+of the lanes' pin clusters. The floorplan check gained an item that no two
+delay lines face each other across the band; on the old database it fails
+for both pairs::
+
+    FAIL u_delay512 and u_delay256 staggered, not facing each other across the band
+    FAIL u_delay128 and u_delay64 staggered, not facing each other across the band
+
+and on the new floorplan every item passes.
+
+The channel between the upper lanes
+-----------------------------------
+
+With the staggered macros (placement ``top_place_3``, tree ``top_cts_2``)
+the global route ran its 50 iterations again and began dropping
+non-default rules (``top_grt_2``, stopped). A probe on that tree with the
+same settings showed the overflow moved: nothing was left at the spine's
+ends, 610 units lay in the 40 um channel between the upper lanes, and 7,178
+lay on gcells with no capacity over the upper lanes, where nets that no
+longer fitted the channel had been routed straight across. The placer had
+put 229 cells of the configuration hub, the configuration bridge and the
+interrupt registers into that channel, and their nets took the tracks that
+the configuration bus needs.
+
+.. image:: top_place_4.png
+
+The floorplan now puts a soft placement blockage over both channels, so
+global placement leaves them empty while repair buffers may still go
+there, and global route lets the channel's vertical layers keep more of
+their tracks (Metal2 adjustment 0.2, Metal4 none). After the next placement
+(``top_place_4``) 20 cells were left in the channel, all of them buffers,
+tie cells and the four flops of the ``aclk`` reset view.
+
+Clock rules and layer adjustments
+---------------------------------
+
+On that placement (tree ``top_cts_3``) the global route again ran its 50
+iterations and began dropping non-default rules (``top_grt_3``, stopped).
+The stage now takes the clock nets' non-default rules off before routing
+(367 nets) and hands what overflow is left to the detailed router. Run
+``top_grt_4`` then ended its 50 iterations with 11,828 units of overflow,
+11,009 of them on gcells without capacity, and repair on those routes stood
+at -1.47 ns; it was stopped. The worst nets each crossed 159 gcells without
+capacity, the full height of an upper lane: they join AXI logic in the
+north strip, spread along the whole die width, to the spine straight below
+it, up to 1,800 um beside the channel. A probe on the same tree with the
+layer adjustments lowered to 0.3, 0.3, 0.1 and 0.1 ended ten iterations
+at 2,693 units, and the stage now uses those values.
+
+Narrowing the north strip's fence to 600, 900 or 1,400 um about the
+channel, with hard or soft blockages beside it, made the placer diverge in
+the floorplan's pin placement (GPL-0307, the fence's overflow stuck at 1.24
+to 1.55), so the fence still spans the die and the nets from its far ends
+remain the open cause.
+
+With those values (run ``top_grt_5``; the floorplan, placement and tree
+were built again from the same files and came out equal to ``top_place_4``
+and ``top_cts_3``), 50 iterations ended at 3,338 units of overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          312040        126109           40.41%             1 /  2 / 2028
+    Metal3          383162        181526           47.38%             3 /  1 / 174
+    Metal4          409418         76215           18.62%             0 /  2 / 583
+    Metal5          521957        109625           21.00%             8 /  0 / 553
+    Total          1626577        493475           30.34%            12 /  5 / 3338
+
+2,803 of them lie on gcells without capacity, and nine nets still cross the
+upper lanes from the north strip's ends. The 535 units with capacity left
+are around the west delay lines' pin edges (x 600 to 800 um) and in the
+channel. The stage's slew repair then put a buffer on one of the nets over
+a lane (``wire20347``), which could not be legalized (DPL-0036), and the
+stage stopped. The top has no global route that a detailed route can start
+from yet. What is open:
+
+* the north strip's AXI logic: keep it within a few hundred um of the
+  channel, with a fence the placer can fill (a narrower fence made it
+  diverge, see above), or give the strip's far ends their own route down;
+* the west delay lines' pin edges, where the outer and inner macros meet;
+* repair buffers on nets over the lanes: repair only after the overflow is
+  gone.
