@@ -10,18 +10,21 @@ spectrum for the DMA. Four identical lanes (`arf_lane`, one layout placed
 four times) do the adaptive filtering, and the top (`arf_top`) holds the
 input dealer, the IFFT, the DMA port and the AXI4-Lite registers.
 
-![placed top with its four lanes](runs/top_place.png)
+![placed top with its four lanes](runs/top_place_4.png)
 
 **Status: first full pass under way, not signed off.** The RTL is frozen
-at 85cdc25 (see below). The lane is routed to GDS twice. Its first layout
-went through the whole sign-off run (`lane_signoff_1`): DRC, LVS, grid,
-routing, IR drop, power, gate-level simulation and equivalence pass, while
-setup (-2.94 ns), hold (-0.50 ns), clock-pin slew, slew and capacitance,
-8 antenna nets and the RTL comparison miss. The second layout
-(`lane_final_2`) has no antenna violation and misses setup by 1.36 ns and
-hold by 0.16 ns after extraction, because its gated clock branches spread
-over 1.33 ns. The top has its scan chains and clock tree (`top_cts_1`), and its
-first global route did not converge (`top_grt_1`). Every open item is in `signoff/pending`.
+at 85cdc25 (see below). The lane is routed to GDS, and its second layout
+(`lane_final_2`) went through its first whole sign-off run
+(`lane_signoff_2`): 22 checks pass, DRC, LVS, antenna, crossings, IR drop,
+power (39.4 mW) and gate-level simulation among them, and four stay open:
+setup (-1.364 ns) and hold (-0.188 ns), clock-pin slew and port-register
+skew from the gated clock branches, slew and capacitance on the memory read
+nets, and the RTL comparison (a register that synthesis re-encodes; the fix
+is known). An ECO that repairs on extracted parasitics and routes the lane
+again is scripted and has not finished a layout yet. The top is placed with
+its scan chains and clock tree; its global route does not converge yet
+(`top_grt_5`, 3,338 units of overflow), so it has no detailed route, GDS,
+sign-off run or flat timing. Every open item is in `signoff/pending`.
 
 RTL freeze: the RTL is frozen at commit 85cdc25, the RTL of every layout in
 `runs/`. Later RTL changes need a reason from a report, a review or a
@@ -35,17 +38,17 @@ levels are inside the sign-off size limit.
 | throughput | at most 2,048 cycles per range sample | 2,048 | top bench `workload`, 3488633 |
 | solve latency | at most 256 cycles | 202 to 225 cycles (assertion live in every bench run) | solver unit bench, 85cdc25 |
 | lane to IFFT | at most 3 cycles | assertion live, never fired (DMA stalls of 1 to 300 cycles) | top bench `dma_stall`, 3488633 |
-| core clock | 116 MHz (8.62 ns), slow corner | lane WNS -1.364 ns extracted (-0.438 ns at global route) | `lane_final_2`, 85cdc25 |
-| top core clock | 116 MHz (8.62 ns), slow corner | top WNS -0.223 ns after the clock tree, lanes by their routed views | `top_cts_1`, RTL 85cdc25 |
+| core clock | 116 MHz (8.62 ns), slow corner | lane WNS -1.364 ns by the sign-off command (-0.438 ns at global route) | `lane_signoff_2` on `lane_final_2`, 85cdc25 |
+| top core clock | 116 MHz (8.62 ns), slow corner | top WNS -0.870 ns after the clock tree, lanes by `lane_final_2`'s views | `top_cts_3`, RTL 85cdc25 |
 | AXI4-Lite clock | 58 MHz (17.24 ns) | top `aclk` paths +2.70 ns at placement | `top_place_2`, RTL 85cdc25 |
 | scan shift | 25 MHz (40 ns) | lane: 8 chains, 5,358 flops shift correctly in the final netlist; timed in sign-off mode shift | `make scan-shift-lane` on `lane_final_2` |
-| hold, fast corner | 50 ps uncertainty | lane -0.163 ns extracted, top -0.041 ns after the clock tree | `lane_final_2`, `top_cts_1`, 85cdc25 |
+| hold, fast corner | 50 ps uncertainty | lane -0.188 ns by the sign-off command, top -0.345 ns after the clock tree | `lane_signoff_2`, `top_cts_3`, 85cdc25 |
 | snapshot, DMA, AXI port budgets | 5.6, 3.9, 8.6 ns | in the SDC, not timed on a layout yet | |
 | lane outline | rectangle up to 1.6:1, 54% starting | 1800.96 x 1152.90 um, 1.56:1, 54.0% | `lane_place_2` |
 | lane layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified (floorplan check) | `lane_place_2` |
-| top outline | rectangle up to 1.4:1, channels at most 40 um | 3641.28 x 2918.16 um, 1.25:1, channels 39.84 um | `top_place_2` |
-| static IR drop | 3% (1.5% per level) | lane within its 1.5% (sign-off ir check passes) | `lane_signoff_1`, 85cdc25 |
-| grid current density | technology LEF DC limits | lane worst 30.1% of its limit (Metal1 rail) | `lane_signoff_1`, 85cdc25 |
+| top outline | rectangle up to 1.4:1, channels at most 40 um | 3641.28 x 2918.16 um, 1.25:1, channels 39.84 um | `top_place_4` |
+| static IR drop | 3% (1.5% per level) | lane 0.09% worst (sign-off ir check passes) | `lane_signoff_2`, 85cdc25 |
+| grid current density | technology LEF DC limits | lane worst 31.5% of its limit (Metal1 rail) | `lane_signoff_2`, 85cdc25 |
 | lane size | about 16,000 cells | 41,331 cells at synthesis, buffers aside | `make synth-lane`, 85cdc25 |
 | top size | about 18,000 cells of its own | 37,877 cells at synthesis, buffers aside | `make synth-top`, 85cdc25 |
 
