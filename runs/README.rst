@@ -58,6 +58,9 @@ run                     RTL       stage         WNS (ns)   TNS (ns)   hold (ns) 
                                                                                                    to legalize, stopped
 ``lane_eco_4``          85cdc25   ECO           -          -          -          80        -      antenna repair on global routes had
                                                                                                    not ended after an hour, stopped
+``lane_eco_5``          85cdc25   ECO           -          -          -          74        0      detailed route 0 violations, 59
+                                                                                                   antenna nets; the repair round's
+                                                                                                   route stopped (DRT-0352), not saved
 ======================  ========  ============  =========  =========  =========  ========  =====  ===================================
 
 Records

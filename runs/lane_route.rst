@@ -37,13 +37,13 @@ After extraction (``lane_final_1``) the slow corner misses setup by
 2.205 ns (TNS -104.4 ns), the fast corner misses hold by 0.448 ns (TNS
 -24.3 ns), and 193 slew, 84 capacitance and 3 fanout limits are broken.
 
-=========================  ============  ============  ============
-figure                     clock tree    global route  extracted
-=========================  ============  ============  ============
-slow setup WNS (ns)        -0.066        -1.018        -2.205
-fast hold WNS (ns)         +0.038        -0.317        -0.448
-register clock spread (ns) 0.44          0.85          1.015
-=========================  ============  ============  ============
+==========================  ============  ============  ============
+figure                      clock tree    global route  extracted
+==========================  ============  ============  ============
+slow setup WNS (ns)         -0.066        -1.018        -2.205
+fast hold WNS (ns)          +0.038        -0.317        -0.448
+register clock spread (ns)  0.44          0.85          1.015
+==========================  ============  ============  ============
 
 The main cause is the clock tree's balance. The tree builder puts the 77
 clock gates on one tree with the memories, its leaf buffers sit up to
@@ -78,15 +78,15 @@ the gates saw 0.71 ns of slew. Gate clusters are now at most four within
 own parasitics and routes the changed nets again, and detailed route ends
 with an antenna round (8 nets in the first check, 0 after one repair).
 
-=========================  ============  ============  ============
-figure                     lane_route_1  lane_route_2  lane_final_2
-=========================  ============  ============  ============
-slow setup WNS (ns)        -1.018        -0.438        -1.364
-slow setup TNS (ns)        -92.034       -6.657        -190.55
-fast hold WNS (ns)         -0.317        +0.035        -0.163
-register clock spread (ns) 0.853         0.990         1.333
-antenna nets               8             -             0
-=========================  ============  ============  ============
+==========================  ============  ============  ============
+figure                      lane_route_1  lane_route_2  lane_final_2
+==========================  ============  ============  ============
+slow setup WNS (ns)         -1.018        -0.438        -1.364
+slow setup TNS (ns)         -92.034       -6.657        -190.55
+fast hold WNS (ns)          -0.317        +0.035        -0.163
+register clock spread (ns)  0.853         0.990         1.333
+antenna nets                8             -             0
+==========================  ============  ============  ============
 
 .. image:: lane_final_2.png
 
@@ -118,3 +118,31 @@ estimate is close enough: each gate whose registers arrive late moves up
 the tree, as the memories already do, and each early one gets a delay
 cell. The extraction now writes one file per corner with the capacitance
 scaled by 1.12 and 0.88, as sign-off does.
+
+ECO runs on the second layout
+-----------------------------
+
+Each run repairs ``lane_final_2`` on its extracted parasitics (before
+routing: slow setup -0.162 ns, TNS -1.25 ns; fast hold +0.050 ns; 165 cells
+resized, 11 buffers and 191 hold buffers added) and differs in how it
+routes:
+
+* ``lane_eco_2``: only the 3,378 changed nets, their clock rules off. The
+  incremental global route ended at once with its overflow, and the
+  detailed router stalled near 2,600 violations after 12 iterations.
+* ``lane_eco_3``: every wire off, full global route with the clock rules:
+  50 iterations, then the rule-dropping loop; stopped.
+* ``lane_eco_4``: clock rules off, 50 iterations ending at 80 units of
+  overflow; the antenna repair on the global routes then rerouted its 354
+  nets in rounds that had not ended after an hour; stopped.
+* ``lane_eco_5``: 30 iterations ending at 74 units, no antenna repair on
+  the global routes. The detailed route went from 14,615 violations to 0
+  in about 50 minutes, as the lane's first route did (15,545 to 0). Its
+  antenna check then found 59 nets, and the detailed route of the repair
+  round stopped at once on the global route's overflow (DRT-0352, input
+  route guides are congested). The stage saves its database only at the
+  end, so no ECO layout exists.
+
+Next: save the routed database before the antenna rounds, and let the
+rounds' global route clear its overflow (or repair the antennas by diodes
+on the detailed routes alone) before the router runs again.

@@ -21,7 +21,7 @@ setup (-1.364 ns) and hold (-0.188 ns), clock-pin slew and port-register
 skew from the gated clock branches, slew and capacitance on the memory read
 nets, and the RTL comparison (a register that synthesis re-encodes; the fix
 is known). An ECO that repairs on extracted parasitics and routes the lane
-again is scripted and has not finished a layout yet. The top is placed with
+again is scripted and routed the lane to 0 violations (`lane_eco_5`) but stopped in its antenna round and saved no layout. The top is placed with
 its scan chains and clock tree; its global route does not converge yet
 (`top_grt_5`, 3,338 units of overflow), so it has no detailed route, GDS,
 sign-off run or flat timing. Every open item is in `signoff/pending`.
