@@ -141,15 +141,18 @@ detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/5_3_congestion_repair_timing.rpt
 
-# Antenna repair
-# The channel's wires are dont_touch so that repair leaves them unbuffered, and a diode on a
-# dont_touch net stops the stage (ODB-0373, run top_grt_7), so the mark comes off here.
+# Antennas
+# Repair waits for the detailed routes (flow/top/route.tcl). On global routes every round of
+# repair_antennas reruns the router's 50 overflow iterations while any overflow is left, about 25
+# minutes a round, and the five rounds had not ended when run top_grt_8 was stopped. The violations
+# on global routes are only reported here. The channel's wires are dont_touch so that repair leaves
+# them unbuffered, and a diode on a dont_touch net stops the repair (ODB-0373, run top_grt_7), so
+# the mark comes off here, ahead of the route stage's repair.
 foreach net [$block getNets] {
   if {[$net isDoNotTouch]} {
     $net setDoNotTouch 0
   }
 }
-repair_antennas sg13g2_antennanp -iterations 5
 fence_strip_cells
 check_placement -verbose
 global_connect

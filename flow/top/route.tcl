@@ -40,9 +40,9 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_4_route_drc.rpt -drc_report_ite
 
 # Antenna repair
 # Long nets can still break the ratio once they are routed, so diodes go in on the routed wires and
-# the router mends the changed nets. Each round reruns the router's first passes, so there are at
-# most two.
-for {set round 1} {$round <= 2} {incr round} {
+# the router mends the changed nets. The global route stage leaves all antenna repair to these
+# rounds, and each round reruns the router's first passes, so there are at most three.
+for {set round 1} {$round <= 3} {incr round} {
   set violations [check_antennas -report_file $::env(REPORTS_DIR)/5_4_antennas_$round.rpt]
   puts "antenna round $round: $violations nets"
   if {$violations == 0} break
