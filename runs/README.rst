@@ -89,6 +89,16 @@ run                     RTL       stage         WNS (ns)   TNS (ns)   hold (ns) 
 ``top_grt_8``           85cdc25   global route  -0.865     -221.9     -0.025     145       -      as top_grt_7; antenna repair (119
                                                                                                    nets, 81 diodes) reruns 50 overflow
                                                                                                    iterations a round; ended unsaved
+``lane_signoff_3``      85cdc25   sign-off      -0.597     -19.73     -0.169     2         0      ``lane_eco_6`` by the command: 24
+                                                                                                   pass (DRC, LVS); open slack, clocks,
+                                                                                                   electrical, rtl
+``top_place_8``         85cdc25   placement     -0.133     -0.762     -          -         -      spine 580 um, ECO lane's views;
+                                                                                                   3640.80 x 2948.40 um
+``top_cts_6``           85cdc25   clock tree    -0.460     -2.729     +0.034     -         -      clk spread 0.941 ns
+``top_grt_9``           85cdc25   global route  -          -          -          1178      -      over the upper lanes beside the
+                                                                                                   channel; stopped in repair
+``top_grt_10``          85cdc25   global route  -1.026     -75.68     -0.025     145       -      from top_cts_5 with the ECO lane's
+                                                                                                   views; antennas left to the route
 ======================  ========  ============  =========  =========  =========  ========  =====  ===================================
 
 Records

@@ -196,3 +196,40 @@ exceptions, constrained and sdc pass. The worst hold misses are scan inputs of
 the covariance port's write-data registers at the fast corner. Before the
 ECO routed the lane again its repair had fast hold at +0.050 ns, so the new
 routes took that margin and more.
+
+Detours on the ECO layout
+-------------------------
+
+A probe on the DEF of ``lane_eco_6`` (routed length of each net against
+the half-perimeter of its cells' origins) found 97 nets over 200 um long
+and more than three times that span, 7 of them clock nets. With the exact
+box around each net's pins, 45 remain, 8 of them clock nets. The worst:
+
+=============================  ==============  ===========
+net                            routed (um)     span (um)
+=============================  ==============  ===========
+``cov_capture[32]``            2,934           544
+``clknet_2_0_0_clk_regs``      2,344           228
+``net23797``                   2,242           228
+``clknet_5_6_0_clk_regs``      2,089           537
+=============================  ==============  ===========
+
+``clknet_2_0_0_clk_regs`` joins a tree buffer at (478, 684) um to its
+child at (469, 465) um, and the covariance memory stands between them
+(x 10 to 795 um, y 480 to 671 um), so the net must go round the memory's
+east end, and it went further still. That wire and the leaf net
+``clknet_leaf_10_clk_regs`` add 0.54 and 0.57 ns to the capture clock of
+the covariance port's write-data registers, which is the late clock in
+the worst fast hold path of ``lane_eco6_timing`` (``u_updater.new_value[27]``
+to ``u_cov_port.macro_write_data[47]``, scan input). The memory read nets
+(``cov_capture``) are the capacitance misses, and the clock detours give
+the clock-pin slew and the port-register skew.
+
+A trial stage took the wires off the 45 nets and routed them again from
+an incremental global route on that layout. The new guides of 34 of them
+still spanned over twice their pins' box, so the detailed route was not
+started and the stage was not kept: the global router takes the same way
+round the memory. For the clock nets the cause is the tree's topology,
+which puts a parent and its child on opposite sides of a memory; that is
+for the next lane layout from the clock tree onward, which has not run.
+The read nets' detours were not traced further.

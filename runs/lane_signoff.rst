@@ -113,3 +113,36 @@ needs a new synthesis.
 Grid current density on this run's IR currents passes: VDD worst at 31.5%
 of its limit, VSS at 29.3%, both on 0.16 um Metal1 rails
 (``signoff/scripts/current_density.py``).
+
+lane_signoff_3: the ECO layout
+------------------------------
+
+The ECO layout ``lane_eco_6`` became the lane's ``6_final`` (GDS streamed
+by ``make``'s GDS step, 12 s), and the whole run
+``signoff run signoff/arf_lane.toml -j 4 --record`` took 91 minutes, DRC
+most of it. Result: SIGNOFF OPEN, 24 checks pass, four are open.
+
+========================  =======  =============================================
+check                     result   figure
+========================  =======  =============================================
+drc, lvs, antenna         pass     862 deck rules; 0 shapes missing from the GDS
+routing, grid, ir         pass     IR drop 0.097% VDD, 0.095% VSS
+power                     pass     39.52 mW (typical, test basic)
+gatesim, equiv, mutants   pass
+slack                     open     setup -0.597 ns (105 endpoints); hold
+                                   -0.169 ns fast (54), -0.093 ns typical (2)
+clocks                    open     clock-pin slew 514 ps at typical (48 pins);
+                                   port registers 1.24 ns from the mean (18)
+electrical                open     24 slew, 12 capacitance misses at slow
+rtl                       open     50 of 5,464 registers (``acc_init_group``)
+========================  =======  =============================================
+
+The timing figures equal those of the partial run ``lane_eco6_timing`` on
+the same layout. The worst hold misses are the covariance port's
+write-data scan inputs, whose capture clock comes late through two
+detoured tree nets (``lane_route.rst``, "Detours on the ECO layout").
+
+Grid current density on this run's IR currents passes: VDD worst at 30.9%
+of its limit, VSS at 29.0%, both on 0.16 um Metal1 rails
+(``signoff/scripts/current_density.py``). The run wrote its figures to
+``runs/signoff.csv``.

@@ -1,14 +1,14 @@
 name,figure,value
-arf_lane,cell_area_um2,871551
+arf_lane,cell_area_um2,875767
 arf_lane,core_area_um2,2.01215e+06
 arf_lane,die_area_um2,2.07577e+06
 arf_lane,excepted_endpoints,1446
 arf_lane,exceptions,8
-arf_lane,hold_slack_ns,-0.188152
+arf_lane,hold_slack_ns,-0.169013
 arf_lane,max_delays_ns,24.31
 arf_lane,period_ns,8.62
-arf_lane,power_mw,39.4154
-arf_lane,setup_slack_ns,-1.36355
+arf_lane,power_mw,39.5156
+arf_lane,setup_slack_ns,-0.5968
 arf_lane,synth_cells,83801
 arf_lane,timed_endpoints,23559
-arf_lane,wire_length_um,3.14457e+06
+arf_lane,wire_length_um,3.11039e+06

@@ -201,3 +201,30 @@ What is open:
 * antenna repair on global routes only once the overflow is gone, or on
   the detailed routes in rounds of their own, as the lane does;
 * the top's detailed route, GDS and sign-off run.
+
+A taller spine
+--------------
+
+To widen the band between the west delay lines, a run with a 580 um spine
+(band 139 um) went from synthesis to global route against the ECO lane's
+views (``top_place_8``, ``top_cts_6``, ``top_grt_9``). Placement reached
+-0.133 ns (TNS -0.76 ns) and the tree -0.460 ns (TNS -2.73 ns) with hold
++0.034 ns and a clk spread of 0.94 ns, all better than ``top_cts_5``. The
+global route, however, ended its 50 iterations at 1,178 units of
+overflow, on Metal2 (506) and Metal4 (644)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          334072        118214           35.39%             0 /  1 / 506
+    Metal3          403944        169968           42.08%             1 /  0 / 28
+    Metal4          433566         60865           14.04%             0 /  3 / 644
+    Total          1721725        431353           25.05%             1 /  4 / 1178
+
+The band at the west delay lines was clear. Nearly all the overflow lies
+over the upper lanes beside the channel (x 1,700 to 1,800 and 1,900 to
+2,000 um, y 1,700 to 2,900 um): six of the channel's feedthrough nets
+(``ft_net_n_281309`` and five more) ran the lanes' full height over them,
+where there is no capacity, instead of in the channel, and more nets
+crowded the channel's south mouth, where the feedthrough buffers stand
+beside the upper-west lane's pin cluster. The run was stopped in its
+repair and the floorplan change was not kept. The run below went on from
+``top_cts_5``'s database with the 550 um spine.
