@@ -233,3 +233,36 @@ round the memory. For the clock nets the cause is the tree's topology,
 which puts a parent and its child on opposite sides of a memory; that is
 for the next lane layout from the clock tree onward, which has not run.
 The read nets' detours were not traced further.
+
+A second ECO round (trials, not kept)
+-------------------------------------
+
+A trial stage repaired the ECO layout on its own extraction (scan enable
+free, hold margin 0.1 ns) and routed only the nets that the repair
+changed: 4,787 routed nets lost their wires (new pins, moved or resized
+cells) and 5,263 nets were to be routed. Its own report after the repair,
+on the old parasitics for the unchanged nets, read setup +0.053 ns and
+fast hold +0.100 ns (from -0.597 and -0.118 ns). Three trials of the
+incremental route (``lane_eco_r1`` to ``lane_eco_r3``), each stopped:
+
+=================  ===============================================  ======================
+trial              change                                           violations by iteration
+=================  ===============================================  ======================
+``lane_eco_r1``    none                                             25246 6819 6424 4237
+                                                                    4095 3987 3875 3805
+                                                                    3717 3634
+``lane_eco_r2``    Metal4 obstruction over each memory, kept for    23069 5182 5037 3157
+                   the detailed router                              2990 2845 2440 2278
+``lane_eco_r3``    the same obstruction for the global route only   25246 6819 (as r1)
+=================  ===============================================  ======================
+
+In ``lane_eco_r1`` nearly all violations were shorts on Metal4 with the
+covariance memory's VSS and VDD pins, over the memory (x 500 to 700 um,
+y 500 to 700 um): the incremental global route sends changed nets across
+it between the supply pins. In ``lane_eco_r2`` 1,130 of 2,845 violations
+were against the obstruction itself, from wires of the ECO layout that
+cross the memory on Metal4. ``lane_eco_r3`` repeated ``lane_eco_r1``
+exactly, so an obstruction made in the session does not reach the
+incremental global route. The memories' Metal4 needs a blockage that
+both routers see from the first global route onward; that is for the
+next lane layout.

@@ -228,3 +228,23 @@ crowded the channel's south mouth, where the feedthrough buffers stand
 beside the upper-west lane's pin cluster. The run was stopped in its
 repair and the floorplan change was not kept. The run below went on from
 ``top_cts_5``'s database with the 550 um spine.
+
+First detailed route
+--------------------
+
+``top_grt_10`` repeated ``top_grt_7`` from ``top_cts_5``'s database (145
+units of overflow at the west delay lines, identical congestion report),
+now timed against the ECO lane's views (after repair: setup -1.026 ns, TNS
+-75.7 ns; hold +0.053 ns slow, -0.025 ns fast; clk spread 0.825 ns), and
+saved without antenna repair. Its detailed route (``top_route_1``, 8
+threads) ended with no violations::
+
+    violations by iteration: 23400 9200 8176 709 147 90 77 77 0
+
+The first antenna check then found 112 nets. The repair's legalization
+could not place one diode (``ANTENNA_69``, DPL-0036) and the stage stopped
+before it saved, so the 70 minutes of routing were lost. The route stage now
+saves its routed database, and the antenna rounds run from it in a session
+of their own (``flow/top/route_antenna.tcl``), where each new diode starts at
+the gate that it protects and joins that gate's group (the north strip is a
+fence that other cells may not enter).

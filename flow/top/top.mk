@@ -76,8 +76,11 @@ $(TOP)/5_3_grt.odb: $(TOP)/5_2_cts.odb flow/top/global_route.tcl flow/top/timing
   flow/top/arf_top.func.sdc
 	$(call top_stage,flow/top/global_route.tcl,5_3_grt)
 
-$(TOP)/5_4_route.odb: $(TOP)/5_3_grt.odb flow/top/route.tcl flow/common/stage.tcl
+$(TOP)/5_4_route_routed.odb: $(TOP)/5_3_grt.odb flow/top/route.tcl flow/top/routing.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/route.tcl,5_4_route) NUM_CORES=8
+
+$(TOP)/5_4_route.odb: $(TOP)/5_4_route_routed.odb flow/top/route_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
+	$(call top_stage,flow/top/route_antenna.tcl,5_4_route_antenna) NUM_CORES=8
 
 $(TOP)/6_final.odb: $(TOP)/5_4_route.odb flow/top/finish.tcl flow/top/timing_report.tcl flow/common/stage.tcl \
   flow/top/arf_top.func.sdc
