@@ -135,7 +135,9 @@ proc add_delay_stage {} {
   global block delay_master aclk_root chain chain_x chain_y
   set index [llength $chain]
   set inst [odb::dbInst_create $block $delay_master aclk_delay_$index]
-  set net [odb::dbNet_create $block aclk_delay_$index]
+  # A net may not share an instance's name: the netlist would declare one name twice, and Yosys
+  # stops on it (run top_signoff_1).
+  set net [odb::dbNet_create $block aclk_delay_net_$index]
   $net setSigType CLOCK
   set loads [lmap iterm [$aclk_root getITerms] {
     if {![$iterm isInputSignal]} continue

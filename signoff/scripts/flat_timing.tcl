@@ -90,6 +90,11 @@ foreach instance $instances {
 }
 
 # Constraints
+# The port budgets count from the registers' mean clock arrival once the tree is built (the
+# sign-off command's at_mean_arrival); without the flag they were read against ideal clocks, and
+# every input missed hold by the tree's latency (-5.551 ns on the first routed top). Flat, the mean
+# takes in the lanes' registers too.
+set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
@@ -99,9 +104,50 @@ with_output_to_variable annotation { report_parasitic_annotation -report_unannot
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     give_up "no parasitic annotation report"
 }
-if {$unannotated > 0} {
-    puts $annotation
-    give_up "$unannotated drivers have no parasitics"
+# A driver whose net has no load has no wire to extract (unused memory outputs, the tree's dummy
+# loads, unread inputs), so it is listed apart. Every other unannotated driver fails the run, and so
+# does a name that cannot be found again.
+proc driver_net {name} {
+    foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+        # A port's net carries the port's name.
+        if {[llength [get_ports -quiet $candidate]]} {
+            return [get_nets -quiet $candidate]
+        }
+        set pin [get_pins -quiet $candidate]
+        if {[llength $pin]} {
+            return [get_nets -quiet -of_objects $pin]
+        }
+    }
+    give_up "unannotated driver $name not found in the netlist"
+}
+set unloaded 0
+set missing {}
+set listed 0
+set section ""
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {[regexp {^Found \d+ (.*) drivers} $name -> section]} continue
+    if {$name eq "" || $section ne "unannotated"} continue
+    incr listed
+    set net [driver_net $name]
+    set loads 0
+    if {[llength $net]} {
+        set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    if {$loads == 0} {
+        incr unloaded
+    } else {
+        lappend missing $name
+    }
+}
+if {$listed != $unannotated} {
+    give_up "the annotation report lists $listed drivers, not $unannotated"
+}
+puts "$unloaded unannotated drivers have no load, so no wire to extract"
+if {[llength $missing] > 0} {
+    puts [join $missing \n]
+    give_up "[llength $missing] drivers with loads have no parasitics"
 }
 
 # Worst paths
