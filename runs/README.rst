@@ -99,6 +99,25 @@ run                     RTL       stage         WNS (ns)   TNS (ns)   hold (ns) 
                                                                                                    channel; stopped in repair
 ``top_grt_10``          85cdc25   global route  -1.026     -75.68     -0.025     145       -      from top_cts_5 with the ECO lane's
                                                                                                    views; antennas left to the route
+``top_route_1``         85cdc25   detailed      -          -          -          -         0      0 violations after 8 iterations;
+                        route                                                                      antenna round stopped (DPL-0036),
+                                                                                                   unsaved
+``lane_eco_r1``         85cdc25   detailed      -          -          -          -         3634   second ECO round, changed nets only;
+                        route                                                                      shorts over a memory; stopped
+``lane_eco_r2``         85cdc25   detailed      -          -          -          -         2278   Metal4 obstruction over memories;
+                        route                                                                      stopped
+``top_route_2``         85cdc25   detailed      -          -          -          -         0      routed database saved; antenna round
+                        route                                                                      stopped again (DPL-0036)
+``lane_eco_r3``         85cdc25   detailed      -          -          -          -         6819   obstruction for global route only:
+                        route                                                                      as lane_eco_r1; stopped
+``top_route_3``         85cdc25   detailed      -          -          -          -         0      3 antenna rounds, own diodes: 112
+                        route                                                                      nets to 1
+``top_final_1``         85cdc25   extracted     -1.032     -115.42    -0.075     -         0      GDS written; clk spread 0.827 ns;
+                                                                                                   aclk chain nets renamed, finish rerun
+``top_signoff_1``       85cdc25   sign-off      -1.032     -50.4      -0.054     -         -      partial (no drc, bench, coverage,
+                                                                                                   mutants); see top_signoff.rst
+``top_drc_1``           85cdc25   sign-off      -          -          -          -         -      drc alone; not finished, stopped
+``flat_1``              85cdc25   flat timing   -1.252     -          -0.559     -         -      slow/func; fast/func hold -0.317 ns
 ======================  ========  ============  =========  =========  =========  ========  =====  ===================================
 
 Records
@@ -114,4 +133,6 @@ Records
 * ``signoff.csv``: written by ``signoff run ... --record`` (run
   ``lane_signoff_2``), the figures that the check ``record`` compares with.
 * ``top_route.rst``: the top's global route, and the floorplan changes that
-  it called for.
+  it called for, its detailed route and antenna rounds.
+* ``top_signoff.rst``: the sign-off runs on the routed top, flat timing and
+  the netlist simulations.

@@ -248,3 +248,57 @@ saves its routed database, and the antenna rounds run from it in a session
 of their own (``flow/top/route_antenna.tcl``), where each new diode starts at
 the gate that it protects and joins that gate's group (the north strip is a
 fence that other cells may not enter).
+
+The antenna rounds, and the first routed top
+--------------------------------------------
+
+The second route (``top_route_2``) repeated the first exactly and now saved
+its routed database. Its antenna round stopped twice more in the repair's
+own legalization (DPL-0036 on the same diode): starting each diode at its
+gate did not help, since the repair legalizes before the script sees the
+diode, and neither did opening the north strip's fence. The diode, for
+``ft_net_s_21257``, had been put beside the driving buffer ``ft_n_2`` in
+the full rows just above the channel, while the gate that breaks the rule
+is ``ft_s_2``, 1,150 um away in the spine. ``flow/top/route_antenna.tcl``
+now puts one diode beside each gate pin that ``check_antennas`` reports,
+at the gate's origin and in its group, legalizes them (the wires of the
+cells that the legalizer moves come off), and routes the changed nets
+incrementally (``top_route_3``):
+
+=====  ===========  ======  ===========  ====================================
+round  antenna      diodes  cells moved  detailed route violations
+=====  ===========  ======  ===========  ====================================
+1      112 nets     169     83           2619 274 232 6 3 3 0
+2      2 nets       2       7            156 20 14 0
+3      2 nets       2       9            168 16 3 0
+=====  ===========  ======  ===========  ====================================
+
+One net is left over the ratio: ``net13236`` into
+``u_ifft.u_delay256.u_macro/A_DIN[13]``, whose diode started at the
+memory's origin rather than at the pin, so that it protects nothing; the
+other, ``lane_out_data[416]``, passed after its third diode. The finish
+stage (``top_final_1``) extracted the routed top; after it, the
+nets of the aclk balancing chain were renamed (below) and the stage ran
+again. Its own report, one SPEF per corner::
+
+    slow corner: setup WNS -1.032 ns, TNS -115.420 ns, hold WNS -0.012 ns, TNS -0.022 ns
+    fast corner: setup WNS 1.839 ns, TNS 0.000 ns, hold WNS -0.075 ns, TNS -0.225 ns
+    slow corner: clk reaches 5335 register clock pins from 5.743 to 6.571 ns, mean 6.146 ns, spread 0.827 ns
+    slow corner: worst clock pin slew 0.395 ns at u_lane3/clk
+
+The setup misses are the IFFT's fourth stage and first rotator
+(``u_ifft.g_stage[4].u_stage.stored[1]`` -1.032 ns,
+``u_ifft.g_rotate[0].u_rotate.real_part[4]`` -0.969 ns); the hold misses
+are the 256-word delay line's enables and the 512-word line's data inputs
+at the fast corner (-0.075 ns). Every scan chain traced as stitched. The
+lanes' clock pins are reached 3.46 ns ahead of the clk mean, as their
+views ask.
+
+.. image:: top_route_3.png
+
+The sign-off command's netlist export stopped on the first try: the
+tree stage named the aclk balancing buffers and their output nets alike
+(``aclk_delay_0``), which a Verilog netlist cannot hold. ``flow/top/cts.tcl``
+now names the nets ``aclk_delay_net_N``; on this layout the 42 nets were
+renamed to those names by a script on the routed database, and the finish
+stage and the GDS ran again.

@@ -1,0 +1,100 @@
+Top sign-off runs
+=================
+
+top_signoff_1: the first routed top
+-----------------------------------
+
+Layout ``top_final_1`` (``runs/top_route.rst``), with the lanes as the ECO
+layout ``lane_eco_6`` (views, GDS). Two partial runs of the sign-off
+command, each with its own folder:
+
+* ``signoff run signoff/arf_top.toml -j 8 --only`` every check but
+  ``drc``, ``bench``, ``coverage``, ``mutants`` and ``record``; 19 minutes.
+  The three RTL checks run in the test command at both levels. As a partial
+  run it signs nothing off. Its verdict line: ``SIGNOFF FAIL arf_top (not
+  signed off): 6 passed; failed: gatesim, equiv, rtl, placement, grid,
+  power``, where each of those six "failures" is a pending row that
+  nothing fails under any more, so the check itself passed.
+* ``signoff run signoff/arf_top.toml -j 4 --only drc``
+  (``top_drc_1``): the flat deck on the top's GDS had not finished when this
+  session's work was landed, and it was stopped with the session. The
+  top's DRC is not known.
+
+========================  =======  ===============================================
+check                     result   figure or cause
+========================  =======  ===============================================
+gatesim, equiv, rtl       pass     the final netlist against the synthesized one
+                                   and the RTL
+placement, grid, ir       pass
+power, corners,           pass
+parasitics
+exceptions, constrained,  pass
+sdc, design, size, lock
+structure                 open     14 unread AXI inputs (address bits 0 and 1,
+                                   prot, wstrb) not listed under [[allow]]
+crossings                 open     rst_n into the four lanes' reset synchronizers
+                                   has no [[crossing]] entry
+macros                    open     the lane's LEF differs in its obstructions from
+                                   the one that the layout was placed with
+                                   (``lane_final_2``'s; the layout went on from
+                                   ``top_cts_5``)
+routing                   open     6 shorts: VDD and VSS rails against the lanes'
+                                   Metal1 obstruction at their edges, and VSS
+                                   against AXI port wires on Metal2 at the north
+                                   edge (``s_axi_wdata[16]``, ``s_axi_rresp[0]``)
+antenna                   open     1 net: ``net13236`` into the 256-word delay
+                                   line's ``A_DIN[13]``, ratio 560.7 (limit 200)
+lvs                       open     12 wires touch the upper-east lane's inner
+                                   Metal4 at its west edge (x 1,842 to 1,845 um,
+                                   beside the channel); 1 short, VSS with
+                                   ``s_axi_rresp[0]`` and ``s_axi_awready``
+slack                     open     setup -1.032 ns (139 endpoints, IFFT stage 4
+                                   and first rotator), recovery -0.996 ns (187,
+                                   reset of IFFT stage 4 from ``u_reset_clk``),
+                                   hold -0.054 ns fast (5, the 256-word delay
+                                   line's A_MEN and A_WEN)
+clocks                    open     clock-pin slew 221.7 ps at typical on one pin
+                                   (``u_cfg_hub.event_pulse[4]``)
+electrical                open     6 slew and 26 capacitance misses at slow
+                                   (worst the delay line's A_DIN[13] 1.19 ns, a
+                                   placement buffer 668 fF)
+levels                    open     the lane's own run is OPEN
+========================  =======  ===============================================
+
+The setup and hold figures match the finish stage's own report (-1.032 ns,
+-0.075 ns fast there, -0.054 ns here).
+
+Flat timing
+-----------
+
+``signoff/scripts/flat_timing.tcl`` on the final netlists of the top and
+the lane, with each level's extracted SPEF (``read_spef -path`` for each
+lane): its first run stopped on 1,116 drivers without parasitics, all of
+which drive nothing (unused memory read ports, the tree's dummy loads,
+unread AXI inputs); the check now lists those apart and still fails on a
+driver with loads and no parasitics (``tests/cases/flat_small``). Its
+second run showed every input missing hold by the tree's latency: it read
+the port budgets without the tree flag. With both mended:
+
+=============  ============  ============  =========================================
+corner/mode    setup (ns)    hold (ns)     worst
+=============  ============  ============  =========================================
+slow/func      -1.252        -0.559        setup ``u_ifft.g_rotate[0].u_rotate.real_part[4]``;
+                                           hold ``snap_valid`` to ``u_snap_port.pin_valid``
+fast/func      +1.960        -0.317        hold ``snap_valid`` to ``u_snap_port.pin_valid``
+=============  ============  ============  =========================================
+
+The shift mode was not run. Flat, the port budgets count from the mean
+clock arrival of all registers, the lanes' 21,000 among them, which lies
+earlier than the top's own; the hold misses on the snapshot input come
+from that reference, and the sign-off command, which reads the lanes as
+views, has none there. Setup inside the top is 0.22 ns worse flat than by
+the views.
+
+Netlist simulations
+-------------------
+
+``make scan-shift-top``: 40 chains (the top's 8 and the lanes' 32),
+26,880 flops, shift correctly through the final netlists of the top and
+the lane. ``make fourstate-netlist-top``: 9 control outputs known in all
+214 samples after reset, on the synthesized and on the final netlists.

@@ -10,27 +10,29 @@ spectrum for the DMA. Four identical lanes (`arf_lane`, one layout placed
 four times) do the adaptive filtering, and the top (`arf_top`) holds the
 input dealer, the IFFT, the DMA port and the AXI4-Lite registers.
 
-![placed top with its four lanes](runs/top_place_4.png)
+![routed top with its four lanes](runs/top_route_3.png)
 
-**Status: first full pass under way, not signed off.** The RTL is frozen
-at 85cdc25 (see below). The lane is routed to GDS, and its second layout
-(`lane_final_2`) went through its first whole sign-off run
-(`lane_signoff_2`): 22 checks pass, DRC, LVS, antenna, crossings, IR drop,
-power (39.4 mW) and gate-level simulation among them, and four stay open:
-setup (-1.364 ns) and hold (-0.188 ns), clock-pin slew and port-register
-skew from the gated clock branches, slew and capacitance on the memory read
-nets, and the RTL comparison (a register that synthesis re-encodes; the fix
-is known). The ECO that repairs that layout on its extracted parasitics and
-routes it again finished for the first time (`lane_eco_6`: setup -0.597 ns,
-TNS -19.7 ns, fast hold -0.117 ns by its own extracted report, 0 routing
-violations, 0 antenna nets); it has no GDS or whole sign-off run yet. The
-top is placed with its scan chains and clock tree (`top_cts_5`: setup
--0.237 ns, hold +0.041 ns). Its global route no longer crosses the lanes:
-the nets between the AXI strip and the spine go through the empty channel
-between the upper lanes from buffers at both ends, and 145 units of
-overflow are left where the west delay lines' pin edges meet (`top_grt_7`).
-The top has no detailed route, GDS, sign-off run or flat timing yet. Every
-open item is in `signoff/pending`.
+**Status: first full pass done at both levels, not signed off.** The RTL
+is frozen at 85cdc25 (see below). Both levels are routed to GDS. The lane's
+ECO layout (`lane_eco_6`) went through a whole sign-off run
+(`lane_signoff_3`): 24 checks pass, DRC, LVS, antenna, crossings, IR drop,
+power (39.5 mW) and gate-level simulation among them, and four stay open:
+setup (-0.597 ns) and hold (-0.169 ns), clock-pin slew and port-register
+skew, slew and capacitance on the memory read nets, and the RTL comparison
+(a register that synthesis re-encodes; the fix is known). Its worst clock
+and read nets go round a memory (tree buffers on both sides of it), which
+the next lane layout has to avoid. The top is routed (`top_route_3`: 0
+routing violations, one antenna net left) and extracted (`top_final_1`:
+setup -1.032 ns, hold -0.075 ns by its own report). Its sign-off run
+(`top_signoff_1`) was partial: DRC had not finished when this session's work
+was landed, and the RTL-level checks run in the test command.
+Equivalence, gate-level simulation, IR drop (0.22%), power (202.5 mW),
+grid and placement pass; open are setup, recovery and hold, 6 shorts and
+an LVS short at the north AXI pins and the lane edges, one antenna net, the
+lane's changed abstract, unread AXI inputs and the lanes' reset crossing.
+Flat timing runs and fails (setup -1.252 ns); scan shift through all 40
+chains and the four-state reset check pass on the top's final netlist.
+Every open item is in `signoff/pending`.
 
 RTL freeze: the RTL is frozen at commit 85cdc25, the RTL of every layout in
 `runs/`. Later RTL changes need a reason from a report, a review or a
@@ -44,17 +46,17 @@ levels are inside the sign-off size limit.
 | throughput | at most 2,048 cycles per range sample | 2,048 | top bench `workload`, 3488633 |
 | solve latency | at most 256 cycles | 202 to 225 cycles (assertion live in every bench run) | solver unit bench, 85cdc25 |
 | lane to IFFT | at most 3 cycles | assertion live, never fired (DMA stalls of 1 to 300 cycles) | top bench `dma_stall`, 3488633 |
-| core clock | 116 MHz (8.62 ns), slow corner | lane WNS -1.364 ns by the sign-off command (-0.438 ns at global route); -0.597 ns on the ECO layout by its own extracted report | `lane_signoff_2` on `lane_final_2`, `lane_eco_6`, 85cdc25 |
-| top core clock | 116 MHz (8.62 ns), slow corner | top WNS -0.237 ns after the clock tree, -0.865 ns after repair on global routes, lanes by `lane_final_2`'s views | `top_cts_5`, `top_grt_7`, RTL 85cdc25 |
+| core clock | 116 MHz (8.62 ns), slow corner | lane WNS -0.597 ns by the sign-off command | `lane_signoff_3` on `lane_eco_6`, 85cdc25 |
+| top core clock | 116 MHz (8.62 ns), slow corner | top WNS -1.032 ns by the sign-off command (lanes by `lane_eco_6`'s views); flat -1.252 ns | `top_signoff_1` on `top_final_1`, `flat_1`, 85cdc25 |
 | AXI4-Lite clock | 58 MHz (17.24 ns) | top `aclk` paths +2.70 ns at placement | `top_place_2`, RTL 85cdc25 |
-| scan shift | 25 MHz (40 ns) | lane: 8 chains, 5,358 flops shift correctly in the final netlist; timed in sign-off mode shift | `make scan-shift-lane` on `lane_final_2` |
-| hold, fast corner | 50 ps uncertainty | lane -0.188 ns by the sign-off command (-0.117 ns on the ECO layout by its own report), top +0.041 ns after the clock tree | `lane_signoff_2`, `lane_eco_6`, `top_cts_5`, 85cdc25 |
+| scan shift | 25 MHz (40 ns) | lane 8 chains, 5,358 flops; top 40 chains, 26,880 flops, shift correctly in the final netlists; timed in sign-off mode shift | `make scan-shift-lane`, `make scan-shift-top` on `top_final_1` |
+| hold, fast corner | 50 ps uncertainty | lane -0.169 ns, top -0.054 ns by the sign-off command | `lane_signoff_3`, `top_signoff_1`, 85cdc25 |
 | snapshot, DMA, AXI port budgets | 5.6, 3.9, 8.6 ns | in the SDC, not timed on a layout yet | |
 | lane outline | rectangle up to 1.6:1, 54% starting | 1800.96 x 1152.90 um, 1.56:1, 54.0% | `lane_place_2` |
 | lane layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified (floorplan check) | `lane_place_2` |
 | top outline | rectangle up to 1.4:1, channels at most 40 um | 3641.28 x 2918.16 um, 1.25:1, channels 39.84 um | `top_place_4` |
-| static IR drop | 3% (1.5% per level) | lane 0.09% worst (sign-off ir check passes) | `lane_signoff_2`, 85cdc25 |
-| grid current density | technology LEF DC limits | lane worst 31.5% of its limit (Metal1 rail) | `lane_signoff_2`, 85cdc25 |
+| static IR drop | 3% (1.5% per level) | lane 0.097%, top 0.224% worst (sign-off ir check passes) | `lane_signoff_3`, `top_signoff_1`, 85cdc25 |
+| grid current density | technology LEF DC limits | lane worst 30.9%, top 55.6% of the limit (Metal1 rails) | `lane_signoff_3`, `top_signoff_1`, 85cdc25 |
 | lane size | about 16,000 cells | 41,331 cells at synthesis, buffers aside | `make synth-lane`, 85cdc25 |
 | top size | about 18,000 cells of its own | 37,877 cells at synthesis, buffers aside | `make synth-top`, 85cdc25 |
 
