@@ -29,6 +29,13 @@ sdc = ["flow/top/arf_top.func.sdc"]
 name = "shift"
 sdc = ["flow/top/arf_top.shift.sdc"]
 
+# The register slave decodes 32-bit words and takes every byte strobe as all ones, and the
+# protection bits carry nothing for it (interface document, Register map).
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot", "s_axi_wstrb"]
+reason = "the AXI4-Lite slave decodes 32-bit words, so address bits 1:0 are unused; byte strobes other than all ones are taken as all ones; the protection bits select nothing in this block (interface document, Register map)"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -54,6 +61,16 @@ from = ["rst_n"]
 to = ["u_reset_clk.stage1_n", "u_reset_clk.stage2_n"]
 modes = ["func"]
 reason = "the asynchronous clk-domain reset reaches only the two-stage reset synchronizers, the top's and each lane's, whose outputs reset the logic (interface document, Resets)"
+
+# Inside each lane rst_n reaches only the lane's own two-stage reset synchronizer, which the lane's
+# sign-off run judges under its own reset entry; at this level the lane is a macro and its rst_n
+# pin is no flip-flop.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_lane*.rst_n"]
+modes = ["func"]
+reason = "each lane's rst_n port leads only to the lane's own two-stage reset synchronizer, judged as a reset crossing by the lane's own sign-off run (interface document, Resets)"
 
 # aresetn asserts at any time and releases through the aclk-domain reset synchronizer.
 [[crossing]]
