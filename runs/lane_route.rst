@@ -254,6 +254,10 @@ trial              change                                           violations b
 ``lane_eco_r2``    Metal4 obstruction over each memory, kept for    23069 5182 5037 3157
                    the detailed router                              2990 2845 2440 2278
 ``lane_eco_r3``    the same obstruction for the global route only   25246 6819 (as r1)
+``lane_eco_r4``    the guides of the nets to be routed moved from   25778 6906 6658 4424
+                   Metal4 to Metal5 over the memories (24), or
+                   doubled on Metal5 where they reach into one
+                   (843)
 =================  ===============================================  ======================
 
 In ``lane_eco_r1`` nearly all violations were shorts on Metal4 with the
@@ -263,6 +267,13 @@ it between the supply pins. In ``lane_eco_r2`` 1,130 of 2,845 violations
 were against the obstruction itself, from wires of the ECO layout that
 cross the memory on Metal4. ``lane_eco_r3`` repeated ``lane_eco_r1``
 exactly, so an obstruction made in the session does not reach the
-incremental global route. The memories' Metal4 needs a blockage that
-both routers see from the first global route onward; that is for the
-next lane layout.
+incremental global route. A probe of the incremental global route with
+Metal4 adjusted to 1.0 over each memory (``set_global_routing_region_adjustment``)
+left the same 18 Metal4 guides of 10 nets inside the memories as one
+without it, so region adjustments made in the session do not reach it
+either. ``lane_eco_r4`` then moved those guides by hand before the
+detailed route; at its fourth iteration 3,028 of the 4,424 violations
+were still shorts on Metal4, so the guides over the memories are not the
+whole cause, and it was stopped (its report file with the places was not
+yet written). The memories' Metal4 needs a blockage that both routers see
+from the first global route onward; that is for the next lane layout.

@@ -9,6 +9,12 @@ synth = "build/arf_top/1_synth.v"
 odb = "build/arf_top/6_final.odb"
 gds = "build/arf_top/6_final.gds"
 
+# The kit's extra rules (latch-up and the like) are left out, as a release of over 10,000 cells
+# leaves them out: on the top's GDS they ran for over 90 minutes (runs top_drc_1 and top_drc_2,
+# which list what they found), against about 20 for the main rules.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 

@@ -129,6 +129,16 @@ proc read_corner_spefs {stem} {
   }
 }
 
+# Timing on a stage's extracted parasitics with the built tree. scan_en is left free, so that the
+# shift paths are timed and repaired too.
+proc read_extracted_timing {stem} {
+  set_propagated_clock [all_clocks]
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC_FILE)
+  unset_case_analysis [get_ports scan_en]
+  read_corner_spefs $stem
+}
+
 # Congested guides
 # A global route with overflow left can mark its guides congested in the database, and the
 # detailed router then refuses to start (DRT-0352). Marked guides are written again unmarked, so

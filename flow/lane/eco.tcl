@@ -10,11 +10,7 @@ set block [ord::get_db_block]
 # Extracted parasitics
 # The extraction runs in a session of its own, since it drops the router's patches from the
 # database it reads.
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-unset_case_analysis [get_ports scan_en]
-read_corner_spefs 5_4_route
+read_extracted_timing 5_4_route
 utl::teeFileBegin $::env(REPORTS_DIR)/5_5_eco_before.rpt
 report_corner_slack
 report_check_types -max_slew -max_capacitance -max_fanout -violators

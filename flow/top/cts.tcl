@@ -1,6 +1,7 @@
 # arf_top clock trees and timing repair
 
 source flow/common/stage.tcl
+source flow/top/strip.tcl
 source flow/top/timing_report.tcl
 open_stage 5_1_scan.odb
 set_dont_use $::env(DONT_USE_CELLS)
@@ -53,18 +54,7 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -distance_b
   -macro_clustering_size 4 -macro_clustering_max_diameter 100 \
   -repair_clock_nets {*}$insertion_option
 
-# Tree buffers in the north strip join its fence, or the legalizer pushes them out.
-set strip [$block findGroup north_strip]
-set strip_bottom [[lindex [[$block findRegion north_strip] getBoundaries] 0] yMin]
-proc fence_strip_cells {} {
-  global block strip strip_bottom
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
-    if {[lindex [$inst getLocation] 1] >= $strip_bottom} {
-      $strip addInst $inst
-    }
-  }
-}
+# Tree buffers in the north strip join its fence (flow/top/strip.tcl).
 fence_strip_cells
 detailed_placement
 

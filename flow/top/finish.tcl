@@ -2,7 +2,7 @@
 
 source flow/common/stage.tcl
 source flow/top/timing_report.tcl
-open_stage 5_4_route.odb
+open_stage 5_5_eco.odb
 global_connect
 
 # Outputs

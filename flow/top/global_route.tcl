@@ -1,6 +1,7 @@
 # arf_top global routing and antenna repair
 
 source flow/common/stage.tcl
+source flow/top/strip.tcl
 source flow/top/timing_report.tcl
 open_stage 5_2_cts.odb
 set_dont_use $::env(DONT_USE_CELLS)
@@ -35,18 +36,7 @@ set_global_routing_region_adjustment $channel -layer Metal2 -adjustment 0.0
 set_global_routing_region_adjustment $channel -layer Metal4 -adjustment 0.0
 puts "channel between the lanes: $channel um"
 
-# Repair cells in the north strip join its fence, or the legalizer pushes them out.
-set strip [$block findGroup north_strip]
-set strip_bottom [[lindex [[$block findRegion north_strip] getBoundaries] 0] yMin]
-proc fence_strip_cells {} {
-  global block strip strip_bottom
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
-    if {[lindex [$inst getLocation] 1] >= $strip_bottom} {
-      $strip addInst $inst
-    }
-  }
-}
+# Repair cells in the north strip join its fence (flow/top/strip.tcl).
 
 # Lane edge diodes
 # The lane's abstract has no antenna values, so a net that crosses its edge can break the rule in

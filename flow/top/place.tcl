@@ -1,6 +1,7 @@
 # arf_top placement
 
 source flow/common/stage.tcl
+source flow/top/strip.tcl
 open_stage 3_pdn.odb
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -32,18 +33,10 @@ buffer_ports
 repair_design
 
 # Legalization
-# Repair buffers and cells shared with the spine belong to no group, and the
-# legalizer would push any that ended up in the north strip out of its fence,
-# by up to a millimetre. Such cells join the fence first.
+# Repair buffers and cells shared with the spine join the north strip's fence
+# (flow/top/strip.tcl).
 set block [ord::get_db_block]
-set strip [$block findGroup north_strip]
-set strip_bottom [[lindex [[$block findRegion north_strip] getBoundaries] 0] yMin]
-foreach inst [$block getInsts] {
-  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
-  if {[lindex [$inst getLocation] 1] >= $strip_bottom} {
-    $strip addInst $inst
-  }
-}
+fence_strip_cells
 detailed_placement
 optimize_mirroring
 check_placement

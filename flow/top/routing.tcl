@@ -1,5 +1,7 @@
 # Routing steps that the top's route and antenna stages share
 
+source flow/top/strip.tcl
+
 # Fill
 # Decap cells are left out, and the fill goes in ahead of the router, which then sees it as it is.
 # The channel between the upper lanes has no rails, so it gets no fill.
@@ -31,9 +33,12 @@ proc place_fill {} {
 # repair_antennas legalizes its own diodes, and for the channel's long feedthrough nets it put them
 # beside the driving buffer in the crowded rows above the channel, where one found no row (DPL-0036,
 # runs top_route_1 and top_route_2). Here each gate pin that the check reports gets a diode that
-# starts at the gate's own origin and joins the gate's group; the detailed placer then legalizes
-# them all. Returns the number of diodes added.
-proc add_antenna_diodes {report round} {
+# starts at the pin itself and joins the gate's group; the detailed placer then legalizes them all.
+# A diode that started at a memory's origin was legalized far from the memory's pin and left its
+# net over the ratio (run top_route_3). The diodes are named prefix_N, and a name that is taken
+# stops the stage (the names of the route stage's rounds came back in the ECO's). Returns the
+# number of diodes added.
+proc add_antenna_diodes {report prefix} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
   set file [open $report]
@@ -55,9 +60,13 @@ proc add_antenna_diodes {report round} {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "antenna diodes: pin $pin has no net"
     }
-    set diode [odb::dbInst_create $block $master antenna_diode_${round}_$added]
+    set diode [odb::dbInst_create $block $master ${prefix}_$added]
+    if {$diode eq "NULL"} {
+      error "antenna diodes: no instance ${prefix}_$added made; is the name taken?"
+    }
     [$diode findITerm A] connect [$iterm getNet]
-    $diode setLocation {*}[$inst getLocation]
+    set pin_box [$iterm getBBox]
+    $diode setLocation [$pin_box xMin] [$pin_box yMin]
     $diode setPlacementStatus PLACED
     set group [$inst getGroup]
     if {$group ne "NULL"} {
@@ -67,4 +76,114 @@ proc add_antenna_diodes {report round} {
   }
   puts "antenna diodes: $added added beside [llength $pins] reported gate pins"
   return $added
+}
+
+# Antenna rounds on the detailed routes
+# Long nets can still break the ratio once they are routed, so diodes go in beside the reported
+# gates (add_antenna_diodes), the incremental global route gives the changed nets new guides, and
+# the router mends them. Each round reruns the router's first passes, so there are at most three.
+# The reports are named after the stage.
+proc antenna_rounds {stem} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas_$round.rpt]
+    puts "antenna round $round: $violations nets"
+    if {$violations == 0} break
+    remove_fillers
+    set locations [dict create]
+    foreach inst [$block getInsts] {
+      dict set locations [$inst getName] [$inst getLocation]
+    }
+    global_route -start_incremental
+    add_antenna_diodes $::env(REPORTS_DIR)/${stem}_antennas_$round.rpt antenna_diode_${stem}_$round
+    fence_strip_cells
+    detailed_placement
+    check_placement -verbose
+    # The legalizer makes room for the diodes, and the wires of the cells that it moves come off.
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {![dict exists $locations [$inst getName]] || [dict get $locations [$inst getName]] eq [$inst getLocation]} continue
+      incr moved
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    puts "antenna round $round: $moved cells moved by the legalizer"
+    global_route -end_incremental -allow_congestion
+    place_fill
+    global_connect
+    release_congested_guides
+    detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc_$round.rpt -verbose 1
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.rpt
+}
+
+# Each signal net's pins, as a dict from net name to a sorted list of instance/pin names
+proc net_connections {} {
+  set connections [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
+    dict set connections [$net getName] [lsort $pins]
+  }
+  return $connections
+}
+
+# Supply vias off the port pins
+# Every via, and every via's fill shape, of a supply net that comes within the margin (um) of a
+# port's pin goes, together with the rest of the via stack at the same place.
+proc clear_supply_at_ports {margin} {
+  set block [ord::get_db_block]
+  set reach [dbu $margin]
+  set pin_boxes {}
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend pin_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+          [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+      }
+    }
+  }
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    set stack_shapes {}
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [$shape getWireShapeType] eq "DRCFILL"} {
+          lappend stack_shapes $shape
+        }
+      }
+    }
+    # Places (the shape's centre) where a via or fill shape meets a pin
+    set places {}
+    foreach shape $stack_shapes {
+      foreach pin_box $pin_boxes {
+        lassign $pin_box x1 y1 x2 y2
+        if {[$shape xMax] >= $x1 && [$shape xMin] <= $x2 && [$shape yMax] >= $y1 && [$shape yMin] <= $y2} {
+          lappend places [list [expr {([$shape xMin] + [$shape xMax]) / 2}] [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+          break
+        }
+      }
+    }
+    foreach shape $stack_shapes {
+      set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      foreach place $places {
+        if {abs($x - [lindex $place 0]) <= $reach && abs($y - [lindex $place 1]) <= $reach} {
+          odb::dbSBox_destroy $shape
+          incr removed
+          break
+        }
+      }
+    }
+  }
+  puts "supply: $removed via and fill shapes taken off the port pins"
+  return $removed
 }

@@ -9,7 +9,7 @@ top_orfs = $(call orfs,arf_top,$(TOP_CONFIG)) VERILOG_FILES="$(TOP_RTL) $(TOP_CO
 top_stage = $(top_orfs) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
 
 .PHONY: synth-top floorplan-top scan-top pdn-top place-top check-floorplan-top clean-top
-.PHONY: stitch-top cts-top grt-top route-top finish-top
+.PHONY: stitch-top cts-top grt-top route-top eco-top finish-top
 
 # Lane views
 # Each corner is written in a session of its own, because with several
@@ -82,7 +82,24 @@ $(TOP)/5_4_route_routed.odb: $(TOP)/5_3_grt.odb flow/top/route.tcl flow/top/rout
 $(TOP)/5_4_route.odb: $(TOP)/5_4_route_routed.odb flow/top/route_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/route_antenna.tcl,5_4_route_antenna) NUM_CORES=8
 
-$(TOP)/6_final.odb: $(TOP)/5_4_route.odb flow/top/finish.tcl flow/top/timing_report.tcl flow/common/stage.tcl \
+# Timing ECO on the routed top: out as DEF and back with the lane's current abstract, repair, the
+# changed nets routed again, then antenna rounds.
+eco-top: $(TOP)/5_5_eco.odb
+
+$(TOP)/5_5_route.def: $(TOP)/5_4_route.odb flow/top/eco_def.tcl flow/common/stage.tcl
+	$(call top_stage,flow/top/eco_def.tcl,5_5_def)
+
+$(TOP)/5_5_lef.odb: $(TOP)/5_5_route.def flow/top/eco_lef.tcl flow/common/stage.tcl $(LANE_VIEWS)/arf_lane.lef
+	$(call top_stage,flow/top/eco_lef.tcl,5_5_lef)
+
+$(TOP)/5_5_eco_routed.odb: $(TOP)/5_5_lef.odb flow/top/eco.tcl flow/top/routing.tcl flow/top/timing_report.tcl \
+  flow/common/stage.tcl flow/top/arf_top.func.sdc
+	$(call top_stage,flow/top/eco.tcl,5_5_eco) NUM_CORES=8
+
+$(TOP)/5_5_eco.odb: $(TOP)/5_5_eco_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
+	$(call top_stage,flow/top/eco_antenna.tcl,5_5_eco_antenna) NUM_CORES=8
+
+$(TOP)/6_final.odb: $(TOP)/5_5_eco.odb flow/top/finish.tcl flow/top/timing_report.tcl flow/common/stage.tcl \
   flow/top/arf_top.func.sdc
 	QT_QPA_PLATFORM=offscreen $(call top_stage,flow/top/finish.tcl,6_final)
 
