@@ -114,7 +114,10 @@ proc edge_exact_obstructions {lef margin} {
     }
     lassign $inner ix1 iy1 ix2 iy2
     append obs "    LAYER $layer ;\n"
-    append obs [format "     RECT  %.3f %.3f %.3f %.3f ;\n" {*}$inner]
+    # A layer whose shapes all lie near the edges has no inner box.
+    if {$ix1 < $ix2 && $iy1 < $iy2} {
+      append obs [format "     RECT  %.3f %.3f %.3f %.3f ;\n" {*}$inner]
+    }
     foreach box $boxes {
       lassign $box x1 y1 x2 y2
       if {$x1 >= $ix1 && $y1 >= $iy1 && $x2 <= $ix2 && $y2 <= $iy2} continue
