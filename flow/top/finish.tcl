@@ -2,7 +2,7 @@
 
 source flow/common/stage.tcl
 source flow/top/timing_report.tcl
-open_stage 5_5_eco.odb
+open_stage 5_6_detours.odb
 global_connect
 
 # Outputs

@@ -84,7 +84,7 @@ $(TOP)/5_4_route.odb: $(TOP)/5_4_route_routed.odb flow/top/route_antenna.tcl flo
 
 # Timing ECO on the routed top: out as DEF and back with the lane's current abstract, repair, the
 # changed nets routed again, then antenna rounds.
-eco-top: $(TOP)/5_5_eco.odb
+eco-top: $(TOP)/5_6_detours.odb
 
 $(TOP)/5_5_route.def: $(TOP)/5_4_route.odb flow/top/eco_def.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_def.tcl,5_5_def)
@@ -99,7 +99,15 @@ $(TOP)/5_5_eco_routed.odb: $(TOP)/5_5_lef.odb flow/top/eco.tcl flow/top/routing.
 $(TOP)/5_5_eco.odb: $(TOP)/5_5_eco_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_antenna.tcl,5_5_eco_antenna) NUM_CORES=8
 
-$(TOP)/6_final.odb: $(TOP)/5_5_eco.odb flow/top/finish.tcl flow/top/timing_report.tcl flow/common/stage.tcl \
+# Nets that the incremental route sent round the die are routed again inside their pins' box.
+$(TOP)/5_6_detours_routed.odb: $(TOP)/5_5_eco.odb flow/top/eco_detours.tcl flow/top/routing.tcl flow/common/stage.tcl
+	$(call top_stage,flow/top/eco_detours.tcl,5_6_detours) NUM_CORES=8
+
+$(TOP)/5_6_detours.odb: $(TOP)/5_6_detours_routed.odb flow/top/eco_detours_antenna.tcl flow/top/routing.tcl \
+  flow/common/stage.tcl
+	$(call top_stage,flow/top/eco_detours_antenna.tcl,5_6_detours_antenna) NUM_CORES=8
+
+$(TOP)/6_final.odb: $(TOP)/5_6_detours.odb flow/top/finish.tcl flow/top/timing_report.tcl flow/common/stage.tcl \
   flow/top/arf_top.func.sdc
 	QT_QPA_PLATFORM=offscreen $(call top_stage,flow/top/finish.tcl,6_final)
 

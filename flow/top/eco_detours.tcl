@@ -1,0 +1,141 @@
+# arf_top: nets that the ECO's incremental route sent the long way, routed again in their own box
+#
+# The incremental global route of the timing ECO (flow/top/eco.tcl) gave some changed nets guides
+# that run round most of the die: a two-pin net in the IFFT with its pins 86 um apart took 6,644 um
+# of wire, one gate then took 10 ns, and 79 nets were over five times their pins' box (run
+# top_eco_2, whose finish read setup -15.96 ns). Those nets lose their wires and guides here; each
+# gets one guide per layer over its pins' box, widened by two global-routing cells and snapped to
+# them, and the detailed router routes them inside it.
+
+source flow/common/stage.tcl
+source flow/top/routing.tcl
+open_stage 5_5_eco.odb
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+# Routed wire length of a net, vias left out
+proc wire_length {wire} {
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set length 0
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia]} {
+        incr length [expr {max([$shape getDX], [$shape getDY])}]
+      }
+    }
+  }
+  return $length
+}
+
+# The box of a net's pins
+proc pin_box {net} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set result {}
+  foreach index {0 1 2 3} function {min min max max} {
+    lappend result [tcl::mathfunc::$function {*}[lmap box $boxes {lindex $box $index}]]
+  }
+  return $result
+}
+
+# A net is detoured when its wire is over DETOUR_RATIO times its pins' half perimeter (plus 20 um)
+# and over DETOUR_LEAST_UM long, and its pins' half perimeter is at most DETOUR_WIDEST_UM; with
+# DETOUR_KEEP_MACRO_NETS a net with a macro in its pins' box, widened as below, keeps its wire,
+# since it may have to go round a lane or a memory. The defaults are those of the layout that was
+# signed off: five times and 500 um, every box, every net (run top_eco_3, 77 nets). Nets below that
+# bar still run up to eight times their length before the ECO, on the first rotator's path
+# (-3.44 ns). Twice and 100 um with no bound on the box and macro nets kept (240 nets) left the
+# router on its third iteration for half an hour and was stopped (run top_eco_4); 2.5 times,
+# 120 um and boxes up to 400 um is run top_eco_5.
+set ratio [expr {[info exists ::env(DETOUR_RATIO)] ? $::env(DETOUR_RATIO) : 5}]
+set least [expr {[info exists ::env(DETOUR_LEAST_UM)] ? $::env(DETOUR_LEAST_UM) : 500}]
+set widest [expr {[info exists ::env(DETOUR_WIDEST_UM)] ? $::env(DETOUR_WIDEST_UM) : 1e9}]
+set keep_macro_nets [expr {[info exists ::env(DETOUR_KEEP_MACRO_NETS)] ? $::env(DETOUR_KEEP_MACRO_NETS) : 0}]
+puts "detour: over $ratio times the pins' box and $least um, boxes up to $widest um, nets by macros kept: $keep_macro_nets"
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set margin [dbu 14.4]
+set detoured {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  set length [wire_length [$net getWire]]
+  lassign [pin_box $net] x1 y1 x2 y2
+  set half_perimeter [expr {$x2 - $x1 + $y2 - $y1 + [dbu 20]}]
+  if {$length <= $ratio * $half_perimeter || $length <= [dbu $least]} continue
+  if {$x2 - $x1 + $y2 - $y1 > [dbu $widest]} continue
+  set blocked 0
+  foreach box [expr {$keep_macro_nets ? $macro_boxes : {}}] {
+    lassign $box mx1 my1 mx2 my2
+    if {$x1 - $margin < $mx2 && $x2 + $margin > $mx1 && $y1 - $margin < $my2 && $y2 + $margin > $my1} {
+      set blocked 1
+      break
+    }
+  }
+  if {!$blocked} {
+    lappend detoured $net
+    puts [format "detour: %s %.1f um of wire, pins' half perimeter %.1f um" [$net getName] \
+      [microns $length] [microns [expr {$x2 - $x1 + $y2 - $y1}]]]
+  }
+}
+puts "detour: [llength $detoured] nets"
+
+# New wires inside the pins' box
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+proc snap_down {value lines} {
+  set result [lindex $lines 0]
+  foreach line $lines {
+    if {$line <= $value} { set result $line }
+  }
+  return $result
+}
+proc snap_up {value lines} {
+  foreach line $lines {
+    if {$line >= $value} { return $line }
+  }
+  return [lindex $lines end]
+}
+set die [$block getDieArea]
+set pitch [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+foreach net $detoured {
+  odb::dbWire_destroy [$net getWire]
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  lassign [pin_box $net] x1 y1 x2 y2
+  set x1 [snap_down [expr {max($x1 - 2 * $pitch, [$die xMin])}] $grid_x]
+  set y1 [snap_down [expr {max($y1 - 2 * $pitch, [$die yMin])}] $grid_y]
+  set x2 [snap_up [expr {min($x2 + 2 * $pitch, [$die xMax])}] $grid_x]
+  set y2 [snap_up [expr {min($y2 + 2 * $pitch, [$die yMax])}] $grid_y]
+  foreach layer $layers via [lrange [concat $layers Metal5] 1 end] {
+    set box [odb::Rect]
+    $box init $x1 $y1 $x2 $y2
+    set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $box 0]
+    $guide setIsConnectedToTerm [expr {$layer eq "Metal1"}]
+  }
+}
+global_connect
+detailed_route -output_drc $::env(REPORTS_DIR)/5_6_detours_drc.rpt -verbose 1
+save_stage 5_6_detours_routed
