@@ -103,9 +103,10 @@ $(TOP)/5_5_eco.odb: $(TOP)/5_5_eco_routed.odb flow/top/eco_antenna.tcl flow/top/
 $(TOP)/5_6_detours_routed.odb: $(TOP)/5_5_eco.odb flow/top/eco_detours.tcl flow/top/routing.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_detours.tcl,5_6_detours) NUM_CORES=8
 
-$(TOP)/5_6_detours.odb: $(TOP)/5_6_detours_routed.odb flow/top/eco_detours_antenna.tcl flow/top/routing.tcl \
+$(TOP)/5_6_detours.odb: $(TOP)/5_6_detours_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl \
   flow/common/stage.tcl
-	$(call top_stage,flow/top/eco_detours_antenna.tcl,5_6_detours_antenna) NUM_CORES=8
+	$(call top_stage,flow/top/eco_antenna.tcl,5_6_detours_antenna) NUM_CORES=8 \
+	  ANTENNA_FROM=5_6_detours_routed ANTENNA_TO=5_6_detours
 
 $(TOP)/6_final.odb: $(TOP)/5_6_detours.odb flow/top/finish.tcl flow/top/timing_report.tcl flow/common/stage.tcl \
   flow/top/arf_top.func.sdc
