@@ -1,10 +1,12 @@
 # arf_top ECO, second part: the routed top again, with the lane's current LEF
 #
 # The DEF of flow/top/eco_def.tcl comes back with the technology, the cells, the delay-line memory
-# and the lane's current abstract, and gets its guides and dont_touch marks back. Extraction follows
+# and the lane's current abstract, and gets its guides, dont_touch marks and supply connection
+# rules back. Extraction follows
 # in the same session, after the database is saved, since it drops the router's patches.
 
 source flow/common/stage.tcl
+source flow/top/supply.tcl
 read_corners
 read_lef $::env(TECH_LEF)
 foreach lef $::env(SC_LEF) {
@@ -15,6 +17,8 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(RESULTS_DIR)/5_5_route.def
 set block [ord::get_db_block]
+top_supply_connections
+global_connect
 set tech [[ord::get_db] getTech]
 
 set file [open $::env(RESULTS_DIR)/5_5_route.guides]

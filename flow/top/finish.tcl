@@ -1,8 +1,10 @@
 # arf_top final database, netlist and reports
 
 source flow/common/stage.tcl
+source flow/top/supply.tcl
 source flow/top/timing_report.tcl
 open_stage 5_6_detours.odb
+ensure_supply_connections
 global_connect
 
 # Outputs

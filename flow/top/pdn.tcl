@@ -1,15 +1,12 @@
 # arf_top power grid
 
 source flow/common/stage.tcl
+source flow/top/supply.tcl
 read_db $::env(RESULTS_DIR)/2_scan.odb
 set block [ord::get_db_block]
 
 # Supply nets
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD!$}
-add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS!$}
+top_supply_connections
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
