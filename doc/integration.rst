@@ -2,19 +2,27 @@ Clydesdale-ARF integration notes
 ================================
 
 These notes are for the team that places ``arf_top`` in a chip. The block
-is not signed off yet, so every figure below is from a placed (not routed)
-database and names its run in ``runs/``.
+is not signed off yet (``signoff/pending``), and every figure below names
+its run in ``runs/``; the pin and budget figures come from placed
+databases.
 
 Views and where they come from
 ------------------------------
 
-============================  ==========================================  ===================
+============================  ==========================================  ===========================
 view                          made by                                     state
-============================  ==========================================  ===================
-lane netlist, abstract, Lib   ``make place-lane``, ``flow/lane_views/``   placed lane only
-top netlist                   ``make synth-top``                          synthesized
-GDS, SPEF, final netlists     not built yet                               open
-============================  ==========================================  ===================
+============================  ==========================================  ===========================
+lane netlist, abstract, Lib   ``make finish-lane``, ``flow/lane_views/``  routed lane ``lane_eco_6``
+top netlist                   ``make synth-top``, ``make finish-top``     routed top ``top_final_2``
+GDS, SPEF, final netlists     ``make finish-lane``, ``make finish-top``   built, not signed off
+============================  ==========================================  ===========================
+
+The lane's abstract keeps one obstruction box per layer for the inside of
+the lane, at least 8 um from each edge (on Metal1 only as far as the lane's
+rails reach, 11 um short of the pin edge), and outside it the lane's own
+shapes, each bloated by the layer's spacing: its pin stubs and a few wires
+near the edges (1,429 rectangles on ``lane_eco_6``). Wires of the parent
+may run between them.
 
 The lane's Liberty views are written one corner per OpenROAD session,
 because with several corners loaded the fast view gets the slow corner's

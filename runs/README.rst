@@ -118,6 +118,28 @@ run                     RTL       stage         WNS (ns)   TNS (ns)   hold (ns) 
                                                                                                    mutants); see top_signoff.rst
 ``top_drc_1``           85cdc25   sign-off      -          -          -          -         -      drc alone; not finished, stopped
 ``flat_1``              85cdc25   flat timing   -1.252     -          -0.559     -         -      slow/func; fast/func hold -0.317 ns
+``lane_eco_r4``         85cdc25   detailed      -          -          -          -         4424   guides over the memories moved to
+                        route                                                                      Metal5; Metal4 shorts; stopped
+``top_eco_1``           85cdc25   ECO           -0.832     -30.262    +0.050     -         68     repair on top_final_1's extraction;
+                                                                                                   lane's one-box abstract: shorts
+                                                                                                   at its edge; stopped
+``top_eco_2``           85cdc25   ECO           -0.832     -30.262    +0.050     -         0      the lane's abstract exact near its
+                                                                                                   edges; 1 antenna round, 0 left;
+                                                                                                   finish -15.957 ns (79 detours)
+``top_eco_3``           85cdc25   ECO           -3.437     -181.412   +0.035     -         0      77 detoured nets routed in their
+                                                                                                   pins' box; finish (top_final_2)
+``top_eco_4``           85cdc25   ECO           -          -          -          -         18     240 nets in their boxes; third
+                                                                                                   iteration over 25 min, stopped
+``top_eco_5``           85cdc25   ECO           -15.925    -589.0     +0.036     -         0      178 nets in their boxes, nets by
+                                                                                                   macros kept: the worst detour was
+                                                                                                   kept; not used
+``top_drc_2``           85cdc25   sign-off      -          -          -          -         -      drc alone on top_final_1: main rules
+                                                                                                   5 markers; extra rules 0 in four
+                                                                                                   decks, two stopped after 3.5 h
+``top_signoff_2``       85cdc25   sign-off      -3.437     -152.4     +0.035     -         -      ``top_final_2`` by the command, whole
+                                                                                                   run; see top_signoff.rst
+``flat_2``              85cdc25   flat timing   -3.718     -525.9     -0.562     -         -      slow/func on top_final_2; the target
+                                                                                                   stops there
 ======================  ========  ============  =========  =========  =========  ========  =====  ===================================
 
 Records

@@ -302,3 +302,89 @@ tree stage named the aclk balancing buffers and their output nets alike
 now names the nets ``aclk_delay_net_N``; on this layout the 42 nets were
 renamed to those names by a script on the routed database, and the finish
 stage and the GDS ran again.
+
+Timing ECO on the routed top
+----------------------------
+
+The top was placed against ``lane_final_2``'s abstract and routed with
+``lane_eco_6``'s, and the database keeps the abstract of the placement with
+the master, so the sign-off command found the lane's LEF changed
+(``top_signoff_1``); a master's obstructions cannot be replaced in the
+database. The ECO therefore writes the routed top as DEF, with its global
+route guides and dont_touch marks in files of their own
+(``flow/top/eco_def.tcl``), and reads it back with the lane's current LEF
+(``flow/top/eco_lef.tcl``), then extracts it.
+
+``flow/top/eco.tcl`` takes the supply's via stacks off the port pins (128
+via and fill shapes within 1.5 um of a pin: the VSS shorts with three AXI
+ports at the north edge), repairs slew, capacitance, setup and hold on the
+extracted parasitics, and routes again only the nets whose pins changed
+or whose cells moved or changed size (3,498). Its own reports::
+
+    before: slow setup WNS -1.032 ns, TNS -115.818 ns, hold WNS -0.012 ns; fast hold WNS -0.075 ns
+    after:  slow setup WNS -0.832 ns, TNS  -30.262 ns, hold WNS +0.133 ns; fast hold WNS +0.050 ns
+
+The setup repair cleared the fourth IFFT stage's long buffer chains and
+stopped on the first rotator (``u_ifft.g_rotate[0].u_rotate``), a logic
+path of about 40 gates. The resizer has to estimate the nets that it
+changes: with extracted parasitics alone it fell back to wire load models
+(EST-0027), and with the global routes rebuilt from the saved guides some
+nets missed pins and the estimate stopped (RSZ-0074), so it estimates from
+placement and the extracted parasitics are read again over the estimate.
+
+=============  =====================================================  ============================
+run            change                                                 detailed route violations
+=============  =====================================================  ============================
+``top_eco_1``  the lane's abstract as written before, one box per     15431 2099 1906 ... 115 113
+               layer out to the outermost pin stub                    111 109 105 ... 68 at the
+                                                                      15th; stopped
+``top_eco_2``  the lane's abstract with its own shapes near the       14736 1893 1795 129 86 0
+               edges (``flow/lane_views/write_views.tcl``)
+=============  =====================================================  ============================
+
+In ``top_eco_1`` every remaining violation was a feedthrough of the
+channel against the lane: the one-box abstract reached 3.4 um further into
+the channel than the one the top had been placed with, over wires that
+were legal before. The lane's own wires within 8 um of its edges are only
+its pin stubs and a few read-data wires (1,429 rectangles with their
+spacing), so the abstract now keeps one inner box per layer and those
+shapes outside it; its Metal1 box also stops where the lane's rails stop,
+11 um short of the edge that the top's rows abut. With it ``top_eco_2``
+routed cleanly, and one antenna round (25 nets, 61 diodes, each starting
+at its gate's pin) left none.
+
+Its finish stage then read setup -15.957 ns: the incremental global route
+had sent some of the changed nets the long way (one two-pin net with its
+pins 86 um apart had 6,644 um of wire, and its gate took 10 ns), 79 nets
+at over five times their pins' box and 500 um. ``flow/top/eco_detours.tcl``
+takes such nets' wires and guides off and gives each one guide per layer
+over its pins' box, two global-route cells wider, inside which the
+detailed router routes it. With five times and 500 um as the bar
+(``top_eco_3``, 77 nets) the route ended with 0 violations and no antenna
+net, and the finish stage (``top_final_2``) read::
+
+    slow corner: setup WNS -3.437 ns, TNS -181.412 ns, hold WNS 0.112 ns, TNS 0.000 ns
+    fast corner: setup WNS 1.841 ns, TNS 0.000 ns, hold WNS 0.035 ns, TNS 0.000 ns
+    slow corner: clk reaches 5335 register clock pins from 5.755 to 6.581 ns, mean 6.160 ns, spread 0.826 ns
+    slow corner: worst clock pin slew 0.396 ns at u_lane3/clk
+
+Hold now passes at both corners, but setup is worse than before the ECO:
+the first rotator's path (``u_ifft.end_step`` to
+``u_ifft.g_rotate[0].u_rotate.real_part[6]``) runs through nets that the
+incremental route lengthened below that bar (56 to 377 um, 50 to 410 um,
+58 to 379 um against ``top_final_1``). Twice the box and 100 um with the
+nets beside macros kept (``top_eco_4``, 240 nets) held the detailed router
+on its third iteration for over 25 minutes at 18 violations, and it was
+stopped. ``top_eco_5`` took 2.5 times, 120 um and boxes up to 400 um
+with the nets beside macros kept (178 nets): it routed cleanly, but its
+finish read -15.925 ns, since the worst detour of ``top_eco_2`` runs beside
+the west delay lines and was kept; it was not used. The cause is the
+incremental global route started from the saved guides, which some nets'
+guides do not join to their pins (EST-0026 on the estimate from them): the
+next ECO should give the changed nets their box guides at once rather than
+route them globally.
+
+``top_final_2`` is the layout of the top's whole sign-off run
+(``top_signoff_2``). Every scan chain traced as stitched.
+
+.. image:: top_final_2.png

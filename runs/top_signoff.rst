@@ -64,6 +64,70 @@ levels                    open     the lane's own run is OPEN
 The setup and hold figures match the finish stage's own report (-1.032 ns,
 -0.075 ns fast there, -0.054 ns here).
 
+top_signoff_2: the top after its timing ECO
+-------------------------------------------
+
+Layout ``top_final_2`` (``runs/top_route.rst``, timing ECO), with the lanes
+as ``lane_eco_6`` (its GDS, its Liberty views and the abstract now exact
+near its edges). The first whole run of the sign-off command on the top,
+``signoff run signoff/arf_top.toml -j 8 --record``, with the kit's extra
+DRC rules left out as at a release of over 10,000 cells
+(``[decks] extra_rules = false``). A first try stopped at its grid check:
+the database read back from DEF had no supply connection rules, and the
+ECO's fill and repair cells had 419,966 supply pins on no net; the finish
+stage now adds the rules again, and the run was started anew on the
+finished layout.
+
+========================  =======  ===============================================
+check                     result   figure or cause
+========================  =======  ===============================================
+lock, design, size,       pass
+structure, crossings
+equiv, gatesim, rtl       pass     the final netlist against the synthesized one
+                                   and the RTL
+bench, coverage,          pass     the top bench, 90% of lines and branches,
+mutants                            mutants
+placement, grid           pass
+macros                    pass     the lane's LEF is the one that the layout holds
+routing                   pass     no shorts: the supply vias are off the port
+                                   pins, and the lane's Metal1 box stops where its
+                                   rails stop
+antenna                   pass
+lvs                       pass     no wire touches a lane's inner metal, no short
+ir, power                 pass     IR drop 0.224% (VDD), 0.188% (VSS); 202.6 mW on
+                                   the workload at typical
+corners, parasitics,      pass
+exceptions, constrained,
+sdc
+slack                     open     setup -3.437 ns (139 endpoints, the first IFFT
+                                   rotator), recovery -0.624 ns (108, IFFT stage
+                                   4's reset); hold passes at every corner
+clocks                    open     clock-pin slew 226.7 ps at typical on
+                                   ``u_cfg_hub.event_pulse[4]``
+electrical                open     15 slew and 16 capacitance misses at slow,
+                                   worst ``_77080_/B2`` 4.417 ns (a net that the
+                                   ECO's route took from 784 to 1,716 um) and
+                                   ``input15042/X`` 860 fF
+drc                       pass     590 rules of the kit's main deck, no marker;
+                                   the extra rules not run
+levels                    open     the lane's own run is OPEN
+========================  =======  ===============================================
+
+Its verdict line read ``SIGNOFF FAIL arf_top (not signed off): 21 passed;
+failed: macros, routing, antenna, drc, lvs, record; open: slack, clocks,
+electrical, levels``, where each of the six "failures" is a pending row
+under which nothing fails any more (the check itself passed, and its row
+is now removed; ``record`` wrote the top's 14 figures to
+``runs/signoff.csv``). Worst hold slack 0.040 ns; 34,419 endpoints timed;
+wire 3,637,920 um.
+
+``top_drc_2`` ran the deck alone on ``top_final_1``'s GDS, extra rules
+included: the main rules found the 5 markers that the ECO then removed
+(M2.b at ``s_axi_awready`` on the north edge, M4.b and M5.b where the top's
+wires met the upper-east lane's edge); four of the six extra-rule decks
+found nothing, and the other two (``extra0`` and ``extra4``) had not ended
+after three and a half hours and were stopped.
+
 Flat timing
 -----------
 
@@ -90,6 +154,12 @@ earlier than the top's own; the hold misses on the snapshot input come
 from that reference, and the sign-off command, which reads the lanes as
 views, has none there. Setup inside the top is 0.22 ns worse flat than by
 the views.
+
+On ``top_final_2`` (``flat_2``), slow/func: setup -3.718 ns on the first
+IFFT rotator (-3.437 ns at the top by the views), recovery -0.743 ns on
+IFFT stage 4's reset, hold -0.562 ns on ``snap_valid`` as before; the make
+target stops at the first view that fails, so slow/shift and the fast
+views did not run. The 1,116 unloaded drivers are listed apart as before.
 
 Netlist simulations
 -------------------
