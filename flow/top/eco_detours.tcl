@@ -9,7 +9,10 @@
 
 source flow/common/stage.tcl
 source flow/top/routing.tcl
-open_stage 5_5_eco.odb
+# DETOUR_FROM and DETOUR_TO name the databases; a second pass can start from the first's.
+set detour_from [expr {[info exists ::env(DETOUR_FROM)] ? $::env(DETOUR_FROM) : "5_5_eco"}]
+set detour_to [expr {[info exists ::env(DETOUR_TO)] ? $::env(DETOUR_TO) : "5_6_detours_routed"}]
+open_stage $detour_from.odb
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -56,11 +59,14 @@ proc pin_box {net} {
 # and over DETOUR_LEAST_UM long, and its pins' half perimeter is at most DETOUR_WIDEST_UM; with
 # DETOUR_KEEP_MACRO_NETS a net with a macro in its pins' box, widened as below, keeps its wire,
 # since it may have to go round a lane or a memory. The defaults are those of the layout that was
-# signed off: five times and 500 um, every box, every net (run top_eco_3, 77 nets). Nets below that
-# bar still run up to eight times their length before the ECO, on the first rotator's path
-# (-3.44 ns). Twice and 100 um with no bound on the box and macro nets kept (240 nets) left the
-# router on its third iteration for half an hour and was stopped (run top_eco_4); 2.5 times,
-# 120 um and boxes up to 400 um is run top_eco_5.
+# signed off in its first pass: five times and 500 um, every box, every net (run top_eco_3, 77
+# nets; finish setup -3.437 ns). Nets below that bar still ran up to eight times their length
+# before the ECO, on the first rotator's path. Twice and 100 um with no bound on the box and macro
+# nets kept (240 nets) left the router on its third iteration for half an hour and was stopped
+# (run top_eco_4); 2.5 times, 120 um and boxes up to 400 um with macro nets kept missed the worst
+# detour, beside a memory (run top_eco_5, -15.925 ns). The second pass, from the first's database,
+# takes 2.5 times, 120 um and boxes up to 400 um, every net (run top_eco_6, 132 nets; -1.711 ns),
+# with the settings in flow/top/top.mk.
 set ratio [expr {[info exists ::env(DETOUR_RATIO)] ? $::env(DETOUR_RATIO) : 5}]
 set least [expr {[info exists ::env(DETOUR_LEAST_UM)] ? $::env(DETOUR_LEAST_UM) : 500}]
 set widest [expr {[info exists ::env(DETOUR_WIDEST_UM)] ? $::env(DETOUR_WIDEST_UM) : 1e9}]
@@ -137,5 +143,5 @@ foreach net $detoured {
   }
 }
 global_connect
-detailed_route -output_drc $::env(REPORTS_DIR)/5_6_detours_drc.rpt -verbose 1
-save_stage 5_6_detours_routed
+detailed_route -output_drc $::env(REPORTS_DIR)/${detour_to}_drc.rpt -verbose 1
+save_stage $detour_to

@@ -84,7 +84,7 @@ $(TOP)/5_4_route.odb: $(TOP)/5_4_route_routed.odb flow/top/route_antenna.tcl flo
 
 # Timing ECO on the routed top: out as DEF and back with the lane's current abstract, repair, the
 # changed nets routed again, then antenna rounds.
-eco-top: $(TOP)/5_6_detours.odb
+eco-top: $(TOP)/5_7_detours.odb
 
 $(TOP)/5_5_route.def: $(TOP)/5_4_route.odb flow/top/eco_def.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_def.tcl,5_5_def)
@@ -108,7 +108,18 @@ $(TOP)/5_6_detours.odb: $(TOP)/5_6_detours_routed.odb flow/top/eco_antenna.tcl f
 	$(call top_stage,flow/top/eco_antenna.tcl,5_6_detours_antenna) NUM_CORES=8 \
 	  ANTENNA_FROM=5_6_detours_routed ANTENNA_TO=5_6_detours
 
-$(TOP)/6_final.odb: $(TOP)/5_6_detours.odb flow/top/finish.tcl flow/top/timing_report.tcl flow/common/stage.tcl \
+# A second pass takes the nets over 2.5 times their box and 120 um, boxes up to 400 um.
+$(TOP)/5_7_detours_routed.odb: $(TOP)/5_6_detours.odb flow/top/eco_detours.tcl flow/top/routing.tcl flow/common/stage.tcl
+	$(call top_stage,flow/top/eco_detours.tcl,5_7_detours) NUM_CORES=6 \
+	  DETOUR_FROM=5_6_detours DETOUR_TO=5_7_detours_routed DETOUR_RATIO=2.5 DETOUR_LEAST_UM=120 \
+	  DETOUR_WIDEST_UM=400 DETOUR_KEEP_MACRO_NETS=0
+
+$(TOP)/5_7_detours.odb: $(TOP)/5_7_detours_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl \
+  flow/common/stage.tcl
+	$(call top_stage,flow/top/eco_antenna.tcl,5_7_detours_antenna) NUM_CORES=6 \
+	  ANTENNA_FROM=5_7_detours_routed ANTENNA_TO=5_7_detours
+
+$(TOP)/6_final.odb: $(TOP)/5_7_detours.odb flow/top/finish.tcl flow/top/timing_report.tcl flow/common/stage.tcl \
   flow/top/arf_top.func.sdc
 	QT_QPA_PLATFORM=offscreen $(call top_stage,flow/top/finish.tcl,6_final)
 
