@@ -133,6 +133,8 @@ run                     RTL       stage         WNS (ns)   TNS (ns)   hold (ns) 
 ``top_eco_5``           85cdc25   ECO           -15.925    -589.0     +0.036     -         0      178 nets in their boxes, nets by
                                                                                                    macros kept: the worst detour was
                                                                                                    kept; not used
+``top_eco_6``           85cdc25   ECO           -1.711     -87.018    +0.034     -         0      second detour pass from top_eco_3,
+                                                                                                   132 nets; finish (top_final_3)
 ``top_drc_2``           85cdc25   sign-off      -          -          -          -         -      drc alone on top_final_1: main rules
                                                                                                    5 markers; extra rules 0 in four
                                                                                                    decks, two stopped after 3.5 h
@@ -140,6 +142,11 @@ run                     RTL       stage         WNS (ns)   TNS (ns)   hold (ns) 
                                                                                                    run; see top_signoff.rst
 ``flat_2``              85cdc25   flat timing   -3.718     -525.9     -0.562     -         -      slow/func on top_final_2; the target
                                                                                                    stops there
+``top_signoff_3``       85cdc25   sign-off      -          -          -          -         -      top_final_2 again with the pending
+                                                                                                   rows cleaned; stopped for top_final_3
+``top_signoff_4``       85cdc25   sign-off      -1.711     -62.19     +0.040     -         -      ``top_final_3`` by the command, whole
+                                                                                                   run; see top_signoff.rst
+``flat_3``              85cdc25   flat timing   -1.899     -426.5     -0.562     -         -      slow/func on top_final_3
 ======================  ========  ============  =========  =========  =========  ========  =====  ===================================
 
 Records

@@ -18,11 +18,11 @@ arf_top,core_area_um2,1.06244e+07
 arf_top,die_area_um2,1.06244e+07
 arf_top,excepted_endpoints,10988
 arf_top,exceptions,8
-arf_top,hold_slack_ns,0.039694
+arf_top,hold_slack_ns,0.039982
 arf_top,max_delays_ns,28.62
 arf_top,period_ns,8.62
-arf_top,power_mw,202.59
-arf_top,setup_slack_ns,-3.4373
+arf_top,power_mw,202.538
+arf_top,setup_slack_ns,-1.71087
 arf_top,synth_cells,46411
 arf_top,timed_endpoints,34419
-arf_top,wire_length_um,3.63792e+06
+arf_top,wire_length_um,3.59488e+06

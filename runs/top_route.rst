@@ -384,7 +384,26 @@ guides do not join to their pins (EST-0026 on the estimate from them): the
 next ECO should give the changed nets their box guides at once rather than
 route them globally.
 
-``top_final_2`` is the layout of the top's whole sign-off run
+``top_final_2`` is the layout of the top's first whole sign-off run
 (``top_signoff_2``). Every scan chain traced as stitched.
 
 .. image:: top_final_2.png
+
+
+A second pass of the same stage from ``top_eco_3``'s database
+(``top_eco_6``) took 2.5 times the box, 120 um and boxes up to 400 um,
+every net (132 nets): 0 violations after four iterations, no antenna net,
+and the three nets of the rotator's path above back at 77, 64 and 48 um.
+Its finish stage (``top_final_3``)::
+
+    slow corner: setup WNS -1.711 ns, TNS -87.018 ns, hold WNS 0.112 ns, TNS 0.000 ns
+    fast corner: setup WNS 1.842 ns, TNS 0.000 ns, hold WNS 0.034 ns, TNS 0.000 ns
+    slow corner: clk reaches 5335 register clock pins from 5.747 to 6.580 ns, mean 6.154 ns, spread 0.833 ns
+    slow corner: worst clock pin slew 0.395 ns at u_lane3/clk
+
+The worst setup endpoints are now IFFT stage 4's ``stored[24]`` (-1.711 ns)
+and the first rotator (-1.396 ns), and recovery on stage 4's reset
+(-0.572 ns). Every scan chain traced as stitched. ``top_final_3`` is the
+layout of ``top_signoff_4``.
+
+.. image:: top_final_3.png

@@ -128,6 +128,50 @@ wires met the upper-east lane's edge); four of the six extra-rule decks
 found nothing, and the other two (``extra0`` and ``extra4``) had not ended
 after three and a half hours and were stopped.
 
+top_signoff_3 and top_signoff_4: the second detour pass
+--------------------------------------------------------
+
+``top_signoff_3`` ran the command again on ``top_final_2`` with the six
+stale pending rows removed, and was stopped when the second detour pass
+(``top_eco_6``, ``runs/top_route.rst``) gave ``top_final_3``.
+``top_signoff_4`` is the whole run on ``top_final_3``
+(``signoff run signoff/arf_top.toml -j 8 --record``, which wrote the
+top's figures to ``runs/signoff.csv`` again):
+
+========================  =======  ===============================================
+check                     result   figure or cause
+========================  =======  ===============================================
+lock, design, size,       pass
+structure, crossings
+equiv, gatesim, rtl       pass
+bench, coverage,          pass     lines 99.4%, branches 98.9%, mutants 86.7%
+mutants                            (control 90.0%)
+placement, grid, macros   pass
+routing, antenna, lvs     pass     0 shorts, 0 opens, 0 antenna nets
+drc                       pass     the kit's main deck, no marker; extra rules
+                                   not run
+ir, power                 pass     IR drop 0.224% (VDD), 0.188% (VSS); 202.5 mW
+corners, parasitics,      pass
+exceptions, constrained,
+sdc, goals
+slack                     open     setup -1.711 ns (123 endpoints, IFFT stage 4's
+                                   ``stored[24]`` and the first rotator, TNS
+                                   -62.2 ns), recovery -0.597 ns (103); hold
+                                   +0.040 ns worst, at the fast corner
+clocks                    open     clock-pin slew 220.8 ps at typical on
+                                   ``u_cfg_hub.event_pulse[4]``; clk skew
+                                   0.833 ns, port skew 0.406 ns
+electrical                open     15 slew and 15 capacitance misses at slow,
+                                   worst ``_77080_/B2`` 4.35 ns and
+                                   ``input15042/X`` 856 fF
+levels                    open     the lane's own run is OPEN
+========================  =======  ===============================================
+
+Its verdict line: ``SIGNOFF OPEN arf_top (not signed off): 26 passed;
+open: slack, clocks, electrical, levels; not applicable: frozen, rebuilt,
+faults, record``. Every open check is in ``signoff/pending``. Wire
+3,594,880 um, 395,890 vias, 34,419 endpoints timed.
+
 Flat timing
 -----------
 
@@ -161,6 +205,10 @@ IFFT stage 4's reset, hold -0.562 ns on ``snap_valid`` as before; the make
 target stops at the first view that fails, so slow/shift and the fast
 views did not run. The 1,116 unloaded drivers are listed apart as before.
 
+On ``top_final_3`` (``flat_3``), slow/func: setup -1.899 ns on IFFT stage
+4's ``stored[24]``, recovery -0.707 ns, hold -0.562 ns on ``snap_valid``;
+again only the first view ran.
+
 Netlist simulations
 -------------------
 
@@ -168,3 +216,6 @@ Netlist simulations
 26,880 flops, shift correctly through the final netlists of the top and
 the lane. ``make fourstate-netlist-top``: 9 control outputs known in all
 214 samples after reset, on the synthesized and on the final netlists.
+On ``top_final_2`` and again on ``top_final_3`` both pass: 40 chains,
+26,880 flops, and 9 control outputs known in all 214 samples, on the
+synthesized and on the final netlists.

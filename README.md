@@ -10,7 +10,7 @@ spectrum for the DMA. Four identical lanes (`arf_lane`, one layout placed
 four times) do the adaptive filtering, and the top (`arf_top`) holds the
 input dealer, the IFFT, the DMA port and the AXI4-Lite registers.
 
-![routed top with its four lanes, after the timing ECO (top_final_2)](runs/top_final_2.png)
+![routed top with its four lanes, after the timing ECO (top_final_3)](runs/top_final_3.png)
 
 **Status: first full pass done at both levels, not signed off.** The RTL
 is frozen at 85cdc25 (see below). Both levels are routed to GDS. The lane's
@@ -24,20 +24,20 @@ and read nets go round a memory (tree buffers on both sides of it), which
 the next lane layout has to avoid; a fourth trial of a second lane ECO
 round (`lane_eco_r4`) stalled on Metal4 shorts over the memories like the
 first three. The top went through a timing ECO on its routed layout
-(`top_eco_1` to `top_eco_4`, `runs/top_route.rst`): the lane's current
-abstract, now exact near its edges, supply vias off the port pins, and
-repair on the extracted parasitics. Its layout `top_final_2` passes hold at
-every corner, has no antenna net and no router violation, but its setup is
--3.437 ns on the first IFFT rotator, worse than before the ECO (-1.032 ns),
-because the ECO's incremental route lengthened some changed nets. The
-top's first whole sign-off run (`top_signoff_2`, `runs/top_signoff.rst`)
-passes DRC (the kit's main deck; its extra rules are left out as at a
-release of over 10,000 cells), LVS, routing, antenna, macros, structure,
-crossings, equivalence, gate-level simulation, the bench with coverage and
-mutants, IR drop (0.22%) and power (202.6 mW); open are setup and
-recovery, one clock pin's slew, 15 slew and 16 capacitance misses, and
-levels (the lane's run is open). Flat timing runs and fails (setup -3.718 ns,
-`flat_2`). Every open item is in `signoff/pending`.
+(`top_eco_1` to `top_eco_6`, `runs/top_route.rst`): the lane's current
+abstract, now exact near its edges, supply vias off the port pins, repair
+on the extracted parasitics, and two passes that route again, inside their
+pins' box, the nets that the ECO's incremental route had sent the long
+way. Its layout `top_final_3` passes hold at every corner and has no
+antenna net and no router violation; setup is -1.711 ns (IFFT stage 4 and
+the first rotator), still worse than before the ECO (-1.032 ns). The top's
+whole sign-off run on it (`top_signoff_4`, `runs/top_signoff.rst`) passes
+DRC (the kit's main deck; its extra rules are left out as at a release of
+over 10,000 cells), LVS, routing, antenna, macros, structure, crossings,
+equivalence, gate-level simulation, the bench with coverage and mutants,
+IR drop and power; open are setup and recovery, one clock pin's slew, 15
+slew and 15 capacitance misses, and levels (the lane's run is open). Flat
+timing runs and fails (setup -1.899 ns, `flat_3`). Every open item is in `signoff/pending`.
 
 RTL freeze: the RTL is frozen at commit 85cdc25, the RTL of every layout in
 `runs/`. Later RTL changes need a reason from a report, a review or a
@@ -52,16 +52,16 @@ levels are inside the sign-off size limit.
 | solve latency | at most 256 cycles | 202 to 225 cycles (assertion live in every bench run) | solver unit bench, 85cdc25 |
 | lane to IFFT | at most 3 cycles | assertion live, never fired (DMA stalls of 1 to 300 cycles) | top bench `dma_stall`, 3488633 |
 | core clock | 116 MHz (8.62 ns), slow corner | lane WNS -0.597 ns by the sign-off command | `lane_signoff_3` on `lane_eco_6`, 85cdc25 |
-| top core clock | 116 MHz (8.62 ns), slow corner | top WNS -3.437 ns by the sign-off command (lanes by `lane_eco_6`'s views), -1.032 ns before the ECO (`top_signoff_1`); flat -3.718 ns | `top_signoff_2` on `top_final_2`, `flat_2`, 85cdc25 |
+| top core clock | 116 MHz (8.62 ns), slow corner | top WNS -1.711 ns by the sign-off command (lanes by `lane_eco_6`'s views), -1.032 ns before the ECO (`top_signoff_1`); flat -1.899 ns | `top_signoff_4` on `top_final_3`, `flat_3`, 85cdc25 |
 | AXI4-Lite clock | 58 MHz (17.24 ns) | top `aclk` paths +2.70 ns at placement | `top_place_2`, RTL 85cdc25 |
-| scan shift | 25 MHz (40 ns) | lane 8 chains, 5,358 flops; top 40 chains, 26,880 flops, shift correctly in the final netlists; timed in sign-off mode shift | `make scan-shift-lane`, `make scan-shift-top` on `top_final_1` |
-| hold, fast corner | 50 ps uncertainty | lane -0.169 ns; top passes at every corner (worst +0.040 ns) by the sign-off command | `lane_signoff_3`, `top_signoff_2`, 85cdc25 |
+| scan shift | 25 MHz (40 ns) | lane 8 chains, 5,358 flops; top 40 chains, 26,880 flops, shift correctly in the final netlists; timed in sign-off mode shift | `make scan-shift-lane`, `make scan-shift-top` on `top_final_3` |
+| hold, fast corner | 50 ps uncertainty | lane -0.169 ns; top passes at every corner (worst +0.040 ns) by the sign-off command | `lane_signoff_3`, `top_signoff_4`, 85cdc25 |
 | snapshot, DMA, AXI port budgets | 5.6, 3.9, 8.6 ns | in the SDC, not timed on a layout yet | |
 | lane outline | rectangle up to 1.6:1, 54% starting | 1800.96 x 1152.90 um, 1.56:1, 54.0% | `lane_place_2` |
 | lane layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified (floorplan check) | `lane_place_2` |
 | top outline | rectangle up to 1.4:1, channels at most 40 um | 3641.28 x 2918.16 um, 1.25:1, channels 39.84 um | `top_place_4` |
-| static IR drop | 3% (1.5% per level) | lane 0.097%, top 0.224% worst (sign-off ir check passes) | `lane_signoff_3`, `top_signoff_2`, 85cdc25 |
-| grid current density | technology LEF DC limits | lane worst 30.9%, top 63.1% of the limit (Metal1 rails) | `lane_signoff_3`, `top_signoff_2`, 85cdc25 |
+| static IR drop | 3% (1.5% per level) | lane 0.097%, top 0.224% worst (sign-off ir check passes) | `lane_signoff_3`, `top_signoff_4`, 85cdc25 |
+| grid current density | technology LEF DC limits | lane worst 30.9%, top 63.1% of the limit (Metal1 rails) | `lane_signoff_3`, `top_signoff_4`, 85cdc25 |
 | lane size | about 16,000 cells | 41,331 cells at synthesis, buffers aside | `make synth-lane`, 85cdc25 |
 | top size | about 18,000 cells of its own | 37,877 cells at synthesis, buffers aside | `make synth-top`, 85cdc25 |
 
