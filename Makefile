@@ -34,7 +34,7 @@ stitch-lane: $(LANE)/5_1_scan.odb
 cts-lane: $(LANE)/5_2_cts.odb
 grt-lane: $(LANE)/5_3_grt.odb
 route-lane: $(LANE)/5_4_route.odb
-eco-lane: $(LANE)/5_5_eco.odb
+eco-lane: $(LANE)/5_6_eco.odb
 finish-lane: $(LANE)/6_final.gds
 
 # Synthesis is rerun from scratch whenever the RTL, the settings or the clock change.
@@ -83,7 +83,19 @@ $(LANE)/5_5_eco_routed.odb: $(LANE)/5_4_route.spef flow/lane/eco.tcl flow/lane/r
 $(LANE)/5_5_eco.odb: $(LANE)/5_5_eco_routed.odb flow/lane/eco_antenna.tcl flow/lane/routing.tcl flow/common/stage.tcl
 	$(call lane_stage,flow/lane/eco_antenna.tcl,5_5_eco_antenna)
 
-$(LANE)/6_final.odb: $(LANE)/5_5_eco.odb flow/lane/finish.tcl flow/lane/timing_report.tcl flow/common/stage.tcl \
+# A second ECO repairs on the first's extracted parasitics and routes only the changed nets.
+$(LANE)/5_5_eco.spef: $(LANE)/5_5_eco.odb flow/common/extract.tcl flow/common/stage.tcl
+	$(call lane_stage,flow/common/extract.tcl,5_6_extract) EXTRACT_FROM=5_5_eco
+	touch $@
+
+$(LANE)/5_6_eco_routed.odb: $(LANE)/5_5_eco.spef flow/lane/eco_extracted.tcl flow/common/eco.tcl flow/common/guides.tcl \
+  flow/lane/routing.tcl flow/lane/timing_report.tcl flow/common/stage.tcl flow/lane/arf_lane.func.sdc
+	$(call lane_stage,flow/lane/eco_extracted.tcl,5_6_eco) NUM_CORES=6
+
+$(LANE)/5_6_eco.odb: $(LANE)/5_6_eco_routed.odb flow/lane/eco_antenna.tcl flow/lane/routing.tcl flow/common/stage.tcl
+	$(call lane_stage,flow/lane/eco_antenna.tcl,5_6_eco_antenna) ANTENNA_FROM=5_6_eco_routed ANTENNA_TO=5_6_eco
+
+$(LANE)/6_final.odb: $(LANE)/5_6_eco.odb flow/lane/finish.tcl flow/lane/timing_report.tcl flow/common/stage.tcl \
   flow/lane/arf_lane.func.sdc
 	$(call lane_stage,flow/lane/finish.tcl,6_final)
 

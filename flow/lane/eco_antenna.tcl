@@ -1,8 +1,12 @@
-# arf_lane antenna repair after the ECO's detailed route
+# arf_lane antenna repair after an ECO's detailed route, in a session of its own. ANTENNA_FROM and
+# ANTENNA_TO name the databases: the first ECO's by default, the second's (flow/lane/eco_extracted.tcl)
+# after it.
 
 source flow/common/stage.tcl
 source flow/lane/routing.tcl
-open_stage 5_5_eco_routed.odb
+set from [expr {[info exists ::env(ANTENNA_FROM)] ? $::env(ANTENNA_FROM) : "5_5_eco_routed"}]
+set to [expr {[info exists ::env(ANTENNA_TO)] ? $::env(ANTENNA_TO) : "5_5_eco"}]
+open_stage $from.odb
 lane_routing_layers
-lane_antenna_rounds 5_5_eco
-save_stage 5_5_eco
+lane_antenna_rounds $to
+save_stage $to

@@ -3,8 +3,37 @@
 source flow/common/stage.tcl
 source flow/lane/timing_report.tcl
 # FINISH_FROM names another stage's database, to finish a lane whose ECO has not run.
-open_stage [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "5_5_eco.odb"}]
+open_stage [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "5_6_eco.odb"}]
 global_connect
+
+# Recoded register names
+# Yosys's FSM pass recoded the multiplier's 3-bit init_group register into four one-hot flops and
+# named them, and their outputs, after bits 1 to 4 of the output that the register drives,
+# u_solver.u_cmac.acc_init_group; the sign-off rtl check then paired bits 1 and 2 with the binary
+# register's bits of the same names and found 50 registers different (runs lane_signoff_2 and
+# lane_signoff_3). The four flops and their output nets take the name acc_init_onehot, which no
+# RTL signal has, here and in the scan chain list. Synthesis with -nofsm keeps the register binary
+# under the RTL's names; that waits for the lane's next layout.
+set block [ord::get_db_block]
+set chain_names {}
+foreach bit {1 2 3 4} {
+  set inst [$block findInst "u_solver.u_cmac.acc_init_group\\\[$bit\\\]\$_DFF_P_"]
+  if {$inst eq "NULL"} {
+    error "no recoded flop u_solver.u_cmac.acc_init_group\[$bit\]"
+  }
+  set net [[$inst findITerm Q] getNet]
+  $inst rename "u_solver.u_cmac.acc_init_onehot\\\[$bit\\\]\$_DFF_P_"
+  $net rename "u_solver.u_cmac.acc_init_onehot\\\[$bit\\\]"
+  puts "names: [$inst getName], output [$net getName]"
+  lappend chain_names "u_solver.u_cmac.acc_init_group\[$bit\]\$_DFF_P_" \
+    "u_solver.u_cmac.acc_init_onehot\[$bit\]\$_DFF_P_"
+}
+set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt]
+set chain_text [string map $chain_names [read $chain_file]]
+close $chain_file
+set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts -nonewline $chain_file $chain_text
+close $chain_file
 
 # Outputs
 # The database and the DEF are written ahead of extraction, which drops the router's patches.

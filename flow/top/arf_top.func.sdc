@@ -61,6 +61,14 @@ set_input_delay {*}$clk_outside -max 4.31 [get_ports {scan_in[*]}]
 set_input_delay {*}$clk_outside -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$clk_outside -max 4.31 [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_outside -min 0.0 [get_ports {scan_out[*]}]
+# A lane's scan_in pins feed only the scan data inputs of its chains' first
+# flops, which take their functional data while scan_en is 0, as it is in this
+# mode. The lane's sign-off equivalence check, which holds scan_en at 0, proves
+# that no lane register or output depends on scan_in then (run lane_signoff_3,
+# check equiv). The lane's timing view still has a setup arc at each scan_in
+# pin, out of the reach of this mode's case analysis, so setup into those pins
+# is false here; their hold stays checked, and shift mode times them in full.
+set_false_path -setup -to [get_pins {u_lane*/scan_in[*]}]
 
 # Resets
 set_input_delay 0.0 -clock clk [get_ports rst_n]

@@ -8,6 +8,7 @@
 source flow/common/stage.tcl
 source flow/top/timing_report.tcl
 source flow/top/routing.tcl
+source flow/common/eco.tcl
 open_stage 5_5_lef.odb
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -28,10 +29,7 @@ clear_supply_at_ports 1.5
 
 # Repair
 set before [net_connections]
-set places [dict create]
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+set places [cell_places]
 remove_fillers
 global_route -start_incremental
 # The resizer estimates the nets that it changes from their placement; the others keep their
@@ -56,31 +54,9 @@ utl::teeFileEnd
 # A net whose pins changed, or that reaches a cell that was added, moved or resized, loses its
 # wires; the incremental global route gives it new guides and the detailed router routes it. The
 # other nets keep their wires.
-set after [net_connections]
-set changed {}
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    lappend changed $name
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-      lappend changed [[$iterm getNet] getName]
-    }
-  }
-}
-set unrouted 0
-foreach name [lsort -unique $changed] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
-  }
-}
-puts "eco: wires taken off $unrouted changed nets"
+set changed [changed_nets $before $places]
+unroute $changed
+puts "eco: wires taken off [llength $changed] changed nets"
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/5_5_congestion.rpt
 place_fill

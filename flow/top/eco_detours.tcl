@@ -9,51 +9,13 @@
 
 source flow/common/stage.tcl
 source flow/top/routing.tcl
+source flow/common/guides.tcl
 # DETOUR_FROM and DETOUR_TO name the databases; a second pass can start from the first's.
 set detour_from [expr {[info exists ::env(DETOUR_FROM)] ? $::env(DETOUR_FROM) : "5_5_eco"}]
 set detour_to [expr {[info exists ::env(DETOUR_TO)] ? $::env(DETOUR_TO) : "5_6_detours_routed"}]
 open_stage $detour_from.odb
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
-
-# Routed wire length of a net, vias left out
-proc wire_length {wire} {
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set length 0
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {![$shape isVia]} {
-        incr length [expr {max([$shape getDX], [$shape getDY])}]
-      }
-    }
-  }
-  return $length
-}
-
-# The box of a net's pins
-proc pin_box {net} {
-  set boxes {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      set box [$bpin getBBox]
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  set result {}
-  foreach index {0 1 2 3} function {min min max max} {
-    lappend result [tcl::mathfunc::$function {*}[lmap box $boxes {lindex $box $index}]]
-  }
-  return $result
-}
 
 # A net is detoured when its wire is over DETOUR_RATIO times its pins' half perimeter (plus 20 um)
 # and over DETOUR_LEAST_UM long, and its pins' half perimeter is at most DETOUR_WIDEST_UM; with
@@ -106,42 +68,7 @@ foreach net [$block getNets] {
 puts "detour: [llength $detoured] nets"
 
 # New wires inside the pins' box
-set grid [$block getGCellGrid]
-set grid_x [$grid getGridX]
-set grid_y [$grid getGridY]
-proc snap_down {value lines} {
-  set result [lindex $lines 0]
-  foreach line $lines {
-    if {$line <= $value} { set result $line }
-  }
-  return $result
-}
-proc snap_up {value lines} {
-  foreach line $lines {
-    if {$line >= $value} { return $line }
-  }
-  return [lindex $lines end]
-}
-set die [$block getDieArea]
-set pitch [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
-set layers {Metal1 Metal2 Metal3 Metal4 Metal5}
-foreach net $detoured {
-  odb::dbWire_destroy [$net getWire]
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-  }
-  lassign [pin_box $net] x1 y1 x2 y2
-  set x1 [snap_down [expr {max($x1 - 2 * $pitch, [$die xMin])}] $grid_x]
-  set y1 [snap_down [expr {max($y1 - 2 * $pitch, [$die yMin])}] $grid_y]
-  set x2 [snap_up [expr {min($x2 + 2 * $pitch, [$die xMax])}] $grid_x]
-  set y2 [snap_up [expr {min($y2 + 2 * $pitch, [$die yMax])}] $grid_y]
-  foreach layer $layers via [lrange [concat $layers Metal5] 1 end] {
-    set box [odb::Rect]
-    $box init $x1 $y1 $x2 $y2
-    set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $box 0]
-    $guide setIsConnectedToTerm [expr {$layer eq "Metal1"}]
-  }
-}
+box_guides $detoured
 global_connect
 detailed_route -output_drc $::env(REPORTS_DIR)/${detour_to}_drc.rpt -verbose 1
 save_stage $detour_to

@@ -121,19 +121,6 @@ proc antenna_rounds {stem} {
   check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.rpt
 }
 
-# Each signal net's pins, as a dict from net name to a sorted list of instance/pin names
-proc net_connections {} {
-  set connections [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set pins [lmap iterm [$net getITerms] {
-      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-    }]
-    dict set connections [$net getName] [lsort $pins]
-  }
-  return $connections
-}
-
 # Supply vias off the port pins
 # Every via, and every via's fill shape, of a supply net that comes within the margin (um) of a
 # port's pin goes, together with the rest of the via stack at the same place.

@@ -84,7 +84,7 @@ $(TOP)/5_4_route.odb: $(TOP)/5_4_route_routed.odb flow/top/route_antenna.tcl flo
 
 # Timing ECO on the routed top: out as DEF and back with the lane's current abstract, repair, the
 # changed nets routed again, then antenna rounds.
-eco-top: $(TOP)/5_7_detours.odb
+eco-top: $(TOP)/5_8_eco.odb
 
 $(TOP)/5_5_route.def: $(TOP)/5_4_route.odb flow/top/eco_def.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_def.tcl,5_5_def)
@@ -92,7 +92,7 @@ $(TOP)/5_5_route.def: $(TOP)/5_4_route.odb flow/top/eco_def.tcl flow/common/stag
 $(TOP)/5_5_lef.odb: $(TOP)/5_5_route.def flow/top/eco_lef.tcl flow/common/stage.tcl $(LANE_VIEWS)/arf_lane.lef
 	$(call top_stage,flow/top/eco_lef.tcl,5_5_lef)
 
-$(TOP)/5_5_eco_routed.odb: $(TOP)/5_5_lef.odb flow/top/eco.tcl flow/top/routing.tcl flow/top/timing_report.tcl \
+$(TOP)/5_5_eco_routed.odb: $(TOP)/5_5_lef.odb flow/top/eco.tcl flow/common/eco.tcl flow/top/routing.tcl flow/top/timing_report.tcl \
   flow/common/stage.tcl flow/top/arf_top.func.sdc
 	$(call top_stage,flow/top/eco.tcl,5_5_eco) NUM_CORES=8
 
@@ -100,7 +100,7 @@ $(TOP)/5_5_eco.odb: $(TOP)/5_5_eco_routed.odb flow/top/eco_antenna.tcl flow/top/
 	$(call top_stage,flow/top/eco_antenna.tcl,5_5_eco_antenna) NUM_CORES=8
 
 # Nets that the incremental route sent round the die are routed again inside their pins' box.
-$(TOP)/5_6_detours_routed.odb: $(TOP)/5_5_eco.odb flow/top/eco_detours.tcl flow/top/routing.tcl flow/common/stage.tcl
+$(TOP)/5_6_detours_routed.odb: $(TOP)/5_5_eco.odb flow/top/eco_detours.tcl flow/common/guides.tcl flow/top/routing.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_detours.tcl,5_6_detours) NUM_CORES=8
 
 $(TOP)/5_6_detours.odb: $(TOP)/5_6_detours_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl \
@@ -109,7 +109,7 @@ $(TOP)/5_6_detours.odb: $(TOP)/5_6_detours_routed.odb flow/top/eco_antenna.tcl f
 	  ANTENNA_FROM=5_6_detours_routed ANTENNA_TO=5_6_detours
 
 # A second pass takes the nets over 2.5 times their box and 120 um, boxes up to 400 um.
-$(TOP)/5_7_detours_routed.odb: $(TOP)/5_6_detours.odb flow/top/eco_detours.tcl flow/top/routing.tcl flow/common/stage.tcl
+$(TOP)/5_7_detours_routed.odb: $(TOP)/5_6_detours.odb flow/top/eco_detours.tcl flow/common/guides.tcl flow/top/routing.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_detours.tcl,5_7_detours) NUM_CORES=6 \
 	  DETOUR_FROM=5_6_detours DETOUR_TO=5_7_detours_routed DETOUR_RATIO=2.5 DETOUR_LEAST_UM=120 \
 	  DETOUR_WIDEST_UM=400 DETOUR_KEEP_MACRO_NETS=0
@@ -119,7 +119,22 @@ $(TOP)/5_7_detours.odb: $(TOP)/5_7_detours_routed.odb flow/top/eco_antenna.tcl f
 	$(call top_stage,flow/top/eco_antenna.tcl,5_7_detours_antenna) NUM_CORES=6 \
 	  ANTENNA_FROM=5_7_detours_routed ANTENNA_TO=5_7_detours
 
-$(TOP)/6_final.odb: $(TOP)/5_7_detours.odb flow/top/finish.tcl flow/top/timing_report.tcl flow/common/stage.tcl \
+# A second ECO repairs on the routed layout's extracted parasitics; its changed nets away from the
+# lanes are routed inside their pins' box.
+$(TOP)/5_7_detours.spef: $(TOP)/5_7_detours.odb flow/common/extract.tcl flow/common/stage.tcl
+	$(call top_stage,flow/common/extract.tcl,5_8_extract) EXTRACT_FROM=5_7_detours
+	touch $@
+
+$(TOP)/5_8_eco_routed.odb: $(TOP)/5_7_detours.spef flow/top/eco_extracted.tcl flow/common/eco.tcl \
+  flow/common/guides.tcl flow/top/routing.tcl flow/top/timing_report.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc
+	$(call top_stage,flow/top/eco_extracted.tcl,5_8_eco) NUM_CORES=8 \
+	  "ECO_SKEW=u_ifft.g_rotate*.u_rotate.real_part* u_ifft.g_rotate*.u_rotate.out_data* u_ifft.u_rotate_link.real_part* u_ifft.u_rotate_link.out_data*"
+
+$(TOP)/5_8_eco.odb: $(TOP)/5_8_eco_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
+	$(call top_stage,flow/top/eco_antenna.tcl,5_8_eco_antenna) NUM_CORES=8 \
+	  ANTENNA_FROM=5_8_eco_routed ANTENNA_TO=5_8_eco
+
+$(TOP)/6_final.odb: $(TOP)/5_8_eco.odb flow/top/finish.tcl flow/top/timing_report.tcl flow/common/stage.tcl \
   flow/top/arf_top.func.sdc
 	QT_QPA_PLATFORM=offscreen $(call top_stage,flow/top/finish.tcl,6_final)
 
