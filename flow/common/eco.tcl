@@ -106,7 +106,7 @@ proc insert_clock_chain {net pins masters cell_prefix net_prefix first} {
 
 # Chains of buffers that setup repair added
 # repair_timing can string dozens of rebuffer cells one after another: in the lane's second ECO it
-# put 65 sg13g2_buf_1 in one chain from u_solver.u_normalize_second.result[1] to the upper_held_im
+# put 56 sg13g2_buf_1 in one chain from u_solver.u_normalize_second.result[1] to the upper_held_im
 # registers, which read -3.050 ns once routed (run lane_eco_10). Chains of at least min_length
 # such cells that are new since places, each driving only the next, are taken out again.
 proc remove_buffer_chains {places min_length} {
