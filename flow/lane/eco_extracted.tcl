@@ -65,8 +65,9 @@ read_corner_spefs $eco_from
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_iterations 400 -verbose
 remove_buffer_chains $places 4
-# The chain's loads join the net ahead of it, which then drove ten pins, over the kit's fanout
-# limit of 8 (run lane_eco_11), so slew, capacitance and fanout are repaired again.
+# The chain's loads join the net ahead of it, so slew, capacitance and fanout are repaired again
+# (run lane_eco_12 found nothing left to repair; the fanout of 10 that lane_eco_11's report showed
+# on fanout25120 counts three antenna diodes, which the kit's limit leaves aside).
 repair_design -slew_margin 10 -cap_margin 10
 # Hold repair stopped with the cells marked (RSZ-3009: insert_buffer found no load to buffer on
 # u_cov_port.macro_write, run lane_eco_8), so it runs with only the nets marked.
