@@ -45,3 +45,10 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "scan shift holds rst_n inactive; with test_mode high the tester drives every reset pin directly through the synchronizer's bypass"
+
+# Yosys's FSM pass recodes the multiplier's 3-bit init_group control register into four one-hot
+# flops (renamed acc_init_onehot by the lane's finish stage, flow/lane/finish.tcl), so the RTL's
+# register has no partner by name or by state; what it feeds is compared over random runs.
+[[retimed]]
+registers = ["u_solver.acc_init_group"]
+reason = "Yosys's FSM pass recodes the 3-bit init_group register one-hot into four flops, u_solver.u_cmac.acc_init_onehot[1..4] in the final netlist"

@@ -84,7 +84,7 @@ $(TOP)/5_4_route.odb: $(TOP)/5_4_route_routed.odb flow/top/route_antenna.tcl flo
 
 # Timing ECO on the routed top: out as DEF and back with the lane's current abstract, repair, the
 # changed nets routed again, then antenna rounds.
-eco-top: $(TOP)/5_8_eco.odb
+eco-top: $(TOP)/5_9_hold.odb
 
 $(TOP)/5_5_route.def: $(TOP)/5_4_route.odb flow/top/eco_def.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_def.tcl,5_5_def)
@@ -134,7 +134,20 @@ $(TOP)/5_8_eco.odb: $(TOP)/5_8_eco_routed.odb flow/top/eco_antenna.tcl flow/top/
 	$(call top_stage,flow/top/eco_antenna.tcl,5_8_eco_antenna) NUM_CORES=8 \
 	  ANTENNA_FROM=5_8_eco_routed ANTENNA_TO=5_8_eco
 
-$(TOP)/6_final.odb: $(TOP)/5_8_eco.odb flow/top/finish.tcl flow/top/timing_report.tcl flow/common/stage.tcl \
+# Hold alone, on the second ECO's routed and extracted layout.
+$(TOP)/5_8_eco.spef: $(TOP)/5_8_eco.odb flow/common/extract.tcl flow/common/stage.tcl
+	$(call top_stage,flow/common/extract.tcl,5_9_extract) EXTRACT_FROM=5_8_eco
+	touch $@
+
+$(TOP)/5_9_hold_routed.odb: $(TOP)/5_8_eco.spef flow/top/eco_hold.tcl flow/common/eco.tcl flow/common/guides.tcl \
+  flow/top/routing.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc
+	$(call top_stage,flow/top/eco_hold.tcl,5_9_hold) NUM_CORES=8
+
+$(TOP)/5_9_hold.odb: $(TOP)/5_9_hold_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
+	$(call top_stage,flow/top/eco_antenna.tcl,5_9_hold_antenna) NUM_CORES=8 \
+	  ANTENNA_FROM=5_9_hold_routed ANTENNA_TO=5_9_hold
+
+$(TOP)/6_final.odb: $(TOP)/5_9_hold.odb flow/top/finish.tcl flow/top/timing_report.tcl flow/common/stage.tcl \
   flow/top/arf_top.func.sdc
 	QT_QPA_PLATFORM=offscreen $(call top_stage,flow/top/finish.tcl,6_final)
 

@@ -1,0 +1,59 @@
+# arf_top hold repair on the routed layout after the second timing ECO
+#
+# The second ECO (flow/top/eco_extracted.tcl) repairs hold on placement estimates for the nets that
+# it changes. Once routed, the register that it moved to a leaf of the clock tree,
+# u_cfg_hub.event_pulse[4], read hold -0.038 ns at fast (run top_eco_10), its clock having come
+# later than estimated. This stage repairs hold alone on the extracted parasitics of the routed
+# layout, legalizes only the cells that it adds, and routes the changed nets inside their pins' box.
+# HOLD_FROM and HOLD_TO name the databases.
+
+source flow/common/stage.tcl
+source flow/common/guides.tcl
+source flow/common/eco.tcl
+source flow/top/timing_report.tcl
+source flow/top/routing.tcl
+set hold_from [expr {[info exists ::env(HOLD_FROM)] ? $::env(HOLD_FROM) : "5_8_eco"}]
+set hold_to [expr {[info exists ::env(HOLD_TO)] ? $::env(HOLD_TO) : "5_9_hold_routed"}]
+open_stage $hold_from.odb
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set block [ord::get_db_block]
+
+# Parasitics, extracted from the same database in a session of their own (flow/common/extract.tcl)
+read_extracted_timing $hold_from
+utl::teeFileBegin $::env(REPORTS_DIR)/${hold_to}_before.rpt
+report_corner_slack
+utl::teeFileEnd
+
+set before [net_connections]
+set places [cell_places]
+remove_fillers
+estimate_parasitics -placement
+read_corner_spefs $hold_from
+# No margin: with 0.05 ns the repair also took lane port nets with positive slack (run
+# top_eco_11, which stopped on cfg_rdata[98] by a lane).
+repair_timing -hold -hold_margin 0.0 -max_buffer_percent 1 -verbose
+fence_strip_cells
+legalize_changed $places
+utl::teeFileBegin $::env(REPORTS_DIR)/${hold_to}_repaired.rpt
+report_corner_slack
+utl::teeFileEnd
+
+# Changed nets, routed inside their pins' box
+set changed [changed_nets $before $places]
+set lanes [macro_boxes arf_lane]
+foreach net $changed {
+  if {[pins_near_boxes $net [dbu 30] $lanes]} {
+    error "hold: [$net getName] runs by a lane, where its pins' box is no route guide"
+  }
+}
+box_guides [lmap net $changed {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  set net
+}]
+unroute $changed
+puts "hold: [llength $changed] changed nets routed again inside their pins' box"
+place_fill
+global_connect
+detailed_route -output_drc $::env(REPORTS_DIR)/${hold_to}_drc.rpt -verbose 1
+save_stage $hold_to
