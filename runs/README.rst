@@ -147,6 +147,57 @@ run                     RTL       stage         WNS (ns)   TNS (ns)   hold (ns) 
 ``top_signoff_4``       85cdc25   sign-off      -1.711     -62.19     +0.040     -         -      ``top_final_3`` by the command, whole
                                                                                                    run; see top_signoff.rst
 ``flat_3``              85cdc25   flat timing   -1.899     -426.5     -0.562     -         -      slow/func on top_final_3
+``top_eco_7``           85cdc25   ECO           -0.930     -          +0.050     -         -      second ECO on top_final_3's
+                                                                                                  extraction, no skew: repair
+                                                                                                  figures; stopped in its detailed
+                                                                                                  route by mistake
+``lane_eco_7``          85cdc25   detailed      -          -          -          -         330    second lane ECO, changed nets in
+                                  route                                                           their pins' box: shorts with memory
+                                                                                                  Metal4 supply pins; stopped
+``lane_eco_8``          85cdc25   ECO           -          -          -          -         -      hold repair with the memories'
+                                                                                                  cells marked stopped (RSZ-3009)
+``top_eco_8``           85cdc25   ECO           -0.726     -15.402    +0.001     -         0      skew up to three delay cells (77
+                                                                                                  cells), 650 nets in their boxes;
+                                                                                                  hold cells on the adder's long
+                                                                                                  paths; not used
+``lane_eco_9``          85cdc25   detailed      -          -          -          -         1378   clock-slew buffers and nets across
+                                  route                                                           memories in their boxes: Metal4
+                                                                                                  shorts; stopped
+``top_eco_9``           85cdc25   ECO           -0.876     -16.328    -0.003     -         0      skew bounded by hold at fast (45
+                                                                                                  cells), 503 nets; not used
+``lane_eco_10``         85cdc25   ECO           -3.050     -30.127    +0.034     -         0      nets at memories kept; a 56-buffer
+                                                                                                  rebuffer chain; not used
+``lane_eco_11``         85cdc25   ECO           -0.435     -9.990     +0.034     -         0      chains taken out; not used
+                                                                                                  (lane_eco_12 the same with one more
+                                                                                                  repair pass)
+``top_eco_10``          85cdc25   ECO           -0.485     -13.926    -0.038     -         0      skew with 0.1 ns hold margin (58
+                                                                                                  cells), second setup pass; 575 nets
+``top_eco_11``          85cdc25   ECO           -          -          -          -         -      hold alone with 0.05 ns margin took
+                                                                                                  a lane port net; stopped by the
+                                                                                                  stage's check
+``top_eco_12``          85cdc25   extracted     -0.485     -13.926    +0.022     -         0      hold alone, no margin: one delay
+                                                                                                  cell; finish (top_final_4), timed
+                                                                                                  with lane_eco_6's views
+``lane_eco_12``         85cdc25   extracted     -0.435     -9.990     +0.034     -         0      repair pass after the chain removal
+                                                                                                  (nothing left); finish
+                                                                                                  (lane_final_3)
+``lane_signoff_4``      85cdc25   sign-off      -0.435     -9.99      -0.010     -         -      ``lane_final_3`` by the command:
+                                                                                                  FAIL on the stale rtl row (rtl
+                                                                                                  passes); open slack, clocks,
+                                                                                                  electrical
+``lane_rtl_5``          85cdc25   sign-off      -          -          -          -         -      rtl alone on lane_final_3, rtl row
+                                                                                                  removed: pass
+``top_signoff_5``       85cdc25   sign-off      -0.485     -13.48     +0.029     -         -      ``top_final_4`` by the command
+                                                                                                  while the lane's run went on: FAIL,
+                                                                                                  see top_signoff.rst
+``top_check_6``         85cdc25   sign-off      -          -          -          -         -      lvs, clocks, macros, levels after
+                                                                                                  the lane's run
+``top_drc_7``           85cdc25   sign-off      -          -          -          -         -      drc alone after the lane's run
+``top_macros_8``        85cdc25   sign-off      -          -          -          -         -      macros alone with the row
+                                                                                                  arf_top:macros: open
+``flat_4``              85cdc25   flat timing   -0.858     -201.0     -0.591     -         -      slow/func on top_final_4 and
+                                                                                                  lane_final_3 (lane0 solver path;
+                                                                                                  snap_valid hold); slow/shift passes
 ======================  ========  ============  =========  =========  =========  ========  =====  ===================================
 
 Records

@@ -277,3 +277,65 @@ were still shorts on Metal4, so the guides over the memories are not the
 whole cause, and it was stopped (its report file with the places was not
 yet written). The memories' Metal4 needs a blockage that both routers see
 from the first global route onward; that is for the next lane layout.
+
+
+Second ECO on the extracted lane
+--------------------------------
+
+``flow/lane/eco_extracted.tcl`` repairs the routed lane (``lane_eco_6``'s
+database, ``5_5_eco``) on its own extraction, made in a session of its
+own (``flow/common/extract.tcl``), then legalizes only the new and resized
+cells, every other cell locked, and routes each changed net inside its
+pins' box, one guide per layer, with no global route: the incremental
+global route of the earlier trials had stalled the detailed router over
+the memories. Its tries:
+
+=================  ===================================================  ==========================
+run                change                                               result
+=================  ===================================================  ==========================
+``lane_eco_7``     every changed net in its box                         330 shorts after 15
+                                                                        iterations, stopped
+``lane_eco_8``     nets on a memory pin and their cells kept from       hold repair stopped
+                   repair                                               (RSZ-3009)
+``lane_eco_9``     also nets whose box spans a memory kept; a buffer    1,378 violations after 7
+                   beside register clock pins over 0.2 ns at slow       iterations, stopped
+``lane_eco_10``    without the clock buffers                            routed clean; finish
+                                                                        -3.050 ns
+``lane_eco_11``    chains of rebuffer cells taken out after setup       routed clean; finish
+                   repair                                               -0.435 ns
+``lane_eco_12``    slew, capacitance and fanout repaired again after    see below
+                   the chains go (nothing left to repair)
+=================  ===================================================  ==========================
+
+The shorts of ``lane_eco_7`` and ``lane_eco_9`` were on Metal4 with the
+memories' VDD and VSS pins, from changed nets at the memories' pins and
+from changed nets, among them the clock-tree nets that the buffers beside
+slow clock pins split, whose box spans a memory. Nets on a memory pin or
+with their pins' box over a memory (4,796 nets and cells) are therefore
+kept from repair; their cells are unmarked for hold repair, which stopped
+on one of them otherwise, and no changed net was at a memory in the later
+runs. So the clock-pin slew of the tree nets round the memories stays as
+it was. In ``lane_eco_10`` setup repair had strung 56 ``sg13g2_buf_1``
+from ``u_solver.u_normalize_second.result[1]`` towards the
+``upper_held_im`` registers, which read -3.050 ns once routed; from
+``lane_eco_11`` on such chains (four or more new rebuffer cells, each
+driving only the next) are taken out after setup repair.
+
+The finish stage of ``lane_eco_12`` (``lane_final_3``, the same timing as
+``lane_eco_11``)::
+
+    slow corner: setup WNS -0.435 ns, TNS -9.990 ns, hold WNS 0.188 ns, TNS 0.000 ns
+    fast corner: setup WNS 2.579 ns, TNS 0.000 ns, hold WNS 0.034 ns, TNS 0.000 ns
+    slow corner: 5358 register clock pins from 2.806 to 4.372 ns, mean 3.109 ns, spread 1.566 ns
+
+Setup went from -0.597 to -0.435 ns (TNS -19.7 to -10.0 ns) and fast hold
+from -0.118 to +0.034 ns; 329 nets were routed again, none at a memory,
+with 0 violations after the detailed route and one antenna net, mended in
+one round. The worst paths now run from ``u_solver.u_normalize_second``
+to the ``upper_held_im`` registers and into ``u_updater.difference``,
+through nets that the memory rule keeps as they are. The tree is as it
+was (clock spread 1.566 ns at slow). The finish stage renames the four
+recoded ``init_group`` flops (``flow/lane/finish.tcl``), and every scan
+chain traced as stitched with the renamed list.
+
+.. image:: lane_final_3.png

@@ -146,3 +146,45 @@ Grid current density on this run's IR currents passes: VDD worst at 30.9%
 of its limit, VSS at 29.0%, both on 0.16 um Metal1 rails
 (``signoff/scripts/current_density.py``). The run wrote its figures to
 ``runs/signoff.csv``.
+
+Fourth run (``lane_signoff_4``): the second ECO
+-----------------------------------------------
+
+``lane_final_3`` (``lane_eco_12``, ``runs/lane_route.rst``, "Second ECO on
+the extracted lane") went through the whole run
+``signoff run signoff/arf_lane.toml -j 8 --record`` (a first start was
+stopped after 12 minutes to list the recoded register under
+``[[retimed]]``, which the rtl check's own note asked for). Result:
+SIGNOFF FAIL, 24 checks pass, three are open and one fails, and only on a
+pending row: the RTL comparison now passes, so the row ``arf_lane:rtl``
+had nothing left under it and had to go.
+
+========================  =======  =============================================
+check                     result   figure
+========================  =======  =============================================
+drc, lvs, antenna         pass     862 deck rules; 240,076 instances, 57,020
+                                   nets compared
+routing, grid, ir         pass     IR drop 0.097% VDD, 0.095% VSS
+power                     pass     39.56 mW (typical, test basic)
+gatesim, equiv, mutants   pass     mutants 90% (control 70%)
+coverage                  pass     lines 99.8%, branches 99.5%
+rtl                       fail     164 outputs and 5,350 of 5,463 registers
+                                   proved, the rest with no difference in 64
+                                   random runs of 20,000 cycles; fails only on
+                                   the stale pending row
+slack                     open     setup -0.435 ns (49 endpoints, TNS
+                                   -9.99 ns); hold -0.010 ns fast (2)
+clocks                    open     clock-pin slew 512 ps at typical (49 pins);
+                                   port registers 1.25 ns from the mean (18)
+electrical                open     24 slew, 12 capacitance misses at slow
+========================  =======  =============================================
+
+The rtl check passes once the four one-hot flops that Yosys's FSM pass
+makes of ``init_group`` carry a name of their own (``acc_init_onehot``,
+given in the lane's finish stage) and the RTL's register is listed as
+retimed. With the row removed, ``lane_rtl_5``
+(``--only rtl --out build/signoff/lane_rtl_5``) ran that check alone on
+the same layout: see below. Grid current density on this run's IR
+currents passes: VDD worst at 30.9% of its limit, VSS at 29.0%
+(``signoff/scripts/current_density.py``). The run wrote its figures to
+``runs/signoff.csv``.

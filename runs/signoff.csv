@@ -1,28 +1,28 @@
 name,figure,value
-arf_lane,cell_area_um2,875767
+arf_lane,cell_area_um2,877787
 arf_lane,core_area_um2,2.01215e+06
 arf_lane,die_area_um2,2.07577e+06
 arf_lane,excepted_endpoints,1446
 arf_lane,exceptions,8
-arf_lane,hold_slack_ns,-0.169013
+arf_lane,hold_slack_ns,-0.010424
 arf_lane,max_delays_ns,24.31
 arf_lane,period_ns,8.62
-arf_lane,power_mw,39.5156
-arf_lane,setup_slack_ns,-0.5968
+arf_lane,power_mw,39.5621
+arf_lane,setup_slack_ns,-0.434837
 arf_lane,synth_cells,83801
 arf_lane,timed_endpoints,23559
-arf_lane,wire_length_um,3.11039e+06
+arf_lane,wire_length_um,3.11677e+06
 arf_top,bench_range_sample_cycles,2048
-arf_top,cell_area_um2,883526
+arf_top,cell_area_um2,887182
 arf_top,core_area_um2,1.06244e+07
 arf_top,die_area_um2,1.06244e+07
-arf_top,excepted_endpoints,10988
-arf_top,exceptions,8
-arf_top,hold_slack_ns,0.039982
+arf_top,excepted_endpoints,11020
+arf_top,exceptions,9
+arf_top,hold_slack_ns,0.029444
 arf_top,max_delays_ns,28.62
 arf_top,period_ns,8.62
-arf_top,power_mw,202.538
-arf_top,setup_slack_ns,-1.71087
+arf_top,power_mw,44.7569
+arf_top,setup_slack_ns,-0.484747
 arf_top,synth_cells,46411
-arf_top,timed_endpoints,34419
-arf_top,wire_length_um,3.59488e+06
+arf_top,timed_endpoints,34387
+arf_top,wire_length_um,3.59284e+06

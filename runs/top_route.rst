@@ -407,3 +407,77 @@ and the first rotator (-1.396 ns), and recovery on stage 4's reset
 layout of ``top_signoff_4``.
 
 .. image:: top_final_3.png
+
+
+Second timing ECO
+-----------------
+
+``flow/top/eco_extracted.tcl`` repairs the routed top (from
+``top_final_3``'s database, ``5_7_detours``) on its own extraction, made
+in a session of its own (``flow/common/extract.tcl``), since extraction
+drops the router's patches from the database that it reads. Unlike the
+first ECO, every cell that the repair leaves alone is locked while the
+new and resized cells are legalized, and each changed net whose pins' box,
+30 um wider, meets no lane is routed inside that box, one guide per layer,
+instead of by the incremental global route. It also moves
+``u_cfg_hub.event_pulse[4]``, which the tree builder had left on a branch
+net 800 um from its buffer (220.8 ps at its clock pin at typical in
+``top_signoff_4``), to the nearest leaf buffer with fewer than eight pins.
+
+Without more, the repair stopped at -0.930 ns on the first rotator's
+adder (``top_eco_7``; that run was stopped in its detailed route by
+mistake). Each IFFT rotator adds or subtracts its two products, rounds
+and saturates into ``real_part`` (mid-step gated clock) and ``out_data``
+(end-step gated clock) in one cycle, with the operation chosen by
+``end_step``, and those registers' clocks came about 0.6 ns ahead of
+``end_step``'s. ``ECO_SKEW`` names these registers; each group of them
+on one leaf net that misses setup gets its clock later by an
+``sg13g2_buf_8`` beside them and up to three ``sg13g2_dlygate4sd3_1``
+ahead of it, as far as the paths that the group launches have the time to
+spare:
+
+==============  =====================================================  ==========  =========  ==========
+run             skew                                                   repair      finish     hold, fast
+==============  =====================================================  ==========  =========  ==========
+``top_eco_8``   up to three delay cells (77 cells)                     -0.534 ns   -0.726 ns  +0.001 ns
+``top_eco_9``   bounded by the captured paths' hold at fast, less      -0.540 ns   -0.876 ns  -0.003 ns
+                0.15 ns (45 cells)
+``top_eco_10``  the same, less 0.1 ns (58 cells), rebuffer chains      -0.186 ns   -0.485 ns  -0.038 ns
+                taken out, a second setup pass after hold repair
+==============  =====================================================  ==========  =========  ==========
+
+In ``top_eco_8`` hold repair put ``sg13g2_dlygate4sd3_1`` cells on the
+adder's long paths (three on the worst one, 2.3 ns), which took back most
+of the skew; its move of ``event_pulse[4]`` also gave a full leaf a ninth
+pin, so from ``top_eco_9`` on the leaf must drive fewer than eight. Each
+route ended with 0 violations and each antenna round with no net left;
+500 to 650 nets were routed again, 97% of them inside their box. Once
+routed, ``event_pulse[4]`` read hold -0.038 ns at fast in ``top_eco_10``:
+``flow/top/eco_hold.tcl`` repairs hold alone on that layout's extraction
+with no margin (with 0.05 ns it also took a lane's port net, ``top_eco_11``,
+stopped by the stage's own check), which gave one delay cell and two nets
+routed again (``top_eco_12``).
+
+The finish stage of ``top_eco_12`` (``top_final_4``; its timing still
+with ``lane_eco_6``'s views, since it ran before the lane's new views were
+written)::
+
+    slow corner: setup WNS -0.485 ns, TNS -13.926 ns, hold WNS 0.139 ns, TNS 0.000 ns
+    fast corner: setup WNS 1.843 ns, TNS 0.000 ns, hold WNS 0.022 ns, TNS 0.000 ns
+    slow corner: clk reaches 5335 register clock pins from 5.759 to 7.522 ns, mean 6.156 ns, spread 1.763 ns
+    slow corner: worst clock pin slew 0.395 ns at u_lane3/clk
+
+Setup went from -1.711 to -0.485 ns and TNS from -87.0 to -13.9 ns;
+recovery on IFFT stage 4's reset from -0.572 to -0.051 ns. The worst
+paths are still the first rotator's adder into ``out_data`` (-0.485 ns)
+and the rotator link's (-0.448 ns): about 8.3 ns of logic from
+``end_step`` or the product registers through a 33-bit add or subtract,
+rounding and saturation, whose short paths at fast leave little room for
+skew. Closing them takes a change in the rotator (the operation chosen a
+cycle ahead, or the sum split over two cycles), which is a reason from
+this report for an RTL change after the freeze. The clock spread grows
+with the skew cells (up to 7.522 ns), which the sign-off's port-register
+skew does not see, since none of these registers is on a port path.
+Every scan chain traced as stitched.
+
+.. image:: top_final_4.png

@@ -10,34 +10,41 @@ spectrum for the DMA. Four identical lanes (`arf_lane`, one layout placed
 four times) do the adaptive filtering, and the top (`arf_top`) holds the
 input dealer, the IFFT, the DMA port and the AXI4-Lite registers.
 
-![routed top with its four lanes, after the timing ECO (top_final_3)](runs/top_final_3.png)
+![routed top with its four lanes, after the second timing ECO (top_final_4)](runs/top_final_4.png)
 
-**Status: first full pass done at both levels, not signed off.** The RTL
-is frozen at 85cdc25 (see below). Both levels are routed to GDS. The lane's
-ECO layout (`lane_eco_6`) went through a whole sign-off run
-(`lane_signoff_3`): 24 checks pass, DRC, LVS, antenna, crossings, IR drop,
-power (39.5 mW) and gate-level simulation among them, and four stay open:
-setup (-0.597 ns) and hold (-0.169 ns), clock-pin slew and port-register
-skew, slew and capacitance on the memory read nets, and the RTL comparison
-(a register that synthesis re-encodes; the fix is known). Its worst clock
-and read nets go round a memory (tree buffers on both sides of it), which
-the next lane layout has to avoid; a fourth trial of a second lane ECO
-round (`lane_eco_r4`) stalled on Metal4 shorts over the memories like the
-first three. The top went through a timing ECO on its routed layout
-(`top_eco_1` to `top_eco_6`, `runs/top_route.rst`): the lane's current
-abstract, now exact near its edges, supply vias off the port pins, repair
-on the extracted parasitics, and two passes that route again, inside their
-pins' box, the nets that the ECO's incremental route had sent the long
-way. Its layout `top_final_3` passes hold at every corner and has no
-antenna net and no router violation; setup is -1.711 ns (IFFT stage 4 and
-the first rotator), still worse than before the ECO (-1.032 ns). The top's
-whole sign-off run on it (`top_signoff_4`, `runs/top_signoff.rst`) passes
-DRC (the kit's main deck; its extra rules are left out as at a release of
-over 10,000 cells), LVS, routing, antenna, macros, structure, crossings,
-equivalence, gate-level simulation, the bench with coverage and mutants,
-IR drop and power; open are setup and recovery, one clock pin's slew, 15
-slew and 15 capacitance misses, and levels (the lane's run is open). Flat
-timing runs and fails (setup -1.899 ns, `flat_3`). Every open item is in `signoff/pending`.
+**Status: second pass done at both levels, not signed off.** The RTL
+is frozen at 85cdc25 (see below). Both levels are routed to GDS, and each
+went through a second timing ECO on its routed layout's own extraction
+(`make eco-lane`, `make eco-top`): repair there, legalization of only the
+new and resized cells, and each changed net routed again inside its pins'
+box rather than by the incremental global route (`runs/lane_route.rst`,
+`runs/top_route.rst`). The lane's layout `lane_final_3` (`lane_eco_12`)
+went through a whole sign-off run (`lane_signoff_4`, `runs/lane_signoff.rst`):
+setup is -0.435 ns (from -0.597), hold -0.010 ns at fast on two scan
+inputs (from -0.169), and the RTL comparison now passes, with the
+register that synthesis recodes renamed and listed as retimed (the run's
+verdict is FAIL only because that left the pending row `arf_lane:rtl`
+with nothing under it; the row is gone and the check passes alone,
+`lane_rtl_5`); DRC, LVS, antenna, IR drop and power (39.56 mW) pass; clock-pin
+slew and port-register skew, and slew and capacitance on nets at the
+memories, stay open, since nets at the memories are kept out of the ECO
+(changed there, they left the router with shorts on the memories' Metal4
+supply pins). The top's layout `top_final_4` (`top_eco_12`) has setup
+-0.485 ns (from -1.711), recovery -0.051 ns (from -0.597) and passes hold
+at every corner; its clock pins now pass (`top_signoff_5`). That whole run
+went on while the lane's was still running, so it took the lane as
+unsigned: its DRC looked into the lane's memories, LVS stopped on the
+lane and power counted the top alone (`runs/top_signoff.rst`). Run again
+after the lane's run, LVS and the clock checks pass (`top_check_6`); the
+top's database still holds the lane's previous abstract, which differs
+from the new one by three Metal2 strips near the lane's edge (macros, a
+pending row). The worst paths are the first
+IFFT rotator's and the rotator link's adder, about 8.3 ns of logic, which
+useful skew at its registers only partly covers: closing them takes an
+RTL change in the rotator. 2 slew and 8 capacitance misses remain, on one
+long net of the snapshot dealer and at one delay-line memory. Flat timing
+runs and fails (setup -0.858 ns, `flat_4`). Every open item is in
+`signoff/pending`.
 
 RTL freeze: the RTL is frozen at commit 85cdc25, the RTL of every layout in
 `runs/`. Later RTL changes need a reason from a report, a review or a
@@ -51,17 +58,17 @@ levels are inside the sign-off size limit.
 | throughput | at most 2,048 cycles per range sample | 2,048 | top bench `workload`, 3488633 |
 | solve latency | at most 256 cycles | 202 to 225 cycles (assertion live in every bench run) | solver unit bench, 85cdc25 |
 | lane to IFFT | at most 3 cycles | assertion live, never fired (DMA stalls of 1 to 300 cycles) | top bench `dma_stall`, 3488633 |
-| core clock | 116 MHz (8.62 ns), slow corner | lane WNS -0.597 ns by the sign-off command | `lane_signoff_3` on `lane_eco_6`, 85cdc25 |
-| top core clock | 116 MHz (8.62 ns), slow corner | top WNS -1.711 ns by the sign-off command (lanes by `lane_eco_6`'s views), -1.032 ns before the ECO (`top_signoff_1`); flat -1.899 ns | `top_signoff_4` on `top_final_3`, `flat_3`, 85cdc25 |
+| core clock | 116 MHz (8.62 ns), slow corner | lane WNS -0.435 ns by the sign-off command (-0.597 ns before the second ECO, `lane_signoff_3`) | `lane_signoff_4` on `lane_final_3`, 85cdc25 |
+| top core clock | 116 MHz (8.62 ns), slow corner | top WNS -0.485 ns by the sign-off command (lanes by `lane_final_3`'s views), -1.711 ns before the second ECO (`top_signoff_4`); flat -0.858 ns | `top_signoff_5` on `top_final_4`, `flat_4`, 85cdc25 |
 | AXI4-Lite clock | 58 MHz (17.24 ns) | top `aclk` paths +2.70 ns at placement | `top_place_2`, RTL 85cdc25 |
-| scan shift | 25 MHz (40 ns) | lane 8 chains, 5,358 flops; top 40 chains, 26,880 flops, shift correctly in the final netlists; timed in sign-off mode shift | `make scan-shift-lane`, `make scan-shift-top` on `top_final_3` |
-| hold, fast corner | 50 ps uncertainty | lane -0.169 ns; top passes at every corner (worst +0.040 ns) by the sign-off command | `lane_signoff_3`, `top_signoff_4`, 85cdc25 |
+| scan shift | 25 MHz (40 ns) | lane 8 chains, 5,358 flops; top 40 chains, 26,880 flops, shift correctly in the final netlists; timed in sign-off mode shift | `make scan-shift-lane`, `make scan-shift-top` on `lane_final_3` and `top_final_4` |
+| hold, fast corner | 50 ps uncertainty | lane -0.010 ns on two scan inputs; top passes at every corner by the sign-off command | `lane_signoff_4`, `top_signoff_5`, 85cdc25 |
 | snapshot, DMA, AXI port budgets | 5.6, 3.9, 8.6 ns | in the SDC, not timed on a layout yet | |
 | lane outline | rectangle up to 1.6:1, 54% starting | 1800.96 x 1152.90 um, 1.56:1, 54.0% | `lane_place_2` |
 | lane layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified (floorplan check) | `lane_place_2` |
 | top outline | rectangle up to 1.4:1, channels at most 40 um | 3641.28 x 2918.16 um, 1.25:1, channels 39.84 um | `top_place_4` |
-| static IR drop | 3% (1.5% per level) | lane 0.097%, top 0.224% worst (sign-off ir check passes) | `lane_signoff_3`, `top_signoff_4`, 85cdc25 |
-| grid current density | technology LEF DC limits | lane worst 30.9%, top 63.1% of the limit (Metal1 rails) | `lane_signoff_3`, `top_signoff_4`, 85cdc25 |
+| static IR drop | 3% (1.5% per level) | lane 0.097%, top 0.223% worst (sign-off ir check passes) | `lane_signoff_4`, `top_signoff_5`, 85cdc25 |
+| grid current density | technology LEF DC limits | lane worst 30.9%, top 63.1% of the limit (Metal1 rails) | `lane_signoff_4`, `top_signoff_5`, 85cdc25 |
 | lane size | about 16,000 cells | 41,331 cells at synthesis, buffers aside | `make synth-lane`, 85cdc25 |
 | top size | about 18,000 cells of its own | 37,877 cells at synthesis, buffers aside | `make synth-top`, 85cdc25 |
 
@@ -84,8 +91,8 @@ the placed lane and the synthesized top.
 | `make synth-lane place-lane` | lane synthesis, floorplan, scan replacement, grid, placement |
 | `make check-floorplan-lane` | holds the placed lane to the floorplan and scan targets |
 | `make synth-top place-top` | top synthesis and placement with the lane as a hard macro |
-| `make route-lane eco-lane finish-lane` | lane clock tree, routing, timing ECO, extraction and GDS |
-| `make cts-top grt-top route-top eco-top finish-top` | the top's scan, clock tree, routing, timing ECO (with the lane's current abstract) and GDS |
+| `make route-lane eco-lane finish-lane` | lane clock tree, routing, two timing ECOs (the second on the routed lane's extraction), extraction and GDS |
+| `make cts-top grt-top route-top eco-top finish-top` | the top's scan, clock tree, routing, timing ECOs (the lane's current abstract; the second on the routed top's extraction, with useful skew at the IFFT rotators, then hold alone) and GDS |
 | `make scan-shift-lane fourstate-netlist-lane` | scan shift and four-state reset simulations on the lane's netlists |
 | `make netlist-checks-demo` | the netlist checks, each failing on a broken copy |
 | `make flat-timing` | flat timing of the assembled top (needs routed levels) |
