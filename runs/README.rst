@@ -190,9 +190,11 @@ run                     RTL       stage         WNS (ns)   TNS (ns)   hold (ns) 
 ``top_signoff_5``       85cdc25   sign-off      -0.485     -13.48     +0.029     -         -      ``top_final_4`` by the command
                                                                                                   while the lane's run went on: FAIL,
                                                                                                   see top_signoff.rst
-``top_check_6``         85cdc25   sign-off      -          -          -          -         -      lvs, clocks, macros, levels after
-                                                                                                  the lane's run
-``top_drc_7``           85cdc25   sign-off      -          -          -          -         -      drc alone after the lane's run
+``top_check_6``         85cdc25   sign-off      -          -          -          -         -      after the lane's run: lvs and
+                                                                                                  clocks pass, macros fail (no row
+                                                                                                  yet), levels open
+``top_drc_7``           85cdc25   sign-off      -          -          -          -         -      drc alone after the lane's run:
+                                                                                                  pass, the lane a black box
 ``top_macros_8``        85cdc25   sign-off      -          -          -          -         -      macros alone with the row
                                                                                                   arf_top:macros: open
 ``flat_4``              85cdc25   flat timing   -0.858     -201.0     -0.591     -         -      slow/func on top_final_4 and

@@ -209,6 +209,26 @@ On ``top_final_3`` (``flat_3``), slow/func: setup -1.899 ns on IFFT stage
 4's ``stored[24]``, recovery -0.707 ns, hold -0.562 ns on ``snap_valid``;
 again only the first view ran.
 
+On ``top_final_4`` with ``lane_final_3`` (``flat_4``) each of the four
+views ran, by the make target's own command once for each view, since the
+target stops at the first view that fails:
+
+=============  ============  ============  =========================================
+corner/mode    setup (ns)    hold (ns)     worst
+=============  ============  ============  =========================================
+slow/func      -0.858        -0.591        setup inside lane 0,
+                                           ``u_solver.g_factor[5].upper_held_im[23]``
+                                           (-0.435 ns in the lane's own run); hold
+                                           ``snap_valid`` to ``u_snap_port.pin_valid``
+slow/shift     +11.796       -0.591        passes (setup is judged at slow)
+fast/func      +1.924        -0.332        hold ``snap_valid`` to ``u_snap_port.pin_valid``
+fast/shift     +17.153       -0.332        the same
+=============  ============  ============  =========================================
+
+The top's own worst setup is IFFT stage 4's reset recovery (-0.169 ns
+flat, -0.051 ns by the views). The lane's solver path reads 0.42 ns worse
+flat than in the lane's own run; that difference was not traced further.
+
 Netlist simulations
 -------------------
 
@@ -219,3 +239,79 @@ the lane. ``make fourstate-netlist-top``: 9 control outputs known in all
 On ``top_final_2`` and again on ``top_final_3`` both pass: 40 chains,
 26,880 flops, and 9 control outputs known in all 214 samples, on the
 synthesized and on the final netlists.
+On ``top_final_4`` with ``lane_final_3`` both pass again (40 chains,
+26,880 flops; 9 control outputs known in all 214 samples), and at the
+lane, on ``lane_final_3``, 8 chains and 5,358 flops shift correctly and 4
+control outputs are known in all 214 samples.
+
+top_signoff_5: the second ECO
+-----------------------------
+
+``top_signoff_5`` is the whole run on ``top_final_4`` (``top_eco_12``,
+``runs/top_route.rst``, "Second timing ECO") with ``lane_final_3``'s views
+and GDS (``signoff run signoff/arf_top.toml -j 5 --record``). It ran while
+the lane's own run ``lane_signoff_4`` was still going, whose folder it
+reads to take the lane as signed. DRC found 12,288 off-grid markers on
+Metal1 pins; every Metal1 pin shape off the 5 nm grid in the top's GDS
+lies inside the kit's memory cells (11,944 of them, the same shapes as in
+``top_final_3``'s GDS, on which DRC passed), and the lane's own run leaves
+its memories as black boxes. LVS stopped on the lane with "nothing shows
+that this macro is clean", and power counted the top alone (44.76 mW,
+without the four lanes' 39.56 mW each). Result: SIGNOFF FAIL.
+
+========================  =======  ===============================================
+check                     result   figure or cause
+========================  =======  ===============================================
+lock, design, size,       pass
+structure, crossings
+equiv, gatesim, rtl       pass
+bench, coverage,          pass     lines 99.4%, branches 98.9%, mutants 86.7%
+mutants                            (control 90.0%)
+placement, grid, routing, pass     0 antenna nets
+antenna
+ir, power                 pass     IR drop 0.223% (VDD), 0.188% (VSS); power of
+                                   the top alone, see above
+corners, parasitics,      pass
+exceptions, constrained,
+sdc, goals
+slack                     open     setup -0.485 ns (46 endpoints, the first
+                                   rotator's and the rotator link's adder, TNS
+                                   -13.48 ns), recovery -0.051 ns (10); hold
+                                   +0.029 ns worst, at the fast corner
+clocks                    fail     every item passes, among them clock-pin slew
+                                   at typical; fails only on the stale pending row
+electrical                open     2 slew and 8 capacitance misses at slow
+macros                    fail     the lane's new abstract differs from the one
+                                   in the top's database (three Metal2 strips
+                                   near the lane's north edge)
+drc                       fail     off-grid Metal1 pins, see above
+lvs                       error    the lane not yet signed by its own run
+levels                    open     the lane's own run is not PASS
+========================  =======  ===============================================
+
+Grid current density on this run's IR currents passes: VDD worst at 63.1%
+of its limit, VSS at 57.8%. Once ``lane_signoff_4`` had ended, the checks
+that depend on it ran again on the same layout with the pending list
+updated: ``top_check_6`` (``--only lvs,clocks,macros,levels``) and
+``top_drc_7`` (``--only drc``), below.
+
+After the lane's run
+~~~~~~~~~~~~~~~~~~~~
+
+========================  =======  ===============================================
+run and check             result   figure or cause
+========================  =======  ===============================================
+``top_check_6`` lvs       pass     the lane taken as signed by ``lane_signoff_4``
+``top_check_6`` clocks    pass     the stale row ``arf_top:clocks`` removed
+``top_check_6`` levels    open     ``lane_signoff_4`` says FAIL
+``top_check_6`` macros    fail     the abstract's difference had no pending row
+                                   yet when the run started
+``top_macros_8`` macros   open     the same difference, under the new row
+                                   ``arf_top:macros``
+``top_drc_7`` drc         pass     the kit's main deck, no marker; the lane a
+                                   black box, passed in ``lane_signoff_4``
+========================  =======  ===============================================
+
+So the DRC markers of ``top_signoff_5`` came from looking inside the lane
+while its own run was not there to stand for it. With ``lane_signoff_4``
+in place the top's open items are slack, electrical, macros and levels.

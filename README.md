@@ -33,9 +33,11 @@ supply pins). The top's layout `top_final_4` (`top_eco_12`) has setup
 -0.485 ns (from -1.711), recovery -0.051 ns (from -0.597) and passes hold
 at every corner; its clock pins now pass (`top_signoff_5`). That whole run
 went on while the lane's was still running, so it took the lane as
-unsigned: its DRC looked into the lane's memories, LVS stopped on the
-lane and power counted the top alone (`runs/top_signoff.rst`). Run again
-after the lane's run, LVS and the clock checks pass (`top_check_6`); the
+unsigned: its DRC found off-grid Metal1 pins, every one of them inside
+the kit's memory cells, LVS stopped on the lane and power counted the top
+alone (`runs/top_signoff.rst`). Run again after the lane's run, LVS and
+the clock checks pass (`top_check_6`), and so does DRC (`top_drc_7`,
+the lane a black box that its own run passed); the
 top's database still holds the lane's previous abstract, which differs
 from the new one by three Metal2 strips near the lane's edge (macros, a
 pending row). The worst paths are the first
