@@ -41,16 +41,17 @@ level             lines                 branches
 Mutants
 -------
 
-====================  =========  ==========  ==========  =======
-run                   RTL        all (26)    control     time
-                                             (14)
-====================  =========  ==========  ==========  =======
-lane, first           cfd5916    26 of 30    10 of 20    66 s
-lane                  001677a    27 of 30    14 of 20    579 s
-lane                  3488633    27 of 30    14 of 20    315 s
-top, first            1bed0e2    25 of 30    17 of 20    1,324 s
-top                   3488633    26 of 30    18 of 20    849 s
-====================  =========  ==========  ==========  =======
+========================  =========  ==========  ==========  =======
+run                       RTL        all (26)    control     time
+                                                 (14)
+========================  =========  ==========  ==========  =======
+lane, first               cfd5916    26 of 30    10 of 20    66 s
+lane                      001677a    27 of 30    14 of 20    579 s
+lane                      3488633    27 of 30    14 of 20    315 s
+top, first                1bed0e2    25 of 30    17 of 20    1,324 s
+top                       3488633    26 of 30    18 of 20    849 s
+lane, ``helper_mutants``  85cdc25    27 of 30    14 of 20    198 s
+========================  =========  ==========  ==========  =======
 
 The first top run missed the bar by one. The ``regs`` run now feeds a range
 sample of zero snapshots with every lane enabled, so every lane faults, and
@@ -58,7 +59,7 @@ checks ``IRQ_STATUS``, its clearing and ``irq`` under each enable. That
 catches the ``IRQ_EN`` bit and the solver's abort mutants that survived.
 
 The lane's control figure sits exactly on its bar. Its survivors are listed
-here because no short test reaches them:
+here because no short test reaches them or the ports cannot show them:
 
 * lost resets of ``u_solver.u_sequencer.phase``, ``u_solver.cov_word_valid``,
   ``u_output.finished`` and ``u_combiner.stepping``, and an inverted bit of
@@ -71,3 +72,12 @@ here because no short test reaches them:
 * the covariance macro's read enable stuck high during writes (the
   write-through data is never captured) and a stuck ``peak_strobe`` (the shift
   it loads is reloaded before use). Both are invisible at the ports.
+* An inverted ``u_solver.peak_bad`` flips on every cycle after the peak is
+  taken, but the load always ends ten cycles after the peak, even when the
+  next slot's first updater read delays the last covariance read, so the
+  abort sees the true flag.
+* ``!wgt_wr_req && state == STATE_SOLVE`` stuck at 1 only reloads the weight
+  request from ``word_ready``, which is low outside a solve (every start and
+  abort clears the reciprocal count, and the last write sets
+  ``write_word[3]``) and stays high while a request waits for its grant, so
+  the request never changes.
