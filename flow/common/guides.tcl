@@ -113,3 +113,113 @@ proc box_guides {nets} {
     }
   }
 }
+
+# Signal nets whose wires come within a layer's minimum spacing of a macro's obstructions
+# The top is routed against one abstract of the lane; when the lane's current abstract has
+# obstructions where the old one had none, top wires can stand on or beside them (run top_macros_8).
+# For every macro of the given master, each wire shape on a routing layer (a via on both of its
+# layers, as its bounding box) that, widened by the layer's minimum spacing, overlaps one of the
+# macro's obstructions on that layer names its net.
+proc obstruction_conflicts {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "obstructions: no master $master_name"
+  }
+  set bin [dbu 50]
+  # Obstruction boxes in the top's coordinates, by layer and 50 um column
+  set boxes [dict create]
+  set macro_boxes {}
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $master} continue
+    # A micron round the macro covers the spacing of wires beside its edge.
+    set inst_box [$inst getBBox]
+    set margin [dbu 1]
+    lappend macro_boxes [list [expr {[$inst_box xMin] - $margin}] [expr {[$inst_box yMin] - $margin}] \
+      [expr {[$inst_box xMax] + $margin}] [expr {[$inst_box yMax] + $margin}]]
+    # The master's coordinates into the top's, by the macro's origin and orientation
+    lassign [$inst getOrigin] ox oy
+    set orient [$inst getOrient]
+    if {![dict exists {R0 {1 1} MX {1 -1} MY {-1 1} R180 {-1 -1}} $orient]} {
+      error "obstructions: [$inst getName] stands in orientation $orient"
+    }
+    lassign [dict get {R0 {1 1} MX {1 -1} MY {-1 1} R180 {-1 -1}} $orient] sx sy
+    foreach obstruction [$master getObstructions] {
+      set layer [$obstruction getTechLayer]
+      if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+      set xa [expr {$ox + $sx * [$obstruction xMin]}]
+      set xb [expr {$ox + $sx * [$obstruction xMax]}]
+      set ya [expr {$oy + $sy * [$obstruction yMin]}]
+      set yb [expr {$oy + $sy * [$obstruction yMax]}]
+      set box [list [expr {min($xa, $xb)}] [expr {min($ya, $yb)}] [expr {max($xa, $xb)}] [expr {max($ya, $yb)}]]
+      for {set column [expr {[lindex $box 0] / $bin}]} {$column <= [lindex $box 2] / $bin} {incr column} {
+        dict lappend boxes [$layer getName]/$column $box
+      }
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "obstructions: $master_name has no obstruction on a routing layer"
+  }
+  set spacing [dict create]
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      dict set spacing [$layer getName] [$layer getSpacing]
+    }
+  }
+  set conflicts {}
+  set shapes 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set hit 0
+    while {!$hit && [$paths getNextPath $path]} {
+      while {!$hit && [$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        set x1 [$shape xMin]
+        set y1 [$shape yMin]
+        set x2 [$shape xMax]
+        set y2 [$shape yMax]
+        set inside 0
+        foreach macro $macro_boxes {
+          lassign $macro mx1 my1 mx2 my2
+          if {$x1 < $mx2 && $x2 > $mx1 && $y1 < $my2 && $y2 > $my1} {
+            set inside 1
+            break
+          }
+        }
+        if {!$inside} continue
+        incr shapes
+        if {[$shape isVia]} {
+          set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$shape getTechLayer] getName]]
+        }
+        foreach layer $layers {
+          if {![dict exists $spacing $layer]} continue
+          set space [dict get $spacing $layer]
+          for {set column [expr {($x1 - $space) / $bin}]} {!$hit && $column <= ($x2 + $space) / $bin} {incr column} {
+            if {![dict exists $boxes $layer/$column]} continue
+            foreach box [dict get $boxes $layer/$column] {
+              lassign $box bx1 by1 bx2 by2
+              if {$x1 - $space < $bx2 && $x2 + $space > $bx1 && $y1 - $space < $by2 && $y2 + $space > $by1} {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend conflicts $net
+    }
+  }
+  puts "obstructions: $count boxes of $master_name, $shapes wire shapes over its macros, [llength $conflicts] nets within spacing of them"
+  return $conflicts
+}

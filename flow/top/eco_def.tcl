@@ -7,12 +7,16 @@
 # global route's guides, which the incremental route of the ECO starts from, nor the dont_touch
 # marks, so both go into files of their own.
 
-source flow/common/stage.tcl
-open_stage 5_4_route.odb
-set block [ord::get_db_block]
-write_def $::env(RESULTS_DIR)/5_5_route.def
+# DEF_FROM and DEF_TO name the database and the files' stem.
 
-set file [open $::env(RESULTS_DIR)/5_5_route.guides w]
+source flow/common/stage.tcl
+set def_from [expr {[info exists ::env(DEF_FROM)] ? $::env(DEF_FROM) : "5_4_route"}]
+set def_to [expr {[info exists ::env(DEF_TO)] ? $::env(DEF_TO) : "5_5_route"}]
+open_stage $def_from.odb
+set block [ord::get_db_block]
+write_def $::env(RESULTS_DIR)/$def_to.def
+
+set file [open $::env(RESULTS_DIR)/$def_to.guides w]
 set guides 0
 foreach net [$block getNets] {
   foreach guide [$net getGuides] {
@@ -24,7 +28,7 @@ foreach net [$block getNets] {
 }
 close $file
 
-set file [open $::env(RESULTS_DIR)/5_5_route.dont_touch w]
+set file [open $::env(RESULTS_DIR)/$def_to.dont_touch w]
 set marked 0
 foreach net [$block getNets] {
   if {[$net isDoNotTouch]} {
@@ -40,3 +44,13 @@ foreach inst [$block getInsts] {
 }
 close $file
 puts "eco: DEF written with $guides guides and $marked dont_touch objects"
+
+# Nets that stand within spacing of the lane's obstructions in the layout as routed, against the
+# abstract that it was routed with: pin access to the lane passes the router's rules there, so the
+# ECO that reads the lane's current abstract counts only nets beyond these (flow/top/eco_abstract.tcl).
+source flow/common/guides.tcl
+set file [open $::env(RESULTS_DIR)/$def_to.conflicts w]
+foreach net [obstruction_conflicts arf_lane] {
+  puts $file [$net getName]
+}
+close $file

@@ -3,7 +3,7 @@
 source flow/common/stage.tcl
 source flow/top/supply.tcl
 source flow/top/timing_report.tcl
-open_stage 5_9_hold.odb
+open_stage [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "5_11_hold"}].odb
 ensure_supply_connections
 global_connect
 

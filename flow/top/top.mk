@@ -84,7 +84,7 @@ $(TOP)/5_4_route.odb: $(TOP)/5_4_route_routed.odb flow/top/route_antenna.tcl flo
 
 # Timing ECO on the routed top: out as DEF and back with the lane's current abstract, repair, the
 # changed nets routed again, then antenna rounds.
-eco-top: $(TOP)/5_9_hold.odb
+eco-top: $(TOP)/5_11_hold.odb
 
 $(TOP)/5_5_route.def: $(TOP)/5_4_route.odb flow/top/eco_def.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_def.tcl,5_5_def)
@@ -147,7 +147,37 @@ $(TOP)/5_9_hold.odb: $(TOP)/5_9_hold_routed.odb flow/top/eco_antenna.tcl flow/to
 	$(call top_stage,flow/top/eco_antenna.tcl,5_9_hold_antenna) NUM_CORES=8 \
 	  ANTENNA_FROM=5_9_hold_routed ANTENNA_TO=5_9_hold
 
-$(TOP)/6_final.odb: $(TOP)/5_9_hold.odb flow/top/finish.tcl flow/top/timing_report.tcl flow/common/stage.tcl \
+# Third ECO: the routed top out as DEF and back with the lane's current abstract; wires against its
+# obstructions routed again, the last setup, recovery and electrical misses repaired.
+$(TOP)/5_10_route.def: $(TOP)/5_9_hold.odb flow/top/eco_def.tcl flow/common/stage.tcl
+	$(call top_stage,flow/top/eco_def.tcl,5_10_def) DEF_FROM=5_9_hold DEF_TO=5_10_route
+
+$(TOP)/5_10_lef.odb: $(TOP)/5_10_route.def flow/top/eco_lef.tcl flow/common/stage.tcl $(LANE_VIEWS)/arf_lane.lef
+	$(call top_stage,flow/top/eco_lef.tcl,5_10_lef) LEF_FROM=5_10_route LEF_TO=5_10_lef
+
+$(TOP)/5_10_eco_routed.odb: $(TOP)/5_10_lef.odb flow/top/eco_abstract.tcl flow/common/eco.tcl flow/common/guides.tcl \
+  flow/top/routing.tcl flow/top/timing_report.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc
+	$(call top_stage,flow/top/eco_abstract.tcl,5_10_eco) NUM_CORES=4
+
+$(TOP)/5_10_eco.odb: $(TOP)/5_10_eco_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
+	$(call top_stage,flow/top/eco_antenna.tcl,5_10_eco_antenna) NUM_CORES=8 \
+	  ANTENNA_FROM=5_10_eco_routed ANTENNA_TO=5_10_eco
+
+# Hold alone again, on the third ECO's extraction: its hold repair read the old parasitics of the
+# nets whose far loads went to a new buffer, and one delay-line memory input then missed hold.
+$(TOP)/5_10_eco.spef: $(TOP)/5_10_eco.odb flow/common/extract.tcl flow/common/stage.tcl
+	$(call top_stage,flow/common/extract.tcl,5_11_extract) EXTRACT_FROM=5_10_eco
+	touch $@
+
+$(TOP)/5_11_hold_routed.odb: $(TOP)/5_10_eco.spef flow/top/eco_hold.tcl flow/common/eco.tcl flow/common/guides.tcl \
+  flow/top/routing.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc
+	$(call top_stage,flow/top/eco_hold.tcl,5_11_hold) NUM_CORES=8 HOLD_FROM=5_10_eco HOLD_TO=5_11_hold_routed
+
+$(TOP)/5_11_hold.odb: $(TOP)/5_11_hold_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
+	$(call top_stage,flow/top/eco_antenna.tcl,5_11_hold_antenna) NUM_CORES=8 \
+	  ANTENNA_FROM=5_11_hold_routed ANTENNA_TO=5_11_hold
+
+$(TOP)/6_final.odb: $(TOP)/5_11_hold.odb flow/top/finish.tcl flow/top/timing_report.tcl flow/common/stage.tcl \
   flow/top/arf_top.func.sdc
 	QT_QPA_PLATFORM=offscreen $(call top_stage,flow/top/finish.tcl,6_final)
 

@@ -1,0 +1,309 @@
+# arf_top third ECO: the lane's current abstract, the end-step clock, recovery and electrical misses
+#
+# The routed top (5_9_hold) comes back from DEF with the lane's current abstract
+# (flow/top/eco_def.tcl, flow/top/eco_lef.tcl), and this stage mends what run top_signoff_5 left:
+# - Wires that stand on or beside obstructions that the current abstract has and the old one had
+#   not (the check macros, runs top_signoff_5 and top_macros_8) lose their wires and are routed
+#   again on their guides. There were none.
+# - The IFFT rotators' adder paths, 39 of the 46 setup misses, all start at u_ifft.end_step
+#   (up to -0.485 ns), whose own input has 3.27 ns of setup slack and whose paths out have 0.351 ns
+#   of hold at fast (probe on 5_10_lef). Its clock is taken from higher up the tree, ADVANCE_NS
+#   earlier at slow.
+# - Recovery on IFFT stage 4's reset, -0.051 ns, through a chain of sg13g2_buf_1 and sg13g2_buf_2
+#   that repair_timing leaves alone. The slowest of them are upsized one step.
+# - Electrical misses on routed wires that repair_design sizes by their Steiner estimate: a snapshot
+#   dealer net with 5,348 um of wire over a 1,231 um box (800.8 fF on its flop), delay-line memory
+#   pins (B_DOUT over 64 fF, A_DIN[13] at 0.643 ns) and two IFFT write-data flops just over 300 fF.
+#   A buffer beside the driver takes its far loads, or one beside a memory's input takes that pin.
+# Hold repair follows, the new and resized cells alone are legalized, and changed nets away from the
+# lanes are routed inside their pins' box (flow/common/guides.tcl). There is no setup repair here:
+# see the detailed route below. ECO_FROM and ECO_TO name the databases.
+
+source flow/common/stage.tcl
+source flow/top/timing_report.tcl
+source flow/top/routing.tcl
+source flow/common/guides.tcl
+source flow/common/eco.tcl
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_10_lef"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_10_eco_routed"}]
+set advance [expr {[info exists ::env(ADVANCE_NS)] ? $::env(ADVANCE_NS) : 0.5}]
+open_stage $eco_from.odb
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set block [ord::get_db_block]
+
+# Parasitics, extracted in the session that wrote the database (flow/top/eco_lef.tcl)
+read_extracted_timing $eco_from
+utl::teeFileBegin $::env(REPORTS_DIR)/${eco_to}_before.rpt
+report_corner_slack
+report_check_types -max_slew -max_capacitance -violators
+utl::teeFileEnd
+
+set before [net_connections]
+set places [cell_places]
+
+# Wires against the lane's current obstructions
+# The check also names nets whose pin access to the lane stands within spacing of its obstructions
+# (15 nets on 5_9_hold against the abstract that it was routed with, and the same 15 on 5_10_lef);
+# only nets beyond those that flow/top/eco_def.tcl listed count.
+set file [open $::env(RESULTS_DIR)/[expr {[info exists ::env(CONFLICTS_FROM)] ? $::env(CONFLICTS_FROM) : "5_10_route"}].conflicts]
+set accepted [split [string trim [read $file]] \n]
+close $file
+proc new_conflicts {accepted} {
+  lmap net [obstruction_conflicts arf_lane] {
+    if {[$net getName] in $accepted} continue
+    set net
+  }
+}
+set conflicts [new_conflicts $accepted]
+puts "eco: [llength $conflicts] nets against obstructions that the old abstract did not have"
+
+proc find_inst {name} {
+  # The database keeps the brackets of a name escaped.
+  set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $name"
+  }
+  return $inst
+}
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc iterm_xy {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The timer's pin for a database pin; the timer's names carry no escapes.
+proc sta_pin {iterm} {
+  get_pins [string map {\\[ [ \\] ]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+
+# A register's clock from higher up the tree
+# The tree is walked up from the register's leaf net, buffer by buffer, to the first net whose
+# arrival at slow is at least advance plus 0.15 ns (the new buffer and its wire) ahead of the
+# register's clock pin and that has room under the kit's fanout limit of 8. An sg13g2_buf_8 beside
+# the tree buffer that this net feeds on the register's way then drives the register's clock pin.
+proc advance_clock {inst_name advance} {
+  set inst [find_inst $inst_name]
+  set clock_iterm [$inst findITerm CLK]
+  # The arrivals are read from the timer's paths as they stand: bring them up to date first.
+  find_timing_paths -path_delay max
+  set arrival [pin_arrival [sta_pin $clock_iterm] clk slow]
+  set target [expr {$arrival - $advance - 0.15}]
+  set net [$clock_iterm getNet]
+  set from [[driver_iterm $net] getInst]
+  set buffers [buffer_masters]
+  set chosen ""
+  while {$chosen eq ""} {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $buffers} {
+      error "clock: no net on [$inst getName]'s clock path is $advance ns ahead"
+    }
+    set child [$driver getInst]
+    set input [$child findITerm A]
+    set up [$input getNet]
+    set up_arrival [pin_arrival [sta_pin $input] clk slow]
+    if {$up_arrival <= $target && [llength [$up getITerms]] < 8} {
+      set chosen $up
+    }
+    set net $up
+  }
+  lassign [$child getLocation] x y
+  $clock_iterm disconnect
+  $clock_iterm connect $chosen
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$chosen getName]] \
+    -load_pins [sta_pin $clock_iterm] -location [list [microns $x] [microns $y]] \
+    -buffer_name advance_buf -net_name advance_net
+  find_timing_paths -path_delay max
+  puts [format "clock: %s from %s (%.3f ns at slow) to a buffer on %s (%.3f ns), beside %s; now %.3f ns" \
+    $inst_name [$from getName] $arrival [$chosen getName] $up_arrival [$child getName] \
+    [pin_arrival [sta_pin $clock_iterm] clk slow]]
+}
+advance_clock {u_ifft.end_step$_DFF_PN0_} $advance
+
+# Recovery: the slowest buffers on the worst reset path one size up
+# One at a time, the slowest sg13g2_buf_1 or sg13g2_buf_2 on the worst recovery path is upsized
+# until that path has 0.05 ns to spare. Every upsized buffer's nets are routed again, and upsizing
+# all 16 buffers on the failing paths added to the router's trouble in the IFFT rows (run top_eco_16).
+proc upsize_recovery_buffers {} {
+  set steps {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4}
+  set upsized {}
+  while {[llength $upsized] < 10} {
+    set path [lindex [find_timing_paths -path_delay max -path_group asynchronous -corner slow] 0]
+    if {$path eq "" || [get_property $path slack] >= 0.05} break
+    set slowest ""
+    set slowest_delay 0
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "output"} {
+        set cell [get_cells -of_objects $pin]
+        set master [get_name [get_lib_cells -of_objects $cell]]
+        if {[dict exists $steps $master] && [get_full_name $cell] ni $upsized
+            && $arrival - $previous > $slowest_delay} {
+          set slowest $cell
+          set slowest_delay [expr {$arrival - $previous}]
+        }
+      }
+      set previous $arrival
+    }
+    if {$slowest eq ""} {
+      error "recovery: no buffer left to upsize on the path to [get_full_name [get_property $path endpoint]]"
+    }
+    set master [get_name [get_lib_cells -of_objects $slowest]]
+    replace_cell $slowest [lindex [get_lib_cells */[dict get $steps $master]] 0]
+    lappend upsized [get_full_name $slowest]
+    puts [format "recovery: %s from %s to %s, %.3f ns on the path to %s" [get_full_name $slowest] $master \
+      [dict get $steps $master] $slowest_delay [get_full_name [get_property $path endpoint]]]
+  }
+  puts "recovery: [llength $upsized] buffers upsized"
+}
+upsize_recovery_buffers
+
+# Electrical misses on routed wires
+# The violators are read from the timer's report; a line that does not parse stops the stage.
+proc electrical_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      error "electrical: line not understood: $line"
+    }
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+
+# A buffer beside a driver takes the net's loads more than 30 um from it; one beside a memory's
+# input pin takes that pin and the loads within 30 um of it.
+proc buffer_loads {net at loads name} {
+  lassign $at x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+    -load_pins [lmap iterm $loads { sta_pin $iterm }] -location [list [microns $x] [microns $y]] \
+    -buffer_name $name -net_name ${name}_net
+}
+proc repair_electrical {} {
+  set done [dict create]
+  set count 0
+  foreach pin_name [electrical_violators] {
+    set pin [get_pins $pin_name]
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $done [$net getName]]} continue
+    dict set done [$net getName] 1
+    set driver [driver_iterm $net]
+    set macro_input [expr {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]}]
+    if {$macro_input} {
+      set at [iterm_xy $iterm]
+    } else {
+      set at [iterm_xy $driver]
+    }
+    lassign $at ax ay
+    set near {}
+    set far {}
+    foreach load [$net getITerms] {
+      if {$load eq $driver} continue
+      lassign [iterm_xy $load] lx ly
+      if {abs($lx - $ax) + abs($ly - $ay) <= [dbu 30]} {
+        lappend near $load
+      } else {
+        lappend far $load
+      }
+    }
+    set loads [expr {$macro_input ? $near : $far}]
+    if {[llength $loads] == 0} {
+      puts "electrical: $pin_name on [$net getName]: no load to buffer"
+      continue
+    }
+    incr count
+    puts [format "electrical: %s on %s, a buffer beside the %s for %d of %d loads" $pin_name [$net getName] \
+      [expr {$macro_input ? "memory's pin" : "driver"}] [llength $loads] [expr {[llength [$net getITerms]] - 1}]]
+    buffer_loads $net $at $loads eco_drive_$count
+  }
+  puts "electrical: $count buffers"
+}
+repair_electrical
+
+# Hold on the new and resized cells' estimates
+# The edits above come first, since insert_buffer stops on estimated parasitics (EST-0104). Nets
+# that changed are estimated from placement, the others keep their extracted parasitics. A net
+# whose far loads went to a new buffer keeps its old name and so its old parasitics here, and a
+# delay-line memory input behind such a net missed hold once routed (-0.460 ns, run top_eco_20), so
+# hold is repaired again on this stage's own extraction (flow/top/eco_hold.tcl).
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -placement
+read_corner_spefs $eco_from
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2 -verbose
+
+# Legalization of the new and resized cells only
+fence_strip_cells
+legalize_changed $places
+utl::teeFileBegin $::env(REPORTS_DIR)/${eco_to}_repaired.rpt
+report_corner_slack
+report_check_types -max_slew -max_capacitance -violators
+utl::teeFileEnd
+
+# Changed nets and nets against the lane's obstructions
+# A changed net gets the incremental global route's guides, or one guide per layer over its pins'
+# box where that box, widened by 30 um, meets no lane. A net that only stood against an obstruction
+# keeps the guides that it was routed on.
+set changed_nets [changed_nets $before $places]
+unroute [concat $changed_nets $conflicts]
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/${eco_to}_congestion.rpt
+# A box guide on every layer of a wide net gave the detailed router a worker that grew to 20 GB and
+# stopped (vector::_M_fill_insert, run top_eco_13), so boxes stay within 400 um.
+set lanes [macro_boxes arf_lane]
+set boxed {}
+foreach net $changed_nets {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  lassign [pin_box $net] x1 y1 x2 y2
+  if {$x2 - $x1 > [dbu 400] || $y2 - $y1 > [dbu 400]} continue
+  if {![pins_near_boxes $net [dbu 30] $lanes]} {
+    lappend boxed $net
+  }
+}
+box_guides $boxed
+puts "eco: [llength $changed_nets] changed nets, [llength $boxed] of them with guides over their pins' box; [llength $conflicts] nets against the lane's obstructions"
+foreach net $changed_nets {
+  lassign [pin_box $net] x1 y1 x2 y2
+  puts [format "eco: changed %s, %d pins, box %.1f x %.1f um%s" [$net getName] [llength [$net getITerms]] \
+    [microns [expr {$x2 - $x1}]] [microns [expr {$y2 - $y1}]] [expr {$net in $boxed ? ", boxed" : ""}]]
+}
+place_fill
+global_connect
+release_congested_guides
+
+# Detailed route
+# With setup repair on top of the edits above (87 cells changed in the IFFT adder rows, runs
+# top_eco_13 to top_eco_16), the router left 76 to 81 violations after its second iteration, and in
+# the guide-tile iteration that follows one worker grew past 20 GB and stopped
+# (vector::_M_fill_insert). Restarting it in rounds of three iterations did not converge (81 to 162),
+# nor did repair on the worst endpoint alone (41 left, runs top_eco_17 and top_eco_18). Without setup
+# repair, 29 nets change and the route ends clean (run top_eco_20).
+set report $::env(REPORTS_DIR)/${eco_to}_drc.rpt
+detailed_route -output_drc $report -verbose 1
+save_stage $eco_to
+set file [open $report]
+set violations [regexp -all -line {^violation type:} [read $file]]
+close $file
+if {$violations} {
+  error "eco: $violations routing violations left"
+}
+set left [new_conflicts $accepted]
+if {[llength $left]} {
+  error "eco: [llength $left] nets still against the lane's obstructions: [lmap net [lrange $left 0 20] {$net getName}]"
+}
