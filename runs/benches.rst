@@ -50,7 +50,7 @@ lane                      001677a    27 of 30    14 of 20    579 s
 lane                      3488633    27 of 30    14 of 20    315 s
 top, first                1bed0e2    25 of 30    17 of 20    1,324 s
 top                       3488633    26 of 30    18 of 20    849 s
-lane, ``helper_mutants``  85cdc25    27 of 30    14 of 20    198 s
+lane, ``lane_mutants_6``  85cdc25    27 of 30    14 of 20    198 s
 ========================  =========  ==========  ==========  =======
 
 The first top run missed the bar by one. The ``regs`` run now feeds a range
@@ -72,7 +72,7 @@ here because no short test reaches them or the ports cannot show them:
 * the covariance macro's read enable stuck high during writes (the
   write-through data is never captured) and a stuck ``peak_strobe`` (the shift
   it loads is reloaded before use). Both are invisible at the ports.
-* An inverted ``u_solver.peak_bad`` flips on every cycle after the peak is
+* an inverted ``u_solver.peak_bad`` flips on every cycle after the peak is
   taken, but the load always ends ten cycles after the peak, even when the
   next slot's first updater read delays the last covariance read, so the
   abort sees the true flag.

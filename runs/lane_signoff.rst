@@ -188,3 +188,15 @@ the same layout: see below. Grid current density on this run's IR
 currents passes: VDD worst at 30.9% of its limit, VSS at 29.0%
 (``signoff/scripts/current_density.py``). The run wrote its figures to
 ``runs/signoff.csv``.
+
+The whole run on ``lane_final_3`` once more (``lane_signoff_5``)
+------------------------------------------------------------------
+
+``signoff run signoff/arf_lane.toml -j 6 --record`` on the same layout, with
+the stale row gone, took 67 minutes (DRC ended last, 66 minutes in). Its
+verdict is SIGNOFF OPEN: 25 checks pass, the rtl check among them, and
+slack, clocks and electrical are open with the figures of ``lane_signoff_4``
+(setup -0.435 ns, hold -0.010 ns at fast, clock-pin slew 512 ps at typical,
+port-register skew 1.25 ns, 24 slew and 12 capacitance misses). Grid
+current density on its IR currents is unchanged, VDD 30.9% and VSS 29.0% of
+the limit. This is the lane report that the top's run reads.
