@@ -27,6 +27,22 @@ utl::teeFileEnd
 
 set before [net_connections]
 set places [cell_places]
+
+# Named buffers one size up
+# Sign-off's extraction reads a little more than the flow's: place14358 (sg13g2_buf_1) drove
+# 300.3 fF against its 300 fF there (run top_signoff_6) and less here. UPSIZE_CELLS names such cells.
+if {[info exists ::env(UPSIZE_CELLS)]} {
+  set steps {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
+  foreach name $::env(UPSIZE_CELLS) {
+    set cell [get_cells $name]
+    set master [get_name [get_lib_cells -of_objects $cell]]
+    if {![dict exists $steps $master]} {
+      error "hold: no larger size for $name ($master)"
+    }
+    replace_cell $cell [lindex [get_lib_cells */[dict get $steps $master]] 0]
+    puts "hold: $name from $master to [dict get $steps $master]"
+  }
+}
 remove_fillers
 estimate_parasitics -placement
 read_corner_spefs $hold_from
@@ -40,19 +56,23 @@ report_corner_slack
 utl::teeFileEnd
 
 # Changed nets, routed inside their pins' box
+# A pins' box by a lane is no route guide, since the lane's abstract blocks most of it. A changed
+# net there keeps the guides that it was routed on, which still hold its pins when its cells were
+# only resized in place (place14358's two nets, run top_eco_22).
 set changed [changed_nets $before $places]
 set lanes [macro_boxes arf_lane]
+set boxed {}
+set kept {}
 foreach net $changed {
   if {[pins_near_boxes $net [dbu 30] $lanes]} {
-    error "hold: [$net getName] runs by a lane, where its pins' box is no route guide"
+    lappend kept $net
+  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend boxed $net
   }
 }
-box_guides [lmap net $changed {
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  set net
-}]
+box_guides $boxed
 unroute $changed
-puts "hold: [llength $changed] changed nets routed again inside their pins' box"
+puts "hold: [llength $changed] changed nets routed again, [llength $boxed] inside their pins' box, [llength $kept] by a lane on their old guides"
 place_fill
 global_connect
 detailed_route -output_drc $::env(REPORTS_DIR)/${hold_to}_drc.rpt -verbose 1

@@ -164,14 +164,16 @@ $(TOP)/5_10_eco.odb: $(TOP)/5_10_eco_routed.odb flow/top/eco_antenna.tcl flow/to
 	  ANTENNA_FROM=5_10_eco_routed ANTENNA_TO=5_10_eco
 
 # Hold alone again, on the third ECO's extraction: its hold repair read the old parasitics of the
-# nets whose far loads went to a new buffer, and one delay-line memory input then missed hold.
+# nets whose far loads went to a new buffer, and one delay-line memory input then missed hold. The
+# buffer that sign-off's extraction found 0.3 fF over its limit goes one size up (top_signoff_6).
 $(TOP)/5_10_eco.spef: $(TOP)/5_10_eco.odb flow/common/extract.tcl flow/common/stage.tcl
 	$(call top_stage,flow/common/extract.tcl,5_11_extract) EXTRACT_FROM=5_10_eco
 	touch $@
 
 $(TOP)/5_11_hold_routed.odb: $(TOP)/5_10_eco.spef flow/top/eco_hold.tcl flow/common/eco.tcl flow/common/guides.tcl \
   flow/top/routing.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc
-	$(call top_stage,flow/top/eco_hold.tcl,5_11_hold) NUM_CORES=8 HOLD_FROM=5_10_eco HOLD_TO=5_11_hold_routed
+	$(call top_stage,flow/top/eco_hold.tcl,5_11_hold) NUM_CORES=8 HOLD_FROM=5_10_eco HOLD_TO=5_11_hold_routed \
+	  UPSIZE_CELLS=place14358
 
 $(TOP)/5_11_hold.odb: $(TOP)/5_11_hold_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_antenna.tcl,5_11_hold_antenna) NUM_CORES=8 \
