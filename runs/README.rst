@@ -200,6 +200,52 @@ run                     RTL       stage         WNS (ns)   TNS (ns)   hold (ns) 
 ``flat_4``              85cdc25   flat timing   -0.858     -201.0     -0.591     -         -      slow/func on top_final_4 and
                                                                                                   lane_final_3 (lane0 solver path;
                                                                                                   snap_valid hold); slow/shift passes
+``lane_signoff_5``      85cdc25   sign-off      -0.435     -9.99      -0.010     -         -      ``lane_final_3`` by the command,
+                                                                                                  whole run: OPEN, 25 pass; open
+                                                                                                  slack, clocks, electrical
+``lane_mutants_6``      85cdc25   sign-off      -          -          -          -         -      mutants alone: 27 of 30, control 14
+                                                                                                  of 20; survivors 26 and 96
+                                                                                                  explained
+``top_eco_13``          85cdc25   detailed      -          -          -          -         76     third ECO with setup repair (212
+                                  route                                                           nets); the guide-tile iteration
+                                                                                                  stopped at 20 GB
+``top_eco_14``          85cdc25   detailed      -          -          -          -         81     box guides up to 400 um: the same
+                                  route                                                           at 22 GB; stopped
+``top_eco_15``          85cdc25   detailed      -          -          -          -         81     -droute_end_iter 3 still ran the
+                                  route                                                           guide-tile iteration; stopped
+``top_eco_16``          85cdc25   detailed      -          -          -          -         162    rounds of three iterations: 81,
+                                  route                                                           then 162; stopped
+``top_eco_17``          85cdc25   detailed      -          -          -          -         41     setup repair on the worst endpoint
+                                  route                                                           alone (74 nets); stopped
+``top_eco_18``          85cdc25   detailed      -          -          -          -         42     violating nets unrouted between
+                                  route                                                           rounds: 41, then 42; stopped
+``top_eco_19``          85cdc25   extracted     -0.312     -4.805     +0.025     -         0      end_step's clock, recovery and hold
+                                                                                                  only (11 nets); not used
+``top_eco_20``          85cdc25   extracted     -0.313     -5.029     -0.209     -         0      with the electrical buffers (29
+                                                                                                  nets): a delay-line memory input
+                                                                                                  misses hold
+``top_eco_21``          85cdc25   extracted     -0.313     -5.029     +0.023     -         0      hold alone on top_eco_20's
+                                                                                                  extraction; finish (top_final_5)
+``top_signoff_6``       85cdc25   sign-off      -0.313     -5.03      +0.031     -         -      ``top_final_5`` by the command,
+                                                                                                  whole run after lane_signoff_5:
+                                                                                                  FAIL on one capacitance miss (300.3
+                                                                                                  fF on 300); macros, DRC, LVS,
+                                                                                                  clocks pass
+``flat_5``              85cdc25   flat timing   -0.858     -183.9     -0.589     -         -      slow/func on top_final_5 and
+                                                                                                  lane_final_3 (lane0 solver path;
+                                                                                                  snap_valid hold); slow/shift passes
+``top_eco_22``          85cdc25   extracted     -0.309     -5.092     +0.023     -         0      hold stage again with place14358
+                                                                                                  one size up; finish (top_final_6)
+``top_signoff_7``       85cdc25   sign-off      -0.309     -5.09      +0.031     -         -      ``top_final_6`` by the command,
+                                                                                                  whole run: FAIL on one capacitance
+                                                                                                  miss (64.14 fF on 64); macros, DRC,
+                                                                                                  LVS, clocks pass
+``top_electrical_8``    85cdc25   sign-off      -          -          -          -         -      electrical alone on top_final_6
+                                                                                                  with the row arf_top:electrical:
+                                                                                                  open
+``flat_6``              85cdc25   flat timing   -0.858     -183.9     -0.585     -         -      slow/func on top_final_6 and
+                                                                                                  lane_final_3, as flat_5; slow/shift
+                                                                                                  passes
 ======================  ========  ============  =========  =========  =========  ========  =====  ===================================
 
 Records

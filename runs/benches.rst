@@ -81,3 +81,12 @@ here because no short test reaches them or the ports cannot show them:
   abort clears the reciprocal count, and the last write sets
   ``write_word[3]``) and stays high while a request waits for its grant, so
   the request never changes.
+
+The top's whole runs ``top_signoff_6`` and ``top_signoff_7`` (RTL 85cdc25)
+pass the mutant bar and leave survivors that this file does not yet
+explain, and no test was written for them: a lost reset of
+``u_lane2.u_cov_port.solver_pending``, ``u_lane1.u_solver.u_cmac.acc_re[0]``
+stuck at 1, ``u_cfg_bridge.dropped`` stuck at 0, an inverted constant bit in
+the divider's saturation value, ``memory_write_enable`` of IFFT stage 7
+stuck at 1 and an inverted bit of the sequencer's phase increment. They
+are open.

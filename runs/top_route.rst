@@ -481,3 +481,102 @@ skew does not see, since none of these registers is on a port path.
 Every scan chain traced as stitched.
 
 .. image:: top_final_4.png
+
+Third timing ECO
+----------------
+
+``top_signoff_5`` left four things on ``top_final_4``: the top's database
+still held the lane's previous abstract (macros), 39 of the 46 setup misses
+started at ``u_ifft.end_step``, recovery on IFFT stage 4's reset missed by
+0.051 ns, and 2 slew and 8 capacitance misses sat on long routed nets. The
+routed top now goes out as DEF and back with the lane's current abstract
+once more (``flow/top/eco_def.tcl``, ``flow/top/eco_lef.tcl``, from
+``5_9_hold``), and ``flow/top/eco_abstract.tcl`` works on that database.
+
+We first checked whether any top wire stands within a layer's spacing of
+the new obstructions. ``obstruction_conflicts`` (``flow/common/guides.tcl``)
+names 15 nets against the new abstract, but the same 15 against the old one
+on ``5_9_hold``, which the router had left clean: they are pin access to the
+lane. The DEF stage therefore lists the nets that the check names against
+the routed layout's own abstract, and the ECO counts only the rest. There
+were none, so the new abstract costs no routing.
+
+``end_step`` has 3.27 ns of setup slack at its input and 0.351 ns of hold
+at fast on its paths out (probe on ``5_10_lef``). Its clock now comes from a
+``sg13g2_buf_8`` on ``clknet_3_7_1_clk_regs``, two levels up its branch,
+which moves its clock pin from 5.974 to 5.308 ns at slow. The recovery
+paths run through a chain of ``sg13g2_buf_1`` that repair_timing does not
+touch. The slowest buffer on the worst path is upsized one step until that
+path has 0.05 ns to spare, which took two (``place12105``, 0.650 ns, and
+``place12192``, 0.802 ns). Nine electrical misses get a buffer, beside the
+driver for its far loads or beside the memory pin for that pin.
+
+The detailed route decided what else could go in:
+
+==============  ==================================================  =============  ==========================
+run             change                                              changed nets   detailed route
+==============  ==================================================  =============  ==========================
+``top_eco_13``  all of the above, setup repair with 0.05 ns margin  212            76 after iteration 2, then
+                on 36 endpoints (87 cells), 16 recovery buffers                    the guide-tile iteration
+                                                                                   stopped at 20 GB
+``top_eco_14``  box guides only up to 400 um                        212            the same at 22 GB, stopped
+``top_eco_16``  rounds of three iterations                          212            81, then 162, stopped
+``top_eco_17``  setup repair on the worst endpoint alone, no pin    74             41 after iteration 2,
+                swaps, recovery by the slowest buffer                              stopped
+``top_eco_18``  the violating nets unrouted between rounds          74             41, then 42, stopped
+``top_eco_19``  clock, recovery and hold only                       11             0 after the guide-tile
+                                                                                   iteration
+``top_eco_20``  clock, recovery, electrical and hold                29             0 after the guide-tile
+                                                                                   iteration
+==============  ==================================================  =============  ==========================
+
+The guide-tile iteration starts when few violations are left and the last
+iteration removed none. With 76 to 81 left in the crowded IFFT rows, one
+of its workers grew past 20 GB and the router stopped
+(``vector::_M_fill_insert``). A second ``detailed_route`` call reroutes
+every worker in its first iteration (``top_eco_15``, with
+``-droute_end_iter 3``, still ran the fourth iteration and was stopped).
+Without setup repair the route ends clean, so the stage has none.
+
+Once routed, ``top_eco_20`` missed hold at one memory input::
+
+    slow corner: setup WNS -0.313 ns, TNS -5.029 ns, hold WNS -0.460 ns, TNS -0.460 ns
+    fast corner: setup WNS 1.841 ns, TNS 0.000 ns, hold WNS -0.209 ns, TNS -0.209 ns
+    u_ifft.u_delay256.u_macro/A_DIN[22] (RM_IHPSG13_2P_512x32_c2_bm_bist)    6.837    6.377   -0.460 (VIOLATED)
+
+The buffer that took the far load of
+``u_ifft.g_stage[1].u_stage.memory_write_data[22]`` left the flop driving
+only the short net to the memory. The ECO's hold repair still read that
+net's old parasitics, because the net kept its name. Hold is therefore
+repaired again on the routed layout's own extraction
+(``flow/top/eco_hold.tcl``, ``5_11_hold``, run ``top_eco_21``).
+
+``top_eco_21`` added one hold buffer there and routed its two nets clean.
+Its finish (``top_final_5``)::
+
+    slow corner: setup WNS -0.313 ns, TNS -5.029 ns, hold WNS 0.106 ns, TNS 0.000 ns
+    fast corner: setup WNS 1.841 ns, TNS 0.000 ns, hold WNS 0.023 ns, TNS 0.000 ns
+    slow corner: clk reaches 5335 register clock pins from 5.401 to 7.524 ns, mean 6.157 ns, spread 2.122 ns
+
+The flow's report listed no slew or capacitance miss, but sign-off's own
+extraction (``top_signoff_6``, ``runs/top_signoff.rst``) found
+``place14358`` (``sg13g2_buf_1``) driving 300.3 fF against its 300 fF. The
+hold stage now also takes ``UPSIZE_CELLS``, and sizes that buffer up one
+step. One of its nets runs by a lane, where a pins' box is no route guide,
+so such a net now keeps the guides that it was routed on, where the stage
+used to stop. ``top_eco_22`` routed the four changed nets clean after two
+iterations (82, 1, 0), with no antenna net. Its finish (``top_final_6``)::
+
+    slow corner: setup WNS -0.309 ns, TNS -5.092 ns, hold WNS 0.106 ns, TNS 0.000 ns
+    fast corner: setup WNS 1.840 ns, TNS 0.000 ns, hold WNS 0.023 ns, TNS 0.000 ns
+    slow corner: clk reaches 5335 register clock pins from 5.402 to 7.529 ns, mean 6.162 ns, spread 2.127 ns
+
+Setup went from -0.485 to -0.309 ns and TNS from -13.9 to -5.1 ns, and
+recovery from -0.051 to +0.176 ns. The worst paths are now a delay-line
+read address through a chain of ten placement buffers
+(``u_ifft.g_stage[4].u_stage.memory_read_address[2]`` into ``stored[1]``)
+and the rotator link's adder into ``out_data``. The clock spread grows to
+2.127 ns because ``end_step`` now leads the other registers. Every scan
+chain traced as stitched.
+
+.. image:: top_final_6.png

@@ -267,8 +267,8 @@ structure, crossings
 equiv, gatesim, rtl       pass
 bench, coverage,          pass     lines 99.4%, branches 98.9%, mutants 86.7%
 mutants                            (control 90.0%)
-placement, grid, routing, pass     0 antenna nets
-antenna
+placement, grid,          pass     0 antenna nets
+routing, antenna
 ir, power                 pass     IR drop 0.223% (VDD), 0.188% (VSS); power of
                                    the top alone, see above
 corners, parasitics,      pass
@@ -315,3 +315,74 @@ run and check             result   figure or cause
 So the DRC markers of ``top_signoff_5`` came from looking inside the lane
 while its own run was not there to stand for it. With ``lane_signoff_4``
 in place the top's open items are slack, electrical, macros and levels.
+
+The third ECO's layout (``top_signoff_6``)
+------------------------------------------
+
+``top_final_5`` (``top_eco_21``, ``runs/top_route.rst``, "Third timing
+ECO") went through ``signoff run signoff/arf_top.toml -j 8 --record`` after
+``lane_signoff_5``, with the rows ``arf_top:macros`` and
+``arf_top:electrical`` removed, since the flow's own final report showed
+neither miss. The run took 30 minutes. Result: SIGNOFF FAIL, 27 checks
+pass, slack and levels are open and electrical fails.
+
+========================  =======  ===============================================
+check                     result   figure or cause
+========================  =======  ===============================================
+macros                    pass     the database holds the lane's current abstract
+drc, lvs                  pass     the lane and the delay-line memories black
+                                   boxes, passed in their own runs
+clocks                    pass
+ir, power                 pass     IR drop 0.22% (VDD), 0.19% (VSS); 203.03 mW
+                                   with the four lanes' 39.56 mW each
+bench, coverage, mutants  pass
+slack                     open     setup -0.313 ns on 30 endpoints (TNS
+                                   -5.03 ns); recovery +0.176 ns; hold +0.031 ns
+electrical                fail     ``place14358/X`` (``sg13g2_buf_1``) drives
+                                   300.3 fF against its 300 fF, at slow in both
+                                   modes
+levels                    open     ``lane_signoff_5`` says OPEN
+========================  =======  ===============================================
+
+The worst setup paths are ``u_ifft.g_stage[4].u_stage.memory_read_address[2]``
+through a chain of ten placement buffers into ``stored[1]`` (-0.313 ns) and
+the rotator link's adder into ``out_data`` (-0.291 ns). The one capacitance
+miss is 0.3 fF, which the flow's extraction put under the limit. Grid
+current density on this run's IR currents passes, VDD at 63.1% and VSS at
+57.8% of the limit. Flat timing on ``top_final_5`` and ``lane_final_3``
+(``flat_5``) gives the figures of ``flat_4``: setup -0.858 ns inside lane 0
+at slow, and hold -0.589 ns at slow and -0.332 ns at fast on ``snap_valid``.
+The scan shift through all 40 chains and the four-state check pass on the
+new netlist.
+
+The hold stage's upsized buffer (``top_signoff_7``)
+----------------------------------------------------
+
+``top_final_6`` (``top_eco_22``) has ``place14358`` one size up and is
+otherwise ``top_final_5``. The whole run, again with no electrical row,
+took 30 minutes. Result: SIGNOFF FAIL, 27 checks pass, slack and levels
+are open, and electrical fails on a different pin.
+
+========================  =======  ===============================================
+check                     result   figure or cause
+========================  =======  ===============================================
+macros, drc, lvs, clocks  pass
+ir, power                 pass     IR drop 0.22% (VDD), 0.19% (VSS)
+slack                     open     setup -0.309 ns on 30 endpoints (TNS
+                                   -5.09 ns); hold +0.031 ns at fast
+electrical                fail     ``u_ifft.u_delay256.u_macro/B_DOUT[11]``
+                                   drives 64.14 fF against the memory's 64 fF
+levels                    open     ``lane_signoff_5`` says OPEN
+========================  =======  ===============================================
+
+``place14358`` passes now. The memory pin that fails did not miss in
+``top_signoff_6``, whose report lists misses only, so the hold stage's
+reroutes moved it over by a fraction of a femtofarad. Both misses are
+under half a percent, and the flow's extraction, which the ECOs repair on,
+puts them under the limit. With the row ``arf_top:electrical`` back,
+``--only electrical`` gives OPEN on the same layout (``top_electrical_8``).
+Grid current density passes (VDD 63.1%, VSS 57.8% of the limit). Flat
+timing on ``top_final_6`` (``flat_6``) is as before: setup -0.858 ns inside
+lane 0, hold -0.585 ns at slow and -0.330 ns at fast on ``snap_valid``.
+The scan shift through all 40 chains and the four-state check pass on its
+netlist.
