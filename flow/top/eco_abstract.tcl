@@ -46,7 +46,8 @@ set places [cell_places]
 # The check also names nets whose pin access to the lane stands within spacing of its obstructions
 # (15 nets on 5_9_hold against the abstract that it was routed with, and the same 15 on 5_10_lef);
 # only nets beyond those that flow/top/eco_def.tcl listed count.
-set file [open $::env(RESULTS_DIR)/[expr {[info exists ::env(CONFLICTS_FROM)] ? $::env(CONFLICTS_FROM) : "5_10_route"}].conflicts]
+set conflicts_from [expr {[info exists ::env(CONFLICTS_FROM)] ? $::env(CONFLICTS_FROM) : "5_10_route"}]
+set file [open $::env(RESULTS_DIR)/$conflicts_from.conflicts]
 set accepted [split [string trim [read $file]] \n]
 close $file
 proc new_conflicts {accepted} {
@@ -264,8 +265,8 @@ set changed_nets [changed_nets $before $places]
 unroute [concat $changed_nets $conflicts]
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/${eco_to}_congestion.rpt
-# A box guide on every layer of a wide net gave the detailed router a worker that grew to 20 GB and
-# stopped (vector::_M_fill_insert, run top_eco_13), so boxes stay within 400 um.
+# Boxes stay within 400 um, as in the detour passes (flow/top/eco_detours.tcl). Wider nets keep
+# the global route's guides.
 set lanes [macro_boxes arf_lane]
 set boxed {}
 foreach net $changed_nets {
@@ -288,12 +289,12 @@ global_connect
 release_congested_guides
 
 # Detailed route
-# With setup repair on top of the edits above (87 cells changed in the IFFT adder rows, runs
-# top_eco_13 to top_eco_16), the router left 76 to 81 violations after its second iteration, and in
-# the guide-tile iteration that follows one worker grew past 20 GB and stopped
-# (vector::_M_fill_insert). Restarting it in rounds of three iterations did not converge (81 to 162),
-# nor did repair on the worst endpoint alone (41 left, runs top_eco_17 and top_eco_18). Without setup
-# repair, 29 nets change and the route ends clean (run top_eco_20).
+# With setup repair on top of the edits above (87 sizing, buffer and pin-swap changes in the IFFT
+# adder rows, runs top_eco_13 to top_eco_16), the router left 76 to 81 violations after its second
+# iteration, and in the guide-tile iteration that follows one worker grew past 20 GB and stopped
+# (vector::_M_fill_insert). Restarting it in rounds of three iterations did not converge (81 to
+# 162), nor did repair on the worst endpoint alone (41 left, runs top_eco_17 and top_eco_18).
+# Without setup repair, 29 nets change and the route ends clean (run top_eco_20).
 set report $::env(REPORTS_DIR)/${eco_to}_drc.rpt
 detailed_route -output_drc $report -verbose 1
 save_stage $eco_to
