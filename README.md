@@ -57,7 +57,7 @@ levels are inside the sign-off size limit.
 | AXI4-Lite clock | 58 MHz (17.24 ns) | top `aclk` paths +2.70 ns at placement | `top_place_2`, RTL 85cdc25 |
 | scan shift | 25 MHz (40 ns) | lane 8 chains, 5,358 flops; top 40 chains, 26,880 flops, shift correctly in the final netlists; timed in sign-off mode shift | `make scan-shift-lane`, `make scan-shift-top` on `lane_final_3` and `top_final_6` |
 | hold, fast corner | 50 ps uncertainty | lane -0.010 ns on two scan inputs; top passes at every corner by the sign-off command | `lane_signoff_5`, `top_signoff_7`, 85cdc25 |
-| snapshot, DMA, AXI port budgets | 5.6, 3.9, 8.6 ns | in the SDC, not timed on a layout yet | |
+| snapshot, DMA, AXI port budgets | 5.6, 3.9, 8.6 ns | in the SDC, and timed with every other path in each sign-off run (the worst setup paths of `top_signoff_7` are internal) | `top_signoff_7` |
 | lane outline | rectangle up to 1.6:1, 54% starting | 1800.96 x 1152.90 um, 1.56:1, 54.0% | `lane_place_2` |
 | lane layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified (floorplan check) | `lane_place_2` |
 | top outline | rectangle up to 1.4:1, channels at most 40 um | 3641.28 x 2918.16 um, 1.25:1, channels 39.84 um | `top_place_4` |
