@@ -154,3 +154,40 @@ proc remove_buffer_chains {places min_length} {
   }
   puts "eco: [llength $removed] chained buffers taken out"
 }
+
+# The slowest buffers on a path, one size up
+# One at a time, the slowest buffer on the path that path_command finds is upsized by steps (each
+# master to its next size) until that path has margin to spare or limit buffers are upsized.
+proc upsize_slowest_buffers {path_command steps margin limit label} {
+  set upsized {}
+  while {[llength $upsized] < $limit} {
+    set path [lindex [{*}$path_command] 0]
+    if {$path eq "" || [get_property $path slack] >= $margin} break
+    set slowest ""
+    set slowest_delay 0
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "output"} {
+        set cell [get_cells -of_objects $pin]
+        set master [get_name [get_lib_cells -of_objects $cell]]
+        if {[dict exists $steps $master] && [get_full_name $cell] ni $upsized
+            && $arrival - $previous > $slowest_delay} {
+          set slowest $cell
+          set slowest_delay [expr {$arrival - $previous}]
+        }
+      }
+      set previous $arrival
+    }
+    if {$slowest eq ""} {
+      error "$label: no buffer left to upsize on the path to [get_full_name [get_property $path endpoint]]"
+    }
+    set master [get_name [get_lib_cells -of_objects $slowest]]
+    replace_cell $slowest [lindex [get_lib_cells */[dict get $steps $master]] 0]
+    lappend upsized [get_full_name $slowest]
+    puts [format "%s: %s from %s to %s, %.3f ns on the path to %s" $label [get_full_name $slowest] $master \
+      [dict get $steps $master] $slowest_delay [get_full_name [get_property $path endpoint]]]
+  }
+  puts "$label: [llength $upsized] buffers upsized"
+}

@@ -223,3 +223,20 @@ proc obstruction_conflicts {master_name} {
   puts "obstructions: $count boxes of $master_name, $shapes wire shapes over its macros, [llength $conflicts] nets within spacing of them"
   return $conflicts
 }
+
+# Changed nets that can be routed inside their pins' box
+# A pins' box by a lane is no route guide, since the lane's abstract blocks most of it, and boxes
+# wider than max_span (database units, 0 for any) keep the global route's guides.
+proc nets_for_box_guides {nets max_span} {
+  set lanes [macro_boxes arf_lane]
+  set boxed {}
+  foreach net $nets {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lassign [pin_box $net] x1 y1 x2 y2
+    if {$max_span > 0 && ($x2 - $x1 > $max_span || $y2 - $y1 > $max_span)} continue
+    if {![pins_near_boxes $net [dbu 30] $lanes]} {
+      lappend boxed $net
+    }
+  }
+  return $boxed
+}

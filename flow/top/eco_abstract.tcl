@@ -134,41 +134,8 @@ advance_clock {u_ifft.end_step$_DFF_PN0_} $advance
 # One at a time, the slowest sg13g2_buf_1 or sg13g2_buf_2 on the worst recovery path is upsized
 # until that path has 0.05 ns to spare. Every upsized buffer's nets are routed again, and upsizing
 # all 16 buffers on the failing paths added to the router's trouble in the IFFT rows (run top_eco_16).
-proc upsize_recovery_buffers {} {
-  set steps {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4}
-  set upsized {}
-  while {[llength $upsized] < 10} {
-    set path [lindex [find_timing_paths -path_delay max -path_group asynchronous -corner slow] 0]
-    if {$path eq "" || [get_property $path slack] >= 0.05} break
-    set slowest ""
-    set slowest_delay 0
-    set previous ""
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set arrival [get_property $point arrival]
-      if {$previous ne "" && [get_property $pin direction] eq "output"} {
-        set cell [get_cells -of_objects $pin]
-        set master [get_name [get_lib_cells -of_objects $cell]]
-        if {[dict exists $steps $master] && [get_full_name $cell] ni $upsized
-            && $arrival - $previous > $slowest_delay} {
-          set slowest $cell
-          set slowest_delay [expr {$arrival - $previous}]
-        }
-      }
-      set previous $arrival
-    }
-    if {$slowest eq ""} {
-      error "recovery: no buffer left to upsize on the path to [get_full_name [get_property $path endpoint]]"
-    }
-    set master [get_name [get_lib_cells -of_objects $slowest]]
-    replace_cell $slowest [lindex [get_lib_cells */[dict get $steps $master]] 0]
-    lappend upsized [get_full_name $slowest]
-    puts [format "recovery: %s from %s to %s, %.3f ns on the path to %s" [get_full_name $slowest] $master \
-      [dict get $steps $master] $slowest_delay [get_full_name [get_property $path endpoint]]]
-  }
-  puts "recovery: [llength $upsized] buffers upsized"
-}
-upsize_recovery_buffers
+upsize_slowest_buffers {find_timing_paths -path_delay max -path_group asynchronous -corner slow} \
+  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4} 0.05 10 recovery
 
 # Electrical misses on routed wires
 # The violators are read from the timer's report; a line that does not parse stops the stage.

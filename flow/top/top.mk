@@ -84,7 +84,7 @@ $(TOP)/5_4_route.odb: $(TOP)/5_4_route_routed.odb flow/top/route_antenna.tcl flo
 
 # Timing ECO on the routed top: out as DEF and back with the lane's current abstract, repair, the
 # changed nets routed again, then antenna rounds.
-eco-top: $(TOP)/5_11_hold.odb
+eco-top: $(TOP)/5_13_hold.odb
 
 $(TOP)/5_5_route.def: $(TOP)/5_4_route.odb flow/top/eco_def.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_def.tcl,5_5_def)
@@ -179,9 +179,44 @@ $(TOP)/5_11_hold.odb: $(TOP)/5_11_hold_routed.odb flow/top/eco_antenna.tcl flow/
 	$(call top_stage,flow/top/eco_antenna.tcl,5_11_hold_antenna) NUM_CORES=8 \
 	  ANTENNA_FROM=5_11_hold_routed ANTENNA_TO=5_11_hold
 
-$(TOP)/6_final.odb: $(TOP)/5_11_hold.odb flow/top/finish.tcl flow/top/timing_report.tcl flow/common/stage.tcl \
+# Fourth ECO: useful skew at the IFFT's last setup misses, the slowest buffers of stage 4's read
+# address tree, a buffer at one delay-line output (runs top_signoff_7 and top_eco_23). Each
+# delayed group names its register prefix, its bits, the chain's cells and a name.
+SKEW_DELAYS := u_ifft.u_rotate_link. {out_data[16] out_data[17] out_data[18] out_data[19] out_data[20] \
+  out_data[22] out_data[23] out_data[24] out_data[25] out_data[30]} {sg13g2_buf_2 sg13g2_buf_2} skew_link_out \
+  u_ifft.g_rotate[0].u_rotate. {product_b[25] product_b[26] product_b[27] product_b[28] \
+  product_b[29] product_b[30] product_b[31]} {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_2} skew_first_product \
+  u_ifft.g_stage[1].u_stage.g_macro_read. {read_register[24] read_register[25]} {sg13g2_buf_2 sg13g2_buf_2} skew_read
+SKEW_CHAINS := u_ifft.g_stage[4].u_stage.stored[1] 0.15 u_ifft.g_stage[4].u_stage.stored[24] 0.15 \
+  u_ifft.g_stage[4].u_stage.stored[30] 0.15
+
+$(TOP)/5_11_hold.spef: $(TOP)/5_11_hold.odb flow/common/extract.tcl flow/common/stage.tcl
+	$(call top_stage,flow/common/extract.tcl,5_12_extract) EXTRACT_FROM=5_11_hold
+	touch $@
+
+$(TOP)/5_12_skew_routed.odb: $(TOP)/5_11_hold.spef flow/top/eco_skew.tcl flow/common/eco.tcl flow/common/guides.tcl \
+  flow/top/routing.tcl flow/top/timing_report.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc
+	$(call top_stage,flow/top/eco_skew.tcl,5_12_skew) NUM_CORES=4 SKEW_DELAYS='$(SKEW_DELAYS)' SKEW_CHAINS='$(SKEW_CHAINS)'
+
+$(TOP)/5_12_skew.odb: $(TOP)/5_12_skew_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
+	$(call top_stage,flow/top/eco_antenna.tcl,5_12_skew_antenna) NUM_CORES=8 \
+	  ANTENNA_FROM=5_12_skew_routed ANTENNA_TO=5_12_skew
+
+$(TOP)/5_12_skew.spef: $(TOP)/5_12_skew.odb flow/common/extract.tcl flow/common/stage.tcl
+	$(call top_stage,flow/common/extract.tcl,5_13_extract) EXTRACT_FROM=5_12_skew
+	touch $@
+
+$(TOP)/5_13_hold_routed.odb: $(TOP)/5_12_skew.spef flow/top/eco_hold.tcl flow/common/eco.tcl flow/common/guides.tcl \
+  flow/top/routing.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc
+	$(call top_stage,flow/top/eco_hold.tcl,5_13_hold) NUM_CORES=8 HOLD_FROM=5_12_skew HOLD_TO=5_13_hold_routed
+
+$(TOP)/5_13_hold.odb: $(TOP)/5_13_hold_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
+	$(call top_stage,flow/top/eco_antenna.tcl,5_13_hold_antenna) NUM_CORES=8 \
+	  ANTENNA_FROM=5_13_hold_routed ANTENNA_TO=5_13_hold
+
+$(TOP)/6_final.odb: $(TOP)/5_13_hold.odb flow/top/finish.tcl flow/top/timing_report.tcl flow/common/stage.tcl \
   flow/top/arf_top.func.sdc
-	QT_QPA_PLATFORM=offscreen $(call top_stage,flow/top/finish.tcl,6_final)
+	QT_QPA_PLATFORM=offscreen $(call top_stage,flow/top/finish.tcl,6_final) FINISH_FROM=5_13_hold
 
 # The GDS is streamed by the flow's KLayout step, which finds the LEFs from the DEF's folder. The lane
 # comes in as its own merged GDS, and the delay lines as the kit's memory. The lane's GDS is not a
