@@ -80,6 +80,7 @@
       "+test=gap",
       "+test=dma_stall +seed=3",
       "+test=illcond",
+      "+test=weak_steering",
       "+test=regs",
       "+test=framing +seed=5",
       "+test=reset_clk +seed=7",

@@ -1,5 +1,6 @@
 """Writes the lane and top test vectors into tests/cases/."""
 
+import functools
 import os
 import sys
 
@@ -25,10 +26,10 @@ def response(k):
     return np.exp(2j * np.pi * f * POSITIONS)
 
 
-def steering_vectors(b):
+def steering_vectors(b, norm=1.0):
     vectors = []
     for s in range(4):
-        a = 0.5 * response(arf.BINS * s + b)
+        a = 0.5 * norm * response(arf.BINS * s + b)
         vectors.append([(int(np.rint(32768 * v.real)), int(np.rint(32768 * v.imag))) for v in a])
     return vectors
 
@@ -85,6 +86,92 @@ ILLCOND = dict(clutter_sigma=0.0, noise_sigma=0.92,
                interferers=[(0.22, 0.04, 1300.0, True)])
 
 
+# Steering at 1/16 of unit norm keeps a^H R^-1 a below 2**-3, so the
+# normalization reciprocal saturates at 2**23 - 1 and each weight is 8 v_i.
+WEAK_NORM = 1 / 16
+
+# Channel 3 of a vector moves by at most this much per part in the search below.
+NUDGE = 128
+
+
+# Rounding steps
+
+def back_sums(lower, inverse, a_re, a_im):
+    """The exact sum of v_0.re before its rounding, and w(s, 0).re, for many steering vectors at once.
+
+    a_re and a_im hold one vector per row. This repeats weight_vector of the
+    model in int64, which holds every sum (the widest are 49 bits).
+    """
+    def rnd(v, shift):
+        return (v + (1 << (shift - 1))) >> shift
+
+    def sat(v, bits):
+        return np.clip(v, -(1 << (bits - 1)), (1 << (bits - 1)) - 1)
+
+    z_re, z_im = [], []
+    for i in range(4):
+        acc_re = a_re[:, i] << 21
+        acc_im = a_im[:, i] << 21
+        for k in range(i):
+            l_re, l_im = lower[i][k]
+            acc_re = acc_re - (l_re * z_re[k] - l_im * z_im[k])
+            acc_im = acc_im - (l_re * z_im[k] + l_im * z_re[k])
+        z_re.append(sat(rnd(acc_re, 18), 24))
+        z_im.append(sat(rnd(acc_im, 18), 24))
+    y_re = [sat(rnd(z_re[i] * inverse[i], 18), 24) for i in range(4)]
+    y_im = [sat(rnd(z_im[i] * inverse[i], 18), 24) for i in range(4)]
+
+    q = sat(rnd(sum(z_re[i] * y_re[i] + z_im[i] * y_im[i] for i in range(4)), 18), 24)
+    inverse_q = np.minimum((1 << 34) // np.maximum(q, 1), (1 << 23) - 1)
+
+    v_re, v_im = [None] * 4, [None] * 4
+    for i in range(3, -1, -1):
+        acc_re = y_re[i] << 18
+        acc_im = y_im[i] << 18
+        for k in range(i + 1, 4):
+            l_re, l_im = lower[k][i]
+            acc_re = acc_re - (l_re * v_re[k] + l_im * v_im[k])
+            acc_im = acc_im - (l_re * v_im[k] - l_im * v_re[k])
+        v_re[i] = sat(rnd(acc_re, 18), 24)
+        v_im[i] = sat(rnd(acc_im, 18), 24)
+    weight = sat(rnd(v_re[0] * inverse_q, 20), 16)
+    return acc_re, weight, q
+
+
+@functools.cache
+def nudges():
+    """Moves of channel 3 within NUDGE per part, smallest first."""
+    offsets = np.arange(-NUDGE, NUDGE, dtype=np.int64)
+    move_re, move_im = (grid.ravel() for grid in np.meshgrid(offsets, offsets, indexing="ij"))
+    order = np.argsort(np.abs(move_re) + np.abs(move_im), kind="stable")
+    return move_re[order], move_im[order]
+
+
+def nudge_to_rounding_step(vector, lower, inverse):
+    """The nearest vector, moving channel 3 only, whose exact v_0.re sum lies one below a rounding step.
+
+    A sum there rounds down, and one that is off by a single LSB rounds up.
+    The weight w(s, 0).re must stay unsaturated, so that the difference
+    reaches the combiner. Returns None when no move within NUDGE works.
+    """
+    move_re, move_im = nudges()
+    a_re = np.tile(np.array([c[0] for c in vector], dtype=np.int64), (len(move_re), 1))
+    a_im = np.tile(np.array([c[1] for c in vector], dtype=np.int64), (len(move_re), 1))
+    a_re[:, 3] += move_re
+    a_im[:, 3] += move_im
+
+    acc, weight, q = back_sums(lower, inverse, a_re, a_im)
+    step = 1 << 18
+    usable = ((acc + step // 2) % step == step - 1) & (np.abs(weight) < 32767) & (q > 0)
+    found = np.nonzero(usable)[0]
+    if len(found) == 0:
+        return None
+    row = found[0]
+    nudged = list(vector[:3]) + [(int(a_re[row, 3]), int(a_im[row, 3]))]
+    assert arf.weight_vector(lower, inverse, nudged)[0][0] == int(weight[row])
+    return nudged
+
+
 # Cases
 
 def lane_case(seed, forget_shift, load_shift, enable, range_samples, signal, position=0):
@@ -103,8 +190,9 @@ def lane_case(seed, forget_shift, load_shift, enable, range_samples, signal, pos
                 steering=steering, snaps=snaps, outputs=outputs, faults=lane.faults)
 
 
-def top_case(seed, forget_shift, load_shift, ctrl, range_samples, signal):
-    steering = [[steering_vectors(arf.LANES * j + l) for j in range(arf.LANE_BINS)] for l in range(arf.LANES)]
+def top_case(seed, forget_shift, load_shift, ctrl, range_samples, signal, steering=None):
+    if steering is None:
+        steering = [[steering_vectors(arf.LANES * j + l) for j in range(arf.LANE_BINS)] for l in range(arf.LANES)]
     frames = scenario(seed, range(arf.BINS), range_samples, **signal)
     top = arf.Top(steering, forget_shift, load_shift, ctrl)
 
@@ -118,6 +206,39 @@ def top_case(seed, forget_shift, load_shift, ctrl, range_samples, signal):
                 steering=steering, snaps=snaps, dma=dma, irq_status=top.irq_status)
 
 
+def weak_steering_case(seed, forget_shift, load_shift, ctrl, range_samples, signal):
+    """Weak steering, with every solved bin's vectors nudged onto a rounding step where one is near."""
+    steering = [[steering_vectors(arf.LANES * j + l, WEAK_NORM) for j in range(arf.LANE_BINS)]
+                for l in range(arf.LANES)]
+
+    # covariance of each solve whose weights reach the output
+    top = arf.Top(steering, forget_shift, load_shift, ctrl)
+    solved = [{} for _ in range(arf.LANES)]
+    for l, lane in enumerate(top.lanes):
+        def record(b, lane=lane, seen=solved[l], plain=lane.solve_bin):
+            r, j = divmod(lane.count - 1, arf.LANE_BINS)
+            if r < range_samples - 1 or b > j:
+                seen.setdefault(b, list(lane.cov[b]))
+            plain(b)
+        lane.solve_bin = record
+    for frame in scenario(seed, range(arf.BINS), range_samples, **signal):
+        for b, x in enumerate(frame):
+            top.step(x, b == 0)
+
+    for l in range(arf.LANES):
+        for b, cov in solved[l].items():
+            matrix = arf.normalize(cov, load_shift)
+            factors = arf.factor(matrix) if matrix is not None else None
+            if factors is None:
+                continue
+            for s in range(4):
+                vector = nudge_to_rounding_step(steering[l][b][s], *factors)
+                if vector is not None:
+                    steering[l][b][s] = vector
+
+    return top_case(seed, forget_shift, load_shift, ctrl, range_samples, signal, steering)
+
+
 def build_cases():
     return {
         "lane_basic": lane_case(11, 4, 3, 1, 12, BASIC),
@@ -125,6 +246,7 @@ def build_cases():
         "lane_disabled": lane_case(13, 4, 3, 0, 2, BASIC),
         "top_workload": top_case(21, 4, 3, 0xF, 10, BASIC),
         "top_illcond": top_case(22, 2, 7, 0xF, 9, ILLCOND),
+        "top_weak_steering": weak_steering_case(26, 4, 3, 0xF, 3, BASIC),
     }
 
 

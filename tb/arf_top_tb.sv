@@ -146,6 +146,7 @@ module arf_top_tb;
   int source_credit = 0;
   int source_timer = 0;
   int source_hold_at = -1;
+  bit source_slow = 1'b0;
   int junk_left = 0;
   int expect_end = 0;
   longint first_sample_cycle [0:15];
@@ -233,7 +234,7 @@ module arf_top_tb;
       source_timer--;
     end
     else begin
-      source_timer = 7;
+      source_timer = source_slow ? $urandom_range(15, 39) : 7;
       if (source_credit < junk_left + source_end - source_index) source_credit++;
     end
     snap_valid = source_credit > 0 && (junk_left > 0 || source_index != source_hold_at);
@@ -564,10 +565,15 @@ module arf_top_tb;
     $display("FIGURE range_sample_cycles %0d", (total + ranges - 2) / (ranges - 1));
   endtask
 
+  // Range sample 1 comes at 16 to 40 cycles per snapshot, so the IFFT stages see their input pause inside a block.
+  // Range sample 0 would not do, because every bin's output is zero before its first solve.
   task automatic run_gap();
     bring_up("top_workload", 3);
     start_case(2 * BINS, 3 * SAMPLES_PER_RANGE);
+    wait_accepted(BINS);
+    source_slow = 1'b1;
     wait_accepted(2 * BINS);
+    source_slow = 1'b0;
     wait_cycles(4000);
     if (expect_index != 2 * SAMPLES_PER_RANGE)
       fail($sformatf("%0d samples out after 4000 idle cycles, expected %0d", expect_index, 2 * SAMPLES_PER_RANGE));
@@ -588,6 +594,16 @@ module arf_top_tb;
   task automatic run_illcond();
     bring_up("top_illcond");
     start_case(snapshot_count, sample_count);
+    finish_case(sample_count);
+    check_irq_status(case_irq_status);
+  endtask
+
+  // At 1/16 of unit norm every normalization reciprocal saturates. The case also moves some vectors so that the
+  // exact sum of a back substitution lies one LSB below a rounding step.
+  task automatic run_weak_steering();
+    bring_up("top_weak_steering", 3);
+    start_case(snapshot_count, sample_count);
+    stop_solving(2);
     finish_case(sample_count);
     check_irq_status(case_irq_status);
   endtask
@@ -1068,6 +1084,7 @@ module arf_top_tb;
       "gap":           run_gap();
       "dma_stall":     run_dma_stall();
       "illcond":       run_illcond();
+      "weak_steering": run_weak_steering();
       "regs":          run_regs();
       "framing":       run_framing();
       "reset_clk":     run_reset_clk();

@@ -43,7 +43,7 @@ def replay_lane(case):
 
 
 def test_cases_are_current():
-    expected = {"lane_basic", "lane_illcond", "lane_disabled", "top_workload", "top_illcond"}
+    expected = {"lane_basic", "lane_illcond", "lane_disabled", "top_workload", "top_illcond", "top_weak_steering"}
     present = {name for name in os.listdir(CASES)
                if os.path.isdir(os.path.join(CASES, name)) and name.startswith(("lane_", "top_"))}
     assert present == expected, f"case folders {sorted(present)}"
@@ -107,7 +107,7 @@ def test_lane_disabled():
     assert outputs == [0] * 128
 
 
-def check_top(case, config):
+def check_top(case, config, settled=8):
     forget_shift, load_shift, ctrl, count, samples, irq_status = read_hex(case, "config.hex")
     assert [forget_shift, load_shift, ctrl] == config
     words = read_hex(case, "steer.hex")
@@ -130,9 +130,9 @@ def check_top(case, config):
         block = dma[base:base + arf.POINTS]
         assert [(w >> 32) & 0x3FF for w in block] == order
         assert [w >> 42 for w in block] == [0] * (arf.POINTS - 1) + [1]
-    late = dma[8 * arf.POINTS:]
+    late = dma[settled * arf.POINTS:]
     print(f"  {case}: {count} snapshots, {samples} samples, IRQ_STATUS {irq_status:#x}, "
-          f"rms from range sample 8 on {np.sqrt(np.mean([float(arf.signed(w, 16)) ** 2 for w in late])):.1f} LSB")
+          f"rms from range sample {settled} on {np.sqrt(np.mean([float(arf.signed(w, 16)) ** 2 for w in late])):.1f} LSB")
     return irq_status
 
 
@@ -142,6 +142,23 @@ def test_top_workload():
 
 def test_top_illcond():
     assert check_top("top_illcond", [2, 7, 0xF]) == 0
+
+
+def test_top_weak_steering():
+    assert check_top("top_weak_steering", [4, 3, 0xF], settled=1) == 0
+
+    words = read_hex("top_weak_steering", "steer.hex")
+    nudged = 0
+    for l in range(arf.LANES):
+        for j in range(arf.LANE_BINS):
+            vectors = arf.unpack_vectors(words[512 * l + 8 * j:512 * l + 8 * j + 8])
+            plain = gv.steering_vectors(arf.LANES * j + l, gv.WEAK_NORM)
+            for vector, start in zip(vectors, plain):
+                assert vector[:3] == start[:3]
+                assert all(abs(a - b) <= gv.NUDGE for a, b in zip(vector[3], start[3]))
+                nudged += vector != start
+    print(f"  top_weak_steering: {nudged} vectors nudged onto a rounding step")
+    assert nudged >= 16
 
 
 if __name__ == "__main__":
