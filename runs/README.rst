@@ -246,6 +246,21 @@ run                     RTL       stage         WNS (ns)   TNS (ns)   hold (ns) 
 ``flat_6``              85cdc25   flat timing   -0.858     -183.9     -0.585     -         -      slow/func on top_final_6 and
                                                                                                   lane_final_3, as flat_5; slow/shift
                                                                                                   passes
+``top_eco_23``          85cdc25   extracted     -0.388     -5.959     -0.081     -         0      fourth ECO with the tap buffer at
+                                                                                                  the registers: the step gate drives
+                                                                                                  93 fF; not used
+``top_eco_24``          85cdc25   extracted     +0.049     0.000      +0.029     -         0      fourth ECO (65 nets, 8 hold
+                                                                                                  buffers), tap beside the gate; the
+                                                                                                  hold stage changed nothing; finish
+                                                                                                  (top_final_7)
+``top_check_9``         85cdc25   sign-off      +0.049     -          +0.028     -         -      slack and electrical alone on
+                                                                                                  top_final_7: both pass, and fail
+                                                                                                  only on their stale pending rows
+``top_mutants_h1``      85cdc25   sign-off      -          -          -          -         -      mutants alone with the new bench
+                                                                                                  runs: 28 of 30, control 19 of 20
+``top_signoff_8``       85cdc25   sign-off      +0.049     -          +0.028     -         -      ``top_final_7`` by the command,
+                                                                                                  whole run: OPEN, 29 pass; open only
+                                                                                                  levels (the lane's run)
 ======================  ========  ============  =========  =========  =========  ========  =====  ===================================
 
 Records

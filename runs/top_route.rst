@@ -580,3 +580,66 @@ and the rotator link's adder into ``out_data``. The clock spread grows to
 chain traced as stitched.
 
 .. image:: top_final_6.png
+
+Fourth timing ECO
+-----------------
+
+``top_signoff_7`` left 30 setup misses on ``top_final_6`` (down to -0.309
+ns) and one capacitance miss. Probes on its database with the flow's own
+extraction traced every miss to a few registers:
+
+=====================================  ===========  =================================================
+endpoints                              worst (ns)   cause
+=====================================  ===========  =================================================
+rotator link ``out_data[16..30]``      -0.293       adder from ``product_b[0..3]``, both step-gated
+IFFT rotator 0 ``out_data[16..30]``    -0.181       the same adder
+IFFT rotator 0 ``product_b[26..31]``   -0.238       multiplier from ``right_b``, ``left_b``
+IFFT stage 4 ``stored[1]``, ``[24]``   -0.309       read address through up to ten placement buffers
+stage 1 ``read_register[24]``          -0.083       delay256 memory output
+=====================================  ===========  =================================================
+
+Moving a whole gated group's clock does not work, since the hold into each
+group at fast is only 0.02 to 0.07 ns. Register by register the windows are
+wider. The low product bits have over 5 ns of setup at their own inputs, the
+link's ``out_data`` registers have 0.37 ns of hold at their D inputs, and
+rotator 0's ``product_b[25..31]`` have 0.8 ns. Rotator 0's ``out_data``
+registers have only 0.14 to 0.24 ns of hold, so they keep their clock.
+
+``flow/top/eco_skew.tcl`` therefore clocks ``product_b[0..3]`` of both
+rotators from an ``sg13g2_buf_8`` beside their step gate, delays the
+capture of the link's ``out_data`` by two ``sg13g2_buf_2`` and of rotator
+0's ``product_b[25..31]`` by four, and delays ``read_register[24..25]`` by
+two. On stage 4's address chains the slowest buffer goes one size up until
+the path has 0.15 ns to spare (seven buffers). The 543 loads of that
+address tree are left on their 89 buffers. The delay256 memory's
+``B_DOUT[11]`` gets an ``sg13g2_buf_4`` beside the pin.
+
+In ``top_eco_23`` the tap buffer stood at the registers' centroid. Its wire
+loaded the gate's ``sg13g2_slgcp_1`` with 93 fF, the gate output's slew
+went to 0.586 ns, and the whole step branch came about 0.4 ns later. The
+gate's net kept its name, so the session read its old parasitics and
+estimated +0.043 ns. Extracted, it missed by 0.388 ns, and hold at slow
+failed by 0.277 ns on scan inputs in the same branch. ``top_eco_24`` puts
+the tap beside the gate:
+
+==================  ============  ============  ===============
+figure              top_final_6   top_eco_23    top_eco_24
+==================  ============  ============  ===============
+slow setup WNS      -0.309        -0.388        +0.049
+slow setup TNS      -5.092        -5.959        0
+fast hold WNS       +0.023        -0.081        +0.029
+changed nets        -             45            65
+hold buffers        -             4             8
+==================  ============  ============  ===============
+
+The figures after the ECO are from each routed layout's own extraction.
+The detailed route of ``top_eco_24`` went 330, 47, 34 and then 0 after
+the guide-tile iteration, and its antenna check found no net. The hold
+stage (``flow/top/eco_hold.tcl``, ``5_13_hold``) found nothing to repair
+and changed no net. Its finish (``top_final_7``)::
+
+    slow corner: setup WNS 0.049 ns, TNS 0.000 ns, hold WNS 0.146 ns, TNS 0.000 ns
+    fast corner: setup WNS 1.838 ns, TNS 0.000 ns, hold WNS 0.029 ns, TNS 0.000 ns
+    slow corner: clk reaches 5335 register clock pins from 5.401 to 7.527 ns, mean 6.163 ns, spread 2.126 ns
+
+.. image:: top_final_7.png

@@ -386,3 +386,36 @@ timing on ``top_final_6`` (``flat_6``) is as before: setup -0.858 ns inside
 lane 0, hold -0.585 ns at slow and -0.330 ns at fast on ``snap_valid``.
 The scan shift through all 40 chains and the four-state check pass on its
 netlist.
+
+The fourth ECO (``top_signoff_8``)
+----------------------------------
+
+``top_final_7`` (``top_eco_24``, ``runs/top_route.rst``) first ran slack and
+electrical alone (``top_check_9``). Both passed, and failed only on the
+pending rows ``arf_top:slack`` and ``arf_top:electrical``, so the rows went
+before the whole run. That run, with the top bench's new ``weak_steering``
+run and slower ``gap`` run, took 30 minutes. Result: SIGNOFF OPEN, 29 checks
+pass, and only levels is open.
+
+========================  =======  ===============================================
+check                     result   figure or cause
+========================  =======  ===============================================
+slack                     pass     setup +0.049 ns at slow, hold +0.028 ns at
+                                   fast, in both modes
+electrical                pass     ``B_DOUT[11]`` now drives only its buffer
+clocks                    pass     clock-pin slew 117 ps at typical, port
+                                   registers within 0.403 ns of the mean
+macros, drc, lvs          pass     the lane and the delay-line memories black
+                                   boxes, passed in their own runs
+ir, power                 pass     IR drop 0.22%; 203.12 mW with the four
+                                   lanes' 39.56 mW each
+bench, gatesim            pass     eleven runs on the RTL and both netlists
+coverage, mutants         pass     lines 99.44%, branches 99.07%; mutants 28
+                                   of 30, control 19 of 20
+levels                    open     ``lane_signoff_5`` says OPEN
+========================  =======  ===============================================
+
+The mutant survivors are the three that ``runs/benches.rst`` explains. Grid
+current density on this run's currents passes, VDD at 63.1% and VSS at
+57.8% of the limit. The scan shift through all 40 chains and the four-state
+check pass on the new netlist.

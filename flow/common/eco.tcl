@@ -191,3 +191,96 @@ proc upsize_slowest_buffers {path_command steps margin limit label} {
   }
   puts "$label: [llength $upsized] buffers upsized"
 }
+
+# Pins and registers by name
+
+proc sta_pin {iterm} {
+  get_pins [string map {\\[ [ \\] ]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+
+proc db_pin {name} {
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    error "eco: no pin $name"
+  }
+  return $iterm
+}
+
+proc iterm_xy {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# A register by its RTL name, without the cell suffix that synthesis appends
+proc register {name} {
+  if {![info exists ::register_names]} {
+    set ::register_names [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      set full [string map {\\[ [ \\] ]} [$inst getName]]
+      if {[regexp {^(.*)\$_[A-Z0-9_]+_$} $full -> base]} {
+        dict set ::register_names $base $full
+      }
+    }
+  }
+  if {![dict exists $::register_names $name]} {
+    error "eco: no register $name"
+  }
+  dict get $::register_names $name
+}
+
+# Useful skew on a routed layout
+
+proc clock_report {label pins} {
+  foreach pin $pins {
+    puts [format "skew: %s %s at %.3f ns (slow)" $label $pin [pin_arrival [get_pins $pin] clk slow]]
+  }
+}
+
+# Launch earlier: a buffer beside a clock gate drives the registers' clock pins, which then skip
+# the gated branch's tree. Placed at the registers, its wire loads the gate instead (run top_eco_23).
+proc tap_gate {gate_pin flops master name} {
+  set gate_iterm [db_pin $gate_pin]
+  set gate_net [$gate_iterm getNet]
+  set clock_pins [lmap flop $flops { string cat $flop /CLK }]
+  clock_report before $clock_pins
+  set iterms [lmap pin $clock_pins { db_pin $pin }]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $gate_net
+  }
+  insert_buffer -buffer_cell $master -net [get_nets [$gate_net getName]] -load_pins [get_pins $clock_pins] \
+    -location [lmap value [iterm_xy $gate_iterm] { microns $value }] -buffer_name $name -net_name ${name}_net
+  find_timing_paths -path_delay max
+  clock_report after $clock_pins
+}
+
+# Capture later: a chain of buffers between a register's leaf net and its clock pin, for capture
+# registers whose hold at fast has room for the added delay. Registers on one leaf net share a chain.
+proc delay_flops {flops masters name} {
+  set groups [dict create]
+  foreach flop $flops {
+    set net [get_full_name [get_nets -of_objects [get_pins $flop/CLK]]]
+    dict lappend groups $net $flop/CLK
+  }
+  set number 1
+  dict for {net pins} $groups {
+    clock_report before $pins
+    set number [insert_clock_chain [get_nets $net] [get_pins $pins] $masters $name ${name}_net $number]
+  }
+  find_timing_paths -path_delay max
+  foreach pins [dict values $groups] {
+    clock_report after $pins
+  }
+}
+
+# A buffer beside a driver takes all of its net's loads
+proc buffer_beside_driver {pin master name} {
+  set driver [db_pin $pin]
+  set net [$driver getNet]
+  set loads [lmap iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    sta_pin $iterm
+  }]
+  insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -load_pins $loads \
+    -location [lmap value [iterm_xy $driver] { microns $value }] -buffer_name $name -net_name ${name}_net
+}

@@ -35,6 +35,15 @@ proc open_stage {odb {sdc ""}} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
+# A clock's arrival at a pin in one corner, with the tree built, or "" where it does not arrive
+proc pin_arrival {pin clock corner} {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals $clock $corner]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $arrivals $clock $corner]]
+}
+
 proc save_stage {name} {
   write_db $::env(RESULTS_DIR)/$name.odb
 }

@@ -77,16 +77,6 @@ proc driver_iterm {net} {
   return NULL
 }
 
-proc iterm_xy {iterm} {
-  set box [$iterm getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-# The timer's pin for a database pin; the timer's names carry no escapes.
-proc sta_pin {iterm} {
-  get_pins [string map {\\[ [ \\] ]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
-}
-
 # A register's clock from higher up the tree
 # The tree is walked up from the register's leaf net, buffer by buffer, to the first net whose
 # arrival at slow is at least advance plus 0.15 ns (the new buffer and its wire) ahead of the

@@ -1,5 +1,5 @@
-# arf_top fourth ECO: useful skew at the IFFT's last setup misses, a delay-line address tree, one
-# capacitance miss
+# arf_top fourth ECO: useful skew at the IFFT's last setup misses, faster buffers on a read-address
+# chain, one capacitance miss
 #
 # top_signoff_7 left 30 setup misses (down to -0.309 ns) and one pin over its capacitance limit.
 # The probes on top_final_6 read every miss from a handful of registers, and each fix below is a
@@ -26,100 +26,11 @@ utl::teeFileEnd
 set before [net_connections]
 set places [cell_places]
 
-proc sta_pin {iterm} {
-  get_pins [string map {\\[ [ \\] ]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
-}
-
-proc db_pin {name} {
-  set iterm [sta::sta_to_db_pin [get_pins $name]]
-  if {$iterm eq "NULL" || $iterm eq ""} {
-    error "eco: no pin $name"
-  }
-  return $iterm
-}
-
-proc iterm_xy {iterm} {
-  set box [$iterm getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc clock_report {label pins} {
-  foreach pin $pins {
-    puts [format "skew: %s %s at %.3f ns (slow)" $label $pin [pin_arrival [get_pins $pin] clk slow]]
-  }
-}
-
-# Launch from the clock gate's own output
-# The rotators' worst paths start at the lowest product bits, which have over 5 ns of setup slack
-# on their own inputs. A buffer beside the gate drives their clock pins, so that they skip the
-# gated branch's four tree levels. Placed at the registers instead, its wire loaded the gate's
-# sg13g2_slgcp_1 with 93 fF, and the whole branch came 0.4 ns later (run top_eco_23).
-proc tap_gate {gate_pin flops master name} {
-  set gate_iterm [db_pin $gate_pin]
-  set gate_net [$gate_iterm getNet]
-  set clock_pins [lmap flop $flops { string cat $flop /CLK }]
-  clock_report before $clock_pins
-  set iterms [lmap pin $clock_pins { db_pin $pin }]
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $gate_net
-  }
-  insert_buffer -buffer_cell $master -net [get_nets [$gate_net getName]] -load_pins [get_pins $clock_pins] \
-    -location [lmap value [iterm_xy $gate_iterm] { microns $value }] -buffer_name $name -net_name ${name}_net
-  find_timing_paths -path_delay max
-  clock_report after $clock_pins
-}
-
-# Capture later
-# A chain of buffers between a register's leaf net and its clock pin, for capture registers whose
-# hold at fast has room for the added delay. Registers on one leaf net share a chain.
-proc delay_flops {flops masters name} {
-  set groups [dict create]
-  foreach flop $flops {
-    set net [get_full_name [get_nets -of_objects [get_pins $flop/CLK]]]
-    dict lappend groups $net $flop/CLK
-  }
-  set number 1
-  dict for {net pins} $groups {
-    clock_report before $pins
-    set number [insert_clock_chain [get_nets $net] [get_pins $pins] $masters $name ${name}_net $number]
-  }
-  find_timing_paths -path_delay max
-  foreach pins [dict values $groups] {
-    clock_report after $pins
-  }
-}
-
-# A memory output over its capacitance limit
-# Sign-off read 64.14 fF on the delay-line memory's B_DOUT[11] against its 64 fF (top_signoff_7),
-# on a single load 270 um away with 0.3 ns of setup slack. A buffer beside the pin drives the wire.
-proc buffer_beside_driver {pin master name} {
-  set driver [db_pin $pin]
-  set net [$driver getNet]
-  set loads [lmap iterm [$net getITerms] {
-    if {$iterm eq $driver} continue
-    sta_pin $iterm
-  }]
-  insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -load_pins $loads \
-    -location [lmap value [iterm_xy $driver] { microns $value }] -buffer_name $name -net_name ${name}_net
-}
-
-# Registers by their RTL names, without the cell suffix that synthesis appends
-set registers [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [string map {\\[ [ \\] ]} [$inst getName]]
-  if {[regexp {^(.*)\$_[A-Z0-9_]+_$} $name -> base]} {
-    dict set registers $base $name
-  }
-}
-proc register {name} {
-  if {![dict exists $::registers $name]} {
-    error "eco: no register $name"
-  }
-  dict get $::registers $name
-}
-
 # Launch earlier
+# The rotators' worst paths start at the lowest product bits, which have over 5 ns of setup slack
+# on their own inputs. A buffer beside the step gate drives their clock pins. Placed at the
+# registers instead, its wire loaded the gate's sg13g2_slgcp_1 with 93 fF, and the whole branch
+# came 0.4 ns later (run top_eco_23).
 set rotate_link u_ifft.u_rotate_link
 set rotate_first u_ifft.g_rotate\[0\].u_rotate
 set product_low {product_b[0] product_b[1] product_b[2] product_b[3]}
@@ -128,7 +39,8 @@ tap_gate $rotate_link.u_step_gate.u_gate/GCLK [lmap bit $product_low { register 
 tap_gate $rotate_first.u_step_gate.u_gate/GCLK [lmap bit $product_low { register $rotate_first.$bit }] \
   sg13g2_buf_8 skew_first_tap
 
-# Later capture, by groups of registers
+# Later capture
+# Capture registers whose hold at fast has room for the added delay (probe on top_final_6).
 foreach {prefix bits masters name} $::env(SKEW_DELAYS) {
   delay_flops [lmap bit $bits { register $prefix$bit }] $masters $name
 }
@@ -147,6 +59,8 @@ foreach {flop margin} $::env(SKEW_CHAINS) {
 }
 
 # Capacitance
+# Sign-off read 64.14 fF on the delay-line memory's B_DOUT[11] against its 64 fF (top_signoff_7),
+# on a single load 270 um away with 0.3 ns of setup slack. A buffer beside the pin drives the wire.
 buffer_beside_driver u_ifft.u_delay256.u_macro/B_DOUT\[11\] sg13g2_buf_4 eco_drive_dout11
 
 # Estimates for the new nets, extraction for the rest

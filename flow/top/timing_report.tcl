@@ -12,14 +12,6 @@ proc report_corner_slack {} {
   }
 }
 
-proc pin_arrival {pin clock corner} {
-  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $arrivals $clock $corner]} {
-    return ""
-  }
-  return [sta::time_sta_ui [dict get $arrivals $clock $corner]]
-}
-
 # The registers' own spread for each clock, without clock gates and macros, then the lanes' and
 # the delay lines' clock pins against the clk registers' mean.
 proc report_clock_arrivals {} {

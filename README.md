@@ -10,35 +10,32 @@ spectrum for the DMA. Four identical lanes (`arf_lane`, one layout placed
 four times) do the adaptive filtering, and the top (`arf_top`) holds the
 input dealer, the IFFT, the DMA port and the AXI4-Lite registers.
 
-![routed top with its four lanes, after the third timing ECO (top_final_6)](runs/top_final_6.png)
+![routed top with its four lanes, after the fourth timing ECO (top_final_7)](runs/top_final_7.png)
 
-**Status: third pass done at the top, not signed off.** The RTL is frozen
-at 85cdc25 (see below). Both levels are routed to GDS. The lane's layout
-`lane_final_3` ran the whole sign-off again (`lane_signoff_5`,
-`runs/lane_signoff.rst`). Its verdict is SIGNOFF OPEN: 25 checks pass,
-among them the RTL comparison, DRC, LVS, IR drop and power (39.56 mW).
-Slack (setup -0.435 ns, hold -0.010 ns at fast on two scan inputs), clocks
-(clock-pin slew and port-register skew) and electrical (slew and
-capacitance on nets at the memories) stay open, because the lane's ECO
-keeps the nets at the memories as routed.
+**Status: the top passes every sign-off check of its own; not signed off,
+because the lane is open.** The RTL is frozen at 85cdc25 (see below). Both
+levels are routed to GDS. The lane's layout `lane_final_3` ran the whole
+sign-off again (`lane_signoff_5`, `runs/lane_signoff.rst`). Its verdict is
+SIGNOFF OPEN: 25 checks pass, among them the RTL comparison, DRC, LVS, IR
+drop and power (39.56 mW). Slack (setup -0.435 ns, hold -0.010 ns at fast
+on two scan inputs), clocks (clock-pin slew and port-register skew) and
+electrical (slew and capacitance on nets at the memories) stay open,
+because the lane's ECO keeps the nets at the memories as routed.
 
-The top went through a third timing ECO (`make eco-top`,
-`runs/top_route.rst`). Its routed database came back with the lane's
-current abstract, so the macros check now passes. `u_ifft.end_step`, where
-39 of the 46 setup misses started, takes its clock 0.666 ns earlier from
-higher up its branch, two reset-tree buffers are upsized, nine long nets
-get a buffer, and hold is repaired again on the result's own extraction.
-Setup repair inside that ECO was tried and left out, because the router
-could not clear what it changed in the IFFT rows. The top's layout
-`top_final_6` (`top_eco_22`) went through the whole sign-off after the
-lane's run (`top_signoff_7`, `runs/top_signoff.rst`). Setup is -0.309 ns
-on 30 endpoints (from -0.485 ns on 46) and TNS -5.09 ns (from -13.5 ns).
-Recovery, hold, clocks, macros, DRC and LVS pass. One delay-line memory
-output drives 64.14 fF against its 64 fF. The worst paths are a
-delay-line read address through a chain of ten placement buffers and the
-rotator link's adder, and closing the rotators' adder takes an RTL change
-in the rotator. Flat timing runs and fails (setup -0.858 ns inside lane 0,
-`flat_6`). Every open item is in `signoff/pending`.
+The top went through a fourth timing ECO (`make eco-top`,
+`runs/top_route.rst`), which uses useful skew where the registers' windows
+allow it. The lowest product bits of two IFFT rotators are clocked from a
+buffer beside their step gate, some capture registers take their clock
+later through short buffer chains, seven buffers on IFFT stage 4's
+read-address chains go one size up, and one delay-line memory output gets
+a buffer. Only 65 nets change, and the route ends clean. The top's layout
+`top_final_7` (`top_eco_24`) went through the whole sign-off after the
+lane's run (`top_signoff_8`, `runs/top_signoff.rst`). Its verdict is
+SIGNOFF OPEN with 29 checks passing. Setup is +0.049 ns (from -0.309 ns on
+30 endpoints), hold +0.028 ns at fast, and electrical, clocks, macros, DRC
+and LVS pass. The only open check is levels, since the lane's own run is
+OPEN. Flat timing runs and fails inside lane 0 (`flat_7`). Every open item
+is in `signoff/pending`.
 
 RTL freeze: the RTL is frozen at commit 85cdc25, the RTL of every layout in
 `runs/`. Later RTL changes need a reason from a report, a review or a
@@ -53,16 +50,16 @@ levels are inside the sign-off size limit.
 | solve latency | at most 256 cycles | 202 to 225 cycles (assertion live in every bench run) | solver unit bench, 85cdc25 |
 | lane to IFFT | at most 3 cycles | assertion live, never fired (DMA stalls of 1 to 300 cycles) | top bench `dma_stall`, 3488633 |
 | core clock | 116 MHz (8.62 ns), slow corner | lane WNS -0.435 ns by the sign-off command (-0.597 ns before the second ECO, `lane_signoff_3`) | `lane_signoff_5` on `lane_final_3`, 85cdc25 |
-| top core clock | 116 MHz (8.62 ns), slow corner | top WNS -0.309 ns by the sign-off command (lanes by `lane_final_3`'s views), -0.485 ns before the third ECO (`top_signoff_5`); flat -0.858 ns | `top_signoff_7` on `top_final_6`, `flat_6`, 85cdc25 |
+| top core clock | 116 MHz (8.62 ns), slow corner | top WNS +0.049 ns by the sign-off command (lanes by `lane_final_3`'s views), -0.309 ns before the fourth ECO (`top_signoff_7`); flat -0.858 ns inside lane 0 | `top_signoff_8` on `top_final_7`, `flat_7`, 85cdc25 |
 | AXI4-Lite clock | 58 MHz (17.24 ns) | top `aclk` paths +2.70 ns at placement | `top_place_2`, RTL 85cdc25 |
-| scan shift | 25 MHz (40 ns) | lane 8 chains, 5,358 flops; top 40 chains, 26,880 flops, shift correctly in the final netlists; timed in sign-off mode shift | `make scan-shift-lane`, `make scan-shift-top` on `lane_final_3` and `top_final_6` |
-| hold, fast corner | 50 ps uncertainty | lane -0.010 ns on two scan inputs; top passes at every corner by the sign-off command | `lane_signoff_5`, `top_signoff_7`, 85cdc25 |
-| snapshot, DMA, AXI port budgets | 5.6, 3.9, 8.6 ns | in the SDC, and timed with every other path in each sign-off run (the worst setup paths of `top_signoff_7` are internal) | `top_signoff_7` |
+| scan shift | 25 MHz (40 ns) | lane 8 chains, 5,358 flops; top 40 chains, 26,880 flops, shift correctly in the final netlists; timed in sign-off mode shift | `make scan-shift-lane`, `make scan-shift-top` on `lane_final_3` and `top_final_7` |
+| hold, fast corner | 50 ps uncertainty | lane -0.010 ns on two scan inputs; top +0.028 ns by the sign-off command | `lane_signoff_5`, `top_signoff_8`, 85cdc25 |
+| snapshot, DMA, AXI port budgets | 5.6, 3.9, 8.6 ns | in the SDC, and timed with every other path in each sign-off run (`top_signoff_8` passes slack) | `top_signoff_8` |
 | lane outline | rectangle up to 1.6:1, 54% starting | 1800.96 x 1152.90 um, 1.56:1, 54.0% | `lane_place_2` |
 | lane layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified (floorplan check) | `lane_place_2` |
 | top outline | rectangle up to 1.4:1, channels at most 40 um | 3641.28 x 2918.16 um, 1.25:1, channels 39.84 um | `top_place_4` |
-| static IR drop | 3% (1.5% per level) | lane 0.097%, top 0.22% worst (sign-off ir check passes) | `lane_signoff_5`, `top_signoff_7`, 85cdc25 |
-| grid current density | technology LEF DC limits | lane worst 30.9%, top 63.1% of the limit (Metal1 rails) | `lane_signoff_5`, `top_signoff_7`, 85cdc25 |
+| static IR drop | 3% (1.5% per level) | lane 0.097%, top 0.22% worst (sign-off ir check passes) | `lane_signoff_5`, `top_signoff_8`, 85cdc25 |
+| grid current density | technology LEF DC limits | lane worst 30.9%, top 63.1% of the limit (Metal1 rails) | `lane_signoff_5`, `top_signoff_8`, 85cdc25 |
 | lane size | about 16,000 cells | 41,331 cells at synthesis, buffers aside | `make synth-lane`, 85cdc25 |
 | top size | about 18,000 cells of its own | 37,877 cells at synthesis, buffers aside | `make synth-top`, 85cdc25 |
 
