@@ -34,7 +34,7 @@ stitch-lane: $(LANE)/5_1_scan.odb
 cts-lane: $(LANE)/5_2_cts.odb
 grt-lane: $(LANE)/5_3_grt.odb
 route-lane: $(LANE)/5_4_route.odb
-eco-lane: $(LANE)/5_6_eco.odb
+eco-lane: $(LANE)/5_7_skew.odb
 finish-lane: $(LANE)/6_final.gds
 
 # Synthesis is rerun from scratch whenever the RTL, the settings or the clock change.
@@ -95,9 +95,22 @@ $(LANE)/5_6_eco_routed.odb: $(LANE)/5_5_eco.spef flow/lane/eco_extracted.tcl flo
 $(LANE)/5_6_eco.odb: $(LANE)/5_6_eco_routed.odb flow/lane/eco_antenna.tcl flow/lane/routing.tcl flow/common/stage.tcl
 	$(call lane_stage,flow/lane/eco_antenna.tcl,5_6_eco_antenna) ANTENNA_FROM=5_6_eco_routed ANTENNA_TO=5_6_eco
 
-$(LANE)/6_final.odb: $(LANE)/5_6_eco.odb flow/lane/finish.tcl flow/lane/timing_report.tcl flow/common/stage.tcl \
+# A third ECO gives the last setup misses a later clock where each register's hold allows it, and a
+# buffer to one slow register's long net (run lane_eco_14).
+$(LANE)/5_6_eco.spef: $(LANE)/5_6_eco.odb flow/common/extract.tcl flow/common/stage.tcl
+	$(call lane_stage,flow/common/extract.tcl,5_7_extract) EXTRACT_FROM=5_6_eco
+	touch $@
+
+$(LANE)/5_7_skew_routed.odb: $(LANE)/5_6_eco.spef flow/lane/eco_skew.tcl flow/common/eco.tcl flow/common/guides.tcl \
+  flow/lane/routing.tcl flow/lane/timing_report.tcl flow/common/stage.tcl flow/lane/arf_lane.func.sdc
+	$(call lane_stage,flow/lane/eco_skew.tcl,5_7_skew) SKEW_BUFFERED='u_solver.u_normalize_second.result[1]/Q'
+
+$(LANE)/5_7_skew.odb: $(LANE)/5_7_skew_routed.odb flow/lane/eco_antenna.tcl flow/lane/routing.tcl flow/common/stage.tcl
+	$(call lane_stage,flow/lane/eco_antenna.tcl,5_7_skew_antenna) ANTENNA_FROM=5_7_skew_routed ANTENNA_TO=5_7_skew
+
+$(LANE)/6_final.odb: $(LANE)/5_7_skew.odb flow/lane/finish.tcl flow/lane/timing_report.tcl flow/common/stage.tcl \
   flow/lane/arf_lane.func.sdc
-	$(call lane_stage,flow/lane/finish.tcl,6_final)
+	$(call lane_stage,flow/lane/finish.tcl,6_final) FINISH_FROM=5_7_skew.odb
 
 # The GDS is streamed by the flow's KLayout step, which finds the LEFs from the DEF's folder.
 $(LANE)/6_final.gds: $(LANE)/6_final.odb

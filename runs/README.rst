@@ -261,6 +261,14 @@ run                     RTL       stage         WNS (ns)   TNS (ns)   hold (ns) 
 ``top_signoff_8``       85cdc25   sign-off      +0.049     -          +0.028     -         -      ``top_final_7`` by the command,
                                                                                                   whole run: OPEN, 29 pass; open only
                                                                                                   levels (the lane's run)
+``lane_eco_14``         85cdc25   extracted     -0.025     -0.025     +0.038     -         0      third ECO: 49 registers clocked
+                                                                                                  later, a buffer with the old guides
+                                                                                                  on normalize_second.result[1], five
+                                                                                                  buffers upsized (120 nets); finish
+                                                                                                  (lane_final_4)
+``lane_eco_15``         85cdc25   detailed      -          -          -          -         60     second round with a 0.08 ns hold
+                                  route                                                           margin (71 hold buffers, 376 nets):
+                                                                                                  shorts over the memories; stopped
 ======================  ========  ============  =========  =========  =========  ========  =====  ===================================
 
 Records

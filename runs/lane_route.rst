@@ -339,3 +339,56 @@ recoded ``init_group`` flops (``flow/lane/finish.tcl``), and every scan
 chain traced as stitched with the renamed list.
 
 .. image:: lane_final_3.png
+
+Third ECO: later capture and one buffer
+---------------------------------------
+
+``lane_signoff_5`` left 49 setup misses on ``lane_final_3``, down to
+-0.435 ns. A probe on its database, with its own extraction, found that
+nearly every failing register has 0.35 to 0.8 ns of hold at its D input
+and over 2 ns of setup on its own paths out. The one that has neither is
+the start of the worst paths: ``u_solver.u_normalize_second.result[1]``
+(an ``sg13g2_sdfrbpq_1``) drives 259 fF in 1.24 ns, and its 1.34 ns slew
+costs the next gate 0.87 ns.
+
+``flow/lane/eco_skew.tcl`` plans from the timer, endpoint by endpoint.
+Each failing register gets a chain of ``sg13g2_buf_2`` (0.1 ns each) in
+front of its clock pin, as long as it keeps 0.1 ns of hold at both
+corners and 0.08 ns of setup on its paths out. ``result[1]`` gets an
+``sg13g2_buf_8`` beside it for its whole net. That net's box is over a
+memory, where box guides have left the router with shorts before, so the
+new net takes the old net's 50 route guides. Then the slowest buffer on
+each path still short of 0.08 ns goes one size up, three at most. In
+``lane_eco_14`` 49 registers took a later clock, five buffers were upsized
+(one of them twice) on the sequencer's slot-phase paths into ``u_updater.difference``, and
+hold repair added four buffers. Of the 120 changed nets, 118 were routed
+inside their pins' box and two on their old guides. The detailed route
+went 267, 75, 89 and then 0 after the guide-tile iteration, and the
+antenna check found no net.
+
+On its own extraction (``5_7_skew``)::
+
+    slow corner: setup WNS -0.025 ns, TNS -0.025 ns, hold WNS 0.188 ns, TNS 0.000 ns
+    fast corner: setup WNS 2.521 ns, TNS 0.000 ns, hold WNS 0.038 ns, TNS 0.000 ns
+
+=================  ==============  ==============
+figure             lane_final_3    lane_eco_14
+=================  ==============  ==============
+setup WNS          -0.435 ns       -0.025 ns
+setup TNS          -9.990 ns       -0.025 ns
+fast hold WNS      +0.034 ns       +0.038 ns
+changed nets       -               120
+=================  ==============  ==============
+
+The one miss left is ``u_updater.difference[32]``, whose hold room took
+only two stages. Sign-off's extraction read the lane's fast hold up to
+0.05 ns below the flow's in ``lane_signoff_5``, so a second round
+(``lane_eco_15``) repaired hold with a 0.08 ns margin on the new layout.
+It added 71 hold buffers, and 376 nets changed. Its detailed route went
+1140, 235, 227 and 69, and the guide-tile and stubborn-tile iterations
+left 69 and then 60, nearly all shorts and spacing on Metal4 over the
+memories. It was stopped after 35 minutes, and ``lane_eco_14`` is the
+lane's layout. Its finish (``lane_final_4``) reads the same figures, and
+every scan chain traced as stitched.
+
+.. image:: lane_final_4.png
