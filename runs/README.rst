@@ -261,6 +261,9 @@ run                     RTL       stage         WNS (ns)   TNS (ns)   hold (ns) 
 ``top_signoff_8``       85cdc25   sign-off      +0.049     -          +0.028     -         -      ``top_final_7`` by the command,
                                                                                                   whole run: OPEN, 29 pass; open only
                                                                                                   levels (the lane's run)
+``flat_7``              85cdc25   flat timing   -0.858     -169.7     -0.585     -         -      slow/func on top_final_7 and
+                                                                                                  lane_final_3 (lane 0 solver path;
+                                                                                                  snap_valid hold); slow/shift passes
 ``lane_eco_14``         85cdc25   extracted     -0.025     -0.025     +0.038     -         0      third ECO: 49 registers clocked
                                                                                                   later, a buffer with the old guides
                                                                                                   on normalize_second.result[1], five
@@ -269,6 +272,18 @@ run                     RTL       stage         WNS (ns)   TNS (ns)   hold (ns) 
 ``lane_eco_15``         85cdc25   detailed      -          -          -          -         60     second round with a 0.08 ns hold
                                   route                                                           margin (71 hold buffers, 376 nets):
                                                                                                   shorts over the memories; stopped
+``lane_signoff_6``      85cdc25   sign-off      -0.025     -0.025     -0.008     -         -      ``lane_final_4`` by the command,
+                                                                                                  whole run: OPEN, 25 pass; open
+                                                                                                  slack, clocks (slew 446 ps),
+                                                                                                  electrical
+``top_signoff_9``       85cdc25   sign-off      +0.049     -          +0.028     -         -      ``top_final_7`` by the command with
+                                                                                                  lane_final_4's views, whole run
+                                                                                                  after lane_signoff_6: OPEN, 29
+                                                                                                  pass; open only levels
+``flat_8``              85cdc25   flat timing   -0.638     -61.7      -0.582     -         -      slow/func on top_final_7 and
+                                                                                                  lane_final_4 (scan_in[3] into lane
+                                                                                                  0; snap_valid hold); slow/shift
+                                                                                                  passes
 ======================  ========  ============  =========  =========  =========  ========  =====  ===================================
 
 Records

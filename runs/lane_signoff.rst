@@ -200,3 +200,40 @@ slack, clocks and electrical are open with the figures of ``lane_signoff_4``
 port-register skew 1.25 ns, 24 slew and 12 capacitance misses). Grid
 current density on its IR currents is unchanged, VDD 30.9% and VSS 29.0% of
 the limit. This is the lane report that the top's run reads.
+
+The third ECO (``lane_signoff_6``)
+----------------------------------
+
+``lane_final_4`` (``lane_eco_14``, ``runs/lane_route.rst``) ran the whole
+sign-off with the same command. It took 68 minutes, and DRC again ended
+last. Its verdict is SIGNOFF OPEN: 25 checks pass, and slack, clocks and
+electrical are open.
+
+========================  =======  =============================================
+check                     result   figure or cause
+========================  =======  =============================================
+drc, lvs                  pass     the memories black boxes (the kit's macros)
+rtl, equiv                pass
+ir, power                 pass     IR drop 0.097%; 39.60 mW
+mutants                   pass     27 of 30, control 14 of 20
+slack                     open     setup -0.025 ns on one endpoint (from
+                                   -0.435 ns on 49); hold -0.008 ns fast (2)
+clocks                    open     clock-pin slew 446 ps at typical (48 pins,
+                                   from 512 ps on 49); port registers 1.25 ns
+                                   from the mean (18)
+electrical                open     24 slew, 12 capacitance misses at slow, as
+                                   before
+========================  =======  =============================================
+
+The setup miss is ``u_sequencer.slot_phase[0]`` into
+``u_updater.difference[32]``, whose hold left room for only two delay
+stages. The hold misses are the two of ``lane_signoff_5``, the scan input
+of ``u_steer_port.cfg_rdata[18]`` (-0.008 ns) and the D input of
+``u_cov_port.macro_write_data[52]`` (-0.003 ns), which the flow reads at
++0.04 ns. The worst clock-pin slew is on the gated ``forward_clk`` tree nets
+of ``u_solver.g_band``, which a probe on the ECO's database found routed
+1.1 to 1.8 mm over pins' boxes of about 150 x 500 um. Grid current density
+on this run's currents is unchanged, VDD 30.9% and VSS 29.0% of the limit.
+The scan shift through all eight chains and the four-state check pass on
+the new netlist. This is the lane report that the top's run
+``top_signoff_9`` reads.

@@ -419,3 +419,26 @@ The mutant survivors are the three that ``runs/benches.rst`` explains. Grid
 current density on this run's currents passes, VDD at 63.1% and VSS at
 57.8% of the limit. The scan shift through all 40 chains and the four-state
 check pass on the new netlist.
+
+With the lane's third ECO (``top_signoff_9``)
+---------------------------------------------
+
+``lane_final_4`` changes no pin and no obstruction of the lane (its
+abstract is byte for byte that of ``lane_final_3``), and only its timing
+views and GDS are new. The top's GDS was streamed again with the new lane,
+and the whole run repeated on ``top_final_7`` after ``lane_signoff_6``. It
+took about half an hour. The verdict is again SIGNOFF OPEN with 29 checks passing
+and only levels open. Setup is +0.049 ns and hold +0.028 ns at fast, as in
+``top_signoff_8``. Power
+is 203.25 mW with the lanes' 39.60 mW each, IR drop 0.22%, and grid current
+density 63.1% (VDD) and 57.8% (VSS) of the limit.
+
+Flat timing with the new lane (``flat_8``) fails as before, but elsewhere.
+At slow in mode func the worst setup path, -0.638 ns (TNS -61.7 ns, from
+-0.858 ns and -169.7 ns in ``flat_7``), runs from the port ``scan_in[3]``
+into lane 0's ``u_solver.u_divider.remainder[22]`` scan input, through the
+lane's own 2.58 ns hold delay cell, against a port budget that counts from
+the flat mean clock arrival. Hold is -0.582 ns at slow and -0.328 ns at
+fast on ``snap_valid``, whose budget counts from the same mean. Mode shift
+passes at slow and fails at fast on the same hold. The scan shift through
+all 40 chains and the four-state check pass with the new lane netlist.
