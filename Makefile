@@ -34,7 +34,7 @@ stitch-lane: $(LANE)/5_1_scan.odb
 cts-lane: $(LANE)/5_2_cts.odb
 grt-lane: $(LANE)/5_3_grt.odb
 route-lane: $(LANE)/5_4_route.odb
-eco-lane: $(LANE)/5_7_skew.odb
+eco-lane: $(LANE)/5_9_drive.odb
 finish-lane: $(LANE)/6_final.gds
 
 # Synthesis is rerun from scratch whenever the RTL, the settings or the clock change.
@@ -108,9 +108,43 @@ $(LANE)/5_7_skew_routed.odb: $(LANE)/5_6_eco.spef flow/lane/eco_skew.tcl flow/co
 $(LANE)/5_7_skew.odb: $(LANE)/5_7_skew_routed.odb flow/lane/eco_antenna.tcl flow/lane/routing.tcl flow/common/stage.tcl
 	$(call lane_stage,flow/lane/eco_antenna.tcl,5_7_skew_antenna) ANTENNA_FROM=5_7_skew_routed ANTENNA_TO=5_7_skew
 
-$(LANE)/6_final.odb: $(LANE)/5_7_skew.odb flow/lane/finish.tcl flow/lane/timing_report.tcl flow/common/stage.tcl \
+# A fourth ECO buffers the far clock pins of the tree nets that run round the covariance memory,
+# taps the late cfg_rdata port registers from earlier tree nets nearby, and buffers the drivers over
+# the slew or capacitance limits (lane_signoff_6: clocks and electrical open).
+DRIVE_TAPS := clkbuf_5_12_0_clk_regs/A $(foreach b,16 18 19 20 21 22,u_steer_port.cfg_rdata[$(b)]); \
+  clkbuf_5_13_0_clk_regs/A $(foreach b,23 24 25 26 27 28,u_steer_port.cfg_rdata[$(b)]); \
+  clkbuf_3_1_1_clk_regs/A $(foreach b,13 14 15 29 30 31,u_steer_port.cfg_rdata[$(b)])
+
+$(LANE)/5_7_skew.spef: $(LANE)/5_7_skew.odb flow/common/extract.tcl flow/common/stage.tcl
+	$(call lane_stage,flow/common/extract.tcl,5_8_extract) EXTRACT_FROM=5_7_skew
+	touch $@
+
+$(LANE)/5_8_drive_routed.odb: $(LANE)/5_7_skew.spef flow/lane/eco_drive.tcl flow/common/eco.tcl flow/common/guides.tcl \
+  flow/lane/routing.tcl flow/lane/timing_report.tcl flow/common/stage.tcl flow/lane/arf_lane.func.sdc
+	$(call lane_stage,flow/lane/eco_drive.tcl,5_8_drive) NUM_CORES=8 CLOCK_TAPS='$(DRIVE_TAPS)'
+
+$(LANE)/5_8_drive.odb: $(LANE)/5_8_drive_routed.odb flow/lane/eco_antenna.tcl flow/lane/routing.tcl flow/common/stage.tcl
+	$(call lane_stage,flow/lane/eco_antenna.tcl,5_8_drive_antenna) ANTENNA_FROM=5_8_drive_routed ANTENNA_TO=5_8_drive
+
+# A second round of the same stage on the first one's extraction, with no taps: the last driver over
+# its capacitance limit, later capture or faster cells for the last setup miss, and hold repair to a
+# margin of 0.065 ns, since sign-off's extraction read hold up to 0.035 ns below the flow's there
+# (lane_check_7: -0.008 ns on u_solver.delta[18] where the flow read +0.027 ns).
+$(LANE)/5_8_drive.spef: $(LANE)/5_8_drive.odb flow/common/extract.tcl flow/common/stage.tcl
+	$(call lane_stage,flow/common/extract.tcl,5_9_extract) EXTRACT_FROM=5_8_drive
+	touch $@
+
+$(LANE)/5_9_drive_routed.odb: $(LANE)/5_8_drive.spef flow/lane/eco_drive.tcl flow/common/eco.tcl flow/common/guides.tcl \
+  flow/lane/routing.tcl flow/lane/timing_report.tcl flow/common/stage.tcl flow/lane/arf_lane.func.sdc
+	$(call lane_stage,flow/lane/eco_drive.tcl,5_9_drive) NUM_CORES=8 DRIVE_FROM=5_8_drive DRIVE_TO=5_9_drive \
+	  DRIVE_HOLD_MARGIN=0.065
+
+$(LANE)/5_9_drive.odb: $(LANE)/5_9_drive_routed.odb flow/lane/eco_antenna.tcl flow/lane/routing.tcl flow/common/stage.tcl
+	$(call lane_stage,flow/lane/eco_antenna.tcl,5_9_drive_antenna) ANTENNA_FROM=5_9_drive_routed ANTENNA_TO=5_9_drive
+
+$(LANE)/6_final.odb: $(LANE)/5_9_drive.odb flow/lane/finish.tcl flow/lane/timing_report.tcl flow/common/stage.tcl \
   flow/lane/arf_lane.func.sdc
-	$(call lane_stage,flow/lane/finish.tcl,6_final) FINISH_FROM=5_7_skew.odb
+	$(call lane_stage,flow/lane/finish.tcl,6_final) FINISH_FROM=5_9_drive.odb
 
 # The GDS is streamed by the flow's KLayout step, which finds the LEFs from the DEF's folder.
 $(LANE)/6_final.gds: $(LANE)/6_final.odb

@@ -192,6 +192,43 @@ proc upsize_slowest_buffers {path_command steps margin limit label} {
   puts "$label: [llength $upsized] buffers upsized"
 }
 
+# On each path that misses setup at slow, the slowest cell that steps names goes one size up, three
+# at most a path, until the path has margin to spare; a path with no such cell left stays as it is.
+proc upsize_setup_misses {steps margin} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1 \
+      -corner slow] {
+    lappend endpoints [get_full_name [get_property $path endpoint]]
+  }
+  foreach endpoint_name $endpoints {
+    set endpoint [get_pins $endpoint_name]
+    if {[catch {upsize_slowest_buffers [list find_timing_paths -path_delay max -to $endpoint -corner slow] \
+        $steps $margin 3 faster} message]} {
+      puts $message
+    }
+  }
+}
+
+# The slack, the limits and the worst paths after an ECO's edits, into a report file
+proc report_edits {file} {
+  utl::teeFileBegin $file
+  report_corner_slack
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end
+  report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 -format end
+  utl::teeFileEnd
+}
+
+# Hold repair to a margin, then legalization of the new and resized cells only, reported into a file
+proc repair_hold_and_legalize {margin places file} {
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 1 -verbose
+  legalize_changed $places
+  utl::teeFileBegin $file
+  report_corner_slack
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  utl::teeFileEnd
+}
+
 # Pins and registers by name
 
 proc sta_pin {iterm} {
@@ -283,4 +320,89 @@ proc buffer_beside_driver {pin master name} {
   }]
   insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -load_pins $loads \
     -location [lmap value [iterm_xy $driver] { microns $value }] -buffer_name $name -net_name ${name}_net
+}
+
+# The worst slack of the paths that find_timing_paths finds with args, 1e9 where there is none
+proc worst_slack {args} {
+  set worst ""
+  foreach path [find_timing_paths {*}$args -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  expr {$worst eq "" ? 1e9 : $worst}
+}
+
+# Later capture where each register's window allows
+# Each register with a setup miss at its D input at slow gets a chain of sg13g2_buf_2 (stage_delay
+# each) in front of its clock pin, as many stages as it needs to reach setup_margin, while it keeps
+# hold_keep of hold at its D input in both corners and setup_margin on its paths out. Chains are
+# named after label.
+proc later_capture {setup_margin hold_keep stage_delay label} {
+  set plan [dict create]
+  set skipped 0
+  # A path object lives only until the next search, so the endpoints are read out first.
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 2000 \
+      -endpoint_path_count 1 -corner slow] {
+    lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  foreach entry $endpoints {
+    lassign $entry endpoint_name setup
+    if {[lindex [split $endpoint_name /] end] ne "D"} continue
+    set endpoint [get_pins $endpoint_name]
+    set register [get_cells -of_objects $endpoint]
+    set hold [expr {min([worst_slack -path_delay min -to $endpoint -corner fast],
+                        [worst_slack -path_delay min -to $endpoint -corner slow])}]
+    set out [worst_slack -path_delay max -from $register -corner slow]
+    set need [expr {$setup_margin - $setup}]
+    set room [expr {min($hold - $hold_keep, $out - $setup_margin)}]
+    set stages [expr {int(ceil(min($need, $room) / $stage_delay - 1e-6))}]
+    if {$stages * $stage_delay > $room} {
+      incr stages -1
+    }
+    puts [format "%s: %s setup %.3f, hold %.3f, out %.3f: %d stages" $label [get_full_name $endpoint] $setup \
+      $hold $out $stages]
+    if {$stages < 1} {
+      incr skipped
+      continue
+    }
+    dict lappend plan $stages [get_full_name $register]
+  }
+  dict for {stages registers} $plan {
+    delay_flops $registers [lrepeat $stages sg13g2_buf_2] ${label}_$stages
+  }
+  puts "$label: [tcl::mathop::+ 0 {*}[lmap registers [dict values $plan] {llength $registers}]] registers later, $skipped left"
+}
+
+# A buffer beside a driver takes its whole net, and the new net gets the old one's route guides,
+# since a pins' box over a memory is no route guide on the lane (runs lane_eco_7 and lane_eco_9).
+proc buffer_with_guides {pin master name} {
+  set driver [db_pin $pin]
+  set net [$driver getNet]
+  set guides [lmap guide [$net getGuides] {
+    set box [$guide getBox]
+    list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isJumper] [$guide isConnectedToTerm]
+  }]
+  buffer_beside_driver $pin $master $name
+  set loads [lmap iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    set iterm
+  }]
+  if {[llength $loads] != 1} {
+    error "eco: $pin drives [llength $loads] pins after its buffer"
+  }
+  set buffer_output [[[lindex $loads 0] getInst] findITerm X]
+  set new_net [$buffer_output getNet]
+  foreach guide $guides {
+    lassign $guide layer via_layer x1 y1 x2 y2 jumper at_term
+    set box [odb::Rect]
+    $box init $x1 $y1 $x2 $y2
+    set copy [odb::dbGuide_create $new_net $layer $via_layer $box 0]
+    $copy setIsJumper $jumper
+    $copy setIsConnectedToTerm $at_term
+  }
+  puts "eco: $pin through a buffer, [llength $guides] guides copied to [$new_net getName]"
 }

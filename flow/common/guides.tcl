@@ -240,3 +240,25 @@ proc nets_for_box_guides {nets max_span} {
   }
   return $boxed
 }
+
+# A short guide from a new pin to the routed pin beside it (both database iterms), on Metal1 to
+# Metal3, widened by one global-routing cell, so that the old net's guides reach the new pin.
+proc link_guides {net new_iterm old_iterm} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set grid [$block getGCellGrid]
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  set pitch [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+  set boxes [lmap iterm [list $new_iterm $old_iterm] { $iterm getBBox }]
+  set x1 [snap_down [expr {min([[lindex $boxes 0] xMin], [[lindex $boxes 1] xMin]) - $pitch}] $grid_x]
+  set y1 [snap_down [expr {min([[lindex $boxes 0] yMin], [[lindex $boxes 1] yMin]) - $pitch}] $grid_y]
+  set x2 [snap_up [expr {max([[lindex $boxes 0] xMax], [[lindex $boxes 1] xMax]) + $pitch}] $grid_x]
+  set y2 [snap_up [expr {max([[lindex $boxes 0] yMax], [[lindex $boxes 1] yMax]) + $pitch}] $grid_y]
+  foreach layer {Metal1 Metal2 Metal3} via {Metal2 Metal3 Metal4} {
+    set box [odb::Rect]
+    $box init $x1 $y1 $x2 $y2
+    set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $box 0]
+    $guide setIsConnectedToTerm [expr {$layer eq "Metal1"}]
+  }
+}

@@ -43,10 +43,17 @@ set top_spef [setting FLAT_TOP_SPEF build/arf_top/6_final_$corner.spef]
 set block_netlist [setting FLAT_BLOCK_NETLIST build/arf_lane/6_final.v]
 set block_spef [setting FLAT_BLOCK_SPEF build/arf_lane/6_final_$corner.spef]
 set sdc [setting FLAT_SDC flow/top/$top.$mode.sdc]
+# The Liberty files are the ones that the flow and the sign-off command read: the flow platform's
+# standard cells and single-port memory, and the kit's two-port memory, which the platform lacks.
+# The kit's own standard-cell files are a later revision whose pin capacitances are ranges, and the
+# timer takes their upper end on late paths: read with them, the lanes' inner paths came out about
+# 5% slower than in the lane's sign-off (run flat_9a: -0.323 ns on u_solver.u_cmac.partial_high0[31],
+# where the flow's own timer reads +0.073 ns).
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set liberty [setting FLAT_LIBERTY [list \
-    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$stdcell_corner.lib \
-    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_corner.lib \
+    $platform/sg13g2_stdcell_$stdcell_corner.lib \
+    $platform/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_corner.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$sram_corner.lib]]
 foreach file [list {*}$liberty $top_netlist $top_spef $block_netlist $block_spef $sdc] {
     if {![file readable $file]} {
@@ -92,10 +99,53 @@ foreach instance $instances {
 # Constraints
 # The port budgets count from the registers' mean clock arrival once the tree is built (the
 # sign-off command's at_mean_arrival); without the flag they were read against ideal clocks, and
-# every input missed hold by the tree's latency (-5.551 ns on the first routed top). Flat, the mean
-# takes in the lanes' registers too.
+# every input missed hold by the tree's latency (-5.551 ns on the first routed top).
+# At the top's own sign-off each lane is a macro, so that mean takes the top's registers only. Flat,
+# the lanes' registers (four times 5,358) would outweigh the top's and move every budget: in run
+# flat_8 the reference was a lane register at 5.61 ns at slow. So once the SDC has sourced the
+# helper, its register latencies are narrowed to the registers outside the block instances, and the
+# budgets are the ones that the top's sign-off times.
+set ::flat_instances $instances
+proc narrow_to_top {command code result operation} {
+    if {$code != 0 || [file tail [lindex $command end]] ne "sdc.tcl"
+        || [info commands ::clock_arrival::latencies] eq ""
+        || [info commands ::clock_arrival::all_latencies] ne ""} {
+        return
+    }
+    rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+    proc ::clock_arrival::latencies {{skip {}}} {
+        set found {}
+        set dropped 0
+        dict for {clock pins} [all_latencies $skip] {
+            dict for {pin corners} $pins {
+                set name [sta::get_full_name $pin]
+                set inside 0
+                foreach instance $::flat_instances {
+                    if {[string first $instance/ $name] == 0} {
+                        set inside 1
+                        break
+                    }
+                }
+                if {$inside} {
+                    incr dropped
+                } else {
+                    dict set found $clock $pin $corners
+                }
+            }
+        }
+        puts "port budgets: $dropped register clock pins inside the blocks left out of the mean"
+        return $found
+    }
+}
+trace add execution source leave narrow_to_top
 set ::clock_tree_built 1
 read_sdc $sdc
+if {[info commands ::clock_arrival::all_latencies] eq "" && [info commands ::clock_arrival::latencies] ne ""} {
+    give_up "the budget helper was loaded without narrowing its mean to the top's registers"
+}
+foreach name [array names ::clock_arrival::chosen] {
+    puts "port budgets: [lindex [split $name ,] 0] counts from [lindex [split $name ,] 1]"
+}
 set_propagated_clock [all_clocks]
 
 # Every driver must be annotated, since a SPEF that misses its netlist is
