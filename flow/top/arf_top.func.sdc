@@ -68,7 +68,10 @@ set_output_delay {*}$clk_outside -min 0.0 [get_ports {scan_out[*]}]
 # check equiv). The lane's timing view still has a setup arc at each scan_in
 # pin, out of the reach of this mode's case analysis, so setup into those pins
 # is false here; their hold stays checked, and shift mode times them in full.
-set_false_path -setup -to [get_pins {u_lane*/scan_in[*]}]
+# The exception names the pins with -through, which covers the paths that end
+# at the pins here and the same paths into the lanes' netlists in the flat
+# timing of the assembled top, where the pins are hierarchical and no endpoint.
+set_false_path -setup -through [get_pins {u_lane*/scan_in[*]}]
 
 # Resets
 set_input_delay 0.0 -clock clk [get_ports rst_n]

@@ -32,7 +32,7 @@ $(LANE_VIEWS)/arf_lane_typ.lib: $(LANE_VIEWS)/arf_lane_fast.lib
 # Synthesis
 synth-top: $(TOP)/synth_stat.txt
 
-$(TOP)/1_synth.odb: $(TOP_RTL) $(TOP_COMMON_RTL) $(TOP_CONFIG) flow/common/orfs.mk flow/top/arf_top.func.sdc $(LANE_VIEW_FILES)
+$(TOP)/1_synth.odb: $(TOP_RTL) $(TOP_COMMON_RTL) $(TOP_CONFIG) flow/common/orfs.mk flow/top/arf_top.func.sdc
 	$(top_orfs) clean_synth
 	$(top_orfs) synth
 	cp $(TOP)/1_2_yosys.v $(TOP)/1_synth.v
@@ -84,7 +84,7 @@ $(TOP)/5_4_route.odb: $(TOP)/5_4_route_routed.odb flow/top/route_antenna.tcl flo
 
 # Timing ECO on the routed top: out as DEF and back with the lane's current abstract, repair, the
 # changed nets routed again, then antenna rounds.
-eco-top: $(TOP)/5_13_hold.odb
+eco-top: $(TOP)/5_14_hold.odb
 
 $(TOP)/5_5_route.def: $(TOP)/5_4_route.odb flow/top/eco_def.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_def.tcl,5_5_def)
@@ -214,9 +214,23 @@ $(TOP)/5_13_hold.odb: $(TOP)/5_13_hold_routed.odb flow/top/eco_antenna.tcl flow/
 	$(call top_stage,flow/top/eco_antenna.tcl,5_13_hold_antenna) NUM_CORES=8 \
 	  ANTENNA_FROM=5_13_hold_routed ANTENNA_TO=5_13_hold
 
-$(TOP)/6_final.odb: $(TOP)/5_13_hold.odb flow/top/finish.tcl flow/top/timing_report.tcl flow/common/stage.tcl \
+# Hold again on the views of the lane's fourth ECO, which clocks 18 of each lane's cfg_rdata registers
+# up to 1.5 ns earlier: the configuration hub's steer_rdata registers missed hold by up to 0.33 ns.
+$(TOP)/5_13_hold.spef: $(TOP)/5_13_hold.odb flow/common/extract.tcl flow/common/stage.tcl
+	$(call top_stage,flow/common/extract.tcl,5_14_extract) EXTRACT_FROM=5_13_hold
+	touch $@
+
+$(TOP)/5_14_hold_routed.odb: $(TOP)/5_13_hold.spef flow/top/eco_hold.tcl flow/common/eco.tcl flow/common/guides.tcl \
+  flow/top/routing.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc
+	$(call top_stage,flow/top/eco_hold.tcl,5_14_hold) NUM_CORES=6 HOLD_FROM=5_13_hold HOLD_TO=5_14_hold_routed
+
+$(TOP)/5_14_hold.odb: $(TOP)/5_14_hold_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
+	$(call top_stage,flow/top/eco_antenna.tcl,5_14_hold_antenna) NUM_CORES=8 \
+	  ANTENNA_FROM=5_14_hold_routed ANTENNA_TO=5_14_hold
+
+$(TOP)/6_final.odb: $(TOP)/5_14_hold.odb flow/top/finish.tcl flow/top/timing_report.tcl flow/common/stage.tcl \
   flow/top/arf_top.func.sdc
-	QT_QPA_PLATFORM=offscreen $(call top_stage,flow/top/finish.tcl,6_final) FINISH_FROM=5_13_hold
+	QT_QPA_PLATFORM=offscreen $(call top_stage,flow/top/finish.tcl,6_final) FINISH_FROM=5_14_hold
 
 # The GDS is streamed by the flow's KLayout step, which finds the LEFs from the DEF's folder. The lane
 # comes in as its own merged GDS, and the delay lines as the kit's memory. The lane's GDS is not a

@@ -139,7 +139,25 @@ proc narrow_to_top {command code result operation} {
 }
 trace add execution source leave narrow_to_top
 set ::clock_tree_built 1
-read_sdc $sdc
+# A constraint that the timer cannot apply only draws a warning, and is lost: an exception set -to
+# a lane's pin, which is hierarchical here, was (the top's scan_in false path, run flat_9b). Any
+# warning while the SDC is read stops the run.
+# The capture evaluates its body in a scope of its own, and catches errors there.
+set ::flat_sdc $sdc
+set ::flat_sdc_error ""
+with_output_to_variable sdc_output {
+    if {[catch {read_sdc $::flat_sdc} message]} {
+        set ::flat_sdc_error $message
+    }
+}
+puts -nonewline $sdc_output
+if {$::flat_sdc_error ne ""} {
+    give_up "$sdc: $::flat_sdc_error"
+}
+set sdc_warnings [regexp -all -inline -line {^Warning.*$} $sdc_output]
+if {[llength $sdc_warnings]} {
+    give_up "$sdc does not read cleanly: [join $sdc_warnings {; }]"
+}
 if {[info commands ::clock_arrival::all_latencies] eq "" && [info commands ::clock_arrival::latencies] ne ""} {
     give_up "the budget helper was loaded without narrowing its mean to the top's registers"
 }
