@@ -284,6 +284,48 @@ run                     RTL       stage         WNS (ns)   TNS (ns)   hold (ns) 
                                                                                                   lane_final_4 (scan_in[3] into lane
                                                                                                   0; snap_valid hold); slow/shift
                                                                                                   passes
+``lane_eco_16``         85cdc25   ECO           -0.014     -0.014     +0.024     -         0      fourth ECO, first round on
+                                                                                                  lane_final_4: 51 far-clock buffers,
+                                                                                                  3 taps for 18 cfg_rdata registers,
+                                                                                                  19 drivers buffered, 24 hold
+                                                                                                  buffers; 171 nets routed clean
+``lane_final_5``        85cdc25   extracted     -0.014     -0.014     +0.024     -         0      ``lane_eco_16`` finished, GDS
+                                                                                                  written
+``lane_check_7``        85cdc25   sign-off      -0.014     -          -0.008     -         -      slack, clocks and electrical groups
+                                                                                                  on ``lane_final_5`` (partial run):
+                                                                                                  clocks pass (117.6 ps, 0.305 ns),
+                                                                                                  one capacitance miss
+``lane_eco_17``         85cdc25   ECO           +0.002     0          +0.065     -         0      second round on lane_final_5's
+                                                                                                  extraction: 3 far-clock buffers, 1
+                                                                                                  driver, 39 hold buffers (0.065 ns);
+                                                                                                  156 nets routed clean
+``lane_final_6``        85cdc25   extracted     +0.002     0          +0.065     -         0      ``lane_eco_17`` finished, GDS and
+                                                                                                  views written (abstract unchanged)
+``lane_check_8``        85cdc25   sign-off      +0.002     -          +0.024     -         -      slack, clocks and electrical groups
+                                                                                                  on ``lane_final_6`` (partial run):
+                                                                                                  all pass
+``flat_9a``             85cdc25   flat timing   -1.550     -68.521    -0.026     -         -      top_final_7 with lane_final_4, top-
+                                                                                                  only port budgets, kit Liberty:
+                                                                                                  lane paths 5% slow
+``flat_9b``             85cdc25   flat timing   -1.445     -5.696     -0.118     -         -      with the flow's Liberty; lane
+                                                                                                  netlist and SPEF from two layouts
+                                                                                                  (read across an install), not valid
+``lane_signoff_7``      85cdc25   sign-off      +0.002     0          +0.024     0         0      ``lane_final_6`` by the command,
+                                                                                                  whole run: SIGNOFF PASS, 28 pass
+``top_eco_25``          85cdc25   ECO           +0.049     0          +0.019     -         0      hold stage again on lane_final_6's
+                                                                                                  views: 4 hold buffers, 8 nets
+                                                                                                  routed clean
+``top_final_8``         85cdc25   extracted     +0.049     0          +0.019     -         0      ``top_eco_25`` finished, GDS with
+                                                                                                  lane_final_6
+``top_check_10``        85cdc25   sign-off      +0.049     -          +0.023     -         -      slack, electrical, clocks, sdc,
+                                                                                                  constrained and exceptions groups
+                                                                                                  (partial run): all pass
+``flat_9``              85cdc25   flat timing   +0.014     0          +0.029     -         -      top_final_8 with lane_final_6, all
+                                                                                                  four views pass
+``top_signoff_10``      85cdc25   sign-off      +0.049     0          +0.023     0         0      ``top_final_8`` by the command with
+                                                                                                  lane_final_6's views, whole run
+                                                                                                  after lane_signoff_7: SIGNOFF PASS,
+                                                                                                  30 pass
 ======================  ========  ============  =========  =========  =========  ========  =====  ===================================
 
 Records

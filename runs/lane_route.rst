@@ -392,3 +392,87 @@ lane's layout. Its finish (``lane_final_4``) reads the same figures, and
 every scan chain traced as stitched.
 
 .. image:: lane_final_4.png
+
+Fourth ECO: far clock pins, port-register taps and drivers
+----------------------------------------------------------
+
+``lane_signoff_6`` left the lane's clocks and electrical checks open. A
+probe on ``lane_final_4``'s database with its own extraction showed the
+cause of both:
+
+* The slow clock pins hang on clock-tree nets driven by an
+  ``sg13g2_buf_16`` whose registers stand on both sides of a memory. The
+  three memories span x 10 to 795 um, so such a net runs round a memory's
+  east end: ``clknet_3_0_0_u_solver.g_band[0].forward_clk`` is routed
+  1,832 um for seven pins, and its far pins see 0.535 ns at slow.
+* The late port registers are 18 of the steering port's ``cfg_rdata``
+  registers. Twelve (y 695 to 760 um) hang on leaves of
+  ``clkbuf_5_6_0_clk_regs``, whose input net ``clknet_2_0_0_clk_regs``
+  (2,344 um) and output net (2,089 um) both run round the covariance
+  memory: 3.8 to 4.4 ns at slow against a mean of 3.11 ns. Six
+  (y 438 to 465 um) sit at 3.71 ns behind the first of the two.
+* The electrical misses are drivers of long nets, most of them memory read
+  capture registers (``u_cov_port.read_capture[32]``: 495 fF over 2,934 um).
+
+``flow/lane/eco_drive.tcl`` adds a cell beside a pin that is already on the
+routed net, in three steps. Every clock pin over 0.15 ns at slow (typical
+reads about 0.83 of slow) gets an ``sg13g2_buf_8`` beside it, one for each
+group of such pins within 60 um, fed from the old net. The ``cfg_rdata``
+registers are tapped in groups of six from earlier tree nets nearby
+(``CLOCK_TAPS`` in the Makefile: the inputs of ``clkbuf_5_12_0_clk_regs``,
+``clkbuf_5_13_0_clk_regs`` and ``clkbuf_3_1_1_clk_regs``). Each driver of
+a net with a pin over its slew or capacitance limit at slow gets an
+``sg13g2_buf_8`` for its whole net, and the new net takes the old net's
+guides. The timer sees a new pin on a routed net at its driver until the
+next extraction, so each new clock buffer's input takes the wire delay
+and slew of the routed pin beside it (``set_assigned_delay``,
+``set_assigned_transition``). Then come later capture for the last setup
+misses, as in the third ECO, and hold repair. A net by a memory keeps its
+guides, with a link of one global-routing cell to its new pin. A new net
+gets its pins' box with no Metal4 over a memory, since Metal4 is where the
+memories' supply pins stood in the way of earlier ECO routes.
+
+The two rounds:
+
+* ``lane_eco_16``: 51 far-clock buffers, 3 taps (18 registers), 19 drivers
+  buffered, 1 register clocked later, 24 hold buffers (0.05 ns margin).
+  Of 171 changed nets, 125 were routed in their pins' box (10 Metal4
+  guides cut off the memories) and 46 on their old guides, with 54 links.
+  The detailed route went 1,395, 94, 39 and 0 violations, and the antenna
+  check found no net.
+* ``lane_eco_17``, on ``lane_eco_16``'s extraction: 3 far-clock buffers,
+  1 driver (``u_cov_port.solver_pending[2]``), 1 register later, 39 hold
+  buffers (0.065 ns margin), 156 changed nets. The detailed route went
+  495, 65, 66 and 0 violations, and the antenna check found no net.
+
+The taps moved the 18 registers to 2.82 and 3.30 ns at slow (from 3.71
+to 4.36 ns). The sign-off command's slack, clocks and electrical groups
+on each finished layout (runs ``lane_check_7`` on ``lane_final_5``, the
+first round, and ``lane_check_8`` on ``lane_final_6``, the second; partial
+runs, so no sign-off)::
+
+    lane_check_7  clocks pass: clock-pin slew 117.6 ps at typical, port-register skew 0.305 ns
+                  electrical: 1 pin over, u_cov_port.solver_pending[2]$_DFF_PN0_/Q 306.1 fF (at most 300)
+                  slack: setup -0.014 ns (u_solver.u_normalize_first.result[21]), hold -0.008 ns at fast (u_solver.delta[18])
+    lane_check_8  clocks, electrical and slack pass: setup +0.002 ns, hold +0.024 ns at fast,
+                  clock-pin slew 121.2 ps at typical, port-register skew 0.304 ns
+
+==========================  ==============  ==============  ==============
+figure                      lane_final_4    lane_final_5    lane_final_6
+==========================  ==============  ==============  ==============
+setup WNS (ns)              -0.025          -0.014          +0.002
+fast hold WNS (ns)          -0.008          -0.008          +0.024
+clock-pin slew, typ (ps)    446             117.6           121.2
+port-register skew (ns)     1.25            0.305           0.304
+slew / capacitance misses   24 / 12         0 / 1           0 / 0
+==========================  ==============  ==============  ==============
+
+The ``lane_final_4`` column is ``lane_signoff_6``. The abstract of
+``lane_final_6`` is the same file as ``lane_final_4``'s, so the top's
+database stands; its timing views changed, since the ``cfg_rdata`` outputs
+now leave up to 1.5 ns earlier (see runs/top_route.rst). The register
+clock spread is still 1.57 ns at slow: the other registers on the late
+leaves are no port registers, and nothing in the sign-off limits their
+spread.
+
+.. image:: lane_final_6.png

@@ -237,3 +237,40 @@ on this run's currents is unchanged, VDD 30.9% and VSS 29.0% of the limit.
 The scan shift through all eight chains and the four-state check pass on
 the new netlist. This is the lane report that the top's run
 ``top_signoff_9`` reads.
+
+The fourth ECO (``lane_signoff_7``): SIGNOFF PASS
+-------------------------------------------------
+
+``lane_final_6`` (``lane_eco_17``, ``runs/lane_route.rst``) ran the whole
+sign-off with the same command (``-j 8 --record``), after the rows
+``arf_lane:slack``, ``arf_lane:clocks`` and ``arf_lane:electrical`` left
+``signoff/pending``, since the partial run ``lane_check_8`` had passed all
+three. It took 75 minutes, DRC last. The verdict is SIGNOFF PASS: 28
+checks pass, and frozen, rebuilt, levels, goals, faults and record do not
+apply to this run.
+
+========================  =======  =============================================
+check                     result   figure or cause
+========================  =======  =============================================
+slack                     pass     setup +0.002 ns at slow
+                                   (``u_solver.u_normalize_second.result[6]``),
+                                   hold +0.024 ns at fast, in both modes
+clocks                    pass     clock-pin slew 121.2 ps at typical; port
+                                   registers within 0.304 ns of the mean
+electrical                pass     worst slew 0.590 ns at a memory's
+                                   ``A_DIN[27]`` (limit 0.595 ns), worst
+                                   capacitance 62.8 fF at ``A_DOUT[11]``
+                                   (limit 64 fF)
+drc, lvs                  pass     the memories black boxes (the kit's macros)
+rtl, equiv                pass
+ir, power                 pass     IR drop 0.097%; 39.69 mW
+coverage, mutants         pass     lines 99.76%, branches 99.48%; mutants 27
+                                   of 30, control 14 of 20
+========================  =======  =============================================
+
+The setup margin is 1.7 ps and the electrical margins are 5 ps and 1.2 fF,
+so a later change at the lane has almost no room. Grid current density on
+this run's currents passes, VDD 30.9% and VSS 29.0% of the limit. The scan
+shift through all eight chains and the four-state check pass on the new
+netlist. This is the lane report that the top's run ``top_signoff_10``
+reads.

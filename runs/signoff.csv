@@ -1,28 +1,28 @@
 name,figure,value
-arf_lane,cell_area_um2,878656
+arf_lane,cell_area_um2,882074
 arf_lane,core_area_um2,2.01215e+06
 arf_lane,die_area_um2,2.07577e+06
 arf_lane,excepted_endpoints,1446
 arf_lane,exceptions,8
-arf_lane,hold_slack_ns,-0.008389
+arf_lane,hold_slack_ns,0.023717
 arf_lane,max_delays_ns,24.31
 arf_lane,period_ns,8.62
-arf_lane,power_mw,39.5958
-arf_lane,setup_slack_ns,-0.024639
+arf_lane,power_mw,39.6891
+arf_lane,setup_slack_ns,0.001728
 arf_lane,synth_cells,83801
 arf_lane,timed_endpoints,23559
-arf_lane,wire_length_um,3.11815e+06
+arf_lane,wire_length_um,3.12845e+06
 arf_top,bench_range_sample_cycles,2048
-arf_top,cell_area_um2,887759
+arf_top,cell_area_um2,887824
 arf_top,core_area_um2,1.06244e+07
 arf_top,die_area_um2,1.06244e+07
 arf_top,excepted_endpoints,11020
 arf_top,exceptions,9
-arf_top,hold_slack_ns,0.027504
+arf_top,hold_slack_ns,0.023444
 arf_top,max_delays_ns,28.62
 arf_top,period_ns,8.62
-arf_top,power_mw,203.252
+arf_top,power_mw,203.625
 arf_top,setup_slack_ns,0.049165
 arf_top,synth_cells,46411
 arf_top,timed_endpoints,34387
-arf_top,wire_length_um,3.59281e+06
+arf_top,wire_length_um,3.593e+06

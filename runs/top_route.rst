@@ -643,3 +643,30 @@ and changed no net. Its finish (``top_final_7``)::
     slow corner: clk reaches 5335 register clock pins from 5.401 to 7.527 ns, mean 6.163 ns, spread 2.126 ns
 
 .. image:: top_final_7.png
+
+Hold on the views of the lane's fourth ECO
+------------------------------------------
+
+The lane's fourth ECO (runs/lane_route.rst) clocks 18 of each lane's
+``cfg_rdata`` registers up to 1.5 ns earlier, so those outputs leave the
+lanes earlier. On ``lane_final_6``'s views, written one corner a session,
+``top_final_7``'s layout missed hold at the configuration hub's read
+registers: ``u_cfg_hub.steer_rdata[18]`` by 0.333 ns at slow and 0.262 ns
+at fast, and two more bits by up to 0.01 ns. The lane's abstract is the
+same file as before, so the top's database stands. The hold stage
+(``flow/top/eco_hold.tcl``, no margin) ran again on its own extraction of
+``5_13_hold`` (``top_eco_25``, ``5_14_hold``): 4 hold buffers, 8 changed
+nets, of them 3 by a lane on their old guides. The detailed route went 6,
+4, 4 and then 0, and the antenna check found no net. Its finish
+(``top_final_8``), with the GDS streamed again with ``lane_final_6``'s::
+
+    slow corner: setup WNS 0.049 ns, TNS 0.000 ns, hold WNS 0.146 ns, TNS 0.000 ns
+    fast corner: setup WNS 1.838 ns, TNS 0.000 ns, hold WNS 0.019 ns, TNS 0.000 ns
+    slow corner: clk reaches 5335 register clock pins from 5.401 to 7.527 ns, mean 6.163 ns, spread 2.126 ns
+
+A trial of a fifth ECO stage that put an ``sg13g2_buf_4`` beside each lane
+``scan_in`` pin over 0.3 ns of slew at slow (27 pins; planned, not routed)
+was dropped once the flat timing's scan input misses turned out to be an
+exception that the flat session lost (runs/top_signoff.rst).
+
+.. image:: top_final_8.png

@@ -442,3 +442,91 @@ the flat mean clock arrival. Hold is -0.582 ns at slow and -0.328 ns at
 fast on ``snap_valid``, whose budget counts from the same mean. Mode shift
 passes at slow and fails at fast on the same hold. The scan shift through
 all 40 chains and the four-state check pass with the new lane netlist.
+
+With the lane's fourth ECO (``top_signoff_10``): SIGNOFF PASS
+-------------------------------------------------------------
+
+``top_final_8`` (``top_eco_25``, runs/top_route.rst), with its GDS streamed
+again with ``lane_final_6``'s and the lane's new views, ran the whole
+sign-off (``-j 8 --record``) after ``lane_signoff_7``, once the row
+``arf_top:levels`` had left ``signoff/pending``. It took 33 minutes. The
+verdict is SIGNOFF PASS: 30 checks pass, and frozen, rebuilt, faults and
+record do not apply to this run.
+
+========================  =======  ===============================================
+check                     result   figure or cause
+========================  =======  ===============================================
+slack                     pass     setup +0.049 ns at slow, hold +0.023 ns at
+                                   fast, in both modes
+clocks                    pass     clock-pin slew 117 ps at typical, port
+                                   registers within 0.403 ns of the mean
+ir, power                 pass     IR drop 0.22%; 203.6 mW with the four
+                                   lanes' 39.69 mW each
+coverage, mutants         pass     lines 99.44%, branches 99.07%; mutants 28
+                                   of 30, control 19 of 20
+levels                    pass     ``lane_signoff_7`` says PASS
+========================  =======  ===============================================
+
+The mutant survivors are the three that ``runs/benches.rst`` explains. Grid
+current density on this run's currents passes, VDD at 63.1% and VSS at
+57.8% of the limit. The scan shift through all 40 chains and the four-state
+check pass on the new netlist.
+
+Flat timing: the flow's Liberty, the top's port budgets and its exceptions (``flat_9``)
+---------------------------------------------------------------------------------------
+
+Three causes made ``flat_8`` fail, none of them in the layout:
+
+* Port budgets. The top's SDC counts every port budget from the register
+  nearest the mean clock arrival (the sign-off command's
+  ``at_mean_arrival``). At the top's own sign-off each lane is a macro, so
+  the mean takes the top's registers only; flat, the lanes' 21,432
+  registers outweighed the top's, and the reference became a lane register
+  (5.61 ns at slow in ``flat_8``). The script now narrows the helper's
+  register list to the registers outside the lane instances, once the SDC
+  has sourced it, and prints the reference it took (at slow
+  ``u_ifft.g_rotate[1].u_rotate.product_b[19]``).
+* Liberty. The script read the kit's standard-cell files, a later revision
+  than the flow platform's, which the flow and the sign-off command read.
+  Their pin capacitances are ranges, and the timer takes the upper end on
+  late paths: the lanes' inner paths came out about 5% slower, -0.323 ns on
+  ``u_solver.u_cmac.partial_high0[31]`` where the lane's own timer reads
+  +0.073 ns (``flat_9a``). The script now reads the platform's files, and
+  the kit's two-port memory, as the sign-off command does.
+* Exceptions. The top's func SDC made setup into the lanes' ``scan_in``
+  pins false with ``-to``. Flat, those pins are hierarchical and no
+  endpoint, so the timer dropped the exception with a warning, and the scan
+  inputs' paths into the lanes' first chain flops stayed timed (-1.445 ns
+  in ``flat_9b``). The SDC now names the pins with ``-through``, which
+  covers the same paths at the top (the partial run ``top_check_10``
+  counts the same 11,020 excepted endpoints as ``top_signoff_9``), and the
+  script stops on any warning while the SDC is read.
+
+``flat_9`` (``make flat-timing``'s four views on ``top_final_8`` and
+``lane_final_6``) passes all four:
+
+=============  ===========  ===========  ==========================================
+view           setup (ns)   hold (ns)    worst path
+=============  ===========  ===========  ==========================================
+slow/func      +0.014       +0.146       inside lane 0, ``u_solver.u_cmac.result_weight``
+                                         to ``g_band[8].forward_held_re[19]``
+slow/shift     +11.844      +0.146
+fast/func      +1.838       +0.029       ``u_ifft.u_delay32.g_word[1].value[22]`` to
+                                         rotator 0's ``product_a[28]``
+fast/shift     +17.175      +0.029
+=============  ===========  ===========  ==========================================
+
+Two weaknesses remain. A net from the top into a lane has two SPEF parts,
+the top's up to the lane's pin and the lane's from its port inward. In
+``flat_8`` the lane's hold delay cell behind ``scan_in[3]`` took 2.58 ns,
+which fits the 0.64 ns slew at the top's driver rather than the 2.40 ns
+that the top's own session reads at the lane's pin, so the flat session may
+not join the two parts; that was not established, and the flat figures on
+such nets are not trusted beyond the lane's pin. The top also
+drives 599 lane input pins with more than 0.3 ns of slew at slow, up to
+2.4 ns on ``in_data`` and ``scan_in`` (probe on ``top_final_7``), while the
+lanes' timing views are scalar constraints taken with an ``sg13g2_buf_4``
+at each input: neither the top's sign-off nor this flat run sees what such
+slews do to the lanes' input paths. Every warning of ``flat_9``'s runs is
+one of 974 pairs (object and net ``NULL`` not found) that the count of
+unannotated drivers draws, which ends with 1,116 drivers without a load.
