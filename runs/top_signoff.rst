@@ -527,6 +527,10 @@ drives 599 lane input pins with more than 0.3 ns of slew at slow, up to
 2.4 ns on ``in_data`` and ``scan_in`` (probe on ``top_final_7``), while the
 lanes' timing views are scalar constraints taken with an ``sg13g2_buf_4``
 at each input: neither the top's sign-off nor this flat run sees what such
-slews do to the lanes' input paths. Every warning of ``flat_9``'s runs is
+slews do to the lanes' input paths. A probe that annotated those slews on
+the lane's own input ports (``set_assigned_transition``, on
+``lane_final_6``) moved the input paths' setup slack by 5 ps at most; it is
+not taken as evidence, since the annotation may not have reached the
+ports' drive. Every warning of ``flat_9``'s runs is
 one of 974 pairs (object and net ``NULL`` not found) that the count of
 unannotated drivers draws, which ends with 1,116 drivers without a load.

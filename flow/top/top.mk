@@ -32,7 +32,7 @@ $(LANE_VIEWS)/arf_lane_typ.lib: $(LANE_VIEWS)/arf_lane_fast.lib
 # Synthesis
 synth-top: $(TOP)/synth_stat.txt
 
-$(TOP)/1_synth.odb: $(TOP_RTL) $(TOP_COMMON_RTL) $(TOP_CONFIG) flow/common/orfs.mk flow/top/arf_top.func.sdc
+$(TOP)/1_synth.odb: $(TOP_RTL) $(TOP_COMMON_RTL) $(TOP_CONFIG) flow/common/orfs.mk flow/top/arf_top.func.sdc $(LANE_VIEW_FILES)
 	$(top_orfs) clean_synth
 	$(top_orfs) synth
 	cp $(TOP)/1_2_yosys.v $(TOP)/1_synth.v
