@@ -15,150 +15,7 @@ help:
 	@echo "CI:   ci-flow"
 	@echo "Sign-off: make signoff"
 
-# Lane
-LANE := build/arf_lane
-LANE_CONFIG := flow/lane/config.mk
-LANE_RTL ?= $(sort $(wildcard rtl/lane/*.sv)) $(addprefix rtl/common/,arf_clock_gate.sv arf_reset_sync.sv arf_sram_sp512x64.sv)
-lane_orfs = $(call orfs,arf_lane,$(LANE_CONFIG)) VERILOG_FILES="$(LANE_RTL)"
-lane_stage = $(lane_orfs) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
-
-.PHONY: synth-lane floorplan-lane scan-lane pdn-lane place-lane stitch-lane cts-lane grt-lane route-lane eco-lane finish-lane
-.PHONY: check-floorplan-lane check-flow-lane clean-lane
-
-synth-lane: $(LANE)/synth_stat.txt
-floorplan-lane: $(LANE)/2_floorplan.odb
-scan-lane: $(LANE)/2_scan.odb
-pdn-lane: $(LANE)/3_pdn.odb
-place-lane: $(LANE)/4_place.odb
-stitch-lane: $(LANE)/5_1_scan.odb
-cts-lane: $(LANE)/5_2_cts.odb
-grt-lane: $(LANE)/5_3_grt.odb
-route-lane: $(LANE)/5_4_route.odb
-eco-lane: $(LANE)/5_9_drive.odb
-finish-lane: $(LANE)/6_final.gds
-
-# Synthesis is rerun from scratch whenever the RTL, the settings or the clock change.
-$(LANE)/1_synth.odb: $(LANE_RTL) $(LANE_CONFIG) flow/common/orfs.mk flow/lane/arf_lane.func.sdc
-	$(lane_orfs) clean_synth
-	$(lane_orfs) synth
-	cp $(LANE)/1_2_yosys.v $(LANE)/1_synth.v
-
-$(LANE)/synth_stat.txt: $(LANE)/1_synth.odb flow/common/synth_stat.tcl
-	$(call lane_stage,flow/common/synth_stat.tcl,1_3_synth_stat)
-
-$(LANE)/2_floorplan.odb: $(LANE)/1_synth.odb flow/lane/floorplan.tcl flow/common/stage.tcl flow/common/tracks.tcl
-	$(call lane_stage,flow/lane/floorplan.tcl,2_floorplan)
-
-$(LANE)/2_scan.odb: $(LANE)/2_floorplan.odb flow/lane/scan.tcl flow/common/stage.tcl
-	$(call lane_stage,flow/lane/scan.tcl,2_scan)
-
-$(LANE)/3_pdn.odb: $(LANE)/2_scan.odb flow/lane/pdn.tcl flow/common/stage.tcl
-	$(call lane_stage,flow/lane/pdn.tcl,3_pdn)
-
-$(LANE)/4_place.odb: $(LANE)/3_pdn.odb flow/lane/place.tcl flow/common/stage.tcl flow/lane/arf_lane.func.sdc
-	$(call lane_stage,flow/lane/place.tcl,4_place)
-
-$(LANE)/5_1_scan.odb: $(LANE)/4_place.odb flow/lane/scan_stitch.tcl flow/common/stage.tcl flow/lane/arf_lane.func.sdc
-	$(call lane_stage,flow/lane/scan_stitch.tcl,5_1_scan)
-
-$(LANE)/5_2_cts.odb: $(LANE)/5_1_scan.odb flow/lane/cts.tcl flow/lane/timing_report.tcl flow/common/stage.tcl \
-  flow/lane/arf_lane.func.sdc
-	$(call lane_stage,flow/lane/cts.tcl,5_2_cts)
-
-$(LANE)/5_3_grt.odb: $(LANE)/5_2_cts.odb flow/lane/global_route.tcl flow/lane/routing.tcl flow/lane/timing_report.tcl flow/common/stage.tcl \
-  flow/lane/arf_lane.func.sdc
-	$(call lane_stage,flow/lane/global_route.tcl,5_3_grt)
-
-$(LANE)/5_4_route.odb: $(LANE)/5_3_grt.odb flow/lane/route.tcl flow/lane/routing.tcl flow/common/stage.tcl
-	$(call lane_stage,flow/lane/route.tcl,5_4_route)
-
-$(LANE)/5_4_route.spef: $(LANE)/5_4_route.odb flow/lane/extract_route.tcl flow/common/stage.tcl
-	$(call lane_stage,flow/lane/extract_route.tcl,5_5_extract)
-	touch $@
-
-$(LANE)/5_5_eco_routed.odb: $(LANE)/5_4_route.spef flow/lane/eco.tcl flow/lane/routing.tcl flow/lane/timing_report.tcl \
-  flow/common/stage.tcl flow/lane/arf_lane.func.sdc
-	$(call lane_stage,flow/lane/eco.tcl,5_5_eco)
-
-$(LANE)/5_5_eco.odb: $(LANE)/5_5_eco_routed.odb flow/lane/eco_antenna.tcl flow/lane/routing.tcl flow/common/stage.tcl
-	$(call lane_stage,flow/lane/eco_antenna.tcl,5_5_eco_antenna)
-
-# A second ECO repairs on the first's extracted parasitics and routes only the changed nets.
-$(LANE)/5_5_eco.spef: $(LANE)/5_5_eco.odb flow/common/extract.tcl flow/common/stage.tcl
-	$(call lane_stage,flow/common/extract.tcl,5_6_extract) EXTRACT_FROM=5_5_eco
-	touch $@
-
-$(LANE)/5_6_eco_routed.odb: $(LANE)/5_5_eco.spef flow/lane/eco_extracted.tcl flow/common/eco.tcl flow/common/guides.tcl \
-  flow/lane/routing.tcl flow/lane/timing_report.tcl flow/common/stage.tcl flow/lane/arf_lane.func.sdc
-	$(call lane_stage,flow/lane/eco_extracted.tcl,5_6_eco) NUM_CORES=6
-
-$(LANE)/5_6_eco.odb: $(LANE)/5_6_eco_routed.odb flow/lane/eco_antenna.tcl flow/lane/routing.tcl flow/common/stage.tcl
-	$(call lane_stage,flow/lane/eco_antenna.tcl,5_6_eco_antenna) ANTENNA_FROM=5_6_eco_routed ANTENNA_TO=5_6_eco
-
-# A third ECO gives the last setup misses a later clock where each register's hold allows it, and a
-# buffer to one slow register's long net (run lane_eco_14).
-$(LANE)/5_6_eco.spef: $(LANE)/5_6_eco.odb flow/common/extract.tcl flow/common/stage.tcl
-	$(call lane_stage,flow/common/extract.tcl,5_7_extract) EXTRACT_FROM=5_6_eco
-	touch $@
-
-$(LANE)/5_7_skew_routed.odb: $(LANE)/5_6_eco.spef flow/lane/eco_skew.tcl flow/common/eco.tcl flow/common/guides.tcl \
-  flow/lane/routing.tcl flow/lane/timing_report.tcl flow/common/stage.tcl flow/lane/arf_lane.func.sdc
-	$(call lane_stage,flow/lane/eco_skew.tcl,5_7_skew) SKEW_BUFFERED='u_solver.u_normalize_second.result[1]/Q'
-
-$(LANE)/5_7_skew.odb: $(LANE)/5_7_skew_routed.odb flow/lane/eco_antenna.tcl flow/lane/routing.tcl flow/common/stage.tcl
-	$(call lane_stage,flow/lane/eco_antenna.tcl,5_7_skew_antenna) ANTENNA_FROM=5_7_skew_routed ANTENNA_TO=5_7_skew
-
-# A fourth ECO buffers the far clock pins of the tree nets that run round the covariance memory,
-# taps the late cfg_rdata port registers from earlier tree nets nearby, and buffers the drivers over
-# the slew or capacitance limits (lane_signoff_6: clocks and electrical open).
-DRIVE_TAPS := clkbuf_5_12_0_clk_regs/A $(foreach b,16 18 19 20 21 22,u_steer_port.cfg_rdata[$(b)]); \
-  clkbuf_5_13_0_clk_regs/A $(foreach b,23 24 25 26 27 28,u_steer_port.cfg_rdata[$(b)]); \
-  clkbuf_3_1_1_clk_regs/A $(foreach b,13 14 15 29 30 31,u_steer_port.cfg_rdata[$(b)])
-
-$(LANE)/5_7_skew.spef: $(LANE)/5_7_skew.odb flow/common/extract.tcl flow/common/stage.tcl
-	$(call lane_stage,flow/common/extract.tcl,5_8_extract) EXTRACT_FROM=5_7_skew
-	touch $@
-
-$(LANE)/5_8_drive_routed.odb: $(LANE)/5_7_skew.spef flow/lane/eco_drive.tcl flow/common/eco.tcl flow/common/guides.tcl \
-  flow/lane/routing.tcl flow/lane/timing_report.tcl flow/common/stage.tcl flow/lane/arf_lane.func.sdc
-	$(call lane_stage,flow/lane/eco_drive.tcl,5_8_drive) NUM_CORES=8 CLOCK_TAPS='$(DRIVE_TAPS)'
-
-$(LANE)/5_8_drive.odb: $(LANE)/5_8_drive_routed.odb flow/lane/eco_antenna.tcl flow/lane/routing.tcl flow/common/stage.tcl
-	$(call lane_stage,flow/lane/eco_antenna.tcl,5_8_drive_antenna) ANTENNA_FROM=5_8_drive_routed ANTENNA_TO=5_8_drive
-
-# A second round of the same stage on the first one's extraction, with no taps: the last driver over
-# its capacitance limit, later capture or faster cells for the last setup miss, and hold repair to a
-# margin of 0.065 ns, since sign-off's extraction read hold up to 0.035 ns below the flow's there
-# (lane_check_7: -0.008 ns on u_solver.delta[18] where the flow read +0.027 ns).
-$(LANE)/5_8_drive.spef: $(LANE)/5_8_drive.odb flow/common/extract.tcl flow/common/stage.tcl
-	$(call lane_stage,flow/common/extract.tcl,5_9_extract) EXTRACT_FROM=5_8_drive
-	touch $@
-
-$(LANE)/5_9_drive_routed.odb: $(LANE)/5_8_drive.spef flow/lane/eco_drive.tcl flow/common/eco.tcl flow/common/guides.tcl \
-  flow/lane/routing.tcl flow/lane/timing_report.tcl flow/common/stage.tcl flow/lane/arf_lane.func.sdc
-	$(call lane_stage,flow/lane/eco_drive.tcl,5_9_drive) NUM_CORES=8 DRIVE_FROM=5_8_drive DRIVE_TO=5_9_drive \
-	  DRIVE_HOLD_MARGIN=0.065
-
-$(LANE)/5_9_drive.odb: $(LANE)/5_9_drive_routed.odb flow/lane/eco_antenna.tcl flow/lane/routing.tcl flow/common/stage.tcl
-	$(call lane_stage,flow/lane/eco_antenna.tcl,5_9_drive_antenna) ANTENNA_FROM=5_9_drive_routed ANTENNA_TO=5_9_drive
-
-$(LANE)/6_final.odb: $(LANE)/5_9_drive.odb flow/lane/finish.tcl flow/lane/timing_report.tcl flow/common/stage.tcl \
-  flow/lane/arf_lane.func.sdc
-	$(call lane_stage,flow/lane/finish.tcl,6_final) FINISH_FROM=5_9_drive.odb
-
-# The GDS is streamed by the flow's KLayout step, which finds the LEFs from the DEF's folder.
-$(LANE)/6_final.gds: $(LANE)/6_final.odb
-	$(lane_orfs) do-gds ADDITIONAL_GDS=$(SRAM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
-
-check-floorplan-lane: $(LANE)/4_place.odb
-	$(call lane_stage,flow/check/check_floorplan.tcl,check_floorplan)
-
-check-flow-lane: $(LANE)/4_place.odb
-	$(call lane_stage,flow/check/check_flow.tcl,check_flow_func) CHECK_SDC=flow/lane/arf_lane.func.sdc
-	$(call lane_stage,flow/check/check_flow.tcl,check_flow_shift) CHECK_SDC=flow/lane/arf_lane.shift.sdc
-
-clean-lane:
-	rm -rf $(LANE)
+include flow/lane/lane.mk
 
 # CI
 .PHONY: ci-flow
@@ -170,20 +27,30 @@ ci-flow: check-flow-lane check-floorplan-lane
 # Sign-off
 # Each level is built to GDS from the committed files, then the sign-off command, flat timing
 # and the project's own checks run on the results. Every check reports, and the target fails if
-# any one did. The top's views of the lane come from the routed lane here, while CI's early top
-# runs take them from the placed lane.
+# any one did. The top reads the lane's committed views, and the lane's sign-off compares them
+# with views written afresh from its final layout.
 .PHONY: signoff signoff-all signoff-lane signoff-top current-density-lane current-density-top
+# The lane's and the top's layouts are built side by side (the top reads the lane's committed views),
+# each stage with its pinned thread count, and the checks then run one after another, the lane's
+# sign-off before the top's, whose levels check reads it.
 signoff:
-	$(MAKE) -k signoff-all LANE_DB=$(LANE)/6_final.odb
+	status=0; \
+	$(MAKE) -k -j 2 $(LANE)/6_final.gds $(TOP)/6_final.gds $(LANE_VIEW_BUILT_FILES) LANE_DB=$(LANE)/6_final.odb || status=1; \
+	$(MAKE) -k signoff-all LANE_DB=$(LANE)/6_final.odb || status=1; \
+	exit $$status
 
 signoff-all: signoff-lane signoff-top flat-timing current-density-lane current-density-top \
   scan-shift-lane scan-shift-top fourstate-netlist-lane fourstate-netlist-top
 
-signoff-lane: $(LANE)/6_final.gds
+signoff-lane: $(LANE)/6_final.gds $(LANE_VIEW_BUILT_FILES)
 	signoff run signoff/arf_lane.toml -j $(SIGNOFF_JOBS)
 
 signoff-top: $(TOP)/6_final.gds $(LANE)/6_final.gds $(LANE_VIEW_FILES)
 	signoff run signoff/arf_top.toml -j $(SIGNOFF_JOBS)
+
+# Each own check waits for the layouts that it reads (order only: an existing layout is not remade).
+flat-timing scan-shift-top fourstate-netlist-top: | $(LANE)/6_final.odb $(TOP)/6_final.odb
+scan-shift-lane fourstate-netlist-lane: | $(LANE)/6_final.odb
 
 current_density = python3 signoff/scripts/current_density.py --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	--def build/$(1)/6_final.def build/signoff/$(1)/ir/VDD.current.csv build/signoff/$(1)/ir/VSS.current.csv

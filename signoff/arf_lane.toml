@@ -52,3 +52,21 @@ reason = "scan shift holds rst_n inactive; with test_mode high the tester drives
 [[retimed]]
 registers = ["u_solver.acc_init_group"]
 reason = "Yosys's FSM pass recodes the 3-bit init_group register one-hot into four flops, u_solver.u_cmac.acc_init_onehot[1..4] in the final netlist"
+
+# The lane's views that the top reads are committed (views/arf_lane); make views-lane writes them
+# afresh from the final layout, one corner per session.
+[[rebuilt]]
+committed = "views/arf_lane/arf_lane.lef"
+built = "build/arf_lane_views/arf_lane.lef"
+
+[[rebuilt]]
+committed = "views/arf_lane/arf_lane_slow.lib"
+built = "build/arf_lane_views/arf_lane_slow.lib"
+
+[[rebuilt]]
+committed = "views/arf_lane/arf_lane_fast.lib"
+built = "build/arf_lane_views/arf_lane_fast.lib"
+
+[[rebuilt]]
+committed = "views/arf_lane/arf_lane_typ.lib"
+built = "build/arf_lane_views/arf_lane_typ.lib"

@@ -23,9 +23,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "arf_lane"
-lef = "build/arf_lane_views/arf_lane.lef"
+lef = "views/arf_lane/arf_lane.lef"
 gds = "build/arf_lane/6_final.gds"
-lib = { slow = "build/arf_lane_views/arf_lane_slow.lib", fast = "build/arf_lane_views/arf_lane_fast.lib", typical = "build/arf_lane_views/arf_lane_typ.lib" }
+lib = { slow = "views/arf_lane/arf_lane_slow.lib", fast = "views/arf_lane/arf_lane_fast.lib", typical = "views/arf_lane/arf_lane_typ.lib" }
 
 [[mode]]
 name = "func"

@@ -17,3 +17,8 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	LOG_DIR=build/$(1)/logs \
 	REPORTS_DIR=build/$(1)/reports \
 	OBJECTS_DIR=build/$(1)/objects
+
+# Content record of the committed files that a stage reads (its prerequisites outside build/), put
+# ahead of the stage in its recipe. make handoff compares each record with the checkout.
+# Usage: $(call record_sources,DIR,STEM) && COMMAND
+record_sources = mkdir -p $(1)/sources && sha256sum $(sort $(filter-out build/%,$^)) > $(1)/sources/$(2).sha256

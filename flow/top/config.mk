@@ -13,7 +13,7 @@ export SDC_FILE = flow/top/arf_top.func.sdc
 
 # Macros
 TOP_MEMORY = RM_IHPSG13_2P_512x32_c2_bm_bist
-LANE_VIEWS ?= build/arf_lane_views
+LANE_VIEWS ?= views/arf_lane
 export ADDITIONAL_LEFS = $(call sram_lef,$(TOP_MEMORY)) $(LANE_VIEWS)/arf_lane.lef
 export ADDITIONAL_LIBS = $(call sram_typ_lib,$(TOP_MEMORY)) $(LANE_VIEWS)/arf_lane_typ.lib
 export ADDITIONAL_TYP_LIBS = $(call sram_typ_lib,$(TOP_MEMORY)) $(LANE_VIEWS)/arf_lane_typ.lib

@@ -4,9 +4,12 @@ TOP := build/arf_top
 TOP_CONFIG := flow/top/config.mk
 TOP_RTL ?= $(sort $(wildcard rtl/top/*.sv))
 TOP_COMMON_RTL := rtl/common/arf_sram_tp512x32.sv rtl/common/arf_clock_gate.sv rtl/common/arf_reset_sync.sv
-LANE_VIEWS ?= build/arf_lane_views
+# The top reads the lane's committed views. make views-lane writes them afresh from the lane's final
+# layout into build/arf_lane_views, and the lane's sign-off compares the two ([[rebuilt]]).
+LANE_VIEWS ?= views/arf_lane
+LANE_VIEWS_BUILT := build/arf_lane_views
 top_orfs = $(call orfs,arf_top,$(TOP_CONFIG)) VERILOG_FILES="$(TOP_RTL) $(TOP_COMMON_RTL)" LANE_VIEWS=$(LANE_VIEWS)
-top_stage = $(top_orfs) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
+top_stage = $(call record_sources,$(TOP),$(2)) && $(top_orfs) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
 
 .PHONY: synth-top floorplan-top scan-top pdn-top place-top check-floorplan-top clean-top
 .PHONY: stitch-top cts-top grt-top route-top eco-top finish-top
@@ -14,19 +17,25 @@ top_stage = $(top_orfs) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
 # Lane views
 # Each corner is written in a session of its own, because with several
 # corners loaded every view gets the slow clock-to-output.
-LANE_DB ?= build/arf_lane/4_place.odb
+.PHONY: views-lane
+LANE_DB ?= build/arf_lane/6_final.odb
 views_orfs = $(call orfs,arf_lane_views,flow/lane/config.mk) LANE_DB=$(LANE_DB)
-views_stage = $(views_orfs) run RUN_SCRIPT=flow/lane_views/write_views.tcl RUN_LOG_NAME_STEM=$(1) VIEW_CORNER=$(1)
-LANE_VIEW_FILES := $(addprefix $(LANE_VIEWS)/,arf_lane.lef arf_lane_slow.lib arf_lane_fast.lib arf_lane_typ.lib)
+views_stage = $(call record_sources,$(LANE_VIEWS_BUILT),$(1)) && \
+  $(views_orfs) run RUN_SCRIPT=flow/lane_views/write_views.tcl RUN_LOG_NAME_STEM=$(1) VIEW_CORNER=$(1)
+lane_view_names := arf_lane.lef arf_lane_slow.lib arf_lane_fast.lib arf_lane_typ.lib
+LANE_VIEW_FILES := $(addprefix $(LANE_VIEWS)/,$(lane_view_names))
+LANE_VIEW_BUILT_FILES := $(addprefix $(LANE_VIEWS_BUILT)/,$(lane_view_names))
 
-$(LANE_VIEWS)/arf_lane.lef $(LANE_VIEWS)/arf_lane_slow.lib &: $(LANE_DB) flow/lane/config.mk flow/lane/arf_lane.func.sdc \
-    flow/lane_views/write_views.tcl
+views-lane: $(LANE_VIEW_BUILT_FILES)
+
+$(LANE_VIEWS_BUILT)/arf_lane.lef $(LANE_VIEWS_BUILT)/arf_lane_slow.lib &: $(LANE_DB) flow/lane/config.mk \
+    flow/lane/arf_lane.func.sdc flow/lane_views/write_views.tcl
 	$(call views_stage,slow)
 
-$(LANE_VIEWS)/arf_lane_fast.lib: $(LANE_VIEWS)/arf_lane_slow.lib
+$(LANE_VIEWS_BUILT)/arf_lane_fast.lib: $(LANE_VIEWS_BUILT)/arf_lane_slow.lib
 	$(call views_stage,fast)
 
-$(LANE_VIEWS)/arf_lane_typ.lib: $(LANE_VIEWS)/arf_lane_fast.lib
+$(LANE_VIEWS_BUILT)/arf_lane_typ.lib: $(LANE_VIEWS_BUILT)/arf_lane_fast.lib
 	$(call views_stage,typ)
 
 # Synthesis
@@ -34,7 +43,7 @@ synth-top: $(TOP)/synth_stat.txt
 
 $(TOP)/1_synth.odb: $(TOP_RTL) $(TOP_COMMON_RTL) $(TOP_CONFIG) flow/common/orfs.mk flow/top/arf_top.func.sdc $(LANE_VIEW_FILES)
 	$(top_orfs) clean_synth
-	$(top_orfs) synth
+	$(call record_sources,$(TOP),1_synth) && $(top_orfs) synth
 	cp $(TOP)/1_2_yosys.v $(TOP)/1_synth.v
 
 $(TOP)/synth_stat.txt: $(TOP)/1_synth.odb flow/common/synth_stat.tcl
@@ -55,8 +64,11 @@ $(TOP)/2_scan.odb: $(TOP)/2_floorplan.odb flow/top/scan.tcl flow/common/stage.tc
 $(TOP)/3_pdn.odb: $(TOP)/2_scan.odb flow/top/pdn.tcl
 	$(call top_stage,flow/top/pdn.tcl,3_pdn)
 
+# The placement and final stages write pictures through Qt, with no display.
+$(TOP)/4_place.odb $(TOP)/6_final.odb: export QT_QPA_PLATFORM = offscreen
+
 $(TOP)/4_place.odb: $(TOP)/3_pdn.odb flow/top/place.tcl flow/top/feedthrough.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc
-	QT_QPA_PLATFORM=offscreen $(call top_stage,flow/top/place.tcl,4_place)
+	$(call top_stage,flow/top/place.tcl,4_place)
 
 # Back end
 stitch-top: $(TOP)/5_1_scan.odb
@@ -230,13 +242,13 @@ $(TOP)/5_14_hold.odb: $(TOP)/5_14_hold_routed.odb flow/top/eco_antenna.tcl flow/
 
 $(TOP)/6_final.odb: $(TOP)/5_14_hold.odb flow/top/finish.tcl flow/top/timing_report.tcl flow/common/stage.tcl \
   flow/top/arf_top.func.sdc
-	QT_QPA_PLATFORM=offscreen $(call top_stage,flow/top/finish.tcl,6_final) FINISH_FROM=5_14_hold
+	$(call top_stage,flow/top/finish.tcl,6_final) FINISH_FROM=5_14_hold
 
 # The GDS is streamed by the flow's KLayout step, which finds the LEFs from the DEF's folder. The lane
-# comes in as its own merged GDS, and the delay lines as the kit's memory. The lane's GDS is not a
-# prerequisite, so that make never rebuilds the lane from here.
+# comes in as its own merged GDS, and the delay lines as the kit's memory. The lane's GDS is only an
+# order-only prerequisite: make builds it when it is missing, and never rebuilds the lane from here.
 LANE_GDS ?= build/arf_lane/6_final.gds
-$(TOP)/6_final.gds: $(TOP)/6_final.odb
+$(TOP)/6_final.gds: $(TOP)/6_final.odb | $(LANE_GDS)
 	$(top_orfs) do-gds ADDITIONAL_GDS="$(abspath $(LANE_GDS)) $(SRAM_DIR)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds"
 
 # The check reads any database, so a bad floorplan can be shown failing.

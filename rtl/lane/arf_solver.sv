@@ -39,6 +39,16 @@ module arf_solver #(
 
     import arf_solver_pkg::*;
 
+    // One complex multiply-accumulate unit is built, and the fixed program is
+    // scheduled for it. No schedule for a second unit exists, so elaboration
+    // stops on any other count rather than build one unit under another name.
+    // The initial block stops a simulator that takes elaboration tasks as
+    // warnings (Verilator with -Wno-fatal) at time zero.
+    if (SOLVER_CMACS != 1) begin : g_cmacs_supported
+        $fatal(1, "arf_solver: SOLVER_CMACS = %0d is not built; only 1 is supported", SOLVER_CMACS);
+        initial $fatal(1, "arf_solver: SOLVER_CMACS = %0d is not built; only 1 is supported", SOLVER_CMACS);
+    end
+
     typedef enum logic [1:0] {
         STATE_IDLE,
         STATE_LOAD,

@@ -2,7 +2,9 @@
 // configuration port, streams a case's snapshots and checks every output.
 `timescale 1ns / 1ps
 
-module lane_tb;
+module lane_tb #(
+    parameter int SOLVER_CMACS = 1
+);
 
     localparam int MAX_SNAPSHOTS = 4096;
 
@@ -26,7 +28,9 @@ module lane_tb;
     logic         evt_fault;
     logic [7:0]   scan_out;
 
-    arf_lane dut (
+    arf_lane #(
+        .SOLVER_CMACS(SOLVER_CMACS)
+    ) dut (
         .clk             (clk),
         .rst_n           (rst_n),
         .in_valid        (in_valid),

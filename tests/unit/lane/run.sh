@@ -107,6 +107,20 @@ else
     grep -m 5 '%Error' "$BUILD/solver.build.log"
 fi
 
+# only one multiply-accumulate unit is built, so a second must stop the bench
+rejection="SOLVER_CMACS = 2 is not built"
+if build cmacs_two -GSOLVER_CMACS=2 $(ls rtl/lane/*_pkg.sv) $(ls rtl/lane/arf_solver*.sv | grep -v _pkg.sv) $lane_rtl; then
+    "$BUILD/cmacs_two/simv" +case=tests/cases/lane_basic > "$BUILD/cmacs_two.log" 2>&1
+    status=$?
+else
+    status=1
+fi
+if [ "$status" != 0 ] && grep -q "$rejection" "$BUILD/cmacs_two.build.log" "$BUILD/cmacs_two.log" 2>/dev/null; then
+    record cmacs_two "PASS (stopped: $rejection)"
+else
+    record cmacs_two "FAIL (SOLVER_CMACS = 2 was not rejected)"
+fi
+
 # cell count
 if [ "${1:-}" = synth ]; then
     if [ -f rtl/lane/arf_solver.sv ]; then
