@@ -23,6 +23,7 @@ ci-flow: check-flow-lane check-floorplan-lane
 
 -include flow/top/top.mk
 -include mk/verify.mk
+-include mk/handoff.mk
 
 # Sign-off
 # Each level is built to GDS from the committed files, then the sign-off command, flat timing

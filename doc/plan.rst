@@ -47,6 +47,9 @@ inverse drifts in fixed point. The work per bin is about 112 complex
 multiply-accumulates (16 for the factorization and 24 per sub-band) and
 8 reciprocals. One complex multiply-accumulate unit does it in well under
 the 256 cycles that a solve may take, so we plan ``SOLVER_CMACS = 1``.
+Only that one unit is built. The parameter stays for a later two-unit
+solver, whose schedule does not exist, so elaboration stops on any other
+value.
 
 Solves start at every eighth lane snapshot (slots ``j = 0, 8, ..., 56``)
 and take bin ``(j + (r mod 8) - 16) mod 64`` in range sample ``r``. Starts
@@ -220,12 +223,47 @@ lane and 1.5% in the top, because their drops add.
 Size
 ----
 
-The estimate is 16,000 cells per lane and 18,000 of the top's own, 34,000
-unique and about 82,000 placed. The number of solver multiply-accumulate
-units moves the lane most, and one unit already meets the 256-cycle solve,
-so ``SOLVER_CMACS`` is 1. The first synthesis came out well above the
-estimate, with 41,331 cells per lane and 37,877 of the top's own (buffers
-aside). The solver alone is about 30,000 cells, most of it the register
-file of four sub-bands in flight with its operand multiplexers, and the IFFT
-is about 24,000, most of it four twiddle rotators and 60 words of flop delay
-lines. The run records give the figures, and the size stays an open item.
+The specification estimates 16,000 cells per lane and 18,000 of the
+top's own. Synthesis of the frozen RTL (85cdc25) gives 41,331 cells per
+lane and 37,877 of the top's own, buffers aside, which is the planned size
+from here on: about 41,000 and 38,000, and with four lanes about 200,000
+placed cells. Nothing is padded and no function is cut, and only one
+solver multiply-accumulate unit is built.
+
+The split by unit comes from a synthesis with the hierarchy kept
+(``make unit-sizes``, run ``unit_sizes_1``). That run maps with Yosys's
+stock script, so its totals are lower (31,406 and 32,204), but the shares
+show where the cells go:
+
+=============================================  ========  =======
+lane unit                                      cells     share
+=============================================  ========  =======
+solver register file and operand multiplexers  10,998    35.0%
+solver multiply-accumulate unit                9,519     30.3%
+solver divider, normalizers and sequencer      1,632     5.2%
+combiner                                       3,963     12.6%
+updater                                        3,086     9.8%
+memory ports, sequencer and output             2,208     7.0%
+total                                          31,406
+=============================================  ========  =======
+
+=============================================  ========  =======
+top unit                                       cells     share
+=============================================  ========  =======
+IFFT rotators (four and the link)              18,064    56.1%
+IFFT butterfly stages and radix-4              8,009     24.9%
+IFFT delay lines and collector                 3,520     10.9%
+snapshot dealer, AXI, registers, IFFT control  2,611     8.1%
+total                                          32,204
+=============================================  ========  =======
+
+The solver holds four sub-bands in flight, each with its own lower and
+upper factor words, and every one of them is an operand of the single
+multiply-accumulate unit, so the register file and its operand
+multiplexers weigh as much as the unit. The IFFT's four twiddle rotators
+are full complex multipliers at 32 bits. The estimates counted neither.
+
+The outlines follow from these sizes at 54% starting utilization: the
+lane is 1800.96 x 1152.90 um (2,076,400 um2 at most) and the top
+3641.28 x 2918.16 um (10,626,000 um2 at most), which the sign-off command
+holds as goals.

@@ -88,3 +88,9 @@ netlist-checks-demo:
 	python3 tests/scan/netlist.py tie-reset build/arf_lane/6_final.v out_valid $(netlist_demo)/tie_reset.v
 	tests/scan/expect_fail.sh 'out_valid is X' \
 		env FOURSTATE_WORK=$(netlist_demo)/tie_reset tests/fourstate/run.sh lane $(netlist_demo)/tie_reset.v
+
+# Cells by unit at synthesis, with the hierarchy kept
+.PHONY: unit-sizes
+unit-sizes:
+	tools/unit_sizes.sh lane
+	tools/unit_sizes.sh top
