@@ -85,28 +85,28 @@ range sample completely, without further input.
 Lane ports
 ----------
 
-=========================  =====  =====  ===============================================
-port                       dir    width  meaning
-=========================  =====  =====  ===============================================
-``clk``, ``rst_n``         in     1      clock and asynchronous reset, synchronized inside
-``in_valid``, ``in_ready`` in,out 1      snapshot handshake, at most one per 32 cycles
-``in_data``                in     96     snapshot, packed as ``snap_data``
-``out_valid``,             out,in 1      output handshake
+==========================  ======  =====  ===============================================
+port                        dir     width  meaning
+==========================  ======  =====  ===============================================
+``clk``, ``rst_n``          in      1      clock and asynchronous reset, synchronized inside
+``in_valid``, ``in_ready``  in,out  1      snapshot handshake, at most one per 32 cycles
+``in_data``                 in      96     snapshot, packed as ``snap_data``
+``out_valid``,              out,in  1      output handshake
 ``out_ready``
-``out_data``               out    128    sub-band ``s`` I in ``[32s+15:32s]``, Q in ``[32s+31:32s+16]``
-``cfg_req``                in     1      steering access request, held until ``cfg_ack``
-``cfg_write``              in     1      1 for a write
-``cfg_addr``               in     10     word in ``[9:1]``, half in ``[0]``
-``cfg_wdata``              in     32     write data
-``cfg_ack``                out    1      one-cycle pulse, access done
-``cfg_rdata``              out    32     read data, valid with ``cfg_ack``
-``cfg_solve_enable``       in     1      the lane solves while high
-``cfg_forget_shift``       in     4      updater forgetting shift ``k``
-``cfg_load_shift``         in     3      solver loading shift ``g``
-``evt_fault``              out    1      one-cycle pulse on a solver fault
-``scan_en``, ``test_mode`` in     1      test controls
-``scan_in``, ``scan_out``  in,out 8      lane scan chains
-=========================  =====  =====  ===============================================
+``out_data``                out     128    sub-band ``s`` I in ``[32s+15:32s]``, Q in ``[32s+31:32s+16]``
+``cfg_req``                 in      1      steering access request, held until ``cfg_ack``
+``cfg_write``               in      1      1 for a write
+``cfg_addr``                in      10     word in ``[9:1]``, half in ``[0]``
+``cfg_wdata``               in      32     write data
+``cfg_ack``                 out     1      one-cycle pulse, access done
+``cfg_rdata``               out     32     read data, valid with ``cfg_ack``
+``cfg_solve_enable``        in      1      the lane solves while high
+``cfg_forget_shift``        in      4      updater forgetting shift ``k``
+``cfg_load_shift``          in      3      solver loading shift ``g``
+``evt_fault``               out     1      one-cycle pulse on a solver fault
+``scan_en``, ``test_mode``  in      1      test controls
+``scan_in``, ``scan_out``   in,out  8      lane scan chains
+==========================  ======  =====  ===============================================
 
 The lane receives the bins ``b`` with ``b mod 4`` equal to its position,
 and numbers them ``j = b div 4`` (0 to 63). It counts ``j`` and the range
@@ -193,6 +193,10 @@ takes at most 256 cycles from its first covariance read to its last
 weight write. A solve that ends in a fault writes no weights and leaves
 the bin's weights-written flag as it was. Otherwise it writes all eight
 weight words and sets the flag.
+
+The lane builds one complex multiply-accumulate unit for its solver. The
+lane's ``SOLVER_CMACS`` parameter must be 1, and any other value stops
+elaboration with a message, because no schedule for a second unit exists.
 
 Arithmetic
 ~~~~~~~~~~
@@ -301,19 +305,19 @@ on 32-bit words. Byte strobes other than all ones are treated as all ones.
 Addresses that are not listed answer DECERR, and writes to them do nothing.
 Writes to the read-only registers answer OKAY and do nothing.
 
-=========  ============  ======  ======  ===========================================
-address    name          domain  access  contents
-=========  ============  ======  ======  ===========================================
-0x0000     ``ID``        aclk    RO      0xA4F0_0001
-0x0004     ``CTRL``      aclk    RW      [3:0] solver enable of lanes 0 to 3, reset 0
-0x0008     ``FORGET``    aclk    RW      [3:0] forgetting shift ``k``, reset 4
-0x000C     ``LOADING``   aclk    RW      [2:0] loading shift ``g``, reset 3
-0x0010     ``IRQ_EN``    aclk    RW      [4:0] interrupt enables, reset 0
-0x0014     ``IRQ_STATUS`` clk    RW1C    [3:0] solver fault in lane 0 to 3, [4] framing error
-0x0018     ``STATUS``    aclk    RO      [0] the ``clk`` domain is in reset
-0x4000     ``STEER``     clk     RW      0x4000 to 0x7FFF, lane ``l`` at ``0x4000 + 0x1000*l``, word ``w`` at ``+8*w``,
-                                         bits [31:0] at ``+0`` and [63:32] at ``+4``
-=========  ============  ======  ======  ===========================================
+=========  ==============  ======  ======  ===========================================
+address    name            domain  access  contents
+=========  ==============  ======  ======  ===========================================
+0x0000     ``ID``          aclk    RO      0xA4F0_0001
+0x0004     ``CTRL``        aclk    RW      [3:0] solver enable of lanes 0 to 3, reset 0
+0x0008     ``FORGET``      aclk    RW      [3:0] forgetting shift ``k``, reset 4
+0x000C     ``LOADING``     aclk    RW      [2:0] loading shift ``g``, reset 3
+0x0010     ``IRQ_EN``      aclk    RW      [4:0] interrupt enables, reset 0
+0x0014     ``IRQ_STATUS``  clk     RW1C    [3:0] solver fault in lane 0 to 3, [4] framing error
+0x0018     ``STATUS``      aclk    RO      [0] the ``clk`` domain is in reset
+0x4000     ``STEER``       clk     RW      0x4000 to 0x7FFF, lane ``l`` at ``0x4000 + 0x1000*l``, word ``w`` at ``+8*w``,
+                                           bits [31:0] at ``+0`` and [63:32] at ``+4``
+=========  ==============  ======  ======  ===========================================
 
 ``irq`` is high while ``IRQ_STATUS & IRQ_EN`` is not zero. Unused bits
 read 0. An ``IRQ_STATUS`` bit stays set until software writes 1 to it; an
