@@ -37,6 +37,7 @@ ci-flow: check-flow-lane check-floorplan-lane
 signoff:
 	status=0; \
 	$(MAKE) -k -j 2 $(LANE)/6_final.gds $(TOP)/6_final.gds $(LANE_VIEW_BUILT_FILES) LANE_DB=$(LANE)/6_final.odb || status=1; \
+	$(MAKE) handoff-views || status=1; \
 	$(MAKE) -k signoff-all LANE_DB=$(LANE)/6_final.odb || status=1; \
 	exit $$status
 

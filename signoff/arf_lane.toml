@@ -70,3 +70,33 @@ built = "build/arf_lane_views/arf_lane_fast.lib"
 [[rebuilt]]
 committed = "views/arf_lane/arf_lane_typ.lib"
 built = "build/arf_lane_views/arf_lane_typ.lib"
+
+# Hand-off views: each mode's constraints as the timer writes them, by corner, and the pin order
+# (make handoff-views writes them afresh from the final layout)
+[[rebuilt]]
+committed = "views/arf_lane/arf_lane.func.slow.sdc"
+built = "build/handoff_views/arf_lane.func.slow.sdc"
+
+[[rebuilt]]
+committed = "views/arf_lane/arf_lane.func.fast.sdc"
+built = "build/handoff_views/arf_lane.func.fast.sdc"
+
+[[rebuilt]]
+committed = "views/arf_lane/arf_lane.func.typ.sdc"
+built = "build/handoff_views/arf_lane.func.typ.sdc"
+
+[[rebuilt]]
+committed = "views/arf_lane/arf_lane.shift.slow.sdc"
+built = "build/handoff_views/arf_lane.shift.slow.sdc"
+
+[[rebuilt]]
+committed = "views/arf_lane/arf_lane.shift.fast.sdc"
+built = "build/handoff_views/arf_lane.shift.fast.sdc"
+
+[[rebuilt]]
+committed = "views/arf_lane/arf_lane.shift.typ.sdc"
+built = "build/handoff_views/arf_lane.shift.typ.sdc"
+
+[[rebuilt]]
+committed = "views/arf_lane/arf_lane_pins.csv"
+built = "build/handoff_views/arf_lane_pins.csv"

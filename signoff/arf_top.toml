@@ -4,6 +4,10 @@ patience = 4
 # aclk is clk divided by two outside, timed together
 related_clocks = [["clk", "aclk"]]
 
+# The lane's committed views; a run with -D lane_views=FOLDER judges the top against other views.
+[vars]
+lane_views = "views/arf_lane"
+
 [files]
 synth = "build/arf_top/1_synth.v"
 odb = "build/arf_top/6_final.odb"
@@ -23,9 +27,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "arf_lane"
-lef = "views/arf_lane/arf_lane.lef"
+lef = "$lane_views/arf_lane.lef"
 gds = "build/arf_lane/6_final.gds"
-lib = { slow = "views/arf_lane/arf_lane_slow.lib", fast = "views/arf_lane/arf_lane_fast.lib", typical = "views/arf_lane/arf_lane_typ.lib" }
+lib = { slow = "$lane_views/arf_lane_slow.lib", fast = "$lane_views/arf_lane_fast.lib", typical = "$lane_views/arf_lane_typ.lib" }
 
 [[mode]]
 name = "func"
@@ -93,3 +97,29 @@ scheme = "other"
 from = ["rst_n", "aresetn"]
 modes = ["shift"]
 reason = "scan shift holds both resets inactive; with test_mode high the tester drives every reset pin directly through the synchronizers' bypass"
+
+# Hand-off views: each mode's constraints as the timer writes them, by corner
+# (make handoff-views writes them afresh from the final layout)
+[[rebuilt]]
+committed = "views/arf_top/arf_top.func.slow.sdc"
+built = "build/handoff_views/arf_top.func.slow.sdc"
+
+[[rebuilt]]
+committed = "views/arf_top/arf_top.func.fast.sdc"
+built = "build/handoff_views/arf_top.func.fast.sdc"
+
+[[rebuilt]]
+committed = "views/arf_top/arf_top.func.typ.sdc"
+built = "build/handoff_views/arf_top.func.typ.sdc"
+
+[[rebuilt]]
+committed = "views/arf_top/arf_top.shift.slow.sdc"
+built = "build/handoff_views/arf_top.shift.slow.sdc"
+
+[[rebuilt]]
+committed = "views/arf_top/arf_top.shift.fast.sdc"
+built = "build/handoff_views/arf_top.shift.fast.sdc"
+
+[[rebuilt]]
+committed = "views/arf_top/arf_top.shift.typ.sdc"
+built = "build/handoff_views/arf_top.shift.typ.sdc"
