@@ -86,7 +86,8 @@
       "+test=reset_clk +seed=7",
       "+test=reset_axi +seed=11",
       "+test=reset_both +seed=13",
-      "+test=axi_vs_solver +seed=17"
+      "+test=axi_vs_solver +seed=17",
+      "+test=reset_random +seed=19 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/interface.rst",

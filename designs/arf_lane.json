@@ -52,7 +52,9 @@
       "+test=stall +seed=3",
       "+test=reset_mid +seed=5",
       "+test=reset_start +seed=7",
-      "+test=cfg +seed=11"
+      "+test=cfg +seed=11",
+      "+test=power_up +seed=19 +verilator+rand+reset+2",
+      "+test=reset_cfg +seed=23"
     ]
   },
   "spec": "doc/interface.rst",

@@ -203,6 +203,13 @@ module arf_lane_tb;
     source_end = source_restart;
     #(RESET_CYCLES * period_ns - ($realtime - asserted));
     rst_n = 1'b1;
+    if (source_restart > 0)
+      fork
+        begin
+          @(posedge clk);
+          if (in_valid !== 1'b1) fail("no snapshot offered at the first clk edge after rst_n");
+        end
+      join_none
   endtask
 
   task automatic first_reset();
@@ -298,6 +305,9 @@ module arf_lane_tb;
 
   task automatic run_reset_mid();
     int reset_at;
+    int word;
+    bit half;
+    logic [31:0] value;
 
     bring_up("lane_basic");
     start_case(snapshot_count);
@@ -306,6 +316,14 @@ module arf_lane_tb;
       wait_accepted(reset_at);
       wait_cycles($urandom_range(0, 8 * 32 - 1));
       pulse_reset(snapshot_count);
+
+      // A steering read in the first cycle after the release
+      word = $urandom_range(0, STEER_LINES - 1);
+      half = 1'($urandom);
+      cfg_access(1'b0, word, half, 32'h0, value, 1'b1);
+      if (value !== steer_half(word, half))
+        fail($sformatf("steering word %0d half %0d read %h right after rst_n, expected %h", word, half, value,
+                       steer_half(word, half)));
 
       // Outputs taken before the reset have been checked, so the case starts over.
       if (faults_before_reset > faults_expected)
@@ -352,6 +370,118 @@ module arf_lane_tb;
     apply_config();
     start_case(snapshot_count);
     finish_case(snapshot_count, 1'b1);
+  endtask
+
+  // Power-up from random flop and memory values (+verilator+rand+reset+2)
+  // rst_n is released after exactly RESET_CYCLES, with a write in the first cycle.
+  task automatic run_power_up();
+    logic [31:0] value;
+
+    load_case("lane_basic");
+    sink_check = 1'b1;
+
+    // A synchronizer output that starts low never falls, and the simulator clears a flop that gets no
+    // clock edge in reset (one behind a closed clock gate) only on that output's edge, where the silicon
+    // clears it by level. rst_n is let go for two clk edges and asserted again, so that the synchronizer
+    // output rises and falls once.
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (2) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    #(RESET_CYCLES * period_ns);
+    rst_n = 1'b1;
+    cfg_access(1'b1, 77, 1'b0, 32'h3C3C_A5A5, value, 1'b1);
+    cfg_check_word(77, 1'b0, 32'h3C3C_A5A5);
+    load_steering();
+    apply_config();
+    if (expect_index != 0 || fault_pulses != 0)
+      fail($sformatf("%0d outputs and %0d evt_fault pulses before any snapshot", expect_index, fault_pulses));
+    start_case(snapshot_count);
+    finish_case(snapshot_count, 1'b1);
+  endtask
+
+  // rst_n in each cycle of one steering access
+  // The requester is reset with the lane, so it drops cfg_req in the first cycle of the reset. A cut write
+  // leaves its half old or new and the other half as it was, and the next access, in the first cycle after
+  // the release, must complete.
+  bit cfg_cut = 1'b0;
+
+  task automatic cfg_access_cut(input bit write, input int word, input bit half, input logic [31:0] data,
+                                output logic [31:0] read_data, output bit acked);
+    @(negedge clk);
+    cfg_req = 1'b1;
+    cfg_write = write;
+    cfg_addr = {word[8:0], half};
+    cfg_wdata = data;
+    acked = 1'b0;
+    do begin
+      @(negedge clk);
+      acked = cfg_ack === 1'b1 && rst_n;
+    end while (!acked && !cfg_cut);
+    read_data = cfg_rdata;
+    cfg_req = 1'b0;
+    cfg_write = 1'b0;
+  endtask
+
+  task automatic sweep_cfg(input bit write, input int word, input bit half);
+    logic [31:0] current = 32'hA11C_E000;
+    logic [31:0] other = 32'h0DD0_0000;
+    logic [31:0] next;
+    logic [31:0] data;
+    bit acked;
+    int answers = 0;
+    longint started;
+    int length;
+
+    cfg_write_word(word, !half, other);
+    cfg_write_word(word, half, current);
+    started = cycle;
+    cfg_check_word(word, half, current);
+    length = int'(cycle - started) + 2;
+
+    for (int offset = 0; offset <= length; offset++) begin
+      next = current ^ (32'h0001_0001 << (offset % 16));
+      fork
+        cfg_access_cut(write, word, half, next, data, acked);
+        begin
+          @(posedge cfg_req);
+          #(offset * period_ns + 0.1 * period_ns + 0.3 * period_ns * real'($urandom_range(0, 100)) / 100.0);
+          rst_n = 1'b0;
+          cfg_cut = 1'b1;
+          #(RESET_CYCLES * period_ns);
+          rst_n = 1'b1;
+        end
+      join
+      cfg_cut = 1'b0;
+      answers += acked;
+      if (!write && acked && data !== current)
+        fail($sformatf("read of word %0d half %0d with rst_n at offset %0d gave %h, expected %h", word, half, offset,
+                       data, current));
+
+      cfg_access(1'b0, word, half, 32'h0, data, 1'b1);
+      if (write) begin
+        if (data !== next && (acked || data !== current))
+          fail($sformatf("write of %h to word %0d half %0d with rst_n at offset %0d, acknowledged %b, left %h", next,
+                         word, half, offset, acked, data));
+        current = data;
+      end
+      else if (data !== current) begin
+        fail($sformatf("read of word %0d half %0d with rst_n at offset %0d changed it to %h", word, half, offset, data));
+      end
+      cfg_check_word(word, !half, other);
+    end
+    $display("rst_n over a steering %s of %0d cycles: %0d acknowledged, %0d cut", access_name(write), length - 2,
+             answers, length + 1 - answers);
+  endtask
+
+  task automatic run_reset_cfg();
+    load_case("lane_basic");
+    first_reset();
+    wait_cycles(4);
+    sweep_cfg(1'b1, 140, 1'b0);
+    sweep_cfg(1'b0, 141, 1'b1);
+    sweep_cfg(1'b1, 502, 1'b1);
   endtask
 
   // Steering traffic during solving
@@ -454,6 +584,8 @@ module arf_lane_tb;
       "reset_mid":   run_reset_mid();
       "reset_start": run_reset_start();
       "cfg":         run_cfg();
+      "power_up":    run_power_up();
+      "reset_cfg":   run_reset_cfg();
       default:       fail({"unknown test ", test_name});
     endcase
 

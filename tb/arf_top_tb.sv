@@ -220,8 +220,11 @@ module arf_top_tb;
     end
 
     if (!aclk) begin
+      // The next aclk edge is in aresetn or the first after its release, where the slave is still held.
       if (aclk_edge_in_reset) begin
         if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) fail("bvalid or rvalid high in aresetn");
+        if (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1)
+          fail("awready, wready or arready high in aresetn or at the first aclk edge after it");
       end
       else begin
         if (s_axi_bvalid === 1'b1 && !write_outstanding_at_edge) fail("bvalid without a write");
@@ -266,6 +269,21 @@ module arf_top_tb;
     do @(negedge clk); while (aclk !== 1'b0);
   endtask
 
+  // First access after a release
+  // A run that claims an access in the first cycle after a reset sets first_access_due at the release.
+  int aclk_edges_since_release = 0;
+  bit first_access_due = 1'b0;
+
+  always @(posedge aclk) aclk_edges_since_release++;
+
+  task automatic check_first_access();
+    if (!first_access_due) return;
+    first_access_due = 1'b0;
+    if (aclk_edges_since_release != 0)
+      fail($sformatf("the first access after the release reaches aclk edge %0d after it, not the first",
+                     aclk_edges_since_release + 1));
+  endtask
+
   task automatic axi_write(input logic [15:0] address, input logic [31:0] data, output int response,
                            input logic [3:0] strobe = 4'hF);
     bit address_go;
@@ -280,6 +298,7 @@ module arf_top_tb;
     response = ABORTED;
     if (aresetn) begin
       axi_abort = 1'b0;
+      check_first_access();
       write_outstanding = 1'b1;
       axi_started = 1'b1;
       s_axi_awaddr = address;
@@ -329,6 +348,7 @@ module arf_top_tb;
     data = '0;
     if (aresetn) begin
       axi_abort = 1'b0;
+      check_first_access();
       read_outstanding = 1'b1;
       axi_started = 1'b1;
       s_axi_araddr = address;
@@ -481,24 +501,46 @@ module arf_top_tb;
     sink_check = 1'b1;
   endtask
 
-  task automatic pulse_rst_n(input int source_restart, input int samples);
-    realtime asserted;
-    @(posedge clk);
+  // A pulse that starts in a clk cycle where aclk is high also ends in one, so an access started at the
+  // release reaches the first aclk edge after it. With first_access set, the pulse starts there, and the
+  // next access is checked for that edge. A restarted source must then offer bin 0 at the first clk edge.
+  task automatic start_pulse(input bit first_access);
+    if (first_access) @(posedge aclk);
+    else @(posedge clk);
     #(random_phase());
+  endtask
+
+  task automatic end_pulse(input bit first_access);
+    if (!first_access) return;
+    aclk_edges_since_release = 0;
+    first_access_due = 1'b1;
+  endtask
+
+  task automatic pulse_rst_n(input int source_restart, input int samples, input bit first_access = 1'b0);
+    realtime asserted;
+    start_pulse(first_access);
     rst_n = 1'b0;
     asserted = $realtime;
     @(posedge clk);
     if (source_restart >= 0) restart_traffic(source_restart, samples);
     #(RESET_CYCLES * period_ns - ($realtime - asserted));
     rst_n = 1'b1;
+    end_pulse(first_access);
+    if (first_access && source_restart > 0)
+      fork
+        begin
+          @(posedge clk);
+          if (snap_valid !== 1'b1) fail("no snapshot offered at the first clk edge after rst_n");
+        end
+      join_none
   endtask
 
-  task automatic pulse_aresetn();
-    @(posedge clk);
-    #(random_phase());
+  task automatic pulse_aresetn(input bit first_access = 1'b0);
+    start_pulse(first_access);
     assert_aresetn();
     #(RESET_CYCLES * period_ns);
     aresetn = 1'b1;
+    end_pulse(first_access);
   endtask
 
   task automatic first_reset();
@@ -783,20 +825,39 @@ module arf_top_tb;
     check_irq_status(5'h00, 5'h10);
   endtask
 
-  // One reset asserted in each cycle of one steering access
-  // An access cut by rst_n may answer SLVERR, and one cut by aresetn may get no answer at all.
-  task automatic sweep_reset(input bit axi_reset, input bit write, input int lane, input int word, input bit half);
-    string reset_name = axi_reset ? "aresetn" : "rst_n";
-    string cut_name = axi_reset ? "cut" : "SLVERR";
-    int cut_response = axi_reset ? ABORTED : SLVERR;
+  // Resets asserted in each cycle of one steering access
+  // An access cut by rst_n alone may answer SLVERR, and one cut by aresetn may get no answer at all.
+  localparam int ONLY_RST_N = 0;
+  localparam int ONLY_ARESETN = 1;
+  localparam int BOTH_RESETS = 2;
+
+  task automatic sweep_reset(input int resets, input bit write, input int lane, input int word, input bit half);
+    string reset_name;
+    string cut_name = resets == ONLY_RST_N ? "SLVERR" : "cut";
+    int cut_response = resets == ONLY_RST_N ? SLVERR : ABORTED;
     logic [15:0] address = steer_address(lane, word, half);
-    logic [31:0] current = axi_reset ? 32'h0BAD_0000 : 32'hC0DE_0000;
+    logic [31:0] current;
     logic [31:0] next;
     logic [31:0] data;
     int response;
     longint started;
     int length;
     int answers [0:1] = '{0, 0};
+
+    case (resets)
+      ONLY_RST_N: begin
+        reset_name = "rst_n";
+        current = 32'hC0DE_0000;
+      end
+      ONLY_ARESETN: begin
+        reset_name = "aresetn";
+        current = 32'h0BAD_0000;
+      end
+      default: begin
+        reset_name = "rst_n and aresetn";
+        current = 32'hB0DE_0000;
+      end
+    endcase
 
     write_register(address, current);
 
@@ -815,18 +876,18 @@ module arf_top_tb;
         begin
           wait (axi_started);
           #(offset * period_ns + 0.1 * period_ns + 0.3 * period_ns * real'($urandom_range(0, 100)) / 100.0);
-          if (axi_reset) assert_aresetn();
-          else rst_n = 1'b0;
+          if (resets != ONLY_ARESETN) rst_n = 1'b0;
+          if (resets != ONLY_RST_N) assert_aresetn();
           #(RESET_CYCLES * period_ns);
-          if (axi_reset) aresetn = 1'b1;
-          else rst_n = 1'b1;
+          if (resets != ONLY_ARESETN) rst_n = 1'b1;
+          if (resets != ONLY_RST_N) aresetn = 1'b1;
         end
       join
       if (response != OKAY && response != cut_response)
         fail($sformatf("%s of %h with %s at offset %0d answered %s", access_name(write), address, reset_name, offset,
                        response_name(response)));
       answers[response == OKAY ? 0 : 1]++;
-      if (!axi_reset) wait_clk_domain_ready();
+      if (resets != ONLY_ARESETN) wait_clk_domain_ready();
       read_register(address, data);
       if (write) begin
         if (data !== next && (response == OKAY || data !== current))
@@ -852,8 +913,8 @@ module arf_top_tb;
     int response;
 
     bring_up("top_workload", REPLAY_RANGES + 1);
-    sweep_reset(1'b0, 1'b1, 1, 300, 1'b0);
-    sweep_reset(1'b0, 1'b0, 2, 17, 1'b1);
+    sweep_reset(ONLY_RST_N, 1'b1, 1, 300, 1'b0);
+    sweep_reset(ONLY_RST_N, 1'b0, 2, 17, 1'b1);
 
     // Framing error ahead of the reset, cleared by it
     @(posedge clk);
@@ -864,7 +925,7 @@ module arf_top_tb;
     reset_at = $urandom_range(BINS + 50, 2 * BINS - 30);
     wait_accepted(reset_at);
     snap_vec[40][96] = 1'b0;
-    pulse_rst_n(REPLAY_RANGES * BINS, REPLAY_RANGES * SAMPLES_PER_RANGE);
+    pulse_rst_n(REPLAY_RANGES * BINS, REPLAY_RANGES * SAMPLES_PER_RANGE, 1'b1);
 
     // Accesses in the first aclk cycle after the release
     axi_read(steer_address(3, 7, 1'b1), data, response);
@@ -902,7 +963,7 @@ module arf_top_tb;
       begin
         wait (axi_started);
         wait_cycles($urandom_range(1, 6));
-        pulse_aresetn();
+        pulse_aresetn(1'b1);
       end
     join
     if (response != OKAY && response != ABORTED)
@@ -930,8 +991,8 @@ module arf_top_tb;
     bring_up("top_workload", 3);
     if (case_forget != 4'd4 || case_loading != 3'd3)
       fail("top_workload must use the reset values of FORGET and LOADING");
-    sweep_reset(1'b1, 1'b1, 0, 5, 1'b1);
-    sweep_reset(1'b1, 1'b0, 3, 400, 1'b0);
+    sweep_reset(ONLY_ARESETN, 1'b1, 0, 5, 1'b1);
+    sweep_reset(ONLY_ARESETN, 1'b0, 3, 400, 1'b0);
     program_registers();
 
     start_case(2 * BINS, 2 * SAMPLES_PER_RANGE);
@@ -945,10 +1006,26 @@ module arf_top_tb;
   // Random traffic and register writes, leaving arbitrary state in every unit
   int touched_lines [0:15];
 
-  task automatic random_activity(input int accesses);
+  task automatic random_access();
     logic [31:0] data;
     int response;
     int line;
+    case ($urandom_range(0, 7))
+      0: axi_write(ADDR_CTRL, $urandom, response);
+      1: axi_write(ADDR_FORGET, $urandom, response);
+      2: axi_write(ADDR_LOADING, $urandom, response);
+      3: axi_write(ADDR_IRQ_EN, $urandom, response);
+      4: begin
+        line = touched_lines[$urandom_range(0, 15)];
+        axi_write(steer_address(line / 512, line % 512, 1'($urandom)), $urandom, response);
+      end
+      5: axi_write(ADDR_IRQ_STATUS, $urandom, response);
+      6: axi_read(steer_address($urandom_range(0, 3), $urandom_range(0, 511), 1'($urandom)), data, response);
+      default: axi_read(ADDR_IRQ_STATUS, data, response);
+    endcase
+  endtask
+
+  task automatic random_activity(input int accesses);
     @(posedge clk);
     source_random = 1'b1;
     sink_check = 1'b0;
@@ -956,21 +1033,16 @@ module arf_top_tb;
     source_index = 0;
     source_end = 1 << 30;
     for (int i = 0; i < accesses; i++) begin
-      case ($urandom_range(0, 7))
-        0: axi_write(ADDR_CTRL, $urandom, response);
-        1: axi_write(ADDR_FORGET, $urandom, response);
-        2: axi_write(ADDR_LOADING, $urandom, response);
-        3: axi_write(ADDR_IRQ_EN, $urandom, response);
-        4: begin
-          line = touched_lines[$urandom_range(0, 15)];
-          axi_write(steer_address(line / 512, line % 512, 1'($urandom)), $urandom, response);
-        end
-        5: axi_write(ADDR_IRQ_STATUS, $urandom, response);
-        6: axi_read(steer_address($urandom_range(0, 3), $urandom_range(0, 511), 1'($urandom)), data, response);
-        default: axi_read(ADDR_IRQ_STATUS, data, response);
-      endcase
+      random_access();
       wait_cycles($urandom_range(0, 20));
     end
+  endtask
+
+  task automatic restore_touched_lines();
+    for (int i = 0; i < 16; i++)
+      for (int half = 0; half < 2; half++)
+        write_register(steer_address(touched_lines[i] / 512, touched_lines[i] % 512, half[0]),
+                       steer_half(touched_lines[i], half[0]));
   endtask
 
   task automatic run_reset_both();
@@ -980,6 +1052,10 @@ module arf_top_tb;
 
     bring_up("top_workload", 2);
     for (int i = 0; i < 16; i++) touched_lines[i] = $urandom_range(0, STEER_LINES - 1);
+
+    // Both together in each cycle of a steering access
+    sweep_reset(BOTH_RESETS, 1'b1, 2, 100, 1'b0);
+    sweep_reset(BOTH_RESETS, 1'b0, 0, 230, 1'b1);
 
     // Both together
     random_activity(150);
@@ -1017,14 +1093,100 @@ module arf_top_tb;
     wait_clk_domain_ready();
     read_expect(ADDR_CTRL, 32'h0);
     read_expect(ADDR_IRQ_STATUS, 32'h0);
-    for (int i = 0; i < 16; i++)
-      for (int half = 0; half < 2; half++)
-        write_register(steer_address(touched_lines[i] / 512, touched_lines[i] % 512, half[0]),
-                       steer_half(touched_lines[i], half[0]));
+    restore_touched_lines();
     program_registers();
     start_case(2 * BINS, 2 * SAMPLES_PER_RANGE);
     stop_solving(1);
     finish_case(2 * SAMPLES_PER_RANGE);
+    check_irq_status(case_irq_status);
+  endtask
+
+  // Random start state
+  // The run is given +verilator+rand+reset+2, so every flop and memory starts from a random value. Later,
+  // each reset alone cuts random traffic.
+  // SPARE_LINE is a steering word that no solve of the two-range-sample replay reads.
+  localparam int SPARE_LINE = 2 * 512 + 3 * 8 + 5;
+
+  task automatic run_reset_random();
+    logic [15:0] spare = steer_address(SPARE_LINE / 512, SPARE_LINE % 512, 1'b1);
+    logic [31:0] spare_before = 32'h5EED_0001;
+    logic [31:0] spare_after = 32'h5EED_0002;
+    int response;
+
+    load_case("top_workload");
+    restart_traffic(0, 0);
+    for (int i = 0; i < 16; i++) touched_lines[i] = $urandom_range(0, STEER_LINES - 1);
+
+    // Both resets from power-up
+    // A synchronizer output that starts low never falls, and the simulator clears a flop that gets no
+    // clock edge in reset (one behind a closed clock gate) only on that output's edge, where the silicon
+    // clears it by level. Each reset is let go for two edges of its own clock and asserted again, so that
+    // every synchronizer output rises and falls once. aresetn then lasts exactly RESET_CYCLES, rst_n one
+    // clk cycle more.
+    aclk_tick();
+    rst_n = 1'b1;
+    aresetn = 1'b1;
+    repeat (2) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(posedge aclk);
+    @(negedge clk);
+    assert_aresetn();
+    #(RESET_CYCLES * period_ns);
+    rst_n = 1'b1;
+    aresetn = 1'b1;
+    wait_clk_domain_ready();
+    read_expect(ADDR_ID, ID_VALUE);
+    read_expect(ADDR_CTRL, 32'h0);
+    read_expect(ADDR_FORGET, 32'h4);
+    read_expect(ADDR_LOADING, 32'h3);
+    read_expect(ADDR_IRQ_EN, 32'h0);
+    read_expect(ADDR_IRQ_STATUS, 32'h0);
+    check_irq(1'b0);
+    if (expect_index != 0) fail("DMA samples before any snapshot");
+    program_case(REPLAY_RANGES);
+
+    // aresetn alone, cutting random traffic
+    random_activity(60);
+    fork
+      random_access();
+      begin
+        wait_cycles($urandom_range(0, 12));
+        pulse_aresetn(1'b1);
+      end
+    join
+    read_expect(ADDR_CTRL, 32'h0);
+    read_expect(ADDR_FORGET, 32'h4);
+    read_expect(ADDR_LOADING, 32'h3);
+    read_expect(ADDR_IRQ_EN, 32'h0);
+    read_expect(ADDR_ID, ID_VALUE);
+    read_expect(ADDR_STATUS, 32'h0);
+    check_irq(1'b0);
+    write_register(spare, spare_before);
+    read_expect(spare, spare_before);
+
+    // rst_n alone, cutting random traffic
+    // Registers and steering are restored ahead of the reset, since both must outlast it.
+    random_activity(60);
+    restore_touched_lines();
+    write_register(spare, spare_before);
+    program_registers();
+    pulse_rst_n(REPLAY_RANGES * BINS, REPLAY_RANGES * SAMPLES_PER_RANGE, 1'b1);
+    sink_stalls = 1'b0;
+    axi_write(spare, spare_after, response);
+    if (response != OKAY && response != SLVERR)
+      fail($sformatf("steering write right after rst_n answered %s", response_name(response)));
+    read_expect(ADDR_CTRL, 32'(case_ctrl));
+    read_expect(ADDR_FORGET, 32'(case_forget));
+    read_expect(ADDR_LOADING, 32'(case_loading));
+    read_expect(ADDR_IRQ_EN, 32'h1F);
+    wait_clk_domain_ready();
+    read_expect(ADDR_IRQ_STATUS, 32'h0);
+    read_expect(spare, response == OKAY ? spare_after : spare_before);
+
+    // Replay
+    stop_solving(1);
+    finish_case(REPLAY_RANGES * SAMPLES_PER_RANGE);
     check_irq_status(case_irq_status);
   endtask
 
@@ -1090,6 +1252,7 @@ module arf_top_tb;
       "reset_clk":     run_reset_clk();
       "reset_axi":     run_reset_axi();
       "reset_both":    run_reset_both();
+      "reset_random":  run_reset_random();
       "axi_vs_solver": run_axi_vs_solver();
       default:         fail({"unknown test ", test_name});
     endcase
