@@ -41,7 +41,7 @@ signoff:
 	$(MAKE) -k signoff-all LANE_DB=$(LANE)/6_final.odb || status=1; \
 	exit $$status
 
-signoff-all: signoff-lane signoff-top flat-timing current-density-lane current-density-top \
+signoff-all: signoff-lane signoff-top flat-timing clock-report current-density-lane current-density-top \
   scan-shift-lane scan-shift-top fourstate-netlist-lane fourstate-netlist-top
 
 signoff-lane: $(LANE)/6_final.gds $(LANE_VIEW_BUILT_FILES)
@@ -51,7 +51,7 @@ signoff-top: $(TOP)/6_final.gds $(LANE)/6_final.gds $(LANE_VIEW_FILES)
 	signoff run signoff/arf_top.toml -j $(SIGNOFF_JOBS)
 
 # Each own check waits for the layouts that it reads (order only: an existing layout is not remade).
-flat-timing scan-shift-top fourstate-netlist-top: | $(LANE)/6_final.odb $(TOP)/6_final.odb
+flat-timing clock-report lane-pin-slew scan-shift-top fourstate-netlist-top: | $(LANE)/6_final.odb $(TOP)/6_final.odb
 scan-shift-lane fourstate-netlist-lane: | $(LANE)/6_final.odb
 
 current_density = python3 signoff/scripts/current_density.py --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \

@@ -118,6 +118,27 @@ together as related clocks. A path from ``aclk`` to ``clk`` has one
 at worst, so no synchronizer sits between them. In scan shift both clock
 ports run at 40 ns.
 
+The trees are judged over the assembled top, with each lane's tree behind
+the top's, by ``make clock-report``. It holds these limits in every mode
+and at every corner:
+
+* Every pin of a clock tree, register and macro clock pins and the inputs
+  of tree buffers and gates alike, has at most 150 ps of slew at typical.
+  The specification sets this for clock pins, and a slower edge inside the
+  tree widens the spread that the derates act on.
+* The registers on port paths, the lanes' registers that a top port reaches
+  among them, stay within 3% of the period or 500 ps of the top's mean
+  arrival, whichever is wider, as the specification asks of one level.
+* Each lane's register mean stays within 500 ps of the top's. Each side of
+  a lane port counts its budget from its own level's mean, so a gap between
+  the two means moves the split of every lane-port path by the gap.
+* At an ``aclk``/``clk`` crossing the capture register's clock arrives
+  within 500 ps of the launch register's, since the crossing has no
+  synchronizer and its two ends hang on different trees.
+* At slow and fast each level's register spread stays within a quarter of
+  the ``clk`` period (2.155 ns). This is a guard on the tree, set just
+  above the useful skew that the ECOs placed.
+
 Each domain has its own reset, asserted asynchronously and released through
 a synchronizer. Each lane synchronizes its own ``rst_n``. Flops that pass
 a value to the other domain, and flops that drive a memory's enables,

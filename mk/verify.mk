@@ -90,7 +90,24 @@ netlist-checks-demo:
 		env FOURSTATE_WORK=$(netlist_demo)/tie_reset tests/fourstate/run.sh lane $(netlist_demo)/tie_reset.v
 
 # Cells by unit at synthesis, with the hierarchy kept
-.PHONY: unit-sizes
+.PHONY: unit-sizes clock-report lane-pin-slew flat-parasitics-demo
 unit-sizes:
 	tools/unit_sizes.sh lane
 	tools/unit_sizes.sh top
+
+# Clock trees of the assembled top, every corner and mode; each view runs, then any failure fails
+clock-report:
+	status=0; \
+	for view in typical/func typical/shift slow/func slow/shift fast/func fast/shift; do \
+		FLAT_CORNER=$${view%/*} FLAT_MODE=$${view#*/} sta -no_init -exit signoff/scripts/clock_report.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Lane pin slews and loads of the assembled top at slow and fast
+lane-pin-slew:
+	bash signoff/scripts/lane_pin_slew.sh runs/lane_pin_slew_flat.csv
+
+# Flat timing's loading on its two-level case, and on a lane SPEF that lacks the pin's net
+flat-parasitics-demo:
+	tests/cases/flat_parasitics/check.sh
+	! tests/cases/flat_parasitics/check.sh tests/cases/flat_parasitics/block_one_side.spef
