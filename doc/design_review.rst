@@ -101,3 +101,44 @@ Second review
      - serious
      - A ``snap_first`` input marks bin 0; after ``rst_n`` the top discards snapshots until it arrives.
      - ``top:framing``, ``top:reset_clk``
+
+Closure findings
+----------------
+
+These came from the closure work on the signed-off layouts (``lane_final_6``
+and ``top_final_8``), from runs and probes rather than from reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The top drives 602 of 648 lane input pins with more than 0.3 ns of slew at slow, up to 2.404 ns, while the lane was closed with an ``sg13g2_buf_2`` at each input, so no level's timing holds the top to what the lane assumed.
+     - serious
+     - Open: transition and load budgets in the lane's views, repeaters on the top's nets, and the lane closed again against them.
+     - ``lane_pin_slew_1`` (runs/lane_pin_slew_flat.csv), ``make lane-pin-slew``
+   * - 2
+     - The flat timing was suspected of reading a net across a lane pin with one level's parasitics only.
+     - serious
+     - Both levels are read correctly (two-level case, and lane 0's ``scan_in[3]`` equal in the flat and the top's own session). The loading now stops on a driver whose loads lie partly outside its parasitics.
+     - ``make flat-parasitics-demo``, ``flat_10``
+   * - 3
+     - From a random start, a reset synchronizer whose output starts low never falls, and a simulator then never clears the IFFT's step-gated valid flags, which get no clock edge in reset (the silicon clears them by level).
+     - minor
+     - The random-start runs let each reset go for two edges of its clock and assert it again; the power-up with an output already low is left unsimulated.
+     - ``top:reset_random``, ``lane:power_up``
+   * - 4
+     - The lane's clock tree has 241 tree-buffer inputs over 150 ps at typical (0.833 ns worst), and its register mean sits 1.105 ns before the top's at slow.
+     - serious
+     - Open: the tree is built again with the limits of the plan's clocking section.
+     - ``make clock-report`` (``clock_report_1``)
+   * - 5
+     - The flow writes its fast SPEF at 0.786 times the nominal wire capacitance, where the extraction asks for 0.88, so the lane's fast view and flat timing at fast read less wire than meant.
+     - minor
+     - Open: the scale is corrected in the flow's extraction, with new views.
+     - read from the SPEF files in ``clock_report_1``

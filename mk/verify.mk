@@ -111,3 +111,14 @@ lane-pin-slew:
 flat-parasitics-demo:
 	tests/cases/flat_parasitics/check.sh
 	! tests/cases/flat_parasitics/check.sh tests/cases/flat_parasitics/block_one_side.spef
+
+# Lane pin measurements in the top's and the lane's own sessions (into build/lane_pins), then the
+# lane's budget views
+.PHONY: lane-budgets
+lane-budgets:
+	for mode in func shift; do for corner in slow fast; do \
+		LANE_PINS_CORNER=$$corner LANE_PINS_MODE=$$mode sta -no_init -exit flow/top/lane_pin_report.tcl || exit 1; \
+		LANE_PINS_CORNER=$$corner LANE_PINS_MODE=$$mode openroad -no_init -exit flow/lane_views/lane_side_report.tcl || exit 1; \
+	done; done
+	openroad -no_init -exit flow/top/lane_pin_routes.tcl
+	python3 flow/lane_views/write_budgets.py
