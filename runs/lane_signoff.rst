@@ -274,3 +274,45 @@ this run's currents passes, VDD 30.9% and VSS 29.0% of the limit. The scan
 shift through all eight chains and the four-state check pass on the new
 netlist. This is the lane report that the top's run ``top_signoff_10``
 reads.
+
+The closure checks (``lane_signoff_8``, ``lane_budget_try``)
+------------------------------------------------------------
+
+``lane_signoff_8`` is a whole run on the same layout ``lane_final_6``
+after four changes outside it: the solver's elaboration check on
+``SOLVER_CMACS`` (the synthesized netlist equals the one from 85cdc25 but
+for its source-line attributes), the lane's views committed under
+``views/arf_lane`` and named under ``[[rebuilt]]``, the locked
+``die_area_um2`` goal, and the pending list cut to open items. It ran from
+a clean clone of commit fc59f27 (``-j 8 --record``) in 82 minutes, DRC
+with the kit's extra rules last. The verdict is SIGNOFF PASS with
+30 checks passing: every figure of ``lane_signoff_7`` again (setup
++0.002 ns, hold +0.024 ns, 39.69 mW, IR 0.097%), the four committed views
+equal to fresh ones, and the die area 2,075,773 um2 against the goal's
+2,076,400. ``runs/signoff.csv`` came out unchanged.
+
+The measurement of the lane's pins in the top (Clydesdale-ARF integration
+notes, Lane port budgets) showed that half the period does not fit the
+snapshot and configuration inputs, ``out_valid`` and ``scan_out``, and
+that every output misses hold with a ``-min`` of 0. The lane's
+constraints now take the chosen budgets of that table, which are harder
+for the lane on every changed port. ``lane_budget_try`` ran the checks
+that read them (sdc, slack, clocks, electrical, constrained, exceptions)
+on ``lane_final_6`` with the new constraints, from a clone with the
+change applied:
+
+===========  ======  =========================================================
+check        result  figure
+===========  ======  =========================================================
+slack        pass    setup +0.002 ns, hold +0.024 ns, the same internal paths
+sdc          pass    20 items, the budgets no easier than the specification's
+clocks       pass    10 items
+electrical   pass    19 items
+===========  ======  =========================================================
+
+The lane's four views written with the new constraints are byte-identical
+to the committed ones, so the top's database and sign-off do not change.
+The transition budget (0.5 ns at every input) is not in the lane's
+constraints, which keep the top's own ``sg13g2_buf_2`` driver, because
+the top does not meet it yet. A whole run with the new constraints was not
+made in this session.
