@@ -534,3 +534,54 @@ not taken as evidence, since the annotation may not have reached the
 ports' drive. Every warning of ``flat_9``'s runs is
 one of 974 pairs (object and net ``NULL`` not found) that the count of
 unannotated drivers draws, which ends with 1,116 drivers without a load.
+
+The first weakness above is settled in runs/flat_timing.rst: the flat
+session reads both parts of such a net, and the 0.64 ns was the driver's
+own slew on the line above the delay cell's. The second is the lane pin
+budget work of the closure (Clydesdale-ARF integration notes, Lane port
+budgets).
+
+The closure checks (``top_signoff_11``, ``top_limits_demo2``)
+-------------------------------------------------------------
+
+``top_signoff_11`` is a whole run on the same layout ``top_final_8``
+after the lane's whole run ``lane_signoff_8``, from a clean clone of
+commit e31af06 (``-j 8 --record``), in 36 minutes. It reads the lane's
+committed views, compares the top's constraint views with fresh ones
+(six ``[[rebuilt]]`` items), holds the die area to its goal, and runs the
+benches with the new reset runs. The verdict is SIGNOFF PASS with 31
+checks passing:
+
+===========  ======  ========================================================
+check        result  figure
+===========  ======  ========================================================
+slack        pass    setup +0.049 ns at slow, hold +0.023 ns at fast
+bench        pass    16 runs, 2,048 cycles per range sample, 34.8 s of
+                     simulation
+coverage     pass    lines 99.66%, branches 99.34%
+mutants      pass    28 of 30, control 19 of 20
+ir, power    pass    0.22%, 203.6 mW
+levels       pass    the lane's whole run ``lane_signoff_8`` on this GDS
+goals        pass    die area 10,624,437 um2 against 10,626,000
+rebuilt      pass    six constraint views equal to fresh ones
+===========  ======  ========================================================
+
+``runs/signoff.csv`` came out unchanged.
+
+To hold the top to the lanes' transition and load budgets, the lane's
+views can carry them as pin limits (``make views-limits``, with
+``flow/lane_views/pin_limits.py``): ``max_transition`` of 0.5 ns on every
+input (0.4 ns on ``clk``) and ``max_capacitance`` of 20 fF on every
+output, plus the lane's own net that the view puts on the pin. The first
+try (``top_limits_demo``) left that own net out and failed 660 outputs on
+it alone, up to 456.7 fF on ``cfg_rdata[21]``, whose view pin carries
+425 fF. With those views, ``top_limits_demo2`` ran the top's electrical
+check (``-D lane_views=build/views_limits``)::
+
+    fail slew/func/slow_1p08V_125C: 563 pins over; worst u_lane0/scan_in[3] 2.402 ns (at most 0.5)
+    fail capacitance/func/slow_1p08V_125C: 359 pins over; worst u_lane3/scan_out[1] 264 fF (at most 41.1)
+
+so the check holds the top to the budgets once the views carry them, and
+today's top breaks them where the measurement said. The committed views
+carry no limits until the top's nets have repeaters.
+

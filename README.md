@@ -10,73 +10,73 @@ spectrum for the DMA. Four identical lanes (`arf_lane`, one layout placed
 four times) do the adaptive filtering, and the top (`arf_top`) holds the
 input dealer, the IFFT, the DMA port and the AXI4-Lite registers.
 
-![routed top with its four lanes, after the hold stage on the lane's fourth-ECO views (top_final_8)](runs/top_final_8.png)
+![routed top with its four lanes (top_final_8)](runs/top_final_8.png)
 
-**Status: both levels SIGNOFF PASS** (`lane_signoff_7` on `lane_final_6`,
-`top_signoff_10` on `top_final_8`). The RTL is frozen at 85cdc25 (see
-below). Both levels are routed to GDS.
-
-The lane went through a fourth ECO (`make eco-lane`,
-`flow/lane/eco_drive.tcl`, `runs/lane_route.rst`) in two rounds. Clock
-pins over 0.15 ns of slew at slow, on tree nets that run round a memory,
-get a buffer beside them; the 18 late `cfg_rdata` port registers are
-tapped from earlier tree nets nearby; every driver over its slew or
-capacitance limit gets a buffer for its whole net, on the old net's route
-guides; then later capture for the last setup miss and hold repair. Both
-rounds routed clean. Its layout `lane_final_6` ran the whole sign-off
-(`lane_signoff_7`, `runs/lane_signoff.rst`): SIGNOFF PASS with 28 checks
-passing. Setup is +0.002 ns and hold +0.024 ns at fast, clock-pin slew
-121 ps at typical (from 446 ps), port registers within 0.304 ns of the
-mean (from 1.25 ns), and no slew or capacitance miss (from 24 and 12).
-Its margins are thin: 1.7 ps of setup, and 5 ps and 1.2 fF on the
-electrical limits at a memory's pins.
-
-The lane's abstract did not change, so the top's database stands. Its
-views did: the tapped `cfg_rdata` outputs leave up to 1.5 ns earlier, and
-the configuration hub's read registers missed hold by up to 0.33 ns. The
-top's hold stage ran again on the new views (`top_eco_25`, 4 hold
-buffers, 8 nets), and its layout `top_final_8`, with the GDS streamed
-again with the new lane, ran the whole sign-off after the lane's run
-(`top_signoff_10`, `runs/top_signoff.rst`): SIGNOFF PASS with 30 checks
-passing, levels among them. Setup is +0.049 ns and hold +0.023 ns at fast.
-
-Flat timing of the assembled top passes in all four views (`flat_9`):
-setup +0.014 ns at slow inside lane 0, hold +0.029 ns at fast. It failed
-before (`flat_8`) for causes outside the layout: port budgets counted from
-the flat mean, which the lanes' registers outweigh, the kit's later
-standard-cell Liberty (about 5% slower than the files that the flow and
-the sign-off command read), and the top's `scan_in` false path, set `-to`
-pins that are hierarchical in the flat netlist. Two weaknesses stay
-listed in `runs/top_signoff.rst`: the flat session may read a top-to-lane
-net's parasitics from one side only, and the top drives 599 lane input
-pins with more than 0.3 ns of slew at slow (up to 2.4 ns), which the
-lanes' scalar timing views do not see.
-
-RTL freeze: the RTL is frozen at commit 85cdc25, the RTL of every layout in
-`runs/`. Later RTL changes need a reason from a report, a review or a
-failing test. The size miss below is not a reason by itself, since both
-levels are inside the sign-off size limit.
+**Status: both levels SIGNOFF PASS, not released.** The lane's layout
+`lane_final_6` passes the whole sign-off (`lane_signoff_8`, 30 checks) and
+the top's `top_final_8` passes with the lane's committed views
+(`top_signoff_11`). Flat timing of the assembled top passes in all four
+views (`flat_10`). The figures below come from commit e31af06 and the
+runs named with them; the RTL is as at 85cdc25 but for the solver's
+elaboration check. Release 1.0 is not cut: the closure items below are
+open, and the layouts in `build/` predate the stage records that
+`make handoff` checks.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | at most 2,048 cycles per range sample | 2,048 | top bench `workload`, 3488633 |
+| throughput | at most 2,048 cycles per range sample | 2,048 | `bench_power_top`, 02110e3 |
 | solve latency | at most 256 cycles | 202 to 225 cycles (assertion live in every bench run) | solver unit bench, 85cdc25 |
-| lane to IFFT | at most 3 cycles | assertion live, never fired (DMA stalls of 1 to 300 cycles) | top bench `dma_stall`, 3488633 |
-| core clock | 116 MHz (8.62 ns), slow corner | lane WNS +0.002 ns by the sign-off command (-0.025 ns before the fourth ECO, `lane_signoff_6`) | `lane_signoff_7` on `lane_final_6`, 85cdc25 |
-| top core clock | 116 MHz (8.62 ns), slow corner | top WNS +0.049 ns by the sign-off command (lanes by `lane_final_6`'s views); flat +0.014 ns, inside lane 0 | `top_signoff_10` on `top_final_8`, `flat_9`, 85cdc25 |
-| AXI4-Lite clock | 58 MHz (17.24 ns) | top `aclk` paths +2.70 ns at placement | `top_place_2`, RTL 85cdc25 |
-| scan shift | 25 MHz (40 ns) | lane 8 chains, 5,358 flops; top 40 chains, 26,880 flops, shift correctly in the final netlists; timed in sign-off mode shift | `make scan-shift-lane`, `make scan-shift-top` on `lane_final_6` and `top_final_8` |
-| hold, fast corner | 50 ps uncertainty | lane +0.024 ns; top +0.023 ns by the sign-off command; flat +0.029 ns | `lane_signoff_7`, `top_signoff_10`, `flat_9`, 85cdc25 |
-| snapshot, DMA, AXI port budgets | 5.6, 3.9, 8.6 ns | in the SDC, and timed with every other path in each sign-off run (`top_signoff_10` passes slack) | `top_signoff_10` |
-| lane outline | rectangle up to 1.6:1, 54% starting | 1800.96 x 1152.90 um, 1.56:1, 54.0% | `lane_place_2` |
+| lane to IFFT | at most 3 cycles | assertion live, never fired (DMA stalls of 1 to 300 cycles) | top bench `dma_stall`, `bench_power_top`, 02110e3 |
+| core clock, lane | 116 MHz (8.62 ns), slow corner | setup +0.002 ns | `lane_signoff_8` on `lane_final_6`, fc59f27 |
+| core clock, top | 116 MHz (8.62 ns), slow corner | setup +0.049 ns (lanes by their views); flat +0.014 ns, inside lane 0 | `top_signoff_11` on `top_final_8`, `flat_10`, e31af06 |
+| AXI4-Lite clock | 58 MHz (17.24 ns) | `aclk` setup +3.194 ns at slow, hold +0.075 ns at fast | `top_signoff_10` reports, 583510e |
+| scan shift | 25 MHz (40 ns) | lane 8 chains, 5,358 flops; top 40 chains, 26,880 flops, shift correctly in the final netlists; timed in mode shift | `make scan-shift-lane`, `make scan-shift-top` on `lane_final_6`, `top_final_8` |
+| hold, fast corner | 50 ps uncertainty | lane +0.024 ns; top +0.023 ns; flat +0.029 ns | `lane_signoff_8`, `top_signoff_11`, `flat_10` |
+| snapshot, DMA, AXI port budgets | 5.6, 3.9, 8.6 ns | in the top's constraints, timed in every sign-off run | `top_signoff_11` |
+| lane outline | rectangle up to 1.6:1, 54% starting, at most 2,076,400 um2 | 1800.96 x 1152.90 um, 1.56:1, 54.0%, 2,075,773 um2 | `lane_place_2`, `lane_signoff_8` |
+| top outline | rectangle up to 1.4:1, channels at most 40 um, at most 10,626,000 um2 | 3640.80 x 2918.16 um, 1.25:1, channels 39.84 um, 10,624,437 um2 | `top_place_4`, `top_signoff_11` |
 | lane layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified (floorplan check) | `lane_place_2` |
-| top outline | rectangle up to 1.4:1, channels at most 40 um | 3641.28 x 2918.16 um, 1.25:1, channels 39.84 um | `top_place_4` |
-| static IR drop | 3% (1.5% per level) | lane 0.097%, top 0.22% worst (sign-off ir check passes) | `lane_signoff_7`, `top_signoff_10`, 85cdc25 |
-| grid current density | technology LEF DC limits | lane worst 30.9%, top 63.1% of the limit (Metal1 rails) | `lane_signoff_7`, `top_signoff_10`, 85cdc25 |
-| lane size | about 16,000 cells | 41,331 cells at synthesis, buffers aside | `make synth-lane`, 85cdc25 |
-| top size | about 18,000 cells of its own | 37,877 cells at synthesis, buffers aside | `make synth-top`, 85cdc25 |
+| static IR drop | 3% (1.5% per level) | lane 0.097%, top 0.22% | `lane_signoff_8`, `top_signoff_11` |
+| grid current density | technology LEF DC limits | lane worst 30.9%, top 63.1% of the limit (Metal1 rails) | `lane_signoff_7`, `top_signoff_10` |
+| lane size | planned about 41,000 cells (the specification estimated 16,000) | 41,331 cells at synthesis, buffers aside | `make synth-lane`, 85cdc25 |
+| top size | planned about 38,000 cells of its own (the specification estimated 18,000) | 37,877 cells at synthesis, buffers aside | `make synth-top`, 85cdc25 |
+
+The planned size and its split by unit are in the plan (Clydesdale-ARF
+plan, Size): the lane's solver register file and its one
+multiply-accumulate unit are 65% of the lane, and the IFFT's rotators 56%
+of the top (`unit_sizes_1`). Only one solver unit is built, and
+`SOLVER_CMACS` other than 1 stops elaboration.
+
+## Closed and open
+
+Closed in this round:
+
+- The lane's port budgets are measured from the top floorplan, and the
+  lane's constraints use the measured split (`lane_budget_try`); half the
+  period did not fit six port groups (Clydesdale-ARF integration notes,
+  Lane port budgets).
+- Flat timing reads a net across a lane pin with both levels' parasitics,
+  shown on a two-level case (`make flat-parasitics-demo`, `flat_10`).
+- The benches cover every reset test of the specification
+  (`runs/benches.rst`, Reset tests).
+- The hand-off views are committed and compared with fresh ones at
+  sign-off, and `make handoff` builds the hand-off folder with a manifest
+  after a content check of every stage's inputs.
+
+Open, each listed in `signoff/pending` with its figure:
+
+- The top breaks the lanes' transition and load budgets (0.5 ns, 20 fF)
+  at 563 of 648 lane inputs and 359 of 688 outputs at slow. With those
+  limits in the lane's views the top's electrical check fails
+  (`top_limits_demo2`, `make views-limits`); the committed views carry no
+  limit until the top has repeaters.
+- The clock report fails on the plan's limits (`clock_report_1`).
+- The flow's fast SPEF carries 0.786 times the nominal capacitance where
+  0.88 is meant.
+- The clean rebuild (`runs/rebuild.rst`) has not completed, so
+  `make handoff` has no database with stage records to hand off.
 
 ## Using the repository
 
@@ -89,7 +89,13 @@ The test command is `make test`: the model's self-tests, the four-state
 reset checks, and `signoff run --only lock,design,bench,coverage,mutants`
 at both levels. CI runs `.ci/run`, which adds the lane's flow through
 placement with its floorplan and flow checks, and `signoff run --early` on
-the placed lane and the synthesized top.
+the placed lane and the synthesized top, beside the test command.
+
+The top reads the lane's committed views (`views/arf_lane`), so the two
+levels build independently. `make signoff` builds both side by side to
+GDS, writes the views afresh, and then runs the sign-off command at the
+lane and the top, flat timing, the clock report and our other checks. It
+takes several hours, and every failure is the next work.
 
 | target | does |
 |---|---|
@@ -102,9 +108,25 @@ the placed lane and the synthesized top.
 | `make scan-shift-lane fourstate-netlist-lane` | scan shift and four-state reset simulations on the lane's netlists |
 | `make netlist-checks-demo` | the netlist checks, each failing on a broken copy |
 | `make flat-timing` | flat timing of the assembled top (needs routed levels) |
-| `make signoff` | every level to GDS, then the sign-off command and the own checks |
+| `make clock-report` | clock trees over the assembled top against the plan's limits |
+| `make lane-pin-slew` | slew and load at every lane pin in the flat session |
+| `make flat-parasitics-demo` | flat loading on its two-level case, passing, and failing on a lane SPEF without the pin's net |
+| `make views-lane` | the lane's abstract and Liberty from its final layout, one corner per session |
+| `make lane-budgets` | lane pin measurements in both levels' sessions and the lane's budget views |
+| `make views-limits` | copies of the lane's views with the budgets as pin limits, for the top's electrical check |
+| `make handoff-views` | each level's constraints by mode and corner and the lane's pin order |
+| `make handoff` | the hand-off folder with its manifest, after the stage records' content check |
+| `make unit-sizes` | cells by unit at synthesis |
+| `make signoff` | both levels to GDS, then the sign-off command and the own checks |
+
+The hand-off is described in the integration notes
+(`doc/integration.rst`): both levels' GDS, netlists and SPEF by corner,
+the lane's abstract, Liberty, pin order and budgets, and each level's
+constraints as the timer writes them. The small text views are
+committed under `views/`.
 
 Documents: `doc/plan.rst` (the plan, with its floorplan and clocking),
 `doc/interface.rst` (ports, registers, packing and bit-exact arithmetic),
-`doc/design_review.rst` (review findings and the tests that cover them).
-Run records are in `runs/`.
+`doc/design_review.rst` (review findings and the tests that cover them),
+`doc/integration.rst` (for the team that places the top). Run records are
+in `runs/`.
