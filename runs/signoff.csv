@@ -5,7 +5,7 @@ arf_lane,die_area_um2,2.07577e+06
 arf_lane,excepted_endpoints,1446
 arf_lane,exceptions,8
 arf_lane,hold_slack_ns,0.023717
-arf_lane,max_delays_ns,24.31
+arf_lane,max_delays_ns,20.31
 arf_lane,period_ns,8.62
 arf_lane,power_mw,39.6891
 arf_lane,setup_slack_ns,0.001728

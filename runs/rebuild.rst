@@ -1,0 +1,57 @@
+Clean rebuild
+=============
+
+``make signoff`` is meant to build both levels from a clean checkout to
+GDS, ECOs included, and then run the sign-off command and our own checks.
+``rebuild_1`` is the first such run: a fresh clone of commit ae54a01 with
+an empty ``build/``, started with ``make signoff SIGNOFF_JOBS=8`` at
+12:42 on 26 December. The lane and the top build side by side (``make -j
+2``), the top from the lane's committed views, each stage with the thread
+count that the make files pin. Every stage writes the content record of
+its committed inputs that ``make handoff`` checks.
+
+How far it got
+--------------
+
+=================  ======================================  ======================================
+stage              lane                                    top
+=================  ======================================  ======================================
+synthesis          12:46                                   12:45
+placement          12:52                                   12:52
+clock tree         12:56                                   13:00
+global route       13:31 (repair at global route)          14:38 (repair at global route)
+detailed route     14:45                                   LANE_ROUTE_TOP
+ECOs to GDS        ECO_LANE                                ECO_TOP
+sign-off           SIGNOFF_LANE                            SIGNOFF_TOP
+=================  ======================================  ======================================
+
+Against the layouts that signed off
+-----------------------------------
+
+We compared each finished stage of the rebuild with the database of the
+same name in the build that signed off, instance by instance (name, cell,
+location, orientation) and, once routed, net by net (wire length and
+shape count), with a small OpenROAD dump of both.
+
+The lane repeats exactly. Its synthesized netlist equals the one from
+85cdc25 but for the source-line attributes that the solver's elaboration
+check moved by ten lines, and its placement (51,735 instances), clock
+tree (55,578), global route (56,457) and detailed route (241,386
+instances with fill, 56,492 routed nets) are identical to the databases
+of the same names that ``lane_final_6`` grew from. Every stage ran at the
+thread count that the make files pin, so the flow's own steps give the
+same database from the same inputs.
+
+The top does not. Its clock-tree database has 50,990 instances against
+51,160 in the build that signed off, and most of them sit elsewhere. The
+signed-off top was placed and repaired over several sessions with the
+lane views of the day (first from the placed lane, later from each
+routed lane), while the rebuild reads the final committed views from the
+start. So timing-driven placement and repair see other lane timing, and
+the top's ECO stages, written for the misses of that history (for
+example the move of ``u_cfg_hub.event_pulse[4]`` to a leaf net and the
+earlier clock of ``u_ifft.end_step``), meet another layout. The rebuild's top reached WNS -0.724 ns at
+global route, against -1.026 ns in the signed-off history, before its
+ECOs.
+
+TOP_MORE

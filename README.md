@@ -31,7 +31,7 @@ open, and the layouts in `build/` predate the stage records that
 | lane to IFFT | at most 3 cycles | assertion live, never fired (DMA stalls of 1 to 300 cycles) | top bench `dma_stall`, `bench_power_top`, 02110e3 |
 | core clock, lane | 116 MHz (8.62 ns), slow corner | setup +0.002 ns | `lane_signoff_8` on `lane_final_6`, fc59f27 |
 | core clock, top | 116 MHz (8.62 ns), slow corner | setup +0.049 ns (lanes by their views); flat +0.014 ns, inside lane 0 | `top_signoff_11` on `top_final_8`, `flat_10`, e31af06 |
-| AXI4-Lite clock | 58 MHz (17.24 ns) | `aclk` setup +3.194 ns at slow, hold +0.075 ns at fast | `top_signoff_10` reports, 583510e |
+| AXI4-Lite clock | 58 MHz (17.24 ns) | `aclk` paths: setup +3.194 ns at slow, hold +0.075 ns at fast (path group `aclk` of the run's reports) | `top_signoff_11`, e31af06 |
 | scan shift | 25 MHz (40 ns) | lane 8 chains, 5,358 flops; top 40 chains, 26,880 flops, shift correctly in the final netlists; timed in mode shift | `make scan-shift-lane`, `make scan-shift-top` on `lane_final_6`, `top_final_8` |
 | hold, fast corner | 50 ps uncertainty | lane +0.024 ns; top +0.023 ns; flat +0.029 ns | `lane_signoff_8`, `top_signoff_11`, `flat_10` |
 | snapshot, DMA, AXI port budgets | 5.6, 3.9, 8.6 ns | in the top's constraints, timed in every sign-off run | `top_signoff_11` |
