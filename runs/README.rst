@@ -354,6 +354,22 @@ run                     RTL       stage         WNS (ns)   TNS (ns)   hold (ns) 
 ``top_limits_demo2``    85cdc25   sign-off      -          -          -          -         -      electrical only, lane views with
                                                                                                   budget pin limits: fails, 563 slew
                                                                                                   and 359 load misses at slow
+``lane_release_1``      85cdc25   sign-off      +0.002     0          +0.024     0         0      ``lane_final_6``, release bars,
+                                                                                                  measured budgets: 30 pass, record
+                                                                                                  failed on the longest max delay
+                                                                                                  (20.31 ns, 24.31 recorded)
+``lane_record_9``       85cdc25   sign-off      -          -          -          -         -      sdc, constrained, exceptions with
+                                                                                                  --record: the max delay figure
+                                                                                                  renewed
+``lane_release_2``      85cdc25   sign-off      +0.002     0          +0.024     0         0      ``lane_final_6``, release bars:
+                                                                                                  SIGNOFF PASS, 31 pass
+``top_release_1``       85cdc25   sign-off      +0.049     0          +0.023     0         0      ``top_final_8``, release bars:
+                                                                                                  SIGNOFF PASS, 32 pass
+``rebuild_1``           85cdc25   routed        -          -          -          0         -      make signoff from a clean clone of
+                                                                                                  ae54a01: lane identical to the
+                                                                                                  signed-off build through detailed
+                                                                                                  route, top different from its clock
+                                                                                                  tree; stopped in the ECOs
 ======================  ========  ============  =========  =========  =========  ========  =====  ===================================
 
 Records

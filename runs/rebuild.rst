@@ -20,9 +20,9 @@ synthesis          12:46                                   12:45
 placement          12:52                                   12:52
 clock tree         12:56                                   13:00
 global route       13:31 (repair at global route)          14:38 (repair at global route)
-detailed route     14:45                                   LANE_ROUTE_TOP
-ECOs to GDS        ECO_LANE                                ECO_TOP
-sign-off           SIGNOFF_LANE                            SIGNOFF_TOP
+detailed route     14:45                                   15:57, antenna rounds next
+ECOs to GDS        first ECO's detailed route at 16:09     not reached at 16:09
+sign-off           not reached                             not reached
 =================  ======================================  ======================================
 
 Against the layouts that signed off
@@ -54,4 +54,18 @@ earlier clock of ``u_ifft.end_step``), meet another layout. The rebuild's top re
 global route, against -1.026 ns in the signed-off history, before its
 ECOs.
 
-TOP_MORE
+The lane's first ECO (repair on the routed lane's extraction) ran its
+detailed route for over 80 minutes on a machine loaded with two whole
+sign-off runs beside it, and four more ECO rounds follow it, so neither
+level reached its GDS before the session stopped, and the run ended
+with it. A rebuild must also start from the current commit, since the
+lane's port budgets changed after ae54a01 (Clydesdale-ARF integration
+notes, Lane port budgets), and the stage records that ``make handoff``
+checks follow the checkout.
+
+Two things the rebuild settled on the way. Synthesis, placement, the
+clock tree and both routes of the lane depend on nothing outside the
+committed files, so a later rebuild can be judged stage by stage against
+this one. The top's signed-off layout cannot be rebuilt by ``make`` as it
+stands: the top has to be closed again from the committed views, with
+its ECO stages written for the layout that the flow now gives.

@@ -1,0 +1,69 @@
+Clydesdale-ARF release 1.0
+==========================
+
+Release 1.0 is the hand-off of ``arf_top`` with its hardened lane: both
+levels' GDS, the lane's abstract, Liberty, pin order and budgets, each
+level's netlist, SPEF and constraints, built by ``make handoff`` from
+layouts that pass the sign-off command's release bars. It has not been
+cut. The candidate is the pair of layouts that sign off today,
+``lane_final_6`` and ``top_final_8``, at commit 839cd5e, the RTL as at 85cdc25 but for the solver's elaboration check.
+
+Release bars
+------------
+
+``signoff run --release`` leaves out the extra benches and, at more than
+10,000 cells, the kit's extra design rules, and allows nothing open among
+its own checks.
+
+==========  ====================  ====================================================
+level       run                   verdict
+==========  ====================  ====================================================
+lane        ``lane_release_1``    SIGNOFF FAIL: 30 pass, ``record`` failed on the
+                                  longest max delay (20.31 ns against 24.31 recorded),
+                                  which the measured budgets had moved
+lane        ``lane_release_2``    SIGNOFF PASS: 31 pass, after ``lane_record_9``
+                                  renewed that figure
+top         ``top_release_1``     SIGNOFF PASS: 32 pass, the lane's whole run
+                                  ``lane_signoff_8`` read for levels
+==========  ====================  ====================================================
+
+What blocks the release
+-----------------------
+
+* ``make handoff`` refuses the layouts in ``build/``, because they were
+  built before the flow kept content records of each stage's inputs, and
+  the lane's constraints have changed since (the measured port budgets).
+  Both release bars pass on them, but a hand-off needs layouts that the
+  checkout's flow builds. The clean rebuild that was started in this
+  round (runs/rebuild.rst) runs the flow of commit ae54a01, before the
+  budget change, so the next one must start from the release commit.
+  There is therefore no hand-off folder and no manifest to give
+  checksums from.
+* The closure items that ``signoff/pending`` lists stay open: the top
+  breaks the lanes' transition and load budgets, the clock report fails
+  on the plan's limits, and the flow's fast SPEF is scaled wrongly.
+
+Contents, when cut
+------------------
+
+==========================================  ==============================================
+file                                        content
+==========================================  ==============================================
+``arf_lane.gds``, ``arf_top.gds``           each level's final GDS, the top with its
+                                            lanes and memories
+``arf_lane.v``, ``arf_top.v``               each level's final netlist
+``LEVEL_slow.spef``, ``_fast``, ``_typ``    each level's extracted parasitics by corner
+``arf_lane.lef``                            the lane's abstract
+``arf_lane_slow.lib``, ``_fast``, ``_typ``  the lane's timing views
+``LEVEL.MODE.CORNER.sdc``                   each level's constraints for ``func`` and
+                                            ``shift`` at each corner
+``arf_lane_pins.csv``                       the lane's signal pins in order along its edge
+``arf_lane_budgets.csv``, ``.sdc``          the lane's port budgets
+``MANIFEST.csv``                            every file with its size, sha256, source run
+                                            and commit
+==========================================  ==============================================
+
+The text views are committed under ``views/`` and compared with fresh
+ones at every sign-off run, so their content is fixed by the commit. The
+integration notes (Clydesdale-ARF integration notes) describe each view
+and the figures a chip team needs.

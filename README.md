@@ -18,9 +18,10 @@ the top's `top_final_8` passes with the lane's committed views
 (`top_signoff_11`). Flat timing of the assembled top passes in all four
 views (`flat_10`). The figures below come from commit e31af06 and the
 runs named with them; the RTL is as at 85cdc25 but for the solver's
-elaboration check. Release 1.0 is not cut: the closure items below are
-open, and the layouts in `build/` predate the stage records that
-`make handoff` checks.
+elaboration check. The release bars pass on these layouts at both levels
+(`lane_release_2`, `top_release_1`), but release 1.0 is not cut: the
+closure items below are open, and `make handoff` refuses layouts that the
+checkout's flow did not build (doc/release.rst).
 
 ## Targets and results
 
