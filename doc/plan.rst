@@ -224,11 +224,16 @@ port group               edge         budget   inside the die (8.62 - budget - 0
 ``s_axi_*``, ``irq``     north        8.6 ns   8.38 ns of the 17.24 ns ``aclk``
 =======================  ===========  =======  ===============================
 
-Every lane port is registered inside the lane. The top drives and
-receives the lane pins from flops in the spine, at most about 500 um of
-wire from the nearest lane pin cluster, so each lane port gets half the
-period outside and half inside (4.31 ns each), written in the lane's
-constraints.
+Every lane port is registered inside the lane. We first gave each lane
+port half the period outside and half inside (4.31 ns each). Measured on
+the routed top, the snapshot and configuration inputs, ``out_valid`` and
+``scan_out`` need more outside (the snapshot inputs run up to 2.2 mm from
+the input dealer), and every output needs its data held a little past
+the edge, because the top's capture registers are clocked later than the
+lane's. The lane's constraints take the measured split, and the
+integration notes give it with its margins (Clydesdale-ARF integration
+notes, Lane port budgets). The top presents at most 0.5 ns of transition
+at each lane input and at most 20 fF on each output.
 
 Power
 -----

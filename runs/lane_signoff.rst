@@ -314,5 +314,8 @@ The lane's four views written with the new constraints are byte-identical
 to the committed ones, so the top's database and sign-off do not change.
 The transition budget (0.5 ns at every input) is not in the lane's
 constraints, which keep the top's own ``sg13g2_buf_2`` driver, because
-the top does not meet it yet. A whole run with the new constraints was not
-made in this session.
+the top does not meet it yet. The lane's release run ``lane_release_2``
+(doc/release.rst) is the whole run with the new constraints: SIGNOFF PASS
+with 31 checks, after ``lane_record_9`` renewed the longest max delay in
+``runs/signoff.csv`` (20.31 ns from 24.31 ns, since the shift-mode reset
+bound went from 20 to 16 ns).

@@ -55,9 +55,9 @@ of the top (`unit_sizes_1`). Only one solver unit is built, and
 Closed in this round:
 
 - The lane's port budgets are measured from the top floorplan, and the
-  lane's constraints use the measured split (`lane_budget_try`); half the
-  period did not fit six port groups (Clydesdale-ARF integration notes,
-  Lane port budgets).
+  lane's constraints use the measured split (`lane_budget_try`, and the
+  lane's release run `lane_release_2`); half the period did not fit six
+  port groups (Clydesdale-ARF integration notes, Lane port budgets).
 - Flat timing reads a net across a lane pin with both levels' parasitics,
   shown on a two-level case (`make flat-parasitics-demo`, `flat_10`).
 - The benches cover every reset test of the specification
