@@ -370,6 +370,11 @@ run                     RTL       stage         WNS (ns)   TNS (ns)   hold (ns) 
                                                                                                   signed-off build through detailed
                                                                                                   route, top different from its clock
                                                                                                   tree; stopped in the ECOs
+``top_rep_probe_1``     85cdc25   placement     -0.061     -0.317     -0.133     -         -      routed top before fill with the
+                                                                                                  lane budget limits, repair_design
+                                                                                                  only: 1,031 buffers in the spine,
+                                                                                                  lane pin items 905 to 256 on
+                                                                                                  placement estimates; not routed
 ======================  ========  ============  =========  =========  =========  ========  =====  ===================================
 
 Records

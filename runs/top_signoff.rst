@@ -184,13 +184,13 @@ driver with loads and no parasitics (``tests/cases/flat_small``). Its
 second run showed every input missing hold by the tree's latency: it read
 the port budgets without the tree flag. With both mended:
 
-=============  ============  ============  =========================================
+=============  ============  ============  ===================================================
 corner/mode    setup (ns)    hold (ns)     worst
-=============  ============  ============  =========================================
+=============  ============  ============  ===================================================
 slow/func      -1.252        -0.559        setup ``u_ifft.g_rotate[0].u_rotate.real_part[4]``;
                                            hold ``snap_valid`` to ``u_snap_port.pin_valid``
 fast/func      +1.960        -0.317        hold ``snap_valid`` to ``u_snap_port.pin_valid``
-=============  ============  ============  =========================================
+=============  ============  ============  ===================================================
 
 The shift mode was not run. Flat, the port budgets count from the mean
 clock arrival of all registers, the lanes' 21,000 among them, which lies
@@ -213,9 +213,9 @@ On ``top_final_4`` with ``lane_final_3`` (``flat_4``) each of the four
 views ran, by the make target's own command once for each view, since the
 target stops at the first view that fails:
 
-=============  ============  ============  =========================================
+=============  ============  ============  ================================================
 corner/mode    setup (ns)    hold (ns)     worst
-=============  ============  ============  =========================================
+=============  ============  ============  ================================================
 slow/func      -0.858        -0.591        setup inside lane 0,
                                            ``u_solver.g_factor[5].upper_held_im[23]``
                                            (-0.435 ns in the lane's own run); hold
@@ -223,7 +223,7 @@ slow/func      -0.858        -0.591        setup inside lane 0,
 slow/shift     +11.796       -0.591        passes (setup is judged at slow)
 fast/func      +1.924        -0.332        hold ``snap_valid`` to ``u_snap_port.pin_valid``
 fast/shift     +17.153       -0.332        the same
-=============  ============  ============  =========================================
+=============  ============  ============  ================================================
 
 The top's own worst setup is IFFT stage 4's reset recovery (-0.169 ns
 flat, -0.051 ns by the views). The lane's solver path reads 0.42 ns worse
@@ -505,16 +505,16 @@ Three causes made ``flat_8`` fail, none of them in the layout:
 ``flat_9`` (``make flat-timing``'s four views on ``top_final_8`` and
 ``lane_final_6``) passes all four:
 
-=============  ===========  ===========  ==========================================
+=============  ===========  ===========  ================================================
 view           setup (ns)   hold (ns)    worst path
-=============  ===========  ===========  ==========================================
+=============  ===========  ===========  ================================================
 slow/func      +0.014       +0.146       inside lane 0, ``u_solver.u_cmac.result_weight``
                                          to ``g_band[8].forward_held_re[19]``
 slow/shift     +11.844      +0.146
 fast/func      +1.838       +0.029       ``u_ifft.u_delay32.g_word[1].value[22]`` to
                                          rotator 0's ``product_a[28]``
 fast/shift     +17.175      +0.029
-=============  ===========  ===========  ==========================================
+=============  ===========  ===========  ================================================
 
 Two weaknesses remain. A net from the top into a lane has two SPEF parts,
 the top's up to the lane's pin and the lane's from its port inward. In
@@ -585,3 +585,52 @@ so the check holds the top to the budgets once the views carry them, and
 today's top breaks them where the measurement said. The committed views
 carry no limits until the top's nets have repeaters.
 
+
+Repeaters for the lane pin budgets, a first probe (``top_rep_probe_1``)
+-----------------------------------------------------------------------
+
+To see what meeting the budgets costs, ``flow/top/repeater_probe.tcl``
+took the routed top before fill (``5_14_hold.odb`` with ``top_final_8``'s
+extraction), read the lane's views with the budget limits
+(``LANE_VIEWS=build/views_limits``), removed the fill and ran
+``repair_design`` (10% slew and capacitance margins), then legalized only
+the new cells. It stopped there: nothing was routed, so the result is
+judged on placement estimates. ``flow/top/estimate_check.tcl`` then timed
+the database before and after on placement estimates alone, one session
+each. (The committed probe prints the number of added cells; the run
+printed the change in instance count, which the removed fill made
+meaningless.)
+
+::
+
+    [INFO RSZ-0034] Found 228 slew violations.
+    [INFO RSZ-0036] Found 457 capacitance violations.
+    [INFO RSZ-0038] Inserted 1031 buffers in 682 nets.
+
+=================================  ================  =====================
+figure, placement estimates        before            after
+=================================  ================  =====================
+lane pin items over their limit    905               256
+inputs over their transition       554               6 (two each of
+                                                     ``test_mode``,
+                                                     ``scan_in``, ``clk``)
+outputs over their load            351               250 (165
+                                                     ``out_data``, 64
+                                                     ``cfg_rdata``)
+setup at slow                      -0.061 ns         -0.061 ns
+hold at fast                       -0.078 ns         -0.133 ns
+=================================  ================  =====================
+
+Of the 1,031 buffers (322 ``sg13g2_buf_8``, 340 ``buf_4``, 347
+``buf_2``, 22 ``buf_1``), 1,027 landed in the spine and 4 in the
+channel, along the nets rather than at their drivers. The inputs then
+meet their budget but for six: ``test_mode``, which case analysis holds,
+so the resizer leaves it, and two each of ``scan_in`` and ``clk``, which
+were not looked into. The outputs mostly still miss. A lane output needs
+a buffer within about 80 um of wire of its pin, and why the resizer left
+them was not looked into either. Placement estimates read setup and hold worse than the
+extraction does (-0.061 and -0.078 ns here against +0.049 and +0.023 ns
+signed off), so only the change counts: setup is unchanged and hold
+loses 55 ps at fast. This is the start of the repeater stage; a real one
+routes the changed nets, repairs hold, and is judged again on the
+extraction.
