@@ -1,36 +1,11 @@
 # The lane's side of its pins, for openroad on the lane's final layout: one corner and mode a run
 
-proc setting {name fallback} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $fallback
-}
-
-proc give_up {message} {
-  puts "LANE SIDE FAIL: $message"
-  exit 1
-}
+source flow/common/session.tcl
+set session_label "LANE SIDE"
 
 # Corner and mode
-set corner [setting LANE_PINS_CORNER ""]
-set mode [setting LANE_PINS_MODE ""]
-switch -- $corner {
-  slow {
-    set side max
-    set stdcell_corner slow_1p08V_125C
-    set sram_corner slow_1p08V_125C
-  }
-  fast {
-    set side min
-    set stdcell_corner fast_1p32V_m40C
-    set sram_corner fast_1p32V_m55C
-  }
-  default { give_up "LANE_PINS_CORNER must be slow or fast, not '$corner'" }
-}
-if {$mode ni {func shift}} {
-  give_up "LANE_PINS_MODE must be func or shift, not '$mode'"
-}
+set session [session_corner LANE_PINS_CORNER LANE_PINS_MODE {slow fast}]
+dict with session {}
 
 # Inputs
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -64,29 +39,10 @@ read_spef $spef
 # tree, and the lane's views are taken from an ideal edge at the pin, so the clock port is left out
 # of set_driving_cell here as in flow/lane_views/write_views.tcl. The registers' mean arrival is then
 # counted from the pin, which is where the top's figures count from too.
-rename set_driving_cell set_driving_cell_all_ports
-proc set_driving_cell {args} {
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clock_ports [get_full_name $source]
-    }
-  }
-  set data_ports {}
-  foreach port [get_ports [lindex $args end]] {
-    if {[get_full_name $port] ni $clock_ports} {
-      lappend data_ports $port
-    }
-  }
-  if {[llength $data_ports]} {
-    set_driving_cell_all_ports {*}[lrange $args 0 end-1] $data_ports
-  }
-}
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
-read_constraints $sdc
-rename set_driving_cell {}
-rename set_driving_cell_all_ports set_driving_cell
+source flow/lane_views/clock_drive.tcl
+read_constraints_clock_undriven $sdc
 set_propagated_clock [all_clocks]
 
 # Reference

@@ -9,30 +9,8 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(LANE_DB)
 
 # Constraints without a clock driver
-# write_timing_model adds the clock port's driving cell to every arc, and the
-# top drives the pin from its own tree, so the lane's constraints are read
-# with the clock ports left out of set_driving_cell.
-rename set_driving_cell set_driving_cell_all_ports
-proc set_driving_cell {args} {
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clock_ports [get_full_name $source]
-    }
-  }
-  set data_ports {}
-  foreach port [get_ports [lindex $args end]] {
-    if {[get_full_name $port] ni $clock_ports} {
-      lappend data_ports $port
-    }
-  }
-  if {[llength $data_ports]} {
-    set_driving_cell_all_ports {*}[lrange $args 0 end-1] $data_ports
-  }
-}
-read_constraints $::env(SDC_FILE)
-rename set_driving_cell {}
-rename set_driving_cell_all_ports set_driving_cell
+source flow/lane_views/clock_drive.tcl
+read_constraints_clock_undriven $::env(SDC_FILE)
 
 # Exceptions on the lane's ports are dropped so that every port keeps its
 # arcs in the model (a false hold path on rst_n left it without a removal

@@ -1,36 +1,11 @@
 # Lane pins as the top drives and loads them, for sta: one corner and mode a run
 
-proc setting {name fallback} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $fallback
-}
-
-proc give_up {message} {
-  puts "LANE PINS FAIL: $message"
-  exit 1
-}
+source flow/common/session.tcl
+set session_label "LANE PINS"
 
 # Corner and mode
-set corner [setting LANE_PINS_CORNER ""]
-set mode [setting LANE_PINS_MODE ""]
-switch -- $corner {
-  slow {
-    set side max
-    set stdcell_corner slow_1p08V_125C
-    set sram_corner slow_1p08V_125C
-  }
-  fast {
-    set side min
-    set stdcell_corner fast_1p32V_m40C
-    set sram_corner fast_1p32V_m55C
-  }
-  default { give_up "LANE_PINS_CORNER must be slow or fast, not '$corner'" }
-}
-if {$mode ni {func shift}} {
-  give_up "LANE_PINS_MODE must be func or shift, not '$mode'"
-}
+set session [session_corner LANE_PINS_CORNER LANE_PINS_MODE {slow fast}]
+dict with session {}
 
 # Inputs
 # The Liberty files are the ones that the top's sign-off reads: the flow platform's standard cells,

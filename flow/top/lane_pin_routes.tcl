@@ -1,16 +1,7 @@
 # Routes of the lane pins' nets in the top, for openroad, beside the timing of flow/top/lane_pin_report.tcl
 
-proc setting {name fallback} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $fallback
-}
-
-proc give_up {message} {
-  puts "LANE ROUTES FAIL: $message"
-  exit 1
-}
+source flow/common/session.tcl
+set session_label "LANE ROUTES"
 
 set odb [setting LANE_PINS_ODB build/arf_top/6_final.odb]
 set pin_dir [setting LANE_PINS_DIR build/lane_pins]

@@ -1,41 +1,11 @@
 # The assembled top with its hardened lanes as netlists, for sta: read by flat_timing.tcl and clock_report.tcl
 
-proc setting {name fallback} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    return $fallback
-}
-
-proc give_up {message} {
-    puts "[setting FLAT_REPORT FLAT] FAIL: $message"
-    exit 1
-}
+source [file join [file dirname [info script]] .. .. flow common session.tcl]
+set session_label [setting FLAT_REPORT FLAT]
 
 # Corner and mode
-set corner [setting FLAT_CORNER ""]
-set mode [setting FLAT_MODE ""]
-switch -- $corner {
-    slow {
-        set stdcell_corner slow_1p08V_125C
-        set sram_corner slow_1p08V_125C
-        set spef_suffix _slow
-    }
-    fast {
-        set stdcell_corner fast_1p32V_m40C
-        set sram_corner fast_1p32V_m55C
-        set spef_suffix _fast
-    }
-    typical {
-        set stdcell_corner typ_1p20V_25C
-        set sram_corner typ_1p20V_25C
-        set spef_suffix ""
-    }
-    default { give_up "FLAT_CORNER must be slow, fast or typical, not '$corner'" }
-}
-if {$mode ni {func shift}} {
-    give_up "FLAT_MODE must be func or shift, not '$mode'"
-}
+set session [session_corner FLAT_CORNER FLAT_MODE {slow fast typical}]
+dict with session {}
 
 # Inputs
 # Each corner reads its own parasitics from the flows' extraction. The slow files carry the kit's
