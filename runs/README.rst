@@ -365,16 +365,11 @@ run                     RTL       stage         WNS (ns)   TNS (ns)   hold (ns) 
                                                                                                   SIGNOFF PASS, 31 pass
 ``top_release_1``       85cdc25   sign-off      +0.049     0          +0.023     0         0      ``top_final_8``, release bars:
                                                                                                   SIGNOFF PASS, 32 pass
-``rebuild_1``           85cdc25   routed        -          -          -          0         -      make signoff from a clean clone of
+``rebuild_1``           85cdc25   ECO           -          -          -          0         -      make signoff from a clean clone of
                                                                                                   ae54a01: lane identical to the
-                                                                                                  signed-off build through detailed
-                                                                                                  route, top different from its clock
-                                                                                                  tree; stopped in the ECOs
-``top_rep_probe_1``     85cdc25   placement     -0.061     -0.317     -0.133     -         -      routed top before fill with the
-                                                                                                  lane budget limits, repair_design
-                                                                                                  only: 1,031 buffers in the spine,
-                                                                                                  lane pin items 905 to 256 on
-                                                                                                  placement estimates; not routed
+                                                                                                  signed-off build through its first
+                                                                                                  ECO, top different from its clock
+                                                                                                  tree; stopped at 16:37
 ======================  ========  ============  =========  =========  =========  ========  =====  ===================================
 
 Records

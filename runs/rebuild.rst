@@ -20,8 +20,8 @@ synthesis          12:46                                   12:45
 placement          12:52                                   12:52
 clock tree         12:56                                   13:00
 global route       13:31 (repair at global route)          14:38 (repair at global route)
-detailed route     14:45                                   15:57, antenna rounds next
-ECOs to GDS        first ECO's detailed route at 16:09     not reached at 16:09
+detailed route     14:45                                   15:57, stopped in its antenna round
+first ECO          16:19, stopped in its antenna round     not reached
 sign-off           not reached                             not reached
 =================  ======================================  ======================================
 
@@ -36,9 +36,10 @@ shape count), with a small OpenROAD dump of both.
 The lane repeats exactly. Its synthesized netlist equals the one from
 85cdc25 but for the source-line attributes that the solver's elaboration
 check moved by ten lines, and its placement (51,735 instances), clock
-tree (55,578), global route (56,457) and detailed route (241,386
-instances with fill, 56,492 routed nets) are identical to the databases
-of the same names that ``lane_final_6`` grew from. Every stage ran at the
+tree (55,578), global route (56,457), detailed route (241,386 instances
+with fill, 56,492 routed nets) and first ECO (``5_5_eco_routed``: 240,537
+instances, 56,694 routed nets) are identical to the databases of the
+same names that ``lane_final_6`` grew from. Every stage ran at the
 thread count that the make files pin, so the flow's own steps give the
 same database from the same inputs.
 
@@ -54,11 +55,11 @@ earlier clock of ``u_ifft.end_step``), meet another layout. The rebuild's top re
 global route, against -1.026 ns in the signed-off history, before its
 ECOs.
 
-The lane's first ECO (repair on the routed lane's extraction) ran its
-detailed route for over 80 minutes on a machine loaded with two whole
-sign-off runs beside it, and four more ECO rounds follow it, so neither
-level reached its GDS before the session stopped, and the run ended
-with it. A rebuild must also start from the current commit, since the
+The lane's first ECO (repair on the routed lane's extraction) took 92
+minutes on a machine loaded with sign-off runs beside it, and four more
+ECO rounds follow it, so neither level could reach its GDS before the
+session's end. We stopped the run at 16:37, after the lane's first ECO,
+to free the machine for the last CI check. A rebuild must also start from the current commit, since the
 lane's port budgets changed after ae54a01 (Clydesdale-ARF integration
 notes, Lane port budgets), and the stage records that ``make handoff``
 checks follow the checkout.
