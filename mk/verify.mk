@@ -21,6 +21,9 @@ model-test:
 bench-lane:
 	$(call signoff_only,arf_lane,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
 
+# The top's benches and mutants are the longest part of the test command, and the lane's are done
+# within a few minutes, so the top takes eight jobs.
+bench-top: SIGNOFF_JOBS = 8
 bench-top:
 	$(call signoff_only,arf_top,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
 
