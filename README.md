@@ -90,7 +90,9 @@ The test command is `make test`: the model's self-tests, the four-state
 reset checks, and `signoff run --only lock,design,bench,coverage,mutants`
 at both levels. CI runs `.ci/run`, which adds the lane's flow through
 placement with its floorplan and flow checks, and `signoff run --early` on
-the placed lane and the synthesized top, beside the test command.
+the placed lane and the synthesized top, beside the test command. On
+this project's machine, idle, a clean-checkout run with an empty HOME
+took 11.5 minutes, the test step 688 s (commit 42d5699).
 
 The top reads the lane's committed views (`views/arf_lane`), so the two
 levels build independently. `make signoff` builds both side by side to
