@@ -9,13 +9,20 @@ gds = "build/arf_lane/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# How the SDC drives the lane's inputs: "cell" from the top's sg13g2_buf_2, as the sdc check wants;
+# a run with -D input_drive=transition times them with the budget table's transition at each pin.
+[vars]
+input_drive = "cell"
+
 [[mode]]
 name = "func"
 sdc = ["flow/lane/arf_lane.func.sdc"]
+vars = { LANE_INPUT_DRIVE = "$input_drive" }
 
 [[mode]]
 name = "shift"
 sdc = ["flow/lane/arf_lane.shift.sdc"]
+vars = { LANE_INPUT_DRIVE = "$input_drive" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

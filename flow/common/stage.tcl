@@ -122,13 +122,16 @@ proc plain_flops {} {
 # Extraction for every corner
 # The kit's rules are nominal only, so the slow corner takes their capacitance times 1.12 and the
 # fast corner times 0.88, as sign-off does. The nominal file serves the typical corner.
+# adjust_rc scales the extracted values each time, not the last adjusted ones: a second factor of
+# 0.88 / 1.12 gave the fast files 0.786 times the nominal capacitance (read in the inputs of run
+# clock_report_1).
 proc extract_corners {stem} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$stem.spef
   adjust_rc -cc_factor 1.12 -gndc_factor 1.12
   write_spef $::env(RESULTS_DIR)/${stem}_slow.spef
-  adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+  adjust_rc -cc_factor 0.88 -gndc_factor 0.88
   write_spef $::env(RESULTS_DIR)/${stem}_fast.spef
 }
 

@@ -5,6 +5,8 @@ LANE_CONFIG := flow/lane/config.mk
 LANE_RTL ?= $(sort $(wildcard rtl/lane/*.sv)) $(addprefix rtl/common/,arf_clock_gate.sv arf_reset_sync.sv arf_sram_sp512x64.sv)
 lane_orfs = $(call orfs,arf_lane,$(LANE_CONFIG)) VERILOG_FILES="$(LANE_RTL)"
 lane_stage = $(call record_sources,$(LANE),$(2)) && $(lane_orfs) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
+# The functional constraints and the budget table that they read
+LANE_SDC := flow/lane/arf_lane.func.sdc flow/lane/port_budgets.tcl flow/lane/port_budgets.csv
 
 .PHONY: synth-lane floorplan-lane scan-lane pdn-lane place-lane stitch-lane cts-lane grt-lane route-lane eco-lane finish-lane
 .PHONY: check-floorplan-lane check-flow-lane clean-lane
@@ -22,7 +24,7 @@ eco-lane: $(LANE)/5_9_drive.odb
 finish-lane: $(LANE)/6_final.gds
 
 # Synthesis is rerun from scratch whenever the RTL, the settings or the clock change.
-$(LANE)/1_synth.odb: $(LANE_RTL) $(LANE_CONFIG) flow/common/orfs.mk flow/lane/arf_lane.func.sdc
+$(LANE)/1_synth.odb: $(LANE_RTL) $(LANE_CONFIG) flow/common/orfs.mk $(LANE_SDC)
 	$(lane_orfs) clean_synth
 	$(call record_sources,$(LANE),1_synth) && $(lane_orfs) synth
 	cp $(LANE)/1_2_yosys.v $(LANE)/1_synth.v
@@ -39,18 +41,18 @@ $(LANE)/2_scan.odb: $(LANE)/2_floorplan.odb flow/lane/scan.tcl flow/common/stage
 $(LANE)/3_pdn.odb: $(LANE)/2_scan.odb flow/lane/pdn.tcl flow/common/stage.tcl
 	$(call lane_stage,flow/lane/pdn.tcl,3_pdn)
 
-$(LANE)/4_place.odb: $(LANE)/3_pdn.odb flow/lane/place.tcl flow/common/stage.tcl flow/lane/arf_lane.func.sdc
+$(LANE)/4_place.odb: $(LANE)/3_pdn.odb flow/lane/place.tcl flow/common/stage.tcl $(LANE_SDC)
 	$(call lane_stage,flow/lane/place.tcl,4_place)
 
-$(LANE)/5_1_scan.odb: $(LANE)/4_place.odb flow/lane/scan_stitch.tcl flow/common/stage.tcl flow/lane/arf_lane.func.sdc
+$(LANE)/5_1_scan.odb: $(LANE)/4_place.odb flow/lane/scan_stitch.tcl flow/common/stage.tcl $(LANE_SDC)
 	$(call lane_stage,flow/lane/scan_stitch.tcl,5_1_scan)
 
 $(LANE)/5_2_cts.odb: $(LANE)/5_1_scan.odb flow/lane/cts.tcl flow/lane/timing_report.tcl flow/common/stage.tcl \
-  flow/lane/arf_lane.func.sdc
+  $(LANE_SDC)
 	$(call lane_stage,flow/lane/cts.tcl,5_2_cts)
 
 $(LANE)/5_3_grt.odb: $(LANE)/5_2_cts.odb flow/lane/global_route.tcl flow/lane/routing.tcl flow/lane/timing_report.tcl flow/common/stage.tcl \
-  flow/lane/arf_lane.func.sdc
+  $(LANE_SDC)
 	$(call lane_stage,flow/lane/global_route.tcl,5_3_grt)
 
 $(LANE)/5_4_route.odb: $(LANE)/5_3_grt.odb flow/lane/route.tcl flow/lane/routing.tcl flow/common/stage.tcl
@@ -61,7 +63,7 @@ $(LANE)/5_4_route.spef: $(LANE)/5_4_route.odb flow/lane/extract_route.tcl flow/c
 	touch $@
 
 $(LANE)/5_5_eco_routed.odb: $(LANE)/5_4_route.spef flow/lane/eco.tcl flow/lane/routing.tcl flow/lane/timing_report.tcl \
-  flow/common/stage.tcl flow/lane/arf_lane.func.sdc
+  flow/common/stage.tcl $(LANE_SDC)
 	$(call lane_stage,flow/lane/eco.tcl,5_5_eco)
 
 $(LANE)/5_5_eco.odb: $(LANE)/5_5_eco_routed.odb flow/lane/eco_antenna.tcl flow/lane/routing.tcl flow/common/stage.tcl
@@ -73,7 +75,7 @@ $(LANE)/5_5_eco.spef: $(LANE)/5_5_eco.odb flow/common/extract.tcl flow/common/st
 	touch $@
 
 $(LANE)/5_6_eco_routed.odb: $(LANE)/5_5_eco.spef flow/lane/eco_extracted.tcl flow/common/eco.tcl flow/common/guides.tcl \
-  flow/lane/routing.tcl flow/lane/timing_report.tcl flow/common/stage.tcl flow/lane/arf_lane.func.sdc
+  flow/lane/routing.tcl flow/lane/timing_report.tcl flow/common/stage.tcl $(LANE_SDC)
 	$(call lane_stage,flow/lane/eco_extracted.tcl,5_6_eco) NUM_CORES=6
 
 $(LANE)/5_6_eco.odb: $(LANE)/5_6_eco_routed.odb flow/lane/eco_antenna.tcl flow/lane/routing.tcl flow/common/stage.tcl
@@ -86,7 +88,7 @@ $(LANE)/5_6_eco.spef: $(LANE)/5_6_eco.odb flow/common/extract.tcl flow/common/st
 	touch $@
 
 $(LANE)/5_7_skew_routed.odb: $(LANE)/5_6_eco.spef flow/lane/eco_skew.tcl flow/common/eco.tcl flow/common/guides.tcl \
-  flow/lane/routing.tcl flow/lane/timing_report.tcl flow/common/stage.tcl flow/lane/arf_lane.func.sdc
+  flow/lane/routing.tcl flow/lane/timing_report.tcl flow/common/stage.tcl $(LANE_SDC)
 	$(call lane_stage,flow/lane/eco_skew.tcl,5_7_skew) SKEW_BUFFERED='u_solver.u_normalize_second.result[1]/Q'
 
 $(LANE)/5_7_skew.odb: $(LANE)/5_7_skew_routed.odb flow/lane/eco_antenna.tcl flow/lane/routing.tcl flow/common/stage.tcl
@@ -104,7 +106,7 @@ $(LANE)/5_7_skew.spef: $(LANE)/5_7_skew.odb flow/common/extract.tcl flow/common/
 	touch $@
 
 $(LANE)/5_8_drive_routed.odb: $(LANE)/5_7_skew.spef flow/lane/eco_drive.tcl flow/common/eco.tcl flow/common/guides.tcl \
-  flow/lane/routing.tcl flow/lane/timing_report.tcl flow/common/stage.tcl flow/lane/arf_lane.func.sdc
+  flow/lane/routing.tcl flow/lane/timing_report.tcl flow/common/stage.tcl $(LANE_SDC)
 	$(call lane_stage,flow/lane/eco_drive.tcl,5_8_drive) NUM_CORES=8 CLOCK_TAPS='$(DRIVE_TAPS)'
 
 $(LANE)/5_8_drive.odb: $(LANE)/5_8_drive_routed.odb flow/lane/eco_antenna.tcl flow/lane/routing.tcl flow/common/stage.tcl
@@ -119,7 +121,7 @@ $(LANE)/5_8_drive.spef: $(LANE)/5_8_drive.odb flow/common/extract.tcl flow/commo
 	touch $@
 
 $(LANE)/5_9_drive_routed.odb: $(LANE)/5_8_drive.spef flow/lane/eco_drive.tcl flow/common/eco.tcl flow/common/guides.tcl \
-  flow/lane/routing.tcl flow/lane/timing_report.tcl flow/common/stage.tcl flow/lane/arf_lane.func.sdc
+  flow/lane/routing.tcl flow/lane/timing_report.tcl flow/common/stage.tcl $(LANE_SDC)
 	$(call lane_stage,flow/lane/eco_drive.tcl,5_9_drive) NUM_CORES=8 DRIVE_FROM=5_8_drive DRIVE_TO=5_9_drive \
 	  DRIVE_HOLD_MARGIN=0.065
 
@@ -127,7 +129,7 @@ $(LANE)/5_9_drive.odb: $(LANE)/5_9_drive_routed.odb flow/lane/eco_antenna.tcl fl
 	$(call lane_stage,flow/lane/eco_antenna.tcl,5_9_drive_antenna) ANTENNA_FROM=5_9_drive_routed ANTENNA_TO=5_9_drive
 
 $(LANE)/6_final.odb: $(LANE)/5_9_drive.odb flow/lane/finish.tcl flow/lane/timing_report.tcl flow/common/stage.tcl \
-  flow/lane/arf_lane.func.sdc
+  $(LANE_SDC)
 	$(call lane_stage,flow/lane/finish.tcl,6_final) FINISH_FROM=5_9_drive.odb
 
 # The GDS is streamed by the flow's KLayout step, which finds the LEFs from the DEF's folder.

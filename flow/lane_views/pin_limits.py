@@ -43,25 +43,30 @@ if not re.search(r"capacitive_load_unit\s*\(\s*1\s*,\s*pF\s*\)", text):
 # An output pin of the view carries the lane's own net as its capacitance, which the timer adds to
 # the load that it holds against the limit, so an output's limit is that plus the budget.
 lines = text.split("\n")
+# A bus group and its bit pins are kept apart: the bus's own capacitance (0) is not bit 0's (a bus's
+# 0 once stood for bit 0, and cfg_rdata[0], whose pin carries 134 fF, got a limit of 20 fF).
 own = {}
-name = None
+group = None
 for line in lines:
     found = re.match(r'\s*(pin|bus)\("([^"]+)"\)\s*\{', line)
     if found:
-        name = found.group(2) + ("[0]" if found.group(1) == "bus" else "")
+        group = (found.group(1), found.group(2))
     found = re.match(r"\s*capacitance : ([0-9.]+);", line)
-    if found and name is not None and name not in own:
-        own[name] = float(found.group(1))
+    if found and group is not None and group not in own:
+        own[group] = float(found.group(1))
 
 # A bus takes its bits' limit; the supply pins take none
 supplies = {"VDD", "VSS"}
 out = []
 name = None
 missing = set()
+group = None
 for line in lines:
     out.append(line)
     found = re.match(r'\s*(pin|bus)\("([^"]+)"\)\s*\{', line)
     if found:
+        group = (found.group(1), found.group(2))
+        # A bus is matched by its first bit's name
         name = found.group(2) + ("[0]" if found.group(1) == "bus" else "")
         continue
     found = re.match(r"(\s*)direction : (input|output);", line)
@@ -70,7 +75,7 @@ for line in lines:
         if limit is None:
             missing.add(name)
         elif found.group(2) == "output":
-            out.append(found.group(1) + f"max_capacitance : {own.get(name, 0.0) + limit:.4f};")
+            out.append(found.group(1) + f"max_capacitance : {own.get(group, 0.0) + limit:.4f};")
         else:
             out.append(found.group(1) + limit)
 if missing:

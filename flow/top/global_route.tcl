@@ -3,6 +3,7 @@
 source flow/common/stage.tcl
 source flow/top/strip.tcl
 source flow/top/timing_report.tcl
+source flow/top/lane_edge.tcl
 open_stage 5_2_cts.odb
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -38,50 +39,18 @@ puts "channel between the lanes: $channel um"
 
 # Repair cells in the north strip join its fence (flow/top/strip.tcl).
 
-# Lane edge diodes
-# The lane's abstract has no antenna values, so a net that crosses its edge can break the rule in
-# the GDS while check_antennas passes. Each lane input gets a diode beside its pin, and each gate
-# input that a lane output drives gets one beside its cell.
+# Lane edge diodes (flow/top/lane_edge.tcl)
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_count 0
-proc add_diode {net x y} {
-  global block diode_master diode_count
+foreach place [lane_edge_diode_places $block] {
+  lassign $place net x y
   set diode [odb::dbInst_create $block $diode_master lane_diode_$diode_count]
   [$diode findITerm A] connect $net
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
   incr diode_count
 }
-set lane_inputs 0
-set lane_loads 0
-foreach lane [$block getInsts] {
-  if {[[$lane getMaster] getName] ne "arf_lane"} continue
-  set lane_box [$lane getBBox]
-  foreach iterm [$lane getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {[$iterm isInputSignal]} {
-      # The pins sit on the lane's edge toward the spine, so the diode goes just outside it.
-      set pin_box [$iterm getBBox]
-      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-      if {[$pin_box yMax] >= [$lane_box yMax]} {
-        set y [expr {[$lane_box yMax] + [dbu 2.0]}]
-      } else {
-        set y [expr {[$lane_box yMin] - [dbu 6.0]}]
-      }
-      add_diode $net $x $y
-      incr lane_inputs
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        set inst [$load getInst]
-        if {![$load isInputSignal] || [[$inst getMaster] isBlock]} continue
-        add_diode $net {*}[$inst getLocation]
-        incr lane_loads
-      }
-    }
-  }
-}
-puts "lane edge diodes: $lane_inputs at lane inputs, $lane_loads at gates that lanes drive"
+puts "lane edge diodes: $diode_count at lane inputs and at gates that lanes drive"
 global_connect
 fence_strip_cells
 detailed_placement

@@ -28,8 +28,8 @@ LANE_VIEW_BUILT_FILES := $(addprefix $(LANE_VIEWS_BUILT)/,$(lane_view_names))
 
 views-lane: $(LANE_VIEW_BUILT_FILES)
 
-lane_view_inputs := $(LANE_DB) flow/lane/config.mk flow/lane/arf_lane.func.sdc flow/lane_views/write_views.tcl \
-  flow/lane_views/clock_drive.tcl
+lane_view_inputs := $(LANE_DB) flow/lane/config.mk flow/lane/arf_lane.func.sdc flow/lane/port_budgets.tcl \
+  flow/lane/port_budgets.csv flow/lane_views/write_views.tcl flow/lane_views/clock_drive.tcl flow/lane_views/pin_limits.py
 
 $(LANE_VIEWS_BUILT)/arf_lane.lef $(LANE_VIEWS_BUILT)/arf_lane_slow.lib &: $(lane_view_inputs)
 	$(call views_stage,slow)
