@@ -1,0 +1,191 @@
+# arf_top repeaters for the lanes' pin budgets, on the routed top
+#
+# The lane was closed with 0.5 ns of transition at each input (0.4 ns on clk) and 20 fF of the top's
+# wire and pins on each output (Clydesdale-ARF integration notes, Lane port budgets). The lane's
+# views carry those budgets as max_transition and max_capacitance on their pins
+# (flow/lane_views/pin_limits.py), and on the routed top 563 lane inputs broke them, up to 2.402 ns
+# on u_lane0/scan_in[3], and 359 outputs (run top_limits_demo2). A first try on placement estimates
+# (run top_rep_probe_1) showed repair_design placing its repeaters along the nets, in the spine and
+# the channel.
+#
+# This stage finds the nets that reach a lane pin by query, holds every other net with dont_touch,
+# and lets repair_design buffer those nets on the routed layout's extracted parasitics. The
+# capacitance margin is small: an output's limit is its budget plus the lane's own net that the view
+# puts on the pin (up to 425 fF on cfg_rdata), and a margin of 10% of that left no room for the
+# top's wire at all. Each gate that a lane output now drives, and each lane input, keeps an antenna
+# diode beside it (the lane's abstract has no antenna values, flow/top/global_route.tcl). New cells
+# are legalized with the others locked, and the changed nets routed again. REP_FROM and REP_TO name
+# the databases.
+
+source flow/common/stage.tcl
+source flow/common/guides.tcl
+source flow/common/eco.tcl
+source flow/top/timing_report.tcl
+source flow/top/routing.tcl
+source flow/top/lane_edge.tcl
+set rep_from [expr {[info exists ::env(REP_FROM)] ? $::env(REP_FROM) : "5_14_hold"}]
+set rep_to [expr {[info exists ::env(REP_TO)] ? $::env(REP_TO) : "5_15_rep_routed"}]
+open_stage $rep_from.odb
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set block [ord::get_db_block]
+
+# Parasitics, extracted from the same database in a session of their own (flow/common/extract.tcl)
+read_extracted_timing $rep_from
+# test_mode is held by case analysis in both modes, but its nets still switch on the chip and the
+# lane's transition limit holds for them too.
+unset_case_analysis [get_ports test_mode]
+
+# Lane pins and their nets, by query
+set lanes [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "arf_lane"} continue
+  set inst
+}]
+proc lane_pin_nets {lanes} {
+  set nets [dict create]
+  foreach lane $lanes {
+    foreach iterm [$lane getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+set lane_nets [lane_pin_nets $lanes]
+puts "repeaters: [dict size $lane_nets] nets reach a lane pin"
+utl::teeFileBegin $::env(REPORTS_DIR)/${rep_to}_before.rpt
+report_corner_slack
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+utl::teeFileEnd
+
+set before [net_connections]
+set places [cell_places]
+
+# Every other signal net is held, so that the repair changes only the lane pins' nets.
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $lane_nets [$net getName]]} continue
+  if {[$net isDoNotTouch]} continue
+  $net setDoNotTouch 1
+  lappend held $net
+}
+puts "repeaters: [llength $held] other nets held"
+
+remove_fillers
+global_route -start_incremental
+# Nets that the repair changes are estimated from placement; the others keep their extracted
+# parasitics, read again over the estimates (as in flow/top/eco_extracted.tcl).
+estimate_parasitics -placement
+read_corner_spefs $rep_from
+repair_design -slew_margin 10 -cap_margin 2 -verbose
+
+# Lane outputs still over their limit
+# repair_design left 240 lane outputs over their load (run top_rep_1), most of them pins whose view
+# carries a long net of the lane's own, which the limit includes and the repair seems not to count.
+# Each gets a buffer beside its pin that takes all of its loads, and repair_design then sees to the
+# new nets, which are not held.
+proc lane_outputs_over {} {
+  with_output_to_variable text { report_check_types -max_capacitance -violators }
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(u_lane[0-9]+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+set outputs_over [lane_outputs_over]
+puts "repeaters: [llength $outputs_over] lane outputs over their load after repair_design"
+set count 0
+foreach pin $outputs_over {
+  buffer_beside_driver $pin sg13g2_buf_4 rep_out_$count
+  incr count
+}
+repair_design -slew_margin 10 -cap_margin 2 -verbose
+puts "repeaters: [llength [lane_outputs_over]] lane outputs over their load after the buffers at their pins"
+foreach net $held {
+  $net setDoNotTouch 0
+}
+
+# Antenna diodes at the lane's edge
+# A lane input, and each gate that a lane output drives, keeps a diode on its net within 20 um.
+# repair_design moved some of the old diodes to the new nets with the loads beside them; a pin
+# without one gets a new diode, beside a gate on the gate's cell and beside a lane input just
+# outside the lane's edge, as the global route stage places them.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_count 0
+proc diode_near {net x y reach} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+    lassign [$inst getLocation] diode_x diode_y
+    if {abs($diode_x - $x) + abs($diode_y - $y) <= $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+proc add_rep_diode {net x y} {
+  global block diode_master diode_count
+  set diode [odb::dbInst_create $block $diode_master rep_diode_$diode_count]
+  if {$diode eq "NULL"} {
+    error "repeaters: no diode rep_diode_$diode_count made; is the name taken?"
+  }
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  incr diode_count
+}
+set reach [dbu 20]
+foreach place [lane_edge_diode_places $block] {
+  lassign $place net x y gate
+  if {$gate ne "NULL" && [[$gate getMaster] getName] eq "sg13g2_antennanp"} continue
+  if {![diode_near $net $x $y $reach]} {
+    add_rep_diode $net $x $y
+  }
+}
+puts "repeaters: $diode_count diodes added at the lanes' edges"
+
+# Legalization of the new and resized cells only
+fence_strip_cells
+legalize_changed $places
+utl::teeFileBegin $::env(REPORTS_DIR)/${rep_to}_repaired.rpt
+report_corner_slack
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+utl::teeFileEnd
+
+# New cells and where they sit
+set added 0
+set out [open $::env(REPORTS_DIR)/${rep_to}_cells.txt w]
+foreach inst [$block getInsts] {
+  if {[dict exists $places [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  puts $out [format "%s %s %.2f %.2f" [$inst getName] [[$inst getMaster] getName] [microns $x] [microns $y]]
+  incr added
+}
+close $out
+puts "repeaters: $added cells added"
+
+# Changed nets
+# A changed net loses its wires and gets guides from the incremental global route; one whose pins'
+# box, widened by 30 um, meets no lane gets one guide per layer over that box instead.
+set changed_nets [changed_nets $before $places]
+unroute $changed_nets
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/${rep_to}_congestion.rpt
+set lane_boxes [macro_boxes arf_lane]
+set boxed {}
+foreach net $changed_nets {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {![pins_near_boxes $net [dbu 30] $lane_boxes]} {
+    lappend boxed $net
+  }
+}
+box_guides $boxed
+puts "repeaters: [llength $changed_nets] changed nets, [llength $boxed] of them with guides over their pins' box"
+place_fill
+global_connect
+release_congested_guides
+detailed_route -output_drc $::env(REPORTS_DIR)/${rep_to}_drc.rpt -drc_report_iter_step 5 -verbose 1
+save_stage $rep_to
