@@ -73,6 +73,11 @@ foreach net [$block getNets] {
 puts "repeaters: [llength $held] other nets held"
 
 remove_fillers
+# The incremental global route takes the global route stage's adjustments, the channel's full
+# tracks among them: with the platform's own, the changed nets of the configuration bus went over
+# the upper-left lane's corner beside the channel, and the detailed router was left with 870 shorts
+# against that lane after ten passes (run top_rep_1).
+global_route_adjustments
 global_route -start_incremental
 # Nets that the repair changes are estimated from placement; the others keep their extracted
 # parasitics, read again over the estimates (as in flow/top/eco_extracted.tcl).

@@ -4,38 +4,14 @@ source flow/common/stage.tcl
 source flow/top/strip.tcl
 source flow/top/timing_report.tcl
 source flow/top/lane_edge.tcl
+source flow/top/routing.tcl
 open_stage 5_2_cts.odb
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# Layers
-# The lanes' own routing uses adjustments of 0.65, 0.5, 0.15 and 0.15 to keep Metal2 free for the
-# detailed router. In the top's spine they left too little: with the north strip spread out, a
-# probe of ten iterations ended at 2,693 units of overflow with 0.3, 0.3, 0.1 and 0.1, where the
-# stage's 50 iterations with the lanes' values ended at 11,828 (run top_grt_4).
+# Layers and the channel's tracks (flow/top/routing.tcl)
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
-# The channel between the upper lanes carries the configuration bus from the north strip down to
-# the spine and holds no cells, so its vertical layers keep all their tracks.
-set lane_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "arf_lane"} {
-    lappend lane_boxes [$inst getBBox]
-  }
-}
-set channel_left [tcl::mathfunc::max {*}[lmap box $lane_boxes {
-  expr {[$box xMax] < [[$block getDieArea] xMax] / 2 ? [$box xMax] : 0}
-}]]
-set channel_right [tcl::mathfunc::min {*}[lmap box $lane_boxes {
-  expr {[$box xMin] > [[$block getDieArea] xMax] / 2 ? [$box xMin] : inf}
-}]]
-set channel [list [microns $channel_left] 0 [microns $channel_right] [microns [[$block getDieArea] yMax]]]
-set_global_routing_region_adjustment $channel -layer Metal2 -adjustment 0.0
-set_global_routing_region_adjustment $channel -layer Metal4 -adjustment 0.0
-puts "channel between the lanes: $channel um"
+global_route_adjustments
 
 # Repair cells in the north strip join its fence (flow/top/strip.tcl).
 
