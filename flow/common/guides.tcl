@@ -83,8 +83,9 @@ proc snap_up {value lines} {
 }
 
 # Each net loses its wires and guides and gets one guide per layer over its pins' box, widened by
-# two global-routing cells and snapped to them.
-proc box_guides {nets} {
+# two global-routing cells and snapped to them. With keep set to 1 a net keeps the guides that it
+# has, and the box's guides come on top of them.
+proc box_guides {nets {keep 0}} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set grid [$block getGCellGrid]
@@ -97,8 +98,10 @@ proc box_guides {nets} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    foreach guide [$net getGuides] {
-      odb::dbGuide_destroy $guide
+    if {!$keep} {
+      foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+      }
     }
     lassign [pin_box $net] x1 y1 x2 y2
     set x1 [snap_down [expr {max($x1 - 2 * $pitch, [$die xMin])}] $grid_x]

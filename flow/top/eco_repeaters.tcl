@@ -76,7 +76,7 @@ remove_fillers
 # The incremental global route takes the global route stage's adjustments, the channel's full
 # tracks among them: with the platform's own, the changed nets of the configuration bus went over
 # the upper-left lane's corner beside the channel, and the detailed router was left with 870 shorts
-# against that lane after ten passes (run top_rep_1).
+# against that lane after ten passes (run top_rep_3).
 global_route_adjustments
 global_route -start_incremental
 # Nets that the repair changes are estimated from placement; the others keep their extracted
@@ -174,21 +174,30 @@ puts "repeaters: $added cells added"
 
 # Changed nets
 # A changed net loses its wires and gets guides from the incremental global route; one whose pins'
-# box, widened by 30 um, meets no lane gets one guide per layer over that box instead.
+# box, widened by 30 um, meets no lane gets one guide per layer over that box instead. One by a lane
+# keeps its global route's guides and gets those over its pins' box as well: the global route sent
+# some of the nets by the upper-left lane's corner through the lane, where the abstract blocks
+# every layer, and the detailed router stalled at 260 to 370 shorts against that lane (run
+# top_rep_3), though the pins' box holds a way round it along the channel and the lane's edge.
 set changed_nets [changed_nets $before $places]
 unroute $changed_nets
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/${rep_to}_congestion.rpt
 set lane_boxes [macro_boxes arf_lane]
 set boxed {}
+set widened {}
 foreach net $changed_nets {
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {![pins_near_boxes $net [dbu 30] $lane_boxes]} {
+  if {[pins_near_boxes $net [dbu 30] $lane_boxes]} {
+    lappend widened $net
+  } else {
     lappend boxed $net
   }
 }
 box_guides $boxed
-puts "repeaters: [llength $changed_nets] changed nets, [llength $boxed] of them with guides over their pins' box"
+box_guides $widened 1
+puts "repeaters: [llength $changed_nets] changed nets, [llength $boxed] of them with guides over their pins' box,\
+  [llength $widened] by a lane with those guides added to their own"
 place_fill
 global_connect
 release_congested_guides
