@@ -209,6 +209,20 @@ from the hand-kept table ``flow/lane/port_budgets.csv``. The delays name
 pin, the register nearest the lane's mean at both slow and fast (within
 1 ps on ``lane_final_6``).
 
+The same table is read by the lane's own constraints
+(``flow/lane/port_budgets.tcl``) and by ``make views-lane``, which writes
+its transitions as ``max_transition`` on each input pin of the lane's
+Liberty views and its loads as ``max_capacitance`` on each output pin: the
+load budget plus the lane's own net that the view puts on that pin, since
+the timer counts that net into the pin's load. The top's own sign-off
+(check ``electrical``) therefore holds the top's nets to the budgets, and
+so does any tool that reads the views. The lane's constraints drive each
+input from ``sg13g2_buf_2``, because the sign-off command wants a driving
+cell on every input and the timer then ignores an input transition. A
+run with ``-D input_drive=transition`` times the lane with the table's
+transition at every pin instead: ``lane_transition_1`` on ``lane_final_6``
+passes setup (+0.014 ns) and hold (+0.027 ns) that way.
+
 Budgets against the final top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -339,7 +353,8 @@ of every size or straight from registers, over up to 2.5 mm of wire, and
 the nets of ``in_data``, most configuration inputs, ``rst_n`` and
 ``scan_en`` each reach two or four lanes. Meeting the budgets takes a
 repeater every 1.0 mm, a driver of its own for each lane's pin, and a
-buffer beside each output pin.
+buffer beside each output pin. The figures in this table are from
+``top_final_8`` before any repeater.
 
 How the figures were measured
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -396,8 +411,14 @@ Open points
   up to 47 fF, so the top does not see it. They need a buffer at the pin
   inside the lane.
 * The lane's views are scalar at the inputs and count the clock tree from
-  an ideal edge, so the top's timing does not see the transition budgets,
-  and neither sign-off checks them today.
+  an ideal edge, so the top's timing does not see the transition budgets.
+  With the limits in the views (``make views-limits``) the top's own
+  sign-off checks them and fails today (``top_limits_demo2``). The repeater
+  stage that should meet them (``flow/top/eco_repeaters.tcl``) meets every
+  limit on placement estimates, with 1,194 buffers and 557 diodes, but its
+  detailed route has not converged: the incremental global route sends some
+  of its nets across lane 2's corner beside the channel (``top_rep_3`` to
+  ``top_rep_6``). Until it routes, the committed views carry no limits.
 * The ``-min`` budgets of the configuration outputs keep 25 and 33 ps.
 
 Hand-off
@@ -451,11 +472,14 @@ The three corners of a mode differ only in their reference pins. At slow
 and typical they are the registers that the sign-off runs
 ``lane_signoff_7`` and ``top_signoff_10`` chose, and the files equal the
 constraints that those runs read back but for the order of the
-``set_load`` lines and their unit. At fast they differ, because the
-sign-off command extracts its own parasitics while these sessions read
-the flow's fast SPEF. The lane's fast file names
-``u_solver.g_band[0].scaled_held_im[6]`` where ``lane_signoff_7`` took
-``u_solver.g_band[5].scaled_held_re[3]``.
+``set_load`` lines and their unit. At fast these sessions read the
+flow's fast SPEF, which the sign-off command does not (it extracts its
+own). Since that SPEF carries 0.88 times the nominal capacitance (it
+carried 0.786 before commit 3f99b8c), the lane's fast files name
+``u_solver.g_band[5].scaled_held_re[3]``, the register that
+``lane_signoff_7`` took, and the top's name
+``u_ifft.g_stage[0].u_stage.stored[17]`` and, for the AXI ports,
+``u_axi_slave.access_word[1]``.
 
 Pin order
 ~~~~~~~~~
@@ -533,13 +557,14 @@ Open items
 ----------
 
 * The top breaks the lanes' transition and load budgets at most lane pins
-  (``lane_pin_slew_1``), and the lanes' views carry no limit that would
-  hold it to them. Repeaters on the top's nets and limits in the views
-  are open.
+  (``lane_pin_slew_1``). The repeater stage has not routed yet (Lane port
+  budgets, Open points), so the committed views carry no limit that
+  would hold the top to the budgets.
+* The lane's own constraints drive its inputs from ``sg13g2_buf_2``, as
+  the sign-off command's ``sdc`` check wants, and not with the budget's
+  transition; ``-D input_drive=transition`` times them with it
+  (``lane_transition_1``).
 * The clock report fails on the plan's limits, as told under Clocks.
-* The flow's fast SPEF carries 0.786 times the nominal wire capacitance
-  instead of 0.88, which the lane's fast view, flat timing at fast and the
-  hand-off SPEF read. The sign-off command extracts its own.
 * The databases in ``build/`` predate the stage records, so ``make
   handoff`` stops on them until both levels are built again from a clean
   checkout, and that rebuild has not completed (runs/rebuild.rst).

@@ -20,6 +20,9 @@ run                     what was run
                         at typical and slow
 ``lane_pin_slew_1``     ``signoff/scripts/lane_pin_slew.sh``, slow and fast in func, into
                         ``runs/lane_pin_slew_flat.csv``
+``flat_11``             as ``flat_10``, with both levels' fast SPEF extracted again at 0.88
+                        of nominal (commit 4be992e)
+``clock_report_2``      as ``clock_report_1``, on the same inputs as ``flat_11``
 ======================  =====================================================================
 
 A net across a lane pin
@@ -231,3 +234,32 @@ What failed or went unchecked
   no view of these layouts has.
 * Each unannotated-driver count still draws 974 pairs of ``NULL`` warnings
   from drivers without a net, as in ``flat_9``.
+
+The corrected fast extraction (``flat_11``, ``clock_report_2``)
+---------------------------------------------------------------
+
+The flow's fast SPEF of both levels carried 0.786 times the nominal
+capacitance, where the extraction means 0.88 (``flow/common/stage.tcl``,
+``extract_corners``). Each level's final database was extracted again with
+the corrected factor. The nominal and slow files came out byte-identical,
+and the fast files now carry 0.880 times nominal: the lane 484.7 against
+550.8 pF over 57,083 nets, the top 570.1 against 647.9 pF over 53,016
+nets. ``flat_11`` times the same layouts with them (commit 4be992e):
+
+=============  ==========  ==========
+view           setup (ns)  hold (ns)
+=============  ==========  ==========
+slow/func      +0.014      +0.146
+slow/shift     +11.844     +0.146
+fast/func      +1.807      +0.026
+fast/shift     +17.004     +0.026
+=============  ==========  ==========
+
+The slow views are as in ``flat_10``, and hold at fast is 3 ps less
+(+0.026 ns against +0.029 ns). ``clock_report_2`` fails the same five
+views on the same figures at typical and slow: the lanes' register mean
+-1.105 ns from the top's at slow, 241 tree-buffer inputs over 0.150 ns at
+typical (0.833 ns worst), the lanes' first scan flops up to -1.315 ns from
+the mean, and the ``aclk`` to ``clk`` crossing at +0.521 ns. At fast/func
+two port registers in each of lanes 0 to 2 are over 0.500 ns from the
+mean, up to -0.557 ns, and fast/shift passes.

@@ -319,3 +319,72 @@ the top does not meet it yet. The lane's release run ``lane_release_2``
 with 31 checks, after ``lane_record_9`` renewed the longest max delay in
 ``runs/signoff.csv`` (20.31 ns from 24.31 ns, since the shift-mode reset
 bound went from 20 to 16 ns).
+
+The budget table in the constraints (``lane_transition_1``, ``lane_signoff_9``)
+---------------------------------------------------------------------------------
+
+The lane's constraints no longer carry the budget table's figures by hand:
+``flow/lane/port_budgets.tcl`` reads ``flow/lane/port_budgets.csv``, and
+both modes take their period, uncertainty, case values, output loads, port
+delays and reset bound from it. Written out by the timer (``write_sdc``),
+the new constraints equal the old ones in both modes but for the input
+drive, which is unchanged in the committed mode.
+
+The table's 0.5 ns transition at every input (0.4 ns on ``clk``) cannot
+stand in the committed constraints. The sign-off command's ``sdc`` check
+wants a driving cell on every input, and once a driving cell is set the
+timer ignores ``set_input_transition``. We saw this on ``in_data[3]``,
+whose slew stayed at 0.060 ns with both set, in either order. A driving
+cell cannot give 0.5 ns at every pin either, since the lane's input pins
+carry 4 to 130 fF of their own. So the constraints drive each input from
+the top's ``sg13g2_buf_2`` as before, and a variable of the lane's
+configuration, ``-D input_drive=transition``, gives every input the
+table's transition at its pin instead. This is listed as a ``tool:`` item
+in ``signoff/pending``. The first try, ``lane_trans_try``, gave ``clk``
+the table's range of 0.03 to 0.4 ns, and the timer then read the two ends
+as skew between launch and capture. It failed setup by 0.030 ns and hold
+by 0.024 ns on internal paths. A clock's one edge launches and captures,
+so ``clk`` now takes the table's 0.4 ns for both. ``lane_transition_1``
+(``--only slack,electrical,clocks,constrained,sdc``,
+``-D input_drive=transition``) on ``lane_final_6``:
+
+===========  ======  ========================================================
+check        result  figure
+===========  ======  ========================================================
+slack        pass    setup +0.014 ns, hold +0.027 ns
+electrical   pass    19 items
+clocks       pass    10 items
+constrained  pass    19 items
+sdc          fail    driver/func, driver/shift: no ``set_driving_cell`` on
+                     160 inputs, which this variant leaves out on purpose
+===========  ======  ========================================================
+
+So the lane meets timing with the top's worst allowed transition at every
+pin, without a change to its layout. The top is held to that transition
+by the limits in the lane's views (``top_signoff_12``).
+
+Two more changes reached the lane's views. The flow's fast SPEF carried
+0.786 times the nominal capacitance, because ``adjust_rc`` scales the
+extracted values each time and the second call was given 0.88 / 1.12.
+The extraction of ``lane_final_6`` again with the factor 0.88 gives
+0.880 times nominal (484.7 against 550.8 pF over 57,083 nets), and the
+nominal and slow files are byte-identical to the earlier ones. The lane's
+fast view follows: its values move by a median of +6 ps and at most
++0.117 ns, and the reference register of the fast constraint views
+changes. And ``make views-lane`` now writes the budget table's limits
+into each view (``flow/lane_views/pin_limits.py``). That script gave
+bit 0 of each bus the bus's own capacitance of 0, so ``cfg_rdata[0]``,
+whose pin carries 134 fF, had a limit of 20 fF in place of 154 fF
+(likewise ``out_data[0]`` and ``scan_out[0]``). This error was also in
+``top_limits_demo2``'s counts. The slow and typical views and the
+abstract are otherwise byte-identical to the committed ones.
+
+``lane_signoff_9`` is the whole run on ``lane_final_6`` with these
+changes, from a clean clone of commit 3f99b8c (``-j 6 --record``), in
+about 72 minutes beside the top's repeater stage. The verdict is SIGNOFF
+PASS with 30 checks passing, every figure as in ``lane_signoff_8``
+(setup +0.002 ns, hold +0.024 ns, 39.69 mW, IR 0.097%). The ``rebuilt``
+check compared 11 committed views, the new fast view and fast constraint
+views among them, with fresh ones. ``runs/signoff.csv`` came out
+unchanged. This is the lane report that the top's run ``top_signoff_12``
+reads.

@@ -634,3 +634,74 @@ signed off), so only the change counts: setup is unchanged and hold
 loses 55 ps at fast. This is the start of the repeater stage; a real one
 routes the changed nets, repairs hold, and is judged again on the
 extraction.
+
+The repeater stage (``top_rep_1`` to ``top_rep_6``), not converged
+------------------------------------------------------------------
+
+``flow/top/eco_repeaters.tcl`` (``make repeaters-top``) is the stage that
+the probe ``top_rep_probe_1`` called for. It starts from ``5_14_hold.odb``
+of ``top_final_8``, reads the stage's own extraction (with the corrected
+fast factor) and the lane's views with the budget limits
+(``make views-limits``). It then finds the 959 nets that reach a lane pin
+by query and holds every other signal net with dont_touch.
+``repair_design`` buffers the lane nets, with ``test_mode``'s case
+analysis lifted so that its nets are repaired too. A lane output still
+over its load gets a buffer beside its pin. Lane inputs, and the gates
+that lane outputs drive, keep an antenna diode within 20 um. The new
+cells are legalized with the others locked, and the changed nets are
+routed again. On the extraction of ``5_14_hold`` with the limits, the top
+breaks 563 input transitions and 351 output loads at lane pins.
+
+``top_rep_1`` read the limits through the first ``views-limits`` copies,
+and ``repair_design`` left 240 lane outputs over their load. Two causes
+came out of it. ``pin_limits.py`` gave bit 0 of each bus the bus's own
+capacitance of 0, so ``cfg_rdata[0]`` (134 fF of its own) had a limit of
+20 fF (fixed). And the repair does not seem to count the lane's own net,
+which the view puts on the output pin and which the limit includes. The
+stage therefore puts a buffer beside each output that is still over its
+limit. With both changes (``top_rep_2`` and ``top_rep_3``, one
+``repair_design`` pass, the pin buffers, then a second pass), the stage
+added 1,194 buffers (246 ``sg13g2_buf_2``, 617 ``buf_4``, 331 ``buf_8``;
+965 by the first pass, 229 beside output pins) and 557 diodes. No lane
+pin was over its limit on placement estimates. Setup at slow stayed at
++0.049 ns and hold at fast went from +0.028 to -0.015 ns, for the hold
+round that follows the stage. The legalizer moved one new cell by
+225.9 um (0.6 um on average). ``top_rep_2`` stopped after its global
+route: its script was edited while it ran, and the timer reads a stage's
+script as it goes. Stages now run from a clone of the commit.
+
+The changed nets did not route:
+
+==============  ==========================================  ============================
+run             routing of the 1,864 changed nets           detailed router violations
+==============  ==========================================  ============================
+``top_rep_3``   incremental global route, box guides for    23,654 after the first pass,
+                the 184 nets away from the lanes            259 at the 23rd, 366 at the
+                                                            26th; stopped
+``top_rep_4``   as ``top_rep_3``, with the global route     29,359, 7,899, 7,234; stopped
+                stage's layer and channel adjustments
+``top_rep_5``   as ``top_rep_4``, and the pins' box added   44,713 at 90% of the first
+                to the guides of the 1,680 nets by a lane   pass; stopped
+``top_rep_6``   as ``top_rep_3``, and the pins' box added   73,297 after the first pass;
+                to the guides of the nets by a lane         stopped
+==============  ==========================================  ============================
+
+In ``top_rep_3``'s report after ten passes, 780 of the 870 violations were
+shorts against lane 2's abstract, on Metal2 to Metal5, in the lane's
+corner beside the channel (x 1,400 to 1,800 um, y 1,700 to 1,900 um;
+lane 2 spans y 1,704.8 to 2,857.7 um). That is up to 200 um inside the
+lane, where the abstract blocks every layer, so the incremental global
+route sent some nets of the configuration bus and new repeater nets
+across the lane's corner. After 25 passes, 314 of 366 were still there.
+The adjustments of the global route stage cost capacity everywhere
+(``top_rep_4``). Wider guides let the router spread, and its first pass
+got worse (``top_rep_5``, ``top_rep_6``). The committed stage is
+``top_rep_3``'s. What it needs next is a look at those nets' guides and
+the global router's capacity over the lane's corner, before another run.
+
+So the final top is still ``top_final_8``, finished from
+``5_14_hold``, and the committed lane views carry no limits. The
+transition and load budgets stay open (``signoff/pending``,
+``lane_pin_transition``). The hold round after the stage and the make
+rules from the repeaters to the final stage are in ``flow/top/top.mk``
+(``make repeaters-top``), outside the final layout's chain.

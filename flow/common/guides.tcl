@@ -83,9 +83,8 @@ proc snap_up {value lines} {
 }
 
 # Each net loses its wires and guides and gets one guide per layer over its pins' box, widened by
-# two global-routing cells and snapped to them. With keep set to 1 a net keeps the guides that it
-# has, and the box's guides come on top of them.
-proc box_guides {nets {keep 0}} {
+# two global-routing cells and snapped to them.
+proc box_guides {nets} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set grid [$block getGCellGrid]
@@ -98,10 +97,8 @@ proc box_guides {nets {keep 0}} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    if {!$keep} {
-      foreach guide [$net getGuides] {
-        odb::dbGuide_destroy $guide
-      }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
     }
     lassign [pin_box $net] x1 y1 x2 y2
     set x1 [snap_down [expr {max($x1 - 2 * $pitch, [$die xMin])}] $grid_x]

@@ -16,6 +16,14 @@
 # diode beside it (the lane's abstract has no antenna values, flow/top/global_route.tcl). New cells
 # are legalized with the others locked, and the changed nets routed again. REP_FROM and REP_TO name
 # the databases.
+#
+# Not converged yet. On 5_14_hold (run top_rep_3) the repair put 1,194 buffers and 557 diodes in,
+# and no lane pin was over its limit on estimates. But the incremental global route sent some of
+# the 1,864 changed nets through lane 2's corner beside the channel, where the lane's abstract
+# blocks every layer, and the detailed router went from 23,654 violations to 259 and back up to 366
+# in 26 passes, most of them shorts against that lane (314 of 366). The global route stage's layer and
+# channel adjustments (top_rep_4: 7,234 after three passes) and the pins' box added to the guides
+# of the nets by a lane (top_rep_5 and top_rep_6: 44,713 and 73,297 in the first pass) were worse.
 
 source flow/common/stage.tcl
 source flow/common/guides.tcl
@@ -73,11 +81,6 @@ foreach net [$block getNets] {
 puts "repeaters: [llength $held] other nets held"
 
 remove_fillers
-# The incremental global route takes the global route stage's adjustments, the channel's full
-# tracks among them: with the platform's own, the changed nets of the configuration bus went over
-# the upper-left lane's corner beside the channel, and the detailed router was left with 870 shorts
-# against that lane after ten passes (run top_rep_3).
-global_route_adjustments
 global_route -start_incremental
 # Nets that the repair changes are estimated from placement; the others keep their extracted
 # parasitics, read again over the estimates (as in flow/top/eco_extracted.tcl).
@@ -174,30 +177,21 @@ puts "repeaters: $added cells added"
 
 # Changed nets
 # A changed net loses its wires and gets guides from the incremental global route; one whose pins'
-# box, widened by 30 um, meets no lane gets one guide per layer over that box instead. One by a lane
-# keeps its global route's guides and gets those over its pins' box as well: the global route sent
-# some of the nets by the upper-left lane's corner through the lane, where the abstract blocks
-# every layer, and the detailed router stalled at 260 to 370 shorts against that lane (run
-# top_rep_3), though the pins' box holds a way round it along the channel and the lane's edge.
+# box, widened by 30 um, meets no lane gets one guide per layer over that box instead.
 set changed_nets [changed_nets $before $places]
 unroute $changed_nets
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/${rep_to}_congestion.rpt
 set lane_boxes [macro_boxes arf_lane]
 set boxed {}
-set widened {}
 foreach net $changed_nets {
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[pins_near_boxes $net [dbu 30] $lane_boxes]} {
-    lappend widened $net
-  } else {
+  if {![pins_near_boxes $net [dbu 30] $lane_boxes]} {
     lappend boxed $net
   }
 }
 box_guides $boxed
-box_guides $widened 1
-puts "repeaters: [llength $changed_nets] changed nets, [llength $boxed] of them with guides over their pins' box,\
-  [llength $widened] by a lane with those guides added to their own"
+puts "repeaters: [llength $changed_nets] changed nets, [llength $boxed] of them with guides over their pins' box"
 place_fill
 global_connect
 release_congested_guides
