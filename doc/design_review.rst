@@ -120,8 +120,8 @@ and ``top_final_8``), from runs and probes rather than from reading.
    * - 1
      - The top drives 602 of 648 lane input pins with more than 0.3 ns of slew at slow, up to 2.404 ns, while the lane was closed with an ``sg13g2_buf_2`` at each input, so no level's timing holds the top to what the lane assumed.
      - serious
-     - Open: transition and load budgets in the lane's views, repeaters on the top's nets, and the lane closed again against them.
-     - ``lane_pin_slew_1`` (runs/lane_pin_slew_flat.csv), ``make lane-pin-slew``
+     - Open. The budgets are in the lane's constraints and, with ``make views-limits``, in its views; the lane passes its timing with 0.5 ns at every input; the top's repeater stage meets every limit on placement estimates but has not routed.
+     - ``lane_pin_slew_1`` (runs/lane_pin_slew_flat.csv), ``make lane-pin-slew``, ``lane_transition_1``, ``top_rep_3``
    * - 2
      - The flat timing was suspected of reading a net across a lane pin with one level's parasitics only.
      - serious
@@ -140,5 +140,20 @@ and ``top_final_8``), from runs and probes rather than from reading.
    * - 5
      - The flow writes its fast SPEF at 0.786 times the nominal wire capacitance, where the extraction asks for 0.88, so the lane's fast view and flat timing at fast read less wire than meant.
      - minor
-     - Open: the scale is corrected in the flow's extraction, with new views.
-     - read from the SPEF files in ``clock_report_1``
+     - Fixed: ``adjust_rc`` scales the extracted values each time, so the fast factor is 0.88 (it was 0.88 / 1.12); both levels' fast SPEF and the lane's fast views written again.
+     - SPEF totals of both levels' final extraction (runs/flat_timing.rst), ``flat_11``, ``lane_signoff_9`` (rebuilt views)
+   * - 6
+     - ``pin_limits.py`` gave bit 0 of each bus the bus's own capacitance of 0, so ``cfg_rdata[0]``, whose view pin carries 134 fF, had a load limit of 20 fF, and the repair of the top could never meet it.
+     - minor
+     - Fixed: a bus group and its bit pins are read apart.
+     - ``make views-limits`` (``cfg_rdata[0]`` at 154 fF), ``top_rep_2``
+   * - 7
+     - The lane's constraints cannot give its inputs the budget's transition: the sign-off command's ``sdc`` check wants a driving cell on every input, and with one set the timer ignores ``set_input_transition``.
+     - minor
+     - Open (``tool:`` in signoff/pending): the constraints keep ``sg13g2_buf_2``, and ``-D input_drive=transition`` times the lane with the transition.
+     - ``lane_trans_try``, ``lane_transition_1``
+   * - 8
+     - The repeater stage's incremental global route sends some changed nets across lane 2's corner beside the channel, where the abstract blocks every layer, and the detailed router does not converge (259 to 366 violations after 26 passes).
+     - serious
+     - Open: the nets' guides over the lane are to be looked into before another run.
+     - ``top_rep_3`` to ``top_rep_6``

@@ -6,8 +6,8 @@ holds four placements of one hardened lane (``u_lane0`` to ``u_lane3``,
 in R0, MY, MX and R180), the input dealer, the IFFT with its delay-line
 memories, the DMA port and the AXI4-Lite slave. Both levels pass the
 sign-off command on their final layouts, ``lane_final_6``
-(``lane_signoff_8``) and ``top_final_8`` (``top_signoff_11``), and the
-assembled top passes flat timing in all four views (``flat_10``). The
+(``lane_signoff_9``) and ``top_final_8`` (``top_signoff_12``), and the
+assembled top passes flat timing in all four views (``flat_11``). The
 open items at the end say what a chip team must still expect. Every
 figure names the run that made it, and the run records are in ``runs/``.
 
@@ -27,8 +27,10 @@ GDS, netlists, SPEF by corner      ``build/handoff/`` (not committed)          `
 =================================  ==========================================  ======================  ==================
 
 The committed views are compared with freshly written ones by the
-sign-off command at each level (``[[rebuilt]]``), and they were
-byte-identical in this session. The lane's Liberty views are written one
+sign-off command at each level (``[[rebuilt]]``); they equalled fresh
+ones in ``lane_signoff_9`` and ``lane_rebuilt_10`` (lane) and
+``top_signoff_12`` (top; its two fast constraint views were written again
+after that run, on the corrected fast SPEF). The lane's Liberty views are written one
 corner per OpenROAD session, because with several corners loaded the fast
 view gets the slow corner's clock-to-output and hides hold misses at the
 top. The lane's abstract keeps one obstruction box per layer for the

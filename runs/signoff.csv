@@ -18,7 +18,7 @@ arf_top,core_area_um2,1.06244e+07
 arf_top,die_area_um2,1.06244e+07
 arf_top,excepted_endpoints,11020
 arf_top,exceptions,9
-arf_top,hold_slack_ns,0.023444
+arf_top,hold_slack_ns,0.027504
 arf_top,max_delays_ns,28.62
 arf_top,period_ns,8.62
 arf_top,power_mw,203.625

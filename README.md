@@ -13,14 +13,14 @@ input dealer, the IFFT, the DMA port and the AXI4-Lite registers.
 ![routed top with its four lanes (top_final_8)](runs/top_final_8.png)
 
 **Status: both levels SIGNOFF PASS, not released.** The lane's layout
-`lane_final_6` passes the whole sign-off (`lane_signoff_8`, 30 checks) and
-the top's `top_final_8` passes with the lane's committed views
-(`top_signoff_11`). Flat timing of the assembled top passes in all four
-views (`flat_10`). The figures below come from commit e31af06 and the
-runs named with them; the RTL is as at 85cdc25 but for the solver's
-elaboration check. The release bars pass on these layouts at both levels
-(`lane_release_2`, `top_release_1`), but release 1.0 is not cut: the
-closure items below are open, and `make handoff` refuses layouts that the
+`lane_final_6` passes the whole sign-off (`lane_signoff_9`, 30 checks)
+with its constraints read from the budget table, and the top's
+`top_final_8` passes with the lane's committed views (`top_signoff_12`).
+Flat timing of the assembled top passes in all four views (`flat_11`).
+The figures below come from commit 4be992e and the runs named with them;
+the RTL is as at 85cdc25 but for the solver's elaboration check. Release
+1.0 is not cut: the top does not yet meet the lanes' pin budgets, the
+clock report fails, and `make handoff` refuses layouts that the
 checkout's flow did not build (doc/release.rst).
 
 ## Targets and results
@@ -30,16 +30,16 @@ checkout's flow did not build (doc/release.rst).
 | throughput | at most 2,048 cycles per range sample | 2,048 | `bench_power_top`, 02110e3 |
 | solve latency | at most 256 cycles | 202 to 225 cycles (assertion live in every bench run) | solver unit bench, 85cdc25 |
 | lane to IFFT | at most 3 cycles | assertion live, never fired (DMA stalls of 1 to 300 cycles) | top bench `dma_stall`, `bench_power_top`, 02110e3 |
-| core clock, lane | 116 MHz (8.62 ns), slow corner | setup +0.002 ns | `lane_signoff_8` on `lane_final_6`, fc59f27 |
-| core clock, top | 116 MHz (8.62 ns), slow corner | setup +0.049 ns (lanes by their views); flat +0.014 ns, inside lane 0 | `top_signoff_11` on `top_final_8`, `flat_10`, e31af06 |
-| AXI4-Lite clock | 58 MHz (17.24 ns) | `aclk` paths: setup +3.194 ns at slow, hold +0.075 ns at fast (path group `aclk` of the run's reports) | `top_signoff_11`, e31af06 |
+| core clock, lane | 116 MHz (8.62 ns), slow corner | setup +0.002 ns; +0.014 ns with the budget's 0.5 ns transition at every input | `lane_signoff_9` on `lane_final_6`, 3f99b8c; `lane_transition_1` |
+| core clock, top | 116 MHz (8.62 ns), slow corner | setup +0.049 ns (lanes by their views); flat +0.014 ns, inside lane 0 | `top_signoff_12` on `top_final_8`, `flat_11`, 4be992e |
+| AXI4-Lite clock | 58 MHz (17.24 ns) | `aclk` paths: setup +3.194 ns at slow, hold +0.075 ns at fast (path group `aclk` of the run's reports) | `top_signoff_12`, 4be992e |
 | scan shift | 25 MHz (40 ns) | lane 8 chains, 5,358 flops; top 40 chains, 26,880 flops, shift correctly in the final netlists; timed in mode shift | `make scan-shift-lane`, `make scan-shift-top` on `lane_final_6`, `top_final_8` |
-| hold, fast corner | 50 ps uncertainty | lane +0.024 ns; top +0.023 ns; flat +0.029 ns | `lane_signoff_8`, `top_signoff_11`, `flat_10` |
-| snapshot, DMA, AXI port budgets | 5.6, 3.9, 8.6 ns | in the top's constraints, timed in every sign-off run | `top_signoff_11` |
-| lane outline | rectangle up to 1.6:1, 54% starting, at most 2,076,400 um2 | 1800.96 x 1152.90 um, 1.56:1, 54.0%, 2,075,773 um2 | `lane_place_2`, `lane_signoff_8` |
-| top outline | rectangle up to 1.4:1, channels at most 40 um, at most 10,626,000 um2 | 3640.80 x 2918.16 um, 1.25:1, channels 39.84 um, 10,624,437 um2 | `top_place_4`, `top_signoff_11` |
+| hold, fast corner | 50 ps uncertainty | lane +0.024 ns; top +0.027 ns; flat +0.026 ns | `lane_signoff_9`, `top_signoff_12`, `flat_11` |
+| snapshot, DMA, AXI port budgets | 5.6, 3.9, 8.6 ns | in the top's constraints, timed in every sign-off run | `top_signoff_12` |
+| lane outline | rectangle up to 1.6:1, 54% starting, at most 2,076,400 um2 | 1800.96 x 1152.90 um, 1.56:1, 54.0%, 2,075,773 um2 | `lane_place_2`, `lane_signoff_9` |
+| top outline | rectangle up to 1.4:1, channels at most 40 um, at most 10,626,000 um2 | 3640.80 x 2918.16 um, 1.25:1, channels 39.84 um, 10,624,437 um2 | `top_place_4`, `top_signoff_12` |
 | lane layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified (floorplan check) | `lane_place_2` |
-| static IR drop | 3% (1.5% per level) | lane 0.097%, top 0.22% | `lane_signoff_8`, `top_signoff_11` |
+| static IR drop | 3% (1.5% per level) | lane 0.097%, top 0.22% | `lane_signoff_9`, `top_signoff_12` |
 | grid current density | technology LEF DC limits | lane worst 30.9%, top 63.1% of the limit (Metal1 rails) | `lane_signoff_7`, `top_signoff_10` |
 | lane size | planned about 41,000 cells (the specification estimated 16,000) | 41,331 cells at synthesis, buffers aside | `make synth-lane`, 85cdc25 |
 | top size | planned about 38,000 cells of its own (the specification estimated 18,000) | 37,877 cells at synthesis, buffers aside | `make synth-top`, 85cdc25 |
@@ -54,28 +54,31 @@ of the top (`unit_sizes_1`). Only one solver unit is built, and
 
 Closed in this round:
 
-- The lane's port budgets are measured from the top floorplan, and the
-  lane's constraints use the measured split (`lane_budget_try`, and the
-  lane's release run `lane_release_2`); half the period did not fit six
-  port groups (Clydesdale-ARF integration notes, Lane port budgets).
-- Flat timing reads a net across a lane pin with both levels' parasitics,
-  shown on a two-level case (`make flat-parasitics-demo`, `flat_10`).
-- The benches cover every reset test of the specification
-  (`runs/benches.rst`, Reset tests).
-- The hand-off views are committed and compared with fresh ones at
-  sign-off, and `make handoff` builds the hand-off folder with a manifest
-  after a content check of every stage's inputs.
+- The lane's constraints read the budget table
+  (`flow/lane/port_budgets.csv`) in both modes, and the lane passes its
+  timing with the table's 0.5 ns transition at every input (0.4 ns on
+  `clk`) on its final layout (`lane_transition_1`, setup +0.014 ns, hold
+  +0.027 ns).
+- The flow's fast extraction carries 0.88 of the nominal capacitance, as
+  meant (it was 0.786). The lane's fast views and both levels' fast SPEF
+  follow, and flat timing passes on them (`flat_11`).
+- `make views-limits` puts the budgets into the lane's views right for
+  every bus bit (bit 0 took the bus's own capacitance).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The top breaks the lanes' transition and load budgets (0.5 ns, 20 fF)
-  at 563 of 648 lane inputs and 359 of 688 outputs at slow. With those
-  limits in the lane's views the top's electrical check fails
-  (`top_limits_demo2`, `make views-limits`); the committed views carry no
-  limit until the top has repeaters.
-- The clock report fails on the plan's limits (`clock_report_1`).
-- The flow's fast SPEF carries 0.786 times the nominal capacitance where
-  0.88 is meant.
+- The top breaks the lanes' transition and load budgets at 563 lane
+  inputs and 351 outputs at slow. The repeater stage
+  (`flow/top/eco_repeaters.tcl`, `make repeaters-top`) meets every limit
+  on placement estimates with 1,194 buffers, but its detailed route did
+  not converge (`top_rep_3` to `top_rep_6`, runs/top_signoff.rst), so the
+  committed views carry no limits and the final top is still
+  `top_final_8`.
+- The lane's committed constraints cannot state the input transition:
+  the sign-off command's `sdc` check wants a driving cell on every input,
+  and the timer then ignores `set_input_transition` (a `tool:` item; the
+  command's own timing with `-D input_drive=transition` stands in).
+- The clock report fails on the plan's limits (`clock_report_2`).
 - The clean rebuild (`runs/rebuild.rst`) has not completed, so
   `make handoff` has no database with stage records to hand off.
 
@@ -116,7 +119,8 @@ takes several hours, and every failure is the next work.
 | `make flat-parasitics-demo` | flat loading on its two-level case, passing, and failing on a lane SPEF without the pin's net |
 | `make views-lane` | the lane's abstract and Liberty from its final layout, one corner per session |
 | `make lane-budgets` | lane pin measurements in both levels' sessions and the lane's budget views |
-| `make views-limits` | copies of the lane's views with the budgets as pin limits, for the top's electrical check |
+| `make views-limits` | copies of the lane's views with the budgets as pin limits, for the top's electrical check and the repeater stage |
+| `make repeaters-top` | the top's repeater stage for the lane pin budgets and its hold round (not converged; read with `LANE_VIEWS=build/views_limits`) |
 | `make handoff-views` | each level's constraints by mode and corner and the lane's pin order |
 | `make handoff` | the hand-off folder with its manifest, after the stage records' content check |
 | `make unit-sizes` | cells by unit at synthesis |
