@@ -696,8 +696,26 @@ across the lane's corner. After 25 passes, 314 of 366 were still there.
 The adjustments of the global route stage cost capacity everywhere
 (``top_rep_4``). Wider guides let the router spread, and its first pass
 got worse (``top_rep_5``, ``top_rep_6``). The committed stage is
-``top_rep_3``'s. What it needs next is a look at those nets' guides and
-the global router's capacity over the lane's corner, before another run.
+``top_rep_3``'s.
+
+A probe, ``top_rep_guides_1``, ran the stage from a clone up to its
+global route (with ``make views-limits`` copies, the same counts as
+``top_rep_3``) and listed every guide of a changed net that reaches over
+40 um into a lane. There are 1,030 such guides on 65 nets: 584 in lane 2,
+267 in lane 0 and 179 in lane 3. The deepest are on Metal3, up to 203 um
+inside, beside the channel: lanes 0 and 2 at x 1,400 to 1,800 um and
+lane 3 at x 1,807 to 2,045 um. They belong to ``in_data`` nets of one to
+four lanes and to new repeater nets that feed lane-edge diodes and gates.
+So the incremental global route treats the lanes' inside as routable
+there, and the detailed router cannot legalize those wires. The lane's
+master in the top's database does block it: it holds one obstruction per
+layer from Metal1 to Metal5, 8 um inside each edge, as the abstract
+writes it (read from the probe's database). The stage now writes these
+guides to a report (``5_15_rep_routed_lane_guides.txt``). The next run
+should block the lanes' inside for the incremental global route
+explicitly, with a region adjustment of 1.0 on each layer over each
+lane's inner box, and check in that report that the guides leave the
+lanes before it routes.
 
 So the final top is still ``top_final_8``, finished from
 ``5_14_hold``, and the committed lane views carry no limits. The

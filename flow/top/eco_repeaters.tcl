@@ -192,6 +192,36 @@ foreach net $changed_nets {
 }
 box_guides $boxed
 puts "repeaters: [llength $changed_nets] changed nets, [llength $boxed] of them with guides over their pins' box"
+
+# Guides that reach into a lane
+# Each guide of a changed net that reaches over 40 um inside a lane, where the abstract blocks
+# every layer, goes into a report with the net's pins (a probe of this stage up to here found 1,030
+# such guides on 65 nets, up to 203 um deep on Metal3 beside the channel, run top_rep_guides_1).
+set deep_guides 0
+set deep_nets {}
+set out [open $::env(REPORTS_DIR)/${rep_to}_lane_guides.txt w]
+foreach net $changed_nets {
+  foreach guide [$net getGuides] {
+    set g [$guide getBox]
+    foreach lane $lanes {
+      set l [$lane getBBox]
+      set x1 [expr {max([$g xMin], [$l xMin])}]
+      set y1 [expr {max([$g yMin], [$l yMin])}]
+      set x2 [expr {min([$g xMax], [$l xMax])}]
+      set y2 [expr {min([$g yMax], [$l yMax])}]
+      if {$x1 >= $x2 || $y1 >= $y2} continue
+      set depth [expr {min($x2 - [$l xMin], [$l xMax] - $x1, $y2 - [$l yMin], [$l yMax] - $y1)}]
+      if {$depth <= [dbu 40]} continue
+      puts $out [format "%s %s %s depth %.1f guide %.1f %.1f %.1f %.1f pins %s" [$net getName] [$lane getName] \
+        [[$guide getLayer] getName] [microns $depth] [microns [$g xMin]] [microns [$g yMin]] [microns [$g xMax]] \
+        [microns [$g yMax]] [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
+      incr deep_guides
+      dict set deep_nets [$net getName] 1
+    }
+  }
+}
+close $out
+puts "repeaters: $deep_guides guides of [dict size $deep_nets] changed nets reach over 40 um into a lane"
 place_fill
 global_connect
 release_congested_guides
