@@ -155,5 +155,5 @@ and ``top_final_8``), from runs and probes rather than from reading.
    * - 8
      - The repeater stage's incremental global route sends some changed nets across lane 2's corner beside the channel, where the abstract blocks every layer, and the detailed router does not converge (259 to 366 violations after 26 passes).
      - serious
-     - Open: the nets' guides over the lane are to be looked into before another run.
-     - ``top_rep_3`` to ``top_rep_6``
+     - Open: 1,030 guides of 65 nets reach into the lanes, and 223 of 22 nets still do with the lanes' inside blocked for the global router, as overflow round the spine's top row at the channel's mouth; that area is to be relieved before another run.
+     - ``top_rep_3`` to ``top_rep_6``, ``top_rep_guides_1``, ``top_rep_guides_2``

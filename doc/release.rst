@@ -6,7 +6,10 @@ levels' GDS, the lane's abstract, Liberty, pin order and budgets, each
 level's netlist, SPEF and constraints, built by ``make handoff`` from
 layouts that pass the sign-off command's release bars. It has not been
 cut. The candidate is the pair of layouts that sign off today,
-``lane_final_6`` and ``top_final_8``, at commit 839cd5e, the RTL as at 85cdc25 but for the solver's elaboration check.
+``lane_final_6`` and ``top_final_8``, at commit d04a473, the RTL as at
+85cdc25 but for the solver's elaboration check. Since the last candidate
+the lane's constraints read the budget table, and the lane's fast view
+and both levels' fast SPEF come from the corrected fast extraction.
 
 Release bars
 ------------
@@ -25,6 +28,10 @@ lane        ``lane_release_2``    SIGNOFF PASS: 31 pass, after ``lane_record_9``
                                   renewed that figure
 top         ``top_release_1``     SIGNOFF PASS: 32 pass, the lane's whole run
                                   ``lane_signoff_8`` read for levels
+lane        ``lane_release_3``    SIGNOFF PASS: 31 pass, commit d04a473, with the
+                                  constraints read from the budget table
+top         ``top_release_2``     SIGNOFF PASS: 32 pass, commit d04a473, the lane's
+                                  whole run ``lane_signoff_9`` read for levels
 ==========  ====================  ====================================================
 
 What blocks the release
@@ -32,16 +39,14 @@ What blocks the release
 
 * ``make handoff`` refuses the layouts in ``build/``, because they were
   built before the flow kept content records of each stage's inputs, and
-  the lane's constraints have changed since (the measured port budgets).
+  the lane's constraints and the flow's extraction have changed since.
   Both release bars pass on them, but a hand-off needs layouts that the
-  checkout's flow builds. The clean rebuild that was started in this
-  round (runs/rebuild.rst) runs the flow of commit ae54a01, before the
-  budget change, so the next one must start from the release commit.
-  There is therefore no hand-off folder and no manifest to give
-  checksums from.
+  checkout's flow builds, and the clean rebuild (runs/rebuild.rst) has not
+  been run again from the current commit. There is therefore no hand-off
+  folder and no manifest to give checksums from.
 * The closure items that ``signoff/pending`` lists stay open: the top
-  breaks the lanes' transition and load budgets, the clock report fails
-  on the plan's limits, and the flow's fast SPEF is scaled wrongly.
+  breaks the lanes' transition and load budgets (its repeater stage has
+  not routed), and the clock report fails on the plan's limits.
 
 Contents, when cut
 ------------------

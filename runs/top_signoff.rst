@@ -711,11 +711,20 @@ there, and the detailed router cannot legalize those wires. The lane's
 master in the top's database does block it: it holds one obstruction per
 layer from Metal1 to Metal5, 8 um inside each edge, as the abstract
 writes it (read from the probe's database). The stage now writes these
-guides to a report (``5_15_rep_routed_lane_guides.txt``). The next run
-should block the lanes' inside for the incremental global route
-explicitly, with a region adjustment of 1.0 on each layer over each
-lane's inner box, and check in that report that the guides leave the
-lanes before it routes.
+guides to a report (``5_15_rep_routed_lane_guides.txt``). A second probe, ``top_rep_guides_2``, blocked the lanes' inside for the
+incremental global route explicitly, with a region adjustment of 1.0 on
+Metal2 to Metal5 over each lane's box less 8 um. It left 223 such guides
+on 22 nets, 208 of them on Metal2 and Metal3 in lane 2, 44 to 145 um
+in. They are overflow, not free capacity. ``net2017`` is a 140 um net
+between two spine cells at y 1,690 to 1,697 um: the new repeater
+``wire493`` at the channel's mouth, and ``_76693_``, the IFFT collector's
+gate that takes lane 3's ``out_data[89]``. Its guides go up into lane 2.
+The global router leaves the spine's top row at the channel's mouth
+through the lane, where lane 3's outputs meet their gates below lane 2,
+and where the stage adds repeaters and diodes too. The next run has to
+relieve that area first (fewer or other cells at the channel's mouth,
+or more room for the spine's top row), with the lanes' inside blocked,
+and check the report before it routes.
 
 So the final top is still ``top_final_8``, finished from
 ``5_14_hold``, and the committed lane views carry no limits. The
@@ -723,3 +732,35 @@ transition and load budgets stay open (``signoff/pending``,
 ``lane_pin_transition``). The hold round after the stage and the make
 rules from the repeaters to the final stage are in ``flow/top/top.mk``
 (``make repeaters-top``), outside the final layout's chain.
+
+The corrected fast view (``top_signoff_12``, ``top_release_2``)
+---------------------------------------------------------------
+
+``top_signoff_12`` is a whole run on ``top_final_8`` after the lane's
+whole run ``lane_signoff_9``, from a clean clone of commit 4be992e
+(``-j 7 --record``). It reads the lane's committed views, whose fast
+Liberty now comes from the corrected fast extraction, and the views
+carry no pin limits. The verdict is SIGNOFF PASS with 31 checks passing:
+
+===========  ======  ========================================================
+check        result  figure
+===========  ======  ========================================================
+slack        pass    setup +0.049 ns at slow, hold +0.027 ns at fast (was
+                     +0.023 ns with the earlier fast view)
+``aclk``     pass    setup +3.194 ns at slow, hold +0.075 ns at fast (the
+                     path group of the run's reports)
+bench        pass    16 runs
+coverage     pass    lines 99.66%, branches 99.34%
+mutants      pass    28 of 30, control 19 of 20
+ir, power    pass    0.22%, 203.6 mW
+levels       pass    the lane's whole run ``lane_signoff_9`` on this GDS
+goals        pass    die area 10,624,437 um2 against 10,626,000
+rebuilt      pass    six constraint views equal to fresh ones
+===========  ======  ========================================================
+
+``runs/signoff.csv`` takes the new hold figure (+0.027504 ns). The top's
+two fast constraint views were then written again on the top's fast SPEF
+of the corrected extraction, which moved their reference pins.
+``top_release_2``, the release bars at commit d04a473, compared them
+with fresh ones and passed with 32 checks, as did ``lane_release_3``
+with 31 at the lane.

@@ -17,8 +17,10 @@ input dealer, the IFFT, the DMA port and the AXI4-Lite registers.
 with its constraints read from the budget table, and the top's
 `top_final_8` passes with the lane's committed views (`top_signoff_12`).
 Flat timing of the assembled top passes in all four views (`flat_11`).
-The figures below come from commit 4be992e and the runs named with them;
-the RTL is as at 85cdc25 but for the solver's elaboration check. Release
+The figures below come from commits 3f99b8c (lane) and 4be992e (top)
+and the runs named with them;
+the RTL is as at 85cdc25 but for the solver's elaboration check. The
+release bars pass at both levels (`lane_release_3`, `top_release_2`). Release
 1.0 is not cut: the top does not yet meet the lanes' pin budgets, the
 clock report fails, and `make handoff` refuses layouts that the
 checkout's flow did not build (doc/release.rst).
