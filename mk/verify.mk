@@ -125,14 +125,3 @@ lane-budgets:
 	done; done
 	openroad -no_init -exit flow/top/lane_pin_routes.tcl
 	python3 flow/lane_views/write_budgets.py
-
-# The lane's views with the budget table's transition and load limits on their pins, for the top's
-# electrical check (signoff run signoff/arf_top.toml -D lane_views=build/views_limits)
-.PHONY: views-limits
-views-limits:
-	mkdir -p build/views_limits
-	cp views/arf_lane/arf_lane.lef build/views_limits/
-	for corner in slow fast typ; do \
-		python3 flow/lane_views/pin_limits.py views/arf_lane/arf_lane_$$corner.lib flow/lane/port_budgets.csv \
-			build/views_limits/arf_lane_$$corner.lib || exit 1; \
-	done

@@ -132,6 +132,12 @@ proc mark_generated {path comment_start comment_end} {
 write_timing_model -library_name arf_lane_$corner -cell_name arf_lane \
   $::env(RESULTS_DIR)/arf_lane_$corner.lib
 mark_generated $::env(RESULTS_DIR)/arf_lane_$corner.lib "/* " " */"
+# The budget table's limits go on the pins: max_transition on each input and max_capacitance on each
+# output (the lane's own net on the pin plus the budget), so that the top's repair and its sign-off's
+# electrical check hold the top to the lane's budgets (Clydesdale-ARF integration notes, Lane port
+# budgets).
+exec python3 flow/lane_views/pin_limits.py $::env(RESULTS_DIR)/arf_lane_$corner.lib flow/lane/port_budgets.csv \
+  $::env(RESULTS_DIR)/arf_lane_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/arf_lane.lef
   edge_exact_obstructions $::env(RESULTS_DIR)/arf_lane.lef 8.0

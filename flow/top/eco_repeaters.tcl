@@ -24,6 +24,15 @@
 # in 26 passes, most of them shorts against that lane (314 of 366). The global route stage's layer and
 # channel adjustments (top_rep_4: 7,234 after three passes) and the pins' box added to the guides
 # of the nets by a lane (top_rep_5 and top_rep_6: 44,713 and 73,297 in the first pass) were worse.
+#
+# The cause was the incremental global route itself. Opened on a routed database, it takes the
+# other nets' stored guides as their usage, and at the channel's mouth those guides fill the spine's
+# top rows: 1,864 changed nets averaged 32 guides each (9 for the others), net2017 went 190 um into
+# lane 2 for pins 140 um apart, and guide cover in the rows below lane 2 doubled. A plain global
+# route of the same database routes only the nets without wires, counts the others' detailed wires
+# against the capacity, and left 2 units of overflow, none near the lanes (probe top_rep_grt_1). So
+# the changed nets lose their wires and get that global route, with the top's layer and channel
+# adjustments (flow/top/routing.tcl).
 
 source flow/common/stage.tcl
 source flow/common/guides.tcl
@@ -32,7 +41,7 @@ source flow/top/timing_report.tcl
 source flow/top/routing.tcl
 source flow/top/lane_edge.tcl
 set rep_from [expr {[info exists ::env(REP_FROM)] ? $::env(REP_FROM) : "5_14_hold"}]
-set rep_to [expr {[info exists ::env(REP_TO)] ? $::env(REP_TO) : "5_15_rep_routed"}]
+set rep_to [expr {[info exists ::env(REP_TO)] ? $::env(REP_TO) : "5_15_rep_grt"}]
 open_stage $rep_from.odb
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -81,7 +90,6 @@ foreach net [$block getNets] {
 puts "repeaters: [llength $held] other nets held"
 
 remove_fillers
-global_route -start_incremental
 # Nets that the repair changes are estimated from placement; the others keep their extracted
 # parasitics, read again over the estimates (as in flow/top/eco_extracted.tcl).
 estimate_parasitics -placement
@@ -176,22 +184,22 @@ close $out
 puts "repeaters: $added cells added"
 
 # Changed nets
-# A changed net loses its wires and gets guides from the incremental global route; one whose pins'
-# box, widened by 30 um, meets no lane gets one guide per layer over that box instead.
+# A changed net loses its wires and gets guides from a global route of the nets without wires. Box
+# guides over the pins of the changed nets away from the lanes (flow/common/guides.tcl), which made
+# up for the incremental global route's detours, are left out: with them, 21 of the 39 nets left in
+# the detailed router's violations after three passes had such boxes, up to 1,400 x 420 um, and the
+# router stopped in its pass over tiles of guides (runs top_rep_7 and top_rep_7b).
 set changed_nets [changed_nets $before $places]
 unroute $changed_nets
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/${rep_to}_congestion.rpt
-set lane_boxes [macro_boxes arf_lane]
-set boxed {}
 foreach net $changed_nets {
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {![pins_near_boxes $net [dbu 30] $lane_boxes]} {
-    lappend boxed $net
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
   }
 }
-box_guides $boxed
-puts "repeaters: [llength $changed_nets] changed nets, [llength $boxed] of them with guides over their pins' box"
+global_route_adjustments
+global_route -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/${rep_to}_congestion.rpt
+puts "repeaters: [llength $changed_nets] changed nets"
 
 # Guides that reach into a lane
 # Each guide of a changed net that reaches over 40 um inside a lane, where the abstract blocks
@@ -222,8 +230,9 @@ foreach net $changed_nets {
 }
 close $out
 puts "repeaters: $deep_guides guides of [dict size $deep_nets] changed nets reach over 40 um into a lane"
-place_fill
-global_connect
-release_congested_guides
-detailed_route -output_drc $::env(REPORTS_DIR)/${rep_to}_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+# The detailed route runs in a session of its own (flow/top/route.tcl). In this one, after the
+# global route above, it stopped in its fourth pass, the first over tiles of guides, with an error
+# from inside the router (vector<bool>::_M_fill_insert, run top_rep_7) and nothing saved; a routing
+# session that opens a saved global route passed such passes in every earlier stage.
 save_stage $rep_to

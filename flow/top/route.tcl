@@ -2,7 +2,11 @@
 
 source flow/common/stage.tcl
 source flow/top/routing.tcl
-open_stage 5_3_grt.odb
+# ROUTE_FROM and ROUTE_TO name the databases: the global route stage's by default, or the repeater
+# stage's (flow/top/eco_repeaters.tcl).
+set route_from [expr {[info exists ::env(ROUTE_FROM)] ? $::env(ROUTE_FROM) : "5_3_grt"}]
+set route_to [expr {[info exists ::env(ROUTE_TO)] ? $::env(ROUTE_TO) : "5_4_route_routed"}]
+open_stage $route_from.odb
 
 place_fill
 global_connect
@@ -13,5 +17,5 @@ check_placement -verbose
 # a session of their own: the first route's antenna round stopped in the legalizer, with nothing
 # saved after 70 minutes of routing (run top_route_1).
 release_congested_guides
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_route_drc.rpt -drc_report_iter_step 5 -verbose 1
-save_stage 5_4_route_routed
+detailed_route -output_drc $::env(REPORTS_DIR)/[string map {_routed ""} $route_to]_drc.rpt -drc_report_iter_step 5 -verbose 1
+save_stage $route_to

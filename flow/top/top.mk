@@ -29,7 +29,7 @@ LANE_VIEW_BUILT_FILES := $(addprefix $(LANE_VIEWS_BUILT)/,$(lane_view_names))
 views-lane: $(LANE_VIEW_BUILT_FILES)
 
 lane_view_inputs := $(LANE_DB) flow/lane/config.mk flow/lane/arf_lane.func.sdc flow/lane/port_budgets.tcl \
-  flow/lane/port_budgets.csv flow/lane_views/write_views.tcl flow/lane_views/clock_drive.tcl
+  flow/lane/port_budgets.csv flow/lane_views/write_views.tcl flow/lane_views/clock_drive.tcl flow/lane_views/pin_limits.py
 
 $(LANE_VIEWS_BUILT)/arf_lane.lef $(LANE_VIEWS_BUILT)/arf_lane_slow.lib &: $(lane_view_inputs)
 	$(call views_stage,slow)
@@ -98,7 +98,7 @@ $(TOP)/5_4_route.odb: $(TOP)/5_4_route_routed.odb flow/top/route_antenna.tcl flo
 
 # Timing ECO on the routed top: out as DEF and back with the lane's current abstract, repair, the
 # changed nets routed again, then antenna rounds.
-eco-top: $(TOP)/5_14_hold.odb
+eco-top: $(TOP)/5_16_hold.odb
 
 $(TOP)/5_5_route.def: $(TOP)/5_4_route.odb flow/top/eco_def.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_def.tcl,5_5_def)
@@ -243,10 +243,8 @@ $(TOP)/5_14_hold.odb: $(TOP)/5_14_hold_routed.odb flow/top/eco_antenna.tcl flow/
 	  ANTENNA_FROM=5_14_hold_routed ANTENNA_TO=5_14_hold
 
 # Repeaters for the lanes' pin budgets, on the extraction of the routed top: every net that reaches a
-# lane pin is buffered to the transition and load limits of the lane's views, read with the limits
-# from LANE_VIEWS (make views-limits; flow/top/eco_repeaters.tcl). Not yet in the final layout's
-# chain: its detailed route did not converge (runs top_rep_3 to top_rep_6), so the final stage
-# still finishes from 5_14_hold.
+# lane pin is buffered to the transition and load limits that the lane's views carry on their pins
+# (flow/lane_views/pin_limits.py, flow/top/eco_repeaters.tcl), and a hold round follows.
 .PHONY: repeaters-top
 repeaters-top: $(TOP)/5_16_hold.odb
 
@@ -254,10 +252,13 @@ $(TOP)/5_14_hold.spef: $(TOP)/5_14_hold.odb flow/common/extract.tcl flow/common/
 	$(call top_stage,flow/common/extract.tcl,5_15_extract) EXTRACT_FROM=5_14_hold
 	touch $@
 
-$(TOP)/5_15_rep_routed.odb: $(TOP)/5_14_hold.spef flow/top/eco_repeaters.tcl flow/top/lane_edge.tcl flow/common/eco.tcl \
+$(TOP)/5_15_rep_grt.odb: $(TOP)/5_14_hold.spef flow/top/eco_repeaters.tcl flow/top/lane_edge.tcl flow/common/eco.tcl \
   flow/common/guides.tcl flow/top/routing.tcl flow/top/timing_report.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc \
   $(LANE_VIEW_FILES)
-	$(call top_stage,flow/top/eco_repeaters.tcl,5_15_rep) NUM_CORES=8 REP_FROM=5_14_hold REP_TO=5_15_rep_routed
+	$(call top_stage,flow/top/eco_repeaters.tcl,5_15_rep) NUM_CORES=8 REP_FROM=5_14_hold REP_TO=5_15_rep_grt
+
+$(TOP)/5_15_rep_routed.odb: $(TOP)/5_15_rep_grt.odb flow/top/route.tcl flow/top/routing.tcl flow/common/stage.tcl
+	$(call top_stage,flow/top/route.tcl,5_15_rep_route) NUM_CORES=8 ROUTE_FROM=5_15_rep_grt ROUTE_TO=5_15_rep_routed
 
 $(TOP)/5_15_rep.odb: $(TOP)/5_15_rep_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_antenna.tcl,5_15_rep_antenna) NUM_CORES=8 \
@@ -277,9 +278,9 @@ $(TOP)/5_16_hold.odb: $(TOP)/5_16_hold_routed.odb flow/top/eco_antenna.tcl flow/
 	$(call top_stage,flow/top/eco_antenna.tcl,5_16_hold_antenna) NUM_CORES=8 \
 	  ANTENNA_FROM=5_16_hold_routed ANTENNA_TO=5_16_hold
 
-$(TOP)/6_final.odb: $(TOP)/5_14_hold.odb flow/top/finish.tcl flow/top/timing_report.tcl flow/common/stage.tcl \
+$(TOP)/6_final.odb: $(TOP)/5_16_hold.odb flow/top/finish.tcl flow/top/timing_report.tcl flow/common/stage.tcl \
   flow/top/arf_top.func.sdc
-	$(call top_stage,flow/top/finish.tcl,6_final) FINISH_FROM=5_14_hold
+	$(call top_stage,flow/top/finish.tcl,6_final) FINISH_FROM=5_16_hold
 
 # The GDS is streamed by the flow's KLayout step, which finds the LEFs from the DEF's folder. The lane
 # comes in as its own merged GDS, and the delay lines as the kit's memory. The lane's GDS is only an
