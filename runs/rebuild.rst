@@ -70,3 +70,37 @@ committed files, so a later rebuild can be judged stage by stage against
 this one. The top's signed-off layout cannot be rebuilt by ``make`` as it
 stands: the top has to be closed again from the committed views, with
 its ECO stages written for the layout that the flow now gives.
+
+The top again, with the budget limits (``top_rebuild_2``)
+---------------------------------------------------------
+
+On 26 December at 22:22 we built the top alone from a clean clone of
+commit 193eb5b to its global route (``make
+build/arf_top/5_3_grt.odb``), with the lane's views carrying the budget
+limits on their pins (the views that commit 33d6b05 then committed), to
+see whether the flow's own repair meets the lanes' budgets from the
+start. Synthesis, placement and the clock tree took 15 minutes; the
+global route stage ended at 00:00.
+
+======================  ==============================  ==============================
+figure                  ``top_rebuild_2``               signed-off history
+======================  ==============================  ==============================
+clock tree, setup slow  -1.192 ns, TNS -59.1 ns         -1.026 ns at global route
+global route overflow   1,768                           145
+global route, setup     -5.582 ns, TNS -719.5 ns        (repaired by later ECOs)
+slow
+global route, hold      -4.780 ns, TNS -136.5 ns        -
+fast
+cells                   40,668 without buffers, 14,817  -
+                        buffers
+======================  ==============================  ==============================
+
+The worst setup path is a recovery path from ``u_reset_clk.stage2_n``
+to ``u_ifft.u_delay32.g_word[22].value[17]``, through ten ``place``
+buffers and ten hold delay cells that the stage's hold repair had put
+on it. The hold repair had started from -8.2 ns at scan inputs of the
+IFFT's delay lines (``u_ifft.u_delay32.g_word[30].value[8]``, pin
+``SCD``); we did not trace where that comes from. So the flow, as
+committed, does not reach a closable top from the committed views at its
+global route, where the signed-off history was closed by ECO stages
+written for its own layout. This run was not taken further.

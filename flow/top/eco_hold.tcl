@@ -43,9 +43,31 @@ if {[info exists ::env(UPSIZE_CELLS)]} {
     puts "hold: $name from $master to [dict get $steps $master]"
   }
 }
+# Setup misses of a round that follows a routing change
+# After the repeater stage, three paths missed setup at slow on the routed extraction (run top_rep_8):
+# u_ifft.g_stage[4].u_stage.stored[1] by 0.178 ns, its last gate (_72159_, sg13g2_a22oi_1, the
+# kit's only size) driving 371 um of wire that the new neighbours took from 74 to 89 fF, and two IFFT
+# rotator outputs by 9 ps. BUFFER_PINS names driver pins that get a buffer beside them for all their
+# loads; it acts after the extraction is read, so that the new nets are estimated. Upsizing six
+# buffers on the rotator paths on those estimates, with their nets routed again inside their pins'
+# box, made them worse (out_data[19] from -0.009 to -0.157 ns in the final extraction of run
+# top_rep_8), so they are left for a repair on the extraction.
 remove_fillers
 estimate_parasitics -placement
 read_corner_spefs $hold_from
+# The new buffers' nets are estimated, as the repair's are.
+if {[info exists ::env(BUFFER_PINS)]} {
+  set count 0
+  foreach pin $::env(BUFFER_PINS) {
+    buffer_beside_driver $pin sg13g2_buf_4 setup_buffer_$count
+    puts "hold: buffer setup_buffer_$count beside $pin"
+    incr count
+  }
+}
+utl::teeFileBegin $::env(REPORTS_DIR)/${hold_to}_setup.rpt
+report_corner_slack
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -format end
+utl::teeFileEnd
 # No margin: with 0.05 ns the repair also took lane port nets with positive slack (run
 # top_eco_11, which stopped on cfg_rdata[98] by a lane).
 repair_timing -hold -hold_margin 0.0 -max_buffer_percent 1 -verbose

@@ -98,7 +98,7 @@ $(TOP)/5_4_route.odb: $(TOP)/5_4_route_routed.odb flow/top/route_antenna.tcl flo
 
 # Timing ECO on the routed top: out as DEF and back with the lane's current abstract, repair, the
 # changed nets routed again, then antenna rounds.
-eco-top: $(TOP)/5_16_hold.odb
+eco-top: $(TOP)/5_14_hold.odb
 
 $(TOP)/5_5_route.def: $(TOP)/5_4_route.odb flow/top/eco_def.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_def.tcl,5_5_def)
@@ -244,7 +244,8 @@ $(TOP)/5_14_hold.odb: $(TOP)/5_14_hold_routed.odb flow/top/eco_antenna.tcl flow/
 
 # Repeaters for the lanes' pin budgets, on the extraction of the routed top: every net that reaches a
 # lane pin is buffered to the transition and load limits that the lane's views carry on their pins
-# (flow/lane_views/pin_limits.py, flow/top/eco_repeaters.tcl), and a hold round follows.
+# (flow/lane_views/pin_limits.py, flow/top/eco_repeaters.tcl), and a hold round follows. Not yet in
+# the final layout's chain (below).
 .PHONY: repeaters-top
 repeaters-top: $(TOP)/5_16_hold.odb
 
@@ -264,23 +265,28 @@ $(TOP)/5_15_rep.odb: $(TOP)/5_15_rep_routed.odb flow/top/eco_antenna.tcl flow/to
 	$(call top_stage,flow/top/eco_antenna.tcl,5_15_rep_antenna) NUM_CORES=8 \
 	  ANTENNA_FROM=5_15_rep_routed ANTENNA_TO=5_15_rep
 
-# Hold alone, on the repeaters' routed and extracted layout: faster nets into the lanes took hold
-# from their paths.
+# Hold, on the repeaters' routed and extracted layout: faster nets into the lanes took hold from
+# their paths. The setup miss that the new wires' neighbours caused at
+# u_ifft.g_stage[4].u_stage.stored[1] is mended here too, by a buffer after _72159_, the a22oi that
+# drives it over 371 um (run top_rep_8, flow/top/eco_hold.tcl).
 $(TOP)/5_15_rep.spef: $(TOP)/5_15_rep.odb flow/common/extract.tcl flow/common/stage.tcl
 	$(call top_stage,flow/common/extract.tcl,5_16_extract) EXTRACT_FROM=5_15_rep
 	touch $@
 
 $(TOP)/5_16_hold_routed.odb: $(TOP)/5_15_rep.spef flow/top/eco_hold.tcl flow/common/eco.tcl flow/common/guides.tcl \
   flow/top/routing.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc $(LANE_VIEW_FILES)
-	$(call top_stage,flow/top/eco_hold.tcl,5_16_hold) NUM_CORES=8 HOLD_FROM=5_15_rep HOLD_TO=5_16_hold_routed
+	$(call top_stage,flow/top/eco_hold.tcl,5_16_hold) NUM_CORES=8 HOLD_FROM=5_15_rep HOLD_TO=5_16_hold_routed \
+	  BUFFER_PINS=_72159_/Y
 
 $(TOP)/5_16_hold.odb: $(TOP)/5_16_hold_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_antenna.tcl,5_16_hold_antenna) NUM_CORES=8 \
 	  ANTENNA_FROM=5_16_hold_routed ANTENNA_TO=5_16_hold
 
-$(TOP)/6_final.odb: $(TOP)/5_16_hold.odb flow/top/finish.tcl flow/top/timing_report.tcl flow/common/stage.tcl \
+# The final layout still finishes from 5_14_hold: the repeaters' layout (run top_rep_8) breaks fewer
+# lane pin budgets but not none, and misses setup at slow.
+$(TOP)/6_final.odb: $(TOP)/5_14_hold.odb flow/top/finish.tcl flow/top/timing_report.tcl flow/common/stage.tcl \
   flow/top/arf_top.func.sdc
-	$(call top_stage,flow/top/finish.tcl,6_final) FINISH_FROM=5_16_hold
+	$(call top_stage,flow/top/finish.tcl,6_final) FINISH_FROM=5_14_hold
 
 # The GDS is streamed by the flow's KLayout step, which finds the LEFs from the DEF's folder. The lane
 # comes in as its own merged GDS, and the delay lines as the kit's memory. The lane's GDS is only an
