@@ -120,8 +120,8 @@ and ``top_final_8``), from runs and probes rather than from reading.
    * - 1
      - The top drives 602 of 648 lane input pins with more than 0.3 ns of slew at slow, up to 2.404 ns, while the lane was closed with an ``sg13g2_buf_2`` at each input, so no level's timing holds the top to what the lane assumed.
      - serious
-     - Open. The budgets are in the lane's constraints and, with ``make views-limits``, in its views; the lane passes its timing with 0.5 ns at every input; the top's repeater stage meets every limit on placement estimates but has not routed.
-     - ``lane_pin_slew_1`` (runs/lane_pin_slew_flat.csv), ``make lane-pin-slew``, ``lane_transition_1``, ``top_rep_3``
+     - Open. The budgets are in the lane's constraints and in its committed views as pin limits, so the top's sign-off fails on them (563 inputs, 351 outputs); the lane passes its timing with 0.5 ns at every input; the top's repeater stage routes clean, and its layout leaves 22 inputs and 96 outputs over.
+     - ``lane_pin_slew_1`` (runs/lane_pin_slew_flat.csv), ``make lane-pin-slew``, ``lane_transition_1``, ``top_signoff_13``, ``top_rep_8``
    * - 2
      - The flat timing was suspected of reading a net across a lane pin with one level's parasitics only.
      - serious
@@ -146,7 +146,7 @@ and ``top_final_8``), from runs and probes rather than from reading.
      - ``pin_limits.py`` gave bit 0 of each bus the bus's own capacitance of 0, so ``cfg_rdata[0]``, whose view pin carries 134 fF, had a load limit of 20 fF, and the repair of the top could never meet it.
      - minor
      - Fixed: a bus group and its bit pins are read apart.
-     - ``make views-limits`` (``cfg_rdata[0]`` at 154 fF), ``top_rep_2``
+     - ``make views-lane`` (``cfg_rdata[0]`` at 154 fF in the committed views), ``top_rep_2``
    * - 7
      - The lane's constraints cannot give its inputs the budget's transition: the sign-off command's ``sdc`` check wants a driving cell on every input, and with one set the timer ignores ``set_input_transition``.
      - minor
@@ -155,5 +155,15 @@ and ``top_final_8``), from runs and probes rather than from reading.
    * - 8
      - The repeater stage's incremental global route sends some changed nets across lane 2's corner beside the channel, where the abstract blocks every layer, and the detailed router does not converge (259 to 366 violations after 26 passes).
      - serious
-     - Open: 1,030 guides of 65 nets reach into the lanes, and 223 of 22 nets still do with the lanes' inside blocked for the global router, as overflow round the spine's top row at the channel's mouth; that area is to be relieved before another run.
-     - ``top_rep_3`` to ``top_rep_6``, ``top_rep_guides_1``, ``top_rep_guides_2``
+     - Fixed: the incremental global route took the other nets' stored guides as their usage; a plain global route of the nets without wires counts their wires (overflow 1, no guide inside a lane), and without box guides, which stopped the router in its pass over tiles of guides, the route converged to 0 violations.
+     - ``top_rep_3`` to ``top_rep_6``, ``top_rep_guides_1``, ``top_rep_guides_2``, ``top_rep_grt_1``, ``top_rep_7``, ``top_rep_7b``, ``top_rep_8``
+   * - 9
+     - The repeater stage repairs on placement estimates for the nets that it changes, and once routed 22 lane inputs and 96 outputs are over their budgets again; new neighbours also took an IFFT path 0.178 ns past setup, and upsizing buffers on estimates made the rotator paths worse (-0.157 ns).
+     - serious
+     - Open: the stage is to run again on its own extraction, with setup repaired on the extraction.
+     - ``top_rep_8`` (runs/top_signoff.rst)
+   * - 10
+     - The top built alone by the committed flow from the committed views reaches its global route with 1,768 units of overflow, setup -5.58 ns and hold -4.78 ns.
+     - serious
+     - Open: the top's flow is to be closed again from its clock tree before a clean rebuild can sign off.
+     - ``top_rebuild_2`` (runs/rebuild.rst)

@@ -4,11 +4,13 @@ Clydesdale-ARF integration notes
 These notes are for the team that places ``arf_top`` in a chip. The top
 holds four placements of one hardened lane (``u_lane0`` to ``u_lane3``,
 in R0, MY, MX and R180), the input dealer, the IFFT with its delay-line
-memories, the DMA port and the AXI4-Lite slave. Both levels pass the
-sign-off command on their final layouts, ``lane_final_6``
-(``lane_signoff_9``) and ``top_final_8`` (``top_signoff_12``), and the
-assembled top passes flat timing in all four views (``flat_11``). The
-open items at the end say what a chip team must still expect. Every
+memories, the DMA port and the AXI4-Lite slave. The lane passes the
+sign-off command on its final layout ``lane_final_6`` (``lane_signoff_10``).
+The top's final layout ``top_final_8`` passes every check but the
+electrical one, which it fails on the lanes' pin budgets that the lane's
+views now carry (``top_signoff_13``, SIGNOFF OPEN), and the assembled top
+passes flat timing in all four views (``flat_11``). The open items at the
+end say what a chip team must still expect. Every
 figure names the run that made it, and the run records are in ``runs/``.
 
 Views
@@ -28,9 +30,8 @@ GDS, netlists, SPEF by corner      ``build/handoff/`` (not committed)          `
 
 The committed views are compared with freshly written ones by the
 sign-off command at each level (``[[rebuilt]]``); they equalled fresh
-ones in ``lane_signoff_9`` and ``lane_rebuilt_10`` (lane) and
-``top_signoff_12`` (top; its two fast constraint views were written again
-after that run, on the corrected fast SPEF). The lane's Liberty views are written one
+ones in ``lane_signoff_10`` (lane, with the pin limits) and
+``top_signoff_13`` (top). The lane's Liberty views are written one
 corner per OpenROAD session, because with several corners loaded the fast
 view gets the slow corner's clock-to-output and hides hold misses at the
 top. The lane's abstract keeps one obstruction box per layer for the
@@ -414,13 +415,15 @@ Open points
   inside the lane.
 * The lane's views are scalar at the inputs and count the clock tree from
   an ideal edge, so the top's timing does not see the transition budgets.
-  With the limits in the views (``make views-limits``) the top's own
-  sign-off checks them and fails today (``top_limits_demo2``). The repeater
-  stage that should meet them (``flow/top/eco_repeaters.tcl``) meets every
-  limit on placement estimates, with 1,194 buffers and 557 diodes, but its
-  detailed route has not converged: the incremental global route sends some
-  of its nets across lane 2's corner beside the channel (``top_rep_3`` to
-  ``top_rep_6``). Until it routes, the committed views carry no limits.
+  The views therefore carry them as limits on their pins
+  (``flow/lane_views/pin_limits.py``, run by ``make views-lane``), and the
+  top's own sign-off checks them: ``top_final_8`` fails there at 563 inputs
+  and 351 outputs (``top_signoff_13``). The repeater stage
+  (``flow/top/eco_repeaters.tcl``) now routes clean (``top_rep_8``), and
+  its final extraction leaves 22 inputs and 96 outputs over, with setup at
+  -0.157 ns on five IFFT rotator outputs; it is not yet in the final
+  layout's chain. A chip team that reads these views into its own top gets
+  the same limits.
 * The ``-min`` budgets of the configuration outputs keep 25 and 33 ps.
 
 Hand-off
@@ -559,9 +562,9 @@ Open items
 ----------
 
 * The top breaks the lanes' transition and load budgets at most lane pins
-  (``lane_pin_slew_1``). The repeater stage has not routed yet (Lane port
-  budgets, Open points), so the committed views carry no limit that
-  would hold the top to the budgets.
+  (``lane_pin_slew_1``, ``top_signoff_13``). The views carry the limits,
+  and the repeaters' layout routes but still breaks 118 of them (Lane port
+  budgets, Open points).
 * The lane's own constraints drive its inputs from ``sg13g2_buf_2``, as
   the sign-off command's ``sdc`` check wants, and not with the budget's
   transition; ``-D input_drive=transition`` times them with it

@@ -5,11 +5,13 @@ Release 1.0 is the hand-off of ``arf_top`` with its hardened lane: both
 levels' GDS, the lane's abstract, Liberty, pin order and budgets, each
 level's netlist, SPEF and constraints, built by ``make handoff`` from
 layouts that pass the sign-off command's release bars. It has not been
-cut. The candidate is the pair of layouts that sign off today,
-``lane_final_6`` and ``top_final_8``, at commit d04a473, the RTL as at
-85cdc25 but for the solver's elaboration check. Since the last candidate
-the lane's constraints read the budget table, and the lane's fast view
-and both levels' fast SPEF come from the corrected fast extraction.
+cut. The last candidate was the pair of layouts ``lane_final_6`` and
+``top_final_8`` at commit d04a473, the RTL as at 85cdc25 but for the
+solver's elaboration check, which passed both release bars. Since commit
+33d6b05 the lane's views carry the budget table's limits on their pins,
+and ``top_final_8`` fails the top's electrical check on them
+(``top_signoff_13``), so there is no top layout that the release bars can
+pass until the repeater stage's layout meets the budgets.
 
 Release bars
 ------------
@@ -45,8 +47,14 @@ What blocks the release
   been run again from the current commit. There is therefore no hand-off
   folder and no manifest to give checksums from.
 * The closure items that ``signoff/pending`` lists stay open: the top
-  breaks the lanes' transition and load budgets (its repeater stage has
-  not routed), and the clock report fails on the plan's limits.
+  breaks the lanes' transition and load budgets, which the lane's views
+  now carry (``top_signoff_13``: 563 inputs and 351 outputs on
+  ``top_final_8``; the repeater stage's routed layout ``top_rep_8`` still
+  breaks 118 and misses setup by 0.157 ns), and the clock report fails
+  on the plan's limits.
+* The top built alone by the committed flow reaches its global route far
+  from closure (``top_rebuild_2``), so the clean rebuild needs the top's
+  flow closed again first.
 
 Contents, when cut
 ------------------

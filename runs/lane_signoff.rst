@@ -388,3 +388,19 @@ check compared 11 committed views, the new fast view and fast constraint
 views among them, with fresh ones. ``runs/signoff.csv`` came out
 unchanged. This is the lane report that the top's run ``top_signoff_12``
 reads.
+
+The views with the pin limits (``lane_signoff_10``)
+----------------------------------------------------
+
+From commit 33d6b05 the committed Liberty views carry the budget table's
+limits on their pins: ``flow/lane_views/write_views.tcl`` runs
+``flow/lane_views/pin_limits.py`` on each view it writes, and the three
+views written afresh from ``lane_final_6`` (one corner per session)
+were equal, byte for byte, to the copies that ``make views-limits`` used
+to make. ``lane_signoff_10`` is the whole run on ``lane_final_6`` from a
+clean clone of that commit (``-j 4 --record``), in 107 minutes
+beside the top's repeater runs. The verdict is SIGNOFF PASS with 30
+checks passing and every figure as in ``lane_signoff_9`` (setup +0.002
+ns, 39.69 mW, IR 0.097%); ``rebuilt`` compared the 11 committed views,
+the three Liberty views with limits among them, with fresh ones, and
+``runs/signoff.csv`` came out unchanged.

@@ -42,6 +42,9 @@ source flow/top/routing.tcl
 source flow/top/lane_edge.tcl
 set rep_from [expr {[info exists ::env(REP_FROM)] ? $::env(REP_FROM) : "5_14_hold"}]
 set rep_to [expr {[info exists ::env(REP_TO)] ? $::env(REP_TO) : "5_15_rep_grt"}]
+# REP_PREFIX starts the names of the buffers and diodes that the stage adds, so that a second round
+# on the stage's own layout takes new names.
+set ::rep_prefix [expr {[info exists ::env(REP_PREFIX)] ? $::env(REP_PREFIX) : "rep"}]
 open_stage $rep_from.odb
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -115,7 +118,7 @@ set outputs_over [lane_outputs_over]
 puts "repeaters: [llength $outputs_over] lane outputs over their load after repair_design"
 set count 0
 foreach pin $outputs_over {
-  buffer_beside_driver $pin sg13g2_buf_4 rep_out_$count
+  buffer_beside_driver $pin sg13g2_buf_4 ${::rep_prefix}_out_$count
   incr count
 }
 repair_design -slew_margin 10 -cap_margin 2 -verbose
@@ -144,9 +147,9 @@ proc diode_near {net x y reach} {
 }
 proc add_rep_diode {net x y} {
   global block diode_master diode_count
-  set diode [odb::dbInst_create $block $diode_master rep_diode_$diode_count]
+  set diode [odb::dbInst_create $block $diode_master ${::rep_prefix}_diode_$diode_count]
   if {$diode eq "NULL"} {
-    error "repeaters: no diode rep_diode_$diode_count made; is the name taken?"
+    error "repeaters: no diode ${::rep_prefix}_diode_$diode_count made; is the name taken?"
   }
   [$diode findITerm A] connect $net
   $diode setLocation $x $y

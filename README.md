@@ -12,18 +12,24 @@ input dealer, the IFFT, the DMA port and the AXI4-Lite registers.
 
 ![routed top with its four lanes (top_final_8)](runs/top_final_8.png)
 
-**Status: both levels SIGNOFF PASS, not released.** The lane's layout
-`lane_final_6` passes the whole sign-off (`lane_signoff_9`, 30 checks)
-with its constraints read from the budget table, and the top's
-`top_final_8` passes with the lane's committed views (`top_signoff_12`).
-Flat timing of the assembled top passes in all four views (`flat_11`).
-The figures below come from commits 3f99b8c (lane) and 4be992e (top)
-and the runs named with them;
-the RTL is as at 85cdc25 but for the solver's elaboration check. The
-release bars pass at both levels (`lane_release_3`, `top_release_2`). Release
-1.0 is not cut: the top does not yet meet the lanes' pin budgets, the
-clock report fails, and `make handoff` refuses layouts that the
-checkout's flow did not build (doc/release.rst).
+**Status: the lane SIGNOFF PASS, the top SIGNOFF OPEN, not released.**
+The lane's views now carry the budget table's limits on their pins
+(`max_transition` on each input, `max_capacitance` on each output), so
+the top's own sign-off holds the top to the lanes' budgets. The lane's
+layout `lane_final_6` passes the whole sign-off with those views
+(`lane_signoff_10`). The top's final layout `top_final_8` passes every
+check but the electrical one, which it fails on lane pins only: 563
+inputs and 351 outputs over their budgets at slow (`top_signoff_13`,
+SIGNOFF OPEN, both rows in `signoff/pending`). The repeater stage that is
+to meet them now routes clean (`top_rep_8`), but its layout still leaves
+22 inputs and 96 outputs over and misses setup by 0.157 ns, so it is not
+the final layout yet. Flat timing of the assembled top passes in all four
+views (`flat_11`). The figures below come from commits 3f99b8c and
+e82dfe3 (lane), 4be992e and e82dfe3 (top) and the runs named with them;
+the RTL is as at 85cdc25 but for the solver's elaboration check. Release
+1.0 is not cut: the top does not meet the lanes' pin budgets, the clock
+report fails, and `make handoff` refuses layouts that the checkout's flow
+did not build (doc/release.rst).
 
 ## Targets and results
 
@@ -32,16 +38,17 @@ checkout's flow did not build (doc/release.rst).
 | throughput | at most 2,048 cycles per range sample | 2,048 | `bench_power_top`, 02110e3 |
 | solve latency | at most 256 cycles | 202 to 225 cycles (assertion live in every bench run) | solver unit bench, 85cdc25 |
 | lane to IFFT | at most 3 cycles | assertion live, never fired (DMA stalls of 1 to 300 cycles) | top bench `dma_stall`, `bench_power_top`, 02110e3 |
-| core clock, lane | 116 MHz (8.62 ns), slow corner | setup +0.002 ns; +0.014 ns with the budget's 0.5 ns transition at every input | `lane_signoff_9` on `lane_final_6`, 3f99b8c; `lane_transition_1` |
+| core clock, lane | 116 MHz (8.62 ns), slow corner | setup +0.002 ns; +0.014 ns with the budget's 0.5 ns transition at every input | `lane_signoff_10` on `lane_final_6`, e82dfe3; `lane_transition_1` |
 | core clock, top | 116 MHz (8.62 ns), slow corner | setup +0.049 ns (lanes by their views); flat +0.014 ns, inside lane 0 | `top_signoff_12` on `top_final_8`, `flat_11`, 4be992e |
 | AXI4-Lite clock | 58 MHz (17.24 ns) | `aclk` paths: setup +3.194 ns at slow, hold +0.075 ns at fast (path group `aclk` of the run's reports) | `top_signoff_12`, 4be992e |
 | scan shift | 25 MHz (40 ns) | lane 8 chains, 5,358 flops; top 40 chains, 26,880 flops, shift correctly in the final netlists; timed in mode shift | `make scan-shift-lane`, `make scan-shift-top` on `lane_final_6`, `top_final_8` |
-| hold, fast corner | 50 ps uncertainty | lane +0.024 ns; top +0.027 ns; flat +0.026 ns | `lane_signoff_9`, `top_signoff_12`, `flat_11` |
+| hold, fast corner | 50 ps uncertainty | lane +0.024 ns; top +0.027 ns; flat +0.026 ns | `lane_signoff_10`, `top_signoff_12`, `flat_11` |
+| lane pin budgets | 0.5 ns transition at each lane input (0.4 ns on `clk`), 20 fF of the top's load on each output | `top_final_8`: 563 inputs (up to 2.402 ns) and 351 outputs over at slow; repeaters' layout: 22 inputs (up to 1.41 ns) and 96 outputs over | `top_signoff_13`; `top_rep_8` (flow's extraction) |
 | snapshot, DMA, AXI port budgets | 5.6, 3.9, 8.6 ns | in the top's constraints, timed in every sign-off run | `top_signoff_12` |
-| lane outline | rectangle up to 1.6:1, 54% starting, at most 2,076,400 um2 | 1800.96 x 1152.90 um, 1.56:1, 54.0%, 2,075,773 um2 | `lane_place_2`, `lane_signoff_9` |
+| lane outline | rectangle up to 1.6:1, 54% starting, at most 2,076,400 um2 | 1800.96 x 1152.90 um, 1.56:1, 54.0%, 2,075,773 um2 | `lane_place_2`, `lane_signoff_10` |
 | top outline | rectangle up to 1.4:1, channels at most 40 um, at most 10,626,000 um2 | 3640.80 x 2918.16 um, 1.25:1, channels 39.84 um, 10,624,437 um2 | `top_place_4`, `top_signoff_12` |
 | lane layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified (floorplan check) | `lane_place_2` |
-| static IR drop | 3% (1.5% per level) | lane 0.097%, top 0.22% | `lane_signoff_9`, `top_signoff_12` |
+| static IR drop | 3% (1.5% per level) | lane 0.097%, top 0.22% | `lane_signoff_10`, `top_signoff_12` |
 | grid current density | technology LEF DC limits | lane worst 30.9%, top 63.1% of the limit (Metal1 rails) | `lane_signoff_7`, `top_signoff_10` |
 | lane size | planned about 41,000 cells (the specification estimated 16,000) | 41,331 cells at synthesis, buffers aside | `make synth-lane`, 85cdc25 |
 | top size | planned about 38,000 cells of its own (the specification estimated 18,000) | 37,877 cells at synthesis, buffers aside | `make synth-top`, 85cdc25 |
@@ -56,33 +63,37 @@ of the top (`unit_sizes_1`). Only one solver unit is built, and
 
 Closed in this round:
 
-- The lane's constraints read the budget table
-  (`flow/lane/port_budgets.csv`) in both modes, and the lane passes its
-  timing with the table's 0.5 ns transition at every input (0.4 ns on
-  `clk`) on its final layout (`lane_transition_1`, setup +0.014 ns, hold
-  +0.027 ns).
-- The flow's fast extraction carries 0.88 of the nominal capacitance, as
-  meant (it was 0.786). The lane's fast views and both levels' fast SPEF
-  follow, and flat timing passes on them (`flat_11`).
-- `make views-limits` puts the budgets into the lane's views right for
-  every bus bit (bit 0 took the bus's own capacitance).
+- The lane's views carry the budgets as pin limits
+  (`flow/lane_views/write_views.tcl` runs `flow/lane_views/pin_limits.py`
+  on each Liberty view), and the top's sign-off checks the top against
+  them (`top_signoff_13`).
+- The repeater stage's detailed route converges. Its incremental global
+  route had taken the other nets' stored guides as their usage and sent
+  changed nets up to 200 um into lane 2; a plain global route of the nets
+  without wires counts the others' wires and left 1 unit of overflow
+  (`top_rep_grt_1`). Without the box guides, which stopped the router
+  (`top_rep_7`, `top_rep_7b`), it routed 8,050 violations down to 0 in
+  seven passes (`top_rep_8`, runs/top_signoff.rst).
 
 Open, each listed in `signoff/pending` with its figure:
 
 - The top breaks the lanes' transition and load budgets at 563 lane
-  inputs and 351 outputs at slow. The repeater stage
-  (`flow/top/eco_repeaters.tcl`, `make repeaters-top`) meets every limit
-  on placement estimates with 1,194 buffers, but its detailed route did
-  not converge (`top_rep_3` to `top_rep_6`, runs/top_signoff.rst), so the
-  committed views carry no limits and the final top is still
-  `top_final_8`.
+  inputs and 351 outputs at slow (`top_signoff_13`). On the repeaters'
+  layout (`top_rep_8`, `make repeaters-top`) 22 inputs and 96 outputs are
+  still over after routing, since the stage repaired on placement
+  estimates, and five IFFT rotator paths miss setup by up to 0.157 ns; the
+  next round runs the stage again on its own extraction.
 - The lane's committed constraints cannot state the input transition:
   the sign-off command's `sdc` check wants a driving cell on every input,
-  and the timer then ignores `set_input_transition` (a `tool:` item; the
-  command's own timing with `-D input_drive=transition` stands in).
+  and the timer then ignores `set_input_transition` (a `tool:` item, tried
+  again with signoff 1.6d in `lane_sdc_retry`; the command's own timing
+  with `-D input_drive=transition` stands in).
 - The clock report fails on the plan's limits (`clock_report_2`).
 - The clean rebuild (`runs/rebuild.rst`) has not completed, so
-  `make handoff` has no database with stage records to hand off.
+  `make handoff` has no database with stage records to hand off. The top
+  built alone from the committed flow and views reached its global route
+  with setup at -5.58 ns (`top_rebuild_2`), so the top's flow has to be
+  closed again from its clock tree first.
 
 ## Using the repository
 
@@ -119,10 +130,9 @@ takes several hours, and every failure is the next work.
 | `make clock-report` | clock trees over the assembled top against the plan's limits |
 | `make lane-pin-slew` | slew and load at every lane pin in the flat session |
 | `make flat-parasitics-demo` | flat loading on its two-level case, passing, and failing on a lane SPEF without the pin's net |
-| `make views-lane` | the lane's abstract and Liberty from its final layout, one corner per session |
+| `make views-lane` | the lane's abstract and Liberty, with the budgets as pin limits, from its final layout, one corner per session |
 | `make lane-budgets` | lane pin measurements in both levels' sessions and the lane's budget views |
-| `make views-limits` | copies of the lane's views with the budgets as pin limits, for the top's electrical check and the repeater stage |
-| `make repeaters-top` | the top's repeater stage for the lane pin budgets and its hold round (not converged; read with `LANE_VIEWS=build/views_limits`) |
+| `make repeaters-top` | the top's repeater stage for the lane pin budgets, its detailed route and its hold round (routes clean; not yet in the final layout's chain) |
 | `make handoff-views` | each level's constraints by mode and corner and the lane's pin order |
 | `make handoff` | the hand-off folder with its manifest, after the stage records' content check |
 | `make unit-sizes` | cells by unit at synthesis |
