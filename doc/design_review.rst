@@ -160,8 +160,8 @@ and ``top_final_8``), from runs and probes rather than from reading.
    * - 9
      - The repeater stage repairs on placement estimates for the nets that it changes, and once routed 22 lane inputs and 96 outputs are over their budgets again; new neighbours also took an IFFT path 0.178 ns past setup, and upsizing buffers on estimates made the rotator paths worse (-0.157 ns).
      - serious
-     - Open: the stage is to run again on its own extraction, with setup repaired on the extraction.
-     - ``top_rep_8`` (runs/top_signoff.rst)
+     - Open: a second round on its own extraction left 10 inputs and 130 outputs over, its pin buffers legalized up to 128 um from the full rows at the pin edges; room for one buffer beside each lane output is to be kept before placement, and setup repaired on the extraction.
+     - ``top_rep_8``, ``top_rep_9`` (runs/top_signoff.rst)
    * - 10
      - The top built alone by the committed flow from the committed views reaches its global route with 1,768 units of overflow, setup -5.58 ns and hold -4.78 ns.
      - serious

@@ -81,8 +81,11 @@ Open, each listed in `signoff/pending` with its figure:
   inputs and 351 outputs at slow (`top_signoff_13`). On the repeaters'
   layout (`top_rep_8`, `make repeaters-top`) 22 inputs and 96 outputs are
   still over after routing, since the stage repaired on placement
-  estimates, and five IFFT rotator paths miss setup by up to 0.157 ns; the
-  next round runs the stage again on its own extraction.
+  estimates, and five IFFT rotator paths miss setup by up to 0.157 ns. A
+  second round on its own extraction (`top_rep_9`) left 10 inputs and 130
+  outputs over: the buffers meant to sit beside the lanes' output pins were
+  legalized up to 128 um away, since the spine's rows at the pin edges are
+  full, so room for them has to be kept before the top is placed.
 - The lane's committed constraints cannot state the input transition:
   the sign-off command's `sdc` check wants a driving cell on every input,
   and the timer then ignores `set_input_transition` (a `tool:` item, tried
@@ -107,8 +110,9 @@ reset checks, and `signoff run --only lock,design,bench,coverage,mutants`
 at both levels. CI runs `.ci/run`, which adds the lane's flow through
 placement with its floorplan and flow checks, and `signoff run --early` on
 the placed lane and the synthesized top, beside the test command. On
-this project's machine, idle, a clean-checkout run with an empty HOME
-took 11.5 minutes, the test step 688 s (commit 42d5699).
+this project's machine, with repeater runs beside it, a clean-checkout
+run with an empty HOME took 12 minutes, the test step 710 s (commit
+64df26c).
 
 The top reads the lane's committed views (`views/arf_lane`), so the two
 levels build independently. `make signoff` builds both side by side to
