@@ -132,38 +132,7 @@ foreach net $held {
 # repair_design moved some of the old diodes to the new nets with the loads beside them; a pin
 # without one gets a new diode, beside a gate on the gate's cell and beside a lane input just
 # outside the lane's edge, as the global route stage places them.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diode_count 0
-proc diode_near {net x y reach} {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
-    lassign [$inst getLocation] diode_x diode_y
-    if {abs($diode_x - $x) + abs($diode_y - $y) <= $reach} {
-      return 1
-    }
-  }
-  return 0
-}
-proc add_rep_diode {net x y} {
-  global block diode_master diode_count
-  set diode [odb::dbInst_create $block $diode_master ${::rep_prefix}_diode_$diode_count]
-  if {$diode eq "NULL"} {
-    error "repeaters: no diode ${::rep_prefix}_diode_$diode_count made; is the name taken?"
-  }
-  [$diode findITerm A] connect $net
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  incr diode_count
-}
-set reach [dbu 20]
-foreach place [lane_edge_diode_places $block] {
-  lassign $place net x y gate
-  if {$gate ne "NULL" && [[$gate getMaster] getName] eq "sg13g2_antennanp"} continue
-  if {![diode_near $net $x $y $reach]} {
-    add_rep_diode $net $x $y
-  }
-}
+set diode_count [llength [add_lane_edge_diodes $block $::rep_prefix]]
 puts "repeaters: $diode_count diodes added at the lanes' edges"
 
 # Legalization of the new and resized cells only
@@ -193,15 +162,7 @@ puts "repeaters: $added cells added"
 # the detailed router's violations after three passes had such boxes, up to 1,400 x 420 um, and the
 # router stopped in its pass over tiles of guides (runs top_rep_7 and top_rep_7b).
 set changed_nets [changed_nets $before $places]
-unroute $changed_nets
-foreach net $changed_nets {
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-  }
-}
-global_route_adjustments
-global_route -congestion_iterations 50 -allow_congestion -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/${rep_to}_congestion.rpt
+reroute_globally $changed_nets $::env(REPORTS_DIR)/${rep_to}_congestion.rpt
 puts "repeaters: [llength $changed_nets] changed nets"
 
 # Guides that reach into a lane

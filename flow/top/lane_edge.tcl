@@ -33,3 +33,54 @@ proc lane_edge_diode_places {block} {
   }
   return $places
 }
+
+# Whether net has an antenna diode within reach (database units, Manhattan) of x y
+proc diode_near {net x y reach} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+    lassign [$inst getLocation] diode_x diode_y
+    if {abs($diode_x - $x) + abs($diode_y - $y) <= $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A lane input, and each gate that a lane output drives, keeps a diode on its net within 20 um. Each
+# place of lane_edge_diode_places without one gets a new diode, prefix_diode_N, placed but not yet
+# legalized. Returns the list of new diodes.
+proc add_lane_edge_diodes {block prefix} {
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set reach [dbu 20]
+  set diodes {}
+  foreach place [lane_edge_diode_places $block] {
+    lassign $place net x y gate
+    if {$gate ne "NULL" && [[$gate getMaster] getName] eq "sg13g2_antennanp"} continue
+    if {[diode_near $net $x $y $reach]} continue
+    set name ${prefix}_diode_[llength $diodes]
+    set diode [odb::dbInst_create $block $master $name]
+    if {$diode eq "NULL"} {
+      error "lane edge: no diode $name made; is the name taken?"
+    }
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    lappend diodes $diode
+  }
+  return $diodes
+}
+
+# The stages that buffer nets at the lanes' edges route their changed nets again: each loses its
+# wires and guides, and a plain global route of the nets without wires, which counts the other
+# nets' detailed wires against the capacity, gives them new guides (flow/top/eco_repeaters.tcl).
+proc reroute_globally {nets congestion_report} {
+  unroute $nets
+  foreach net $nets {
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+  }
+  global_route_adjustments
+  global_route -congestion_iterations 50 -allow_congestion -verbose -congestion_report_file $congestion_report
+}

@@ -244,10 +244,11 @@ $(TOP)/5_14_hold.odb: $(TOP)/5_14_hold_routed.odb flow/top/eco_antenna.tcl flow/
 
 # Repeaters for the lanes' pin budgets, on the extraction of the routed top: every net that reaches a
 # lane pin is buffered to the transition and load limits that the lane's views carry on their pins
-# (flow/lane_views/pin_limits.py, flow/top/eco_repeaters.tcl), and a hold round follows. Not yet in
-# the final layout's chain (below).
+# (flow/lane_views/pin_limits.py, flow/top/eco_repeaters.tcl), and a hold round follows. Then each
+# lane pin that still uses over 80% of its budget gets a buffer beside it, in rows kept for it along
+# the pin edge (flow/top/eco_pin_buffers.tcl), and a second hold round follows.
 .PHONY: repeaters-top
-repeaters-top: $(TOP)/5_16_hold.odb
+repeaters-top: $(TOP)/5_18_hold.odb
 
 $(TOP)/5_14_hold.spef: $(TOP)/5_14_hold.odb flow/common/extract.tcl flow/common/stage.tcl
 	$(call top_stage,flow/common/extract.tcl,5_15_extract) EXTRACT_FROM=5_14_hold
@@ -282,8 +283,37 @@ $(TOP)/5_16_hold.odb: $(TOP)/5_16_hold_routed.odb flow/top/eco_antenna.tcl flow/
 	$(call top_stage,flow/top/eco_antenna.tcl,5_16_hold_antenna) NUM_CORES=8 \
 	  ANTENNA_FROM=5_16_hold_routed ANTENNA_TO=5_16_hold
 
-# The final layout still finishes from 5_14_hold: the repeaters' layout (run top_rep_8) breaks fewer
-# lane pin budgets but not none, and misses setup at slow.
+# Buffers beside the lane pins, on the hold round's routed and extracted layout
+$(TOP)/5_16_hold.spef: $(TOP)/5_16_hold.odb flow/common/extract.tcl flow/common/stage.tcl
+	$(call top_stage,flow/common/extract.tcl,5_17_extract) EXTRACT_FROM=5_16_hold
+	touch $@
+
+$(TOP)/5_17_pins_grt.odb: $(TOP)/5_16_hold.spef flow/top/eco_pin_buffers.tcl flow/top/lane_edge.tcl flow/common/eco.tcl \
+  flow/top/routing.tcl flow/top/strip.tcl flow/top/timing_report.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc \
+  $(LANE_VIEW_FILES)
+	$(call top_stage,flow/top/eco_pin_buffers.tcl,5_17_pins) NUM_CORES=8 PIN_FROM=5_16_hold PIN_TO=5_17_pins_grt
+
+$(TOP)/5_17_pins_routed.odb: $(TOP)/5_17_pins_grt.odb flow/top/route.tcl flow/top/routing.tcl flow/common/stage.tcl
+	$(call top_stage,flow/top/route.tcl,5_17_pins_route) NUM_CORES=8 ROUTE_FROM=5_17_pins_grt ROUTE_TO=5_17_pins_routed
+
+$(TOP)/5_17_pins.odb: $(TOP)/5_17_pins_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
+	$(call top_stage,flow/top/eco_antenna.tcl,5_17_pins_antenna) NUM_CORES=8 \
+	  ANTENNA_FROM=5_17_pins_routed ANTENNA_TO=5_17_pins
+
+# Hold again, on the pin buffers' routed and extracted layout
+$(TOP)/5_17_pins.spef: $(TOP)/5_17_pins.odb flow/common/extract.tcl flow/common/stage.tcl
+	$(call top_stage,flow/common/extract.tcl,5_18_extract) EXTRACT_FROM=5_17_pins
+	touch $@
+
+$(TOP)/5_18_hold_routed.odb: $(TOP)/5_17_pins.spef flow/top/eco_hold.tcl flow/common/eco.tcl flow/common/guides.tcl \
+  flow/top/routing.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc $(LANE_VIEW_FILES)
+	$(call top_stage,flow/top/eco_hold.tcl,5_18_hold) NUM_CORES=8 HOLD_FROM=5_17_pins HOLD_TO=5_18_hold_routed
+
+$(TOP)/5_18_hold.odb: $(TOP)/5_18_hold_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
+	$(call top_stage,flow/top/eco_antenna.tcl,5_18_hold_antenna) NUM_CORES=8 \
+	  ANTENNA_FROM=5_18_hold_routed ANTENNA_TO=5_18_hold
+
+# The final layout still finishes from 5_14_hold until the pin buffers' layout meets the budgets.
 $(TOP)/6_final.odb: $(TOP)/5_14_hold.odb flow/top/finish.tcl flow/top/timing_report.tcl flow/common/stage.tcl \
   flow/top/arf_top.func.sdc
 	$(call top_stage,flow/top/finish.tcl,6_final) FINISH_FROM=5_14_hold
