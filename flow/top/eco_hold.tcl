@@ -43,6 +43,18 @@ if {[info exists ::env(UPSIZE_CELLS)]} {
     puts "hold: $name from $master to [dict get $steps $master]"
   }
 }
+# Later capture at the last setup misses
+# After the pin buffers (run top_pins_1) two IFFT rotator outputs, out_data[19] and [20] of
+# u_ifft.g_rotate[0].u_rotate, missed setup at slow by 10 and 20 ps on the routed extraction, with
+# no hold to repair. LATER_CAPTURE gives a setup margin (ns): each register with a setup miss gets a
+# chain of sg13g2_buf_2 (0.1 ns each at slow) in front of its clock pin, as far as 0.05 ns of hold
+# at its D input and the margin on its own paths out allow (flow/common/eco.tcl, as the lane's third
+# ECO does). With 0.1 ns of hold kept, out_data[19] (0.189 ns of hold) got no stage; the hold repair
+# below mends what a chain takes. It acts on the extraction, ahead of the estimates, since
+# insert_buffer stops on estimated parasitics.
+if {[info exists ::env(LATER_CAPTURE)]} {
+  later_capture $::env(LATER_CAPTURE) 0.05 0.1 capture
+}
 # Setup misses of a round that follows a routing change
 # After the repeater stage, three paths missed setup at slow on the routed extraction (run top_rep_8):
 # u_ifft.g_stage[4].u_stage.stored[1] by 0.178 ns, its last gate (_72159_, sg13g2_a22oi_1, the

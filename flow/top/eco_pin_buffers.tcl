@@ -20,7 +20,9 @@
 #
 # On the first hold round after the repeaters (run top_pins_1) 245 lane pins used over 80% of their
 # budget; their buffers sat at most 16.1 um from the pins, 557 cells moved out from under them, and
-# the changed nets routed from 5,834 violations to 0 in seven passes.
+# the changed nets routed from 5,834 violations to 0 in seven passes. None of those pins was over
+# its budget on the routed extraction, but 73 others were, whose loads had been moved away; so the
+# cells on the lane pins' nets now stay (run top_pins_2: 37 pins over, most by 10 fF or less).
 
 source flow/common/stage.tcl
 source flow/common/eco.tcl
@@ -138,6 +140,22 @@ remove_fillers
 set places [cell_places]
 set before [net_connections]
 
+# Cells that stay
+# Every cell on a net that reaches a lane pin stays where it is, and the new cells take sites
+# around it. In the first run (top_pins_1) such cells were moved out from under the new ones, up to
+# 99 um, and 60 lane outputs that had used 40 to 80% of their budget went over it once routed.
+set kept [dict create]
+foreach lane $lanes {
+  foreach iterm [$lane getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {[[$inst getMaster] isBlock] || ![dict exists $places [$inst getName]]} continue
+      dict set kept [$inst getName] $inst
+    }
+  }
+}
 # One buffer beside each picked pin
 # An output's buffer takes every load of the pin's net; an input's buffer drives the pin alone, a
 # buffer of size 8 where the pin itself has over 50 fF.
@@ -316,39 +334,123 @@ proc place_at_edge {cells} {
   return $worst
 }
 # Leaf buffers of the clock tree at the lanes' clock pins
-# The leaf buffer that drives lanes 2 and 3's clock pins sat 227 um below them at the channel's
-# mouth, and u_lane3/clk read 0.42 ns against its 0.4 ns limit (runs top_rep_8 and top_rep_9), while
-# lanes 0 and 1's leaf buffer sits at their pin edge. A leaf buffer that drives only lane clock pins
-# (and their diodes), one of them over its share, moves to the edge rows between those pins, ahead
-# of the pin buffers.
+# One leaf buffer drives lanes 2 and 3's clock pins, 255 um apart. It sat 227 um below them at the
+# channel's mouth, and u_lane3/clk read 0.42 ns against its 0.4 ns limit (runs top_rep_8 and
+# top_rep_9); moved alone to the pin edge between the two pins, it still left 0.40 ns there (run
+# top_pins_1). A leaf buffer that drives only lane clock pins (and their diodes), one of them over
+# its share, now keeps the first of those pins, and each other pin gets a copy of it on the same
+# input net, so that every lane's clock still passes the same number of buffers; each sits at its
+# own pin's x in the edge rows, ahead of the pin buffers, and each pin's diodes go with its net.
 set clock_cells {}
 set clock_status {}
+set clock_copies 0
 foreach lane $lanes {
   set iterm [$lane findITerm clk]
   set slew [get_property [get_pins [$lane getName]/clk] slew_max]
   set limit [dict get $table clk max_transition]
   if {$slew <= $share * $limit} continue
+  set net [$iterm getNet]
   set driver ""
   set sinks {}
-  foreach other [[$iterm getNet] getITerms] {
+  set diodes_on_net {}
+  foreach other [$net getITerms] {
     set inst [$other getInst]
     if {[$other isOutputSignal]} {
       set driver $inst
     } elseif {[[$inst getMaster] getName] eq "arf_lane"} {
-      lappend sinks [lindex [iterm_xy $other] 0]
-    } elseif {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+      lappend sinks [list $other $inst [lindex [iterm_xy $other] 0]]
+    } elseif {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      lappend diodes_on_net $other
+    } else {
       set driver ""
-      set sinks {}
       break
     }
   }
   if {$driver eq "" || [dict exists $clock_status [$driver getName]]} continue
   dict set clock_status [$driver getName] [$driver getPlacementStatus]
-  set target [expr {round([tcl::mathop::+ {*}$sinks] / double([llength $sinks]))}]
-  lappend clock_cells [list $driver $lane $target]
-  puts [format "pins: %s clock at %.3f ns, its leaf %s moves to x %.1f um" [$lane getName] $slew [$driver getName] \
-    [microns $target]]
+  set sinks [lsort -integer -index 2 $sinks]
+  set input_net [[lindex [lmap term [$driver getITerms] {
+    if {![$term isInputSignal]} continue
+    set term
+  }] 0] getNet]
+  set output_term [lindex [lmap term [[$driver getMaster] getMTerms] {
+    if {[$term getIoType] ne "OUTPUT"} continue
+    $term getName
+  }] 0]
+  set input_term [lindex [lmap term [[$driver getMaster] getMTerms] {
+    if {[$term getIoType] ne "INPUT" || [$term getSigType] ne "SIGNAL"} continue
+    $term getName
+  }] 0]
+  # Each diode goes with the lane pin nearest to it.
+  set diode_owner [dict create]
+  foreach diode_term $diodes_on_net {
+    lassign [[$diode_term getInst] getLocation] x y
+    set nearest ""
+    foreach sink $sinks {
+      lassign [iterm_xy [lindex $sink 0]] sx sy
+      set d [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$nearest eq "" || $d < $nearest_d} {
+        set nearest [[lindex $sink 1] getName]
+        set nearest_d $d
+      }
+    }
+    dict lappend diode_owner $nearest $diode_term
+  }
+  set first 1
+  foreach sink $sinks {
+    lassign $sink sink_term sink_lane sink_x
+    if {$first} {
+      lappend clock_cells [list $driver $sink_lane $sink_x]
+      puts [format "pins: %s clock at %.3f ns; %s keeps %s/clk and moves to x %.1f um" [$lane getName] $slew \
+        [$driver getName] [$sink_lane getName] [microns $sink_x]]
+      set first 0
+      continue
+    }
+    set name ${prefix}_clock_$clock_copies
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    if {$copy eq "NULL" || $copy_net eq "NULL"} {
+      error "pins: no clock buffer $name made; is the name taken?"
+    }
+    $copy_net setSigType CLOCK
+    [$copy findITerm $input_term] connect $input_net
+    [$copy findITerm $output_term] connect $copy_net
+    foreach moved [concat [list $sink_term] [expr {[dict exists $diode_owner [$sink_lane getName]] ?
+        [dict get $diode_owner [$sink_lane getName]] : {}}]] {
+      $moved disconnect
+      $moved connect $copy_net
+    }
+    $copy setPlacementStatus PLACED
+    dict set clock_status $name PLACED
+    lappend clock_cells [list $copy $sink_lane $sink_x]
+    puts [format "pins: %s/clk takes its own leaf buffer %s at x %.1f um" [$sink_lane getName] $name [microns $sink_x]]
+    incr clock_copies
+  }
 }
+
+foreach cell $clock_cells {
+  dict unset kept [[lindex $cell 0] getName]
+}
+set kept_sites 0
+foreach lane $lanes {
+  set lane_name [$lane getName]
+  if {![info exists ::edge_cache($lane_name)]} {
+    set ::edge_cache($lane_name) [edge_rows $block $lane $depth]
+  }
+  foreach r [lindex $::edge_cache($lane_name) 1] {
+    lassign $r row y
+    set key [$row getName]
+    if {![info exists ::taken($key)]} { set ::taken($key) {} }
+    set row_box [$row getBBox]
+    dict for {name inst} $kept {
+      set b [$inst getBBox]
+      if {[$b yMin] != $y || [$b xMax] <= [$row_box xMin] || [$b xMin] >= [$row_box xMax]} continue
+      lappend ::taken($key) [list [$b xMin] [$b xMax]]
+      incr kept_sites
+    }
+  }
+}
+puts "pins: [dict size $kept] cells on the lane pins' nets stay, $kept_sites places kept in the edge rows"
 set worst_clock [place_at_edge $clock_cells]
 
 set pin_cells [lsort -integer -index 2 $pin_cells]

@@ -300,14 +300,30 @@ $(TOP)/5_17_pins.odb: $(TOP)/5_17_pins_routed.odb flow/top/eco_antenna.tcl flow/
 	$(call top_stage,flow/top/eco_antenna.tcl,5_17_pins_antenna) NUM_CORES=8 \
 	  ANTENNA_FROM=5_17_pins_routed ANTENNA_TO=5_17_pins
 
-# Hold again, on the pin buffers' routed and extracted layout
-$(TOP)/5_17_pins.spef: $(TOP)/5_17_pins.odb flow/common/extract.tcl flow/common/stage.tcl
-	$(call top_stage,flow/common/extract.tcl,5_18_extract) EXTRACT_FROM=5_17_pins
+# The plain global route sent some of the changed nets the long way across the spine: _34549_, a
+# two-pin net with its pins 548 um apart, took 1,781 um of wire (620 before), and the collector
+# register behind it missed setup by 0.572 ns (run top_pins_2). Nets over 2.5 times their pins'
+# half perimeter (plus 20 um) and 200 um long, with boxes up to 900 um, are routed again inside
+# their pins' box (flow/top/eco_detours.tcl).
+$(TOP)/5_17_detours_routed.odb: $(TOP)/5_17_pins.odb flow/top/eco_detours.tcl flow/common/guides.tcl flow/top/routing.tcl \
+  flow/common/stage.tcl
+	$(call top_stage,flow/top/eco_detours.tcl,5_17_detours) NUM_CORES=8 DETOUR_FROM=5_17_pins \
+	  DETOUR_TO=5_17_detours_routed DETOUR_RATIO=2.5 DETOUR_LEAST_UM=200 DETOUR_WIDEST_UM=900
+
+$(TOP)/5_17_detours.odb: $(TOP)/5_17_detours_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
+	$(call top_stage,flow/top/eco_antenna.tcl,5_17_detours_antenna) NUM_CORES=8 \
+	  ANTENNA_FROM=5_17_detours_routed ANTENNA_TO=5_17_detours
+
+# Hold again, on the pin buffers' routed and extracted layout, with later capture clocks for the
+# registers that still miss setup there (two rotator outputs by 10 and 16 ps in run top_pins_1)
+$(TOP)/5_17_detours.spef: $(TOP)/5_17_detours.odb flow/common/extract.tcl flow/common/stage.tcl
+	$(call top_stage,flow/common/extract.tcl,5_18_extract) EXTRACT_FROM=5_17_detours
 	touch $@
 
-$(TOP)/5_18_hold_routed.odb: $(TOP)/5_17_pins.spef flow/top/eco_hold.tcl flow/common/eco.tcl flow/common/guides.tcl \
+$(TOP)/5_18_hold_routed.odb: $(TOP)/5_17_detours.spef flow/top/eco_hold.tcl flow/common/eco.tcl flow/common/guides.tcl \
   flow/top/routing.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc $(LANE_VIEW_FILES)
-	$(call top_stage,flow/top/eco_hold.tcl,5_18_hold) NUM_CORES=8 HOLD_FROM=5_17_pins HOLD_TO=5_18_hold_routed
+	$(call top_stage,flow/top/eco_hold.tcl,5_18_hold) NUM_CORES=8 HOLD_FROM=5_17_detours HOLD_TO=5_18_hold_routed \
+	  LATER_CAPTURE=0.05
 
 $(TOP)/5_18_hold.odb: $(TOP)/5_18_hold_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_antenna.tcl,5_18_hold_antenna) NUM_CORES=8 \
