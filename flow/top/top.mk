@@ -315,7 +315,10 @@ $(TOP)/5_17_detours.odb: $(TOP)/5_17_detours_routed.odb flow/top/eco_antenna.tcl
 	  ANTENNA_FROM=5_17_detours_routed ANTENNA_TO=5_17_detours
 
 # Hold again, on the pin buffers' routed and extracted layout, with later capture clocks for the
-# registers that still miss setup there (two rotator outputs by 10 and 16 ps in run top_pins_1)
+# registers that still miss setup there (two rotator outputs by 10 and 16 ps in run top_pins_1). The
+# four sg13g2_a21oi_1 that drive the collector's nets across the spine (about 500 um each) had 3.2
+# to 3.4 ns of slew at their loads after the detour pass, and _78173_ (sg13g2_nor4_1) 2.57 ns at a
+# delay-line clock gate's enable, against the kit's 2.51 ns: each gets a buffer beside it.
 $(TOP)/5_17_detours.spef: $(TOP)/5_17_detours.odb flow/common/extract.tcl flow/common/stage.tcl
 	$(call top_stage,flow/common/extract.tcl,5_18_extract) EXTRACT_FROM=5_17_detours
 	touch $@
@@ -323,16 +326,16 @@ $(TOP)/5_17_detours.spef: $(TOP)/5_17_detours.odb flow/common/extract.tcl flow/c
 $(TOP)/5_18_hold_routed.odb: $(TOP)/5_17_detours.spef flow/top/eco_hold.tcl flow/common/eco.tcl flow/common/guides.tcl \
   flow/top/routing.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc $(LANE_VIEW_FILES)
 	$(call top_stage,flow/top/eco_hold.tcl,5_18_hold) NUM_CORES=8 HOLD_FROM=5_17_detours HOLD_TO=5_18_hold_routed \
-	  LATER_CAPTURE=0.05
+	  LATER_CAPTURE=0.05 "BUFFER_PINS=_76598_/Y _76793_/Y _76989_/Y _77023_/Y _78173_/Y"
 
 $(TOP)/5_18_hold.odb: $(TOP)/5_18_hold_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_antenna.tcl,5_18_hold_antenna) NUM_CORES=8 \
 	  ANTENNA_FROM=5_18_hold_routed ANTENNA_TO=5_18_hold
 
-# The final layout still finishes from 5_14_hold until the pin buffers' layout meets the budgets.
-$(TOP)/6_final.odb: $(TOP)/5_14_hold.odb flow/top/finish.tcl flow/top/timing_report.tcl flow/common/stage.tcl \
+# The final layout finishes from the second hold round after the pin buffers.
+$(TOP)/6_final.odb: $(TOP)/5_18_hold.odb flow/top/finish.tcl flow/top/timing_report.tcl flow/common/stage.tcl \
   flow/top/arf_top.func.sdc
-	$(call top_stage,flow/top/finish.tcl,6_final) FINISH_FROM=5_14_hold
+	$(call top_stage,flow/top/finish.tcl,6_final) FINISH_FROM=5_18_hold
 
 # The GDS is streamed by the flow's KLayout step, which finds the LEFs from the DEF's folder. The lane
 # comes in as its own merged GDS, and the delay lines as the kit's memory. The lane's GDS is only an
