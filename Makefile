@@ -42,7 +42,7 @@ signoff:
 	exit $$status
 
 signoff-all: signoff-lane signoff-top flat-timing clock-report current-density-lane current-density-top \
-  scan-shift-lane scan-shift-top fourstate-netlist-lane fourstate-netlist-top
+  scan-shift-lane scan-shift-top fourstate-netlist-lane fourstate-netlist-top check-routed
 
 signoff-lane: $(LANE)/6_final.gds $(LANE_VIEW_BUILT_FILES)
 	signoff run signoff/arf_lane.toml -j $(SIGNOFF_JOBS)
@@ -50,9 +50,18 @@ signoff-lane: $(LANE)/6_final.gds $(LANE_VIEW_BUILT_FILES)
 signoff-top: $(TOP)/6_final.gds $(LANE)/6_final.gds $(LANE_VIEW_FILES)
 	signoff run signoff/arf_top.toml -j $(SIGNOFF_JOBS)
 
-# Each own check waits for the layouts that it reads (order only: an existing layout is not remade).
-flat-timing clock-report lane-pin-slew scan-shift-top fourstate-netlist-top: | $(LANE)/6_final.odb $(TOP)/6_final.odb
+# Each own check waits for the layouts that it reads. The prerequisites are order only, so a check
+# does not run again because a layout is newer, but make still brings each layout up to date first:
+# in a fresh clone whose build/ points at existing layouts, the sources are newer than the layouts
+# and these targets would rebuild them, so run such checks' commands directly there.
+flat-timing clock-report lane-pin-slew scan-shift-top fourstate-netlist-top check-routed: | $(LANE)/6_final.odb $(TOP)/6_final.odb
 scan-shift-lane fourstate-netlist-lane: | $(LANE)/6_final.odb
+
+# Every signal net of both final layouts has a wire (flow/common/check_routed.tcl)
+.PHONY: check-routed
+check-routed:
+	CHECK_ROUTED_DB=$(LANE)/6_final.odb openroad -no_init -no_splash -exit flow/common/check_routed.tcl
+	CHECK_ROUTED_DB=$(TOP)/6_final.odb openroad -no_init -no_splash -exit flow/common/check_routed.tcl
 
 current_density = python3 signoff/scripts/current_density.py --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	--def build/$(1)/6_final.def build/signoff/$(1)/ir/VDD.current.csv build/signoff/$(1)/ir/VSS.current.csv

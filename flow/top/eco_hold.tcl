@@ -97,8 +97,10 @@ set changed [changed_nets $before $places]
 set lanes [macro_boxes arf_lane]
 set boxed {}
 set kept {}
+# A net that is new here has no guides to keep: by a lane it gets its pins' box too. The buffer that
+# BUFFER_PINS put after _77023_, 19 um from lane 0, got none and stayed unrouted (run top_pins_2).
 foreach net $changed {
-  if {[pins_near_boxes $net [dbu 30] $lanes]} {
+  if {[pins_near_boxes $net [dbu 30] $lanes] && [llength [$net getGuides]] > 0} {
     lappend kept $net
   } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
     lappend boxed $net
