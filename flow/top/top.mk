@@ -248,7 +248,7 @@ $(TOP)/5_14_hold.odb: $(TOP)/5_14_hold_routed.odb flow/top/eco_antenna.tcl flow/
 # lane pin that still uses over 80% of its budget gets a buffer beside it, in rows kept for it along
 # the pin edge (flow/top/eco_pin_buffers.tcl), and a second hold round follows.
 .PHONY: repeaters-top
-repeaters-top: $(TOP)/5_18_hold.odb
+repeaters-top: $(TOP)/5_19_hold.odb
 
 $(TOP)/5_14_hold.spef: $(TOP)/5_14_hold.odb flow/common/extract.tcl flow/common/stage.tcl
 	$(call top_stage,flow/common/extract.tcl,5_15_extract) EXTRACT_FROM=5_14_hold
@@ -332,10 +332,25 @@ $(TOP)/5_18_hold.odb: $(TOP)/5_18_hold_routed.odb flow/top/eco_antenna.tcl flow/
 	$(call top_stage,flow/top/eco_antenna.tcl,5_18_hold_antenna) NUM_CORES=8 \
 	  ANTENNA_FROM=5_18_hold_routed ANTENNA_TO=5_18_hold
 
-# The final layout finishes from the second hold round after the pin buffers.
-$(TOP)/6_final.odb: $(TOP)/5_18_hold.odb flow/top/finish.tcl flow/top/timing_report.tcl flow/common/stage.tcl \
+# Later capture once more, on the second hold round's extraction: the routed buffer after _77023_
+# took u_ifft.g_rotate[0].u_rotate.out_data[19] to -0.001 ns at slow (run top_pins_2).
+$(TOP)/5_18_hold.spef: $(TOP)/5_18_hold.odb flow/common/extract.tcl flow/common/stage.tcl
+	$(call top_stage,flow/common/extract.tcl,5_19_extract) EXTRACT_FROM=5_18_hold
+	touch $@
+
+$(TOP)/5_19_hold_routed.odb: $(TOP)/5_18_hold.spef flow/top/eco_hold.tcl flow/common/eco.tcl flow/common/guides.tcl \
+  flow/top/routing.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc $(LANE_VIEW_FILES)
+	$(call top_stage,flow/top/eco_hold.tcl,5_19_hold) NUM_CORES=8 HOLD_FROM=5_18_hold HOLD_TO=5_19_hold_routed \
+	  LATER_CAPTURE=0.05
+
+$(TOP)/5_19_hold.odb: $(TOP)/5_19_hold_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
+	$(call top_stage,flow/top/eco_antenna.tcl,5_19_hold_antenna) NUM_CORES=8 \
+	  ANTENNA_FROM=5_19_hold_routed ANTENNA_TO=5_19_hold
+
+# The final layout finishes from the last hold round after the pin buffers.
+$(TOP)/6_final.odb: $(TOP)/5_19_hold.odb flow/top/finish.tcl flow/top/timing_report.tcl flow/common/stage.tcl \
   flow/top/arf_top.func.sdc
-	$(call top_stage,flow/top/finish.tcl,6_final) FINISH_FROM=5_18_hold
+	$(call top_stage,flow/top/finish.tcl,6_final) FINISH_FROM=5_19_hold
 
 # The GDS is streamed by the flow's KLayout step, which finds the LEFs from the DEF's folder. The lane
 # comes in as its own merged GDS, and the delay lines as the kit's memory. The lane's GDS is only an
