@@ -120,8 +120,8 @@ and ``top_final_8``), from runs and probes rather than from reading.
    * - 1
      - The top drives 602 of 648 lane input pins with more than 0.3 ns of slew at slow, up to 2.404 ns, while the lane was closed with an ``sg13g2_buf_2`` at each input, so no level's timing holds the top to what the lane assumed.
      - serious
-     - Open. The budgets are in the lane's constraints and in its committed views as pin limits, so the top's sign-off fails on them (563 inputs, 351 outputs); the lane passes its timing with 0.5 ns at every input; the top's repeater stage routes clean, and its layout leaves 22 inputs and 96 outputs over.
-     - ``lane_pin_slew_1`` (runs/lane_pin_slew_flat.csv), ``make lane-pin-slew``, ``lane_transition_1``, ``top_signoff_13``, ``top_rep_8``
+     - Open, much reduced. The budgets are in the lane's constraints and in its committed views as pin limits, so the top's sign-off checks them (563 inputs and 351 outputs over on ``top_final_8``); the lane passes its timing with 0.5 ns at every input; on the final layout ``top_pins_3``, with repeaters and buffers beside the lane pins, no lane input is over and 35 outputs are (``top_signoff_14``), and the flat session finds every data input inside 0.5 ns and lanes 0 and 1's ``clk`` at 0.438 ns against 0.4.
+     - ``lane_pin_slew_1``, ``lane_pin_slew_2`` (runs/lane_pin_slew_flat.csv), ``make lane-pin-slew``, ``lane_transition_1``, ``top_signoff_13``, ``top_signoff_14``
    * - 2
      - The flat timing was suspected of reading a net across a lane pin with one level's parasitics only.
      - serious
@@ -160,8 +160,23 @@ and ``top_final_8``), from runs and probes rather than from reading.
    * - 9
      - The repeater stage repairs on placement estimates for the nets that it changes, and once routed 22 lane inputs and 96 outputs are over their budgets again; new neighbours also took an IFFT path 0.178 ns past setup, and upsizing buffers on estimates made the rotator paths worse (-0.157 ns).
      - serious
-     - Open: a second round on its own extraction left 10 inputs and 130 outputs over, its pin buffers legalized up to 128 um from the full rows at the pin edges; room for one buffer beside each lane output is to be kept before placement, and setup repaired on the extraction.
-     - ``top_rep_8``, ``top_rep_9`` (runs/top_signoff.rst)
+     - Open, much reduced: a second round on its own extraction left 10 inputs and 130 outputs over, its pin buffers legalized up to 128 um from the full rows at the pin edges. The pin buffer stage (``flow/top/eco_pin_buffers.tcl``) now gives each lane pin over 80% of its budget on the extraction a buffer of its own in sites freed along the pin edge, and the final layout ``top_pins_3`` leaves 35 lane outputs over, by up to 33 fF, and no input (914 pins on ``top_final_8``).
+     - ``top_rep_8``, ``top_rep_9``, ``top_pins_1`` to ``top_pins_3``, ``top_signoff_14`` (runs/top_signoff.rst)
+   * - 11
+     - The pin buffer stage's first form moved the cells under its new buffers out of the way, among them the loads of other lane outputs, and once routed 70 outputs and 3 inputs that had used 38 to 80% of their budget went over it.
+     - serious
+     - Fixed: every cell on a lane pin's net stays, and the new cells take sites around it (37 pins over after routing, 34 after the hold round).
+     - ``top_pins_1``, ``top_pins_2``
+   * - 12
+     - The plain global route of the changed nets sent some of them the long way across the spine: ``_34549_``, with its pins 548 um apart, took 1,781 um of wire, and two IFFT collector registers missed setup by 0.572 ns.
+     - serious
+     - Fixed: the detour pass routes nets over 2.5 times their pins' box again inside it (33 nets), and the hold round buffers the four weak drivers of the collector's nets across the spine; setup +0.0007 ns at slow in the sign-off of the final layout.
+     - ``top_pins_2``, ``top_signoff_14``
+   * - 13
+     - ``net14325``, a repeater net of 6,228 um whose pins span 1,615 um, gives 3.7 ns of slew at ``wire305/A`` and ``load_slew306/A`` against the kit's 2.51 ns.
+     - minor
+     - Open: the detour pass stops at 900 um boxes, since boxes up to 1,400 um had stopped the router (``top_rep_7``).
+     - ``top_signoff_14`` (electrical)
    * - 10
      - The top built alone by the committed flow from the committed views reaches its global route with 1,768 units of overflow, setup -5.58 ns and hold -4.78 ns.
      - serious

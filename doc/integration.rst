@@ -6,10 +6,9 @@ holds four placements of one hardened lane (``u_lane0`` to ``u_lane3``,
 in R0, MY, MX and R180), the input dealer, the IFFT with its delay-line
 memories, the DMA port and the AXI4-Lite slave. The lane passes the
 sign-off command on its final layout ``lane_final_6`` (``lane_signoff_10``).
-The top's final layout ``top_final_8`` passes every check but the
-electrical one, which it fails on the lanes' pin budgets that the lane's
-views now carry (``top_signoff_13``, SIGNOFF OPEN), and the assembled top
-passes flat timing in all four views (``flat_11``). The open items at the
+The top's final layout is ``top_pins_3``, ``top_final_8``'s chain with
+repeaters, a buffer beside each lane pin that used over 80% of its budget
+and two hold rounds; it passes every check of the top's sign-off but the electrical one, which fails on 35 lane outputs over their load limit and two pins of one long repeater net (``top_signoff_14``, SIGNOFF OPEN), and the assembled top passes flat timing in all four views (``flat_12``). The open items at the
 end say what a chip team must still expect. Every
 figure names the run that made it, and the run records are in ``runs/``.
 
@@ -22,7 +21,7 @@ view                               file                                        m
 lane abstract                      ``views/arf_lane/arf_lane.lef``             ``make views-lane``     ``lane_final_6``
 lane timing, slow, fast, typical   ``views/arf_lane/arf_lane_CORNER.lib``      ``make views-lane``     ``lane_final_6``
 lane pin order                     ``views/arf_lane/arf_lane_pins.csv``        ``make handoff-views``  ``lane_final_6``
-lane budgets                       ``views/arf_lane/arf_lane_budgets.csv``,    ``make lane-budgets``   ``top_final_8``,
+lane budgets                       ``views/arf_lane/arf_lane_budgets.csv``,    ``make lane-budgets``   ``top_pins_3``,
                                    ``.sdc``                                                            ``lane_final_6``
 constraints by mode and corner     ``views/LEVEL/LEVEL.MODE.CORNER.sdc``       ``make handoff-views``  both final layouts
 GDS, netlists, SPEF by corner      ``build/handoff/`` (not committed)          ``make handoff``        both final layouts
@@ -417,13 +416,20 @@ Open points
   an ideal edge, so the top's timing does not see the transition budgets.
   The views therefore carry them as limits on their pins
   (``flow/lane_views/pin_limits.py``, run by ``make views-lane``), and the
-  top's own sign-off checks them: ``top_final_8`` fails there at 563 inputs
-  and 351 outputs (``top_signoff_13``). The repeater stage
-  (``flow/top/eco_repeaters.tcl``) now routes clean (``top_rep_8``), and
-  its final extraction leaves 22 inputs and 96 outputs over, with setup at
-  -0.157 ns on five IFFT rotator outputs; it is not yet in the final
-  layout's chain. A chip team that reads these views into its own top gets
-  the same limits.
+  top's own sign-off checks them: ``top_final_8`` failed there at 563
+  inputs and 351 outputs (``top_signoff_13``). The final layout
+  ``top_pins_3`` has repeaters on the nets to the lanes
+  (``flow/top/eco_repeaters.tcl``) and a buffer beside each lane pin that
+  used over 80% of its budget (``flow/top/eco_pin_buffers.tcl``), and
+  on it no lane input is over its transition limit and 35 outputs are over their load at slow, the worst ``u_lane2/out_data[50]`` at 63.58 fF against 30.6 (``top_signoff_14``). A chip team that reads these views into its own
+  top gets the same limits.
+* The measured figures in the tables above were taken on
+  ``top_final_8``. The commands of ``make lane-budgets`` run on
+  ``top_pins_3`` (``lane_budgets_3``) gave the same budget numbers; only
+  the lane's reference register in the budget views moved, and
+  ``runs/lane_pin_slew_top.csv`` now lists each lane pin's slew or load on
+  ``top_pins_3``, worst instance first (``runs/lane_pin_slew_top_top_final_8.csv``
+  on ``top_final_8``).
 * The ``-min`` budgets of the configuration outputs keep 25 and 33 ps.
 
 Hand-off
@@ -547,7 +553,7 @@ variable                default                   meaning
 ``HANDOFF_VIEWS``       ``build/arf_lane_views``  the lane's views and their records
 ``HANDOFF_BUDGETS``     ``views/arf_lane``        the lane's budget files
 ``HANDOFF_LANE_RUN``    ``lane_final_6``          the run named in the manifest for the lane
-``HANDOFF_TOP_RUN``     ``top_final_8``           the run named in the manifest for the top
+``HANDOFF_TOP_RUN``     ``top_pins_3``            the run named in the manifest for the top
 ``HANDOFF_JOBS``        ``2``                     timing sessions at once
 ======================  ========================  ===========================================
 
@@ -561,10 +567,9 @@ HANDOFF_TOP=SCRATCH/arf_top HANDOFF_VIEWS=SCRATCH/arf_lane_views``.
 Open items
 ----------
 
-* The top breaks the lanes' transition and load budgets at most lane pins
-  (``lane_pin_slew_1``, ``top_signoff_13``). The views carry the limits,
-  and the repeaters' layout routes but still breaks 118 of them (Lane port
-  budgets, Open points).
+* The top breaks the lanes' load budget at 35 lane outputs
+  (``top_signoff_14``), against 914 lane pins on ``top_final_8``; no lane input is
+  over (Lane port budgets, Open points).
 * The lane's own constraints drive its inputs from ``sg13g2_buf_2``, as
   the sign-off command's ``sdc`` check wants, and not with the budget's
   transition; ``-D input_drive=transition`` times them with it

@@ -10,8 +10,9 @@ cut. The last candidate was the pair of layouts ``lane_final_6`` and
 solver's elaboration check, which passed both release bars. Since commit
 33d6b05 the lane's views carry the budget table's limits on their pins,
 and ``top_final_8`` fails the top's electrical check on them
-(``top_signoff_13``), so there is no top layout that the release bars can
-pass until the repeater stage's layout meets the budgets.
+(``top_signoff_13``). The top's final layout is now ``top_pins_3``, with
+buffers beside the lane pins; its sign-off is SIGNOFF OPEN on 35 lane outputs and two pins of one repeater net (``top_signoff_14``), so there is no top
+layout that the release bars can pass yet.
 
 Release bars
 ------------
@@ -49,9 +50,8 @@ What blocks the release
 * The closure items that ``signoff/pending`` lists stay open: the top
   breaks the lanes' transition and load budgets, which the lane's views
   now carry (``top_signoff_13``: 563 inputs and 351 outputs on
-  ``top_final_8``; the repeater stage's routed layout ``top_rep_8`` still
-  breaks 118 and misses setup by 0.157 ns), and the clock report fails
-  on the plan's limits.
+  ``top_final_8``; the final layout ``top_pins_3`` still breaks the load budget at 35 outputs (``top_signoff_14``)), and the clock report fails on
+  the plan's limits.
 * The top built alone by the committed flow reaches its global route far
   from closure (``top_rebuild_2``), so the clean rebuild needs the top's
   flow closed again first.

@@ -263,3 +263,43 @@ typical (0.833 ns worst), the lanes' first scan flops up to -1.315 ns from
 the mean, and the ``aclk`` to ``clk`` crossing at +0.521 ns. At fast/func
 two port registers in each of lanes 0 to 2 are over 0.500 ns from the
 mean, up to -0.557 ns, and fast/shift passes.
+
+The pin buffers' final layout (``flat_12``, ``scan_shift_p3``)
+--------------------------------------------------------------
+
+``flat_12`` times the top's final layout ``top_pins_3`` (commit fc3a1be)
+with ``lane_final_6``, in the same four views, each level with its own
+final extraction. The commands of ``make flat-timing`` were run by hand
+in a clone whose ``build/`` points at the layouts, since make would have
+brought the layouts up to date against the clone's newer sources first:
+
+=============  ==========  ==========
+view           setup (ns)  hold (ns)
+=============  ==========  ==========
+slow/func      +0.001      +0.148
+slow/shift     +11.859     +0.148
+fast/func      +1.806      +0.033
+fast/shift     +16.976     +0.033
+=============  ==========  ==========
+
+The worst setup path, +0.001 ns, is the one at the top of the top's own
+final report, into the first IFFT rotator's ``out_data[20]`` (in
+``flat_11`` the worst path, +0.014 ns, lay inside lane 0).
+``scan_shift_p3`` ran ``tests/scan/run.sh`` on the final netlists of
+``top_pins_3`` and ``lane_final_6`` (the command of ``make
+scan-shift-top``): 40 chains, 26,880 flops, PASS.
+
+``lane_pin_slew_2`` ran ``signoff/scripts/lane_pin_slew.sh`` (the command
+of ``make lane-pin-slew``) on the same layouts, into
+``runs/lane_pin_slew_flat.csv``; ``runs/lane_pin_slew_flat_top_final_8.csv``
+is ``lane_pin_slew_1``'s table on ``top_final_8``. In the flat session 43
+of 648 lane inputs have over 0.3 ns of slew at slow (602 on
+``top_final_8``, up to 2.404 ns), none at fast, and every data input is
+inside the budget's 0.5 ns, the worst ``u_lane0/cfg_wdata[18]`` at 0.413
+ns. The clock pins of lanes 2 and 3, each now on a leaf buffer of its
+own, went from 0.563 and 0.579 ns to 0.303 and 0.306 ns. Lanes 0 and 1's
+clock pins, whose leaf buffer ``clkbuf_leaf_32_clk`` did not change, read
+0.438 ns against the budget's 0.4 ns, as before: the flat session loads
+the pin with the lane's own clock net (0.64 pF at slow), and the top's
+session, which reads the lane's view, gives 0.289 ns there, so neither
+level's sign-off sees it. It stays open.

@@ -13,16 +13,16 @@ arf_lane,synth_cells,83801
 arf_lane,timed_endpoints,23559
 arf_lane,wire_length_um,3.12845e+06
 arf_top,bench_range_sample_cycles,2048
-arf_top,cell_area_um2,887824
+arf_top,cell_area_um2,915818
 arf_top,core_area_um2,1.06244e+07
 arf_top,die_area_um2,1.06244e+07
-arf_top,excepted_endpoints,11020
+arf_top,excepted_endpoints,11026
 arf_top,exceptions,9
-arf_top,hold_slack_ns,0.027504
+arf_top,hold_slack_ns,0.032659
 arf_top,max_delays_ns,28.62
 arf_top,period_ns,8.62
-arf_top,power_mw,203.625
-arf_top,setup_slack_ns,0.049165
+arf_top,power_mw,203.749
+arf_top,setup_slack_ns,0.000661
 arf_top,synth_cells,46411
-arf_top,timed_endpoints,34387
-arf_top,wire_length_um,3.593e+06
+arf_top,timed_endpoints,34390
+arf_top,wire_length_um,3.6988e+06

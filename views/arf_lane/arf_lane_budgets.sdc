@@ -11,29 +11,29 @@ set_case_analysis 0 [get_ports {scan_en}]
 set_case_analysis 0 [get_ports {test_mode}]
 
 # Port budgets
-# Delays count from the clock arrival at u_solver.g_diagonal[3].norm_held[21]$_DFF_P_/CLK, the register nearest the mean
-# of the lane's registers at slow and fast (1 ps from it at worst).
-set_input_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[21]$_DFF_P_/CLK}] -max 5 [get_ports {in_valid in_data[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[21]$_DFF_P_/CLK}] -min 0 [get_ports {in_valid in_data[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[21]$_DFF_P_/CLK}] -max 4.31 [get_ports {in_ready}]
-set_output_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[21]$_DFF_P_/CLK}] -min -0.2 [get_ports {in_ready}]
-set_output_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[21]$_DFF_P_/CLK}] -max 4.9 [get_ports {out_valid}]
-set_output_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[21]$_DFF_P_/CLK}] -min -0.4 [get_ports {out_valid}]
-set_output_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[21]$_DFF_P_/CLK}] -max 4.31 [get_ports {out_data[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[21]$_DFF_P_/CLK}] -min -0.1 [get_ports {out_data[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[21]$_DFF_P_/CLK}] -max 4.31 [get_ports {out_ready}]
-set_input_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[21]$_DFF_P_/CLK}] -min 0 [get_ports {out_ready}]
-set_input_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[21]$_DFF_P_/CLK}] -max 4.8 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*] cfg_solve_enable cfg_forget_shift[*] cfg_load_shift[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[21]$_DFF_P_/CLK}] -min 0 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*] cfg_solve_enable cfg_forget_shift[*] cfg_load_shift[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[21]$_DFF_P_/CLK}] -max 4.31 [get_ports {cfg_ack cfg_rdata[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[21]$_DFF_P_/CLK}] -min -0.17 [get_ports {cfg_ack cfg_rdata[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[21]$_DFF_P_/CLK}] -max 4.31 [get_ports {evt_fault}]
-set_output_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[21]$_DFF_P_/CLK}] -min -0.35 [get_ports {evt_fault}]
-set_input_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[21]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[*]}]
+# Delays count from the clock arrival at u_solver.g_diagonal[3].norm_held[6]$_DFF_P_/CLK, the register nearest the mean
+# of the lane's registers at slow and fast (3 ps from it at worst).
+set_input_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[6]$_DFF_P_/CLK}] -max 5 [get_ports {in_valid in_data[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[6]$_DFF_P_/CLK}] -min 0 [get_ports {in_valid in_data[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[6]$_DFF_P_/CLK}] -max 4.31 [get_ports {in_ready}]
+set_output_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[6]$_DFF_P_/CLK}] -min -0.2 [get_ports {in_ready}]
+set_output_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[6]$_DFF_P_/CLK}] -max 4.9 [get_ports {out_valid}]
+set_output_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[6]$_DFF_P_/CLK}] -min -0.4 [get_ports {out_valid}]
+set_output_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[6]$_DFF_P_/CLK}] -max 4.31 [get_ports {out_data[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[6]$_DFF_P_/CLK}] -min -0.1 [get_ports {out_data[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[6]$_DFF_P_/CLK}] -max 4.31 [get_ports {out_ready}]
+set_input_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[6]$_DFF_P_/CLK}] -min 0 [get_ports {out_ready}]
+set_input_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[6]$_DFF_P_/CLK}] -max 4.8 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*] cfg_solve_enable cfg_forget_shift[*] cfg_load_shift[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[6]$_DFF_P_/CLK}] -min 0 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*] cfg_solve_enable cfg_forget_shift[*] cfg_load_shift[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[6]$_DFF_P_/CLK}] -max 4.31 [get_ports {cfg_ack cfg_rdata[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[6]$_DFF_P_/CLK}] -min -0.17 [get_ports {cfg_ack cfg_rdata[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[6]$_DFF_P_/CLK}] -max 4.31 [get_ports {evt_fault}]
+set_output_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[6]$_DFF_P_/CLK}] -min -0.35 [get_ports {evt_fault}]
+set_input_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[6]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[*]}]
 # The top times only hold into these pins in this mode.
 set_false_path -setup -from [get_ports {scan_in[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[21]$_DFF_P_/CLK}] -max 5.7 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[21]$_DFF_P_/CLK}] -min -0.1 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[6]$_DFF_P_/CLK}] -max 5.7 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_solver.g_diagonal[3].norm_held[6]$_DFF_P_/CLK}] -min -0.1 [get_ports {scan_out[*]}]
 
 # Reset
 # The reset asserts asynchronously. Its delay outside the lane and the lane's own tree share

@@ -10,26 +10,22 @@ spectrum for the DMA. Four identical lanes (`arf_lane`, one layout placed
 four times) do the adaptive filtering, and the top (`arf_top`) holds the
 input dealer, the IFFT, the DMA port and the AXI4-Lite registers.
 
-![routed top with its four lanes (top_final_8)](runs/top_final_8.png)
+![routed top with its four lanes (top_pins_3)](runs/top_pins_3.png)
 
 **Status: the lane SIGNOFF PASS, the top SIGNOFF OPEN, not released.**
-The lane's views now carry the budget table's limits on their pins
+The lane's views carry the budget table's limits on their pins
 (`max_transition` on each input, `max_capacitance` on each output), so
 the top's own sign-off holds the top to the lanes' budgets. The lane's
 layout `lane_final_6` passes the whole sign-off with those views
-(`lane_signoff_10`). The top's final layout `top_final_8` passes every
-check but the electrical one, which it fails on lane pins only: 563
-inputs and 351 outputs over their budgets at slow (`top_signoff_13`,
-SIGNOFF OPEN, both rows in `signoff/pending`). The repeater stage that is
-to meet them now routes clean (`top_rep_8`), but its layout still leaves
-22 inputs and 96 outputs over and misses setup by 0.157 ns, so it is not
-the final layout yet. Flat timing of the assembled top passes in all four
-views (`flat_11`). The figures below come from commits 3f99b8c and
-e82dfe3 (lane), 4be992e and e82dfe3 (top) and the runs named with them;
-the RTL is as at 85cdc25 but for the solver's elaboration check. Release
-1.0 is not cut: the top does not meet the lanes' pin budgets, the clock
-report fails, and `make handoff` refuses layouts that the checkout's flow
-did not build (doc/release.rst).
+(`lane_signoff_10`). The top's final layout is now `top_pins_3`: the
+repeater stage, a new stage that puts a buffer beside each lane pin over
+80% of its budget in sites freed along the pin edge, a detour pass and
+two hold rounds on `top_final_8`'s chain. It passes every check of the top's sign-off but the electrical one, which fails on 35 lane outputs over their load limit and two internal pins of one long repeater net (`top_signoff_14`, SIGNOFF OPEN, both kinds in `signoff/pending`); no lane input is over its transition limit any more (563 on `top_final_8`). Flat timing of the assembled top passes in all four views (`flat_12`). The figures
+below come from commits 3f99b8c and e82dfe3 (lane), fc3a1be (top)
+and the runs named with them; the RTL is as at 85cdc25 but for the
+solver's elaboration check. Release 1.0 is not cut: the top's sign-off
+is not SIGNOFF PASS, the clock report fails, and `make handoff` refuses
+layouts that the checkout's flow did not build (doc/release.rst).
 
 ## Targets and results
 
@@ -39,11 +35,11 @@ did not build (doc/release.rst).
 | solve latency | at most 256 cycles | 202 to 225 cycles (assertion live in every bench run) | solver unit bench, 85cdc25 |
 | lane to IFFT | at most 3 cycles | assertion live, never fired (DMA stalls of 1 to 300 cycles) | top bench `dma_stall`, `bench_power_top`, 02110e3 |
 | core clock, lane | 116 MHz (8.62 ns), slow corner | setup +0.002 ns; +0.014 ns with the budget's 0.5 ns transition at every input | `lane_signoff_10` on `lane_final_6`, e82dfe3; `lane_transition_1` |
-| core clock, top | 116 MHz (8.62 ns), slow corner | setup +0.049 ns (lanes by their views); flat +0.014 ns, inside lane 0 | `top_signoff_12` on `top_final_8`, `flat_11`, 4be992e |
+| core clock, top | 116 MHz (8.62 ns), slow corner | setup +0.0007 ns (lanes by their views); flat +0.001 ns | `top_signoff_14` on `top_pins_3`, `flat_12`, fc3a1be |
 | AXI4-Lite clock | 58 MHz (17.24 ns) | `aclk` paths: setup +3.194 ns at slow, hold +0.075 ns at fast (path group `aclk` of the run's reports) | `top_signoff_12`, 4be992e |
 | scan shift | 25 MHz (40 ns) | lane 8 chains, 5,358 flops; top 40 chains, 26,880 flops, shift correctly in the final netlists; timed in mode shift | `make scan-shift-lane`, `make scan-shift-top` on `lane_final_6`, `top_final_8` |
-| hold, fast corner | 50 ps uncertainty | lane +0.024 ns; top +0.027 ns; flat +0.026 ns | `lane_signoff_10`, `top_signoff_12`, `flat_11` |
-| lane pin budgets | 0.5 ns transition at each lane input (0.4 ns on `clk`), 20 fF of the top's load on each output | `top_final_8`: 563 inputs (up to 2.402 ns) and 351 outputs over at slow; repeaters' layout: 22 inputs (up to 1.41 ns) and 96 outputs over | `top_signoff_13`; `top_rep_8` (flow's extraction) |
+| hold, fast corner | 50 ps uncertainty | lane +0.024 ns; top +0.033 ns; flat +0.033 ns | `lane_signoff_10`, `top_signoff_14`, `flat_12` |
+| lane pin budgets | 0.5 ns transition at each lane input (0.4 ns on `clk`), 20 fF of the top's load on each output | `top_pins_3`: no input over; 35 outputs over at slow, by up to 33 fF (`u_lane2/out_data[50]`, 63.58 fF against 30.6) (`top_final_8`: 563 inputs up to 2.402 ns and 351 outputs) | `top_signoff_14`; `top_signoff_13` |
 | snapshot, DMA, AXI port budgets | 5.6, 3.9, 8.6 ns | in the top's constraints, timed in every sign-off run | `top_signoff_12` |
 | lane outline | rectangle up to 1.6:1, 54% starting, at most 2,076,400 um2 | 1800.96 x 1152.90 um, 1.56:1, 54.0%, 2,075,773 um2 | `lane_place_2`, `lane_signoff_10` |
 | top outline | rectangle up to 1.4:1, channels at most 40 um, at most 10,626,000 um2 | 3640.80 x 2918.16 um, 1.25:1, channels 39.84 um, 10,624,437 um2 | `top_place_4`, `top_signoff_12` |
@@ -63,33 +59,26 @@ of the top (`unit_sizes_1`). Only one solver unit is built, and
 
 Closed in this round:
 
-- The lane's views carry the budgets as pin limits
-  (`flow/lane_views/write_views.tcl` runs `flow/lane_views/pin_limits.py`
-  on each Liberty view), and the top's sign-off checks the top against
-  them (`top_signoff_13`).
-- The repeater stage's detailed route converges. Its incremental global
-  route had taken the other nets' stored guides as their usage and sent
-  changed nets up to 200 um into lane 2; a plain global route of the nets
-  without wires counts the others' wires and left 1 unit of overflow
-  (`top_rep_grt_1`). Without the box guides, which stopped the router
-  (`top_rep_7`, `top_rep_7b`), it routed 8,050 violations down to 0 in
-  seven passes (`top_rep_8`, runs/top_signoff.rst).
+- A buffer beside each lane pin. `flow/top/eco_pin_buffers.tcl` reads the
+  routed top's extraction and gives each lane pin over 80% of its budget
+  (245 on the first hold round after the repeaters) a buffer of its own,
+  in sites that it frees along the pin edge while every cell on a lane
+  pin's net stays; lanes 2 and 3 each get their own clock leaf buffer at
+  their pins. A detour pass and two hold rounds follow (`top_pins_1` to
+  `top_pins_3`, runs/top_signoff.rst). The final layout `top_pins_3`
+  leaves no lane input over its transition limit and 35 outputs
+  over their load, against 914 lane pins on `top_final_8`.
+- `make check-routed` fails on a signal net without a wire; it caught an
+  open net that a hold round left while the router reported 0 violations
+  (`top_pins_2`).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The top breaks the lanes' transition and load budgets at 563 lane
-  inputs and 351 outputs at slow (`top_signoff_13`). On the repeaters'
-  layout (`top_rep_8`, `make repeaters-top`) 22 inputs and 96 outputs are
-  still over after routing, since the stage repaired on placement
-  estimates, and five IFFT rotator paths miss setup by up to 0.157 ns. A
-  second round on its own extraction (`top_rep_9`) left 10 inputs and 130
-  outputs over: the buffers meant to sit beside the lanes' output pins were
-  legalized up to 128 um away, since the spine's rows at the pin edges are
-  full, so room for them has to be kept before the top is placed.
+- The top breaks the lanes' load budget at 35 lane outputs at slow (`top_signoff_14`), worst `u_lane2/out_data[50]` at 63.58 fF against 30.6, and one repeater net of 6,228 um (`net14325`) gives 3.7 ns of slew at two of its loads against the kit's 2.51 ns. The outputs are pins that used under 80% of their budget when the pin buffers went in, or whose buffer found a site up to 38 um away; a second pin buffer round on `top_pins_3` is the next step. Flat timing reads 0.438 ns at lanes 0 and 1's `clk` pins against the budget's 0.4 ns, which the top's session, through the lane's view, reads as 0.288 ns (`lane_pin_slew_2`, `lane_budgets_3`).
 - The lane's committed constraints cannot state the input transition:
   the sign-off command's `sdc` check wants a driving cell on every input,
   and the timer then ignores `set_input_transition` (a `tool:` item, tried
-  again with signoff 1.6d in `lane_sdc_retry`; the command's own timing
+  again with signoff 1.6d in `lane_sdc_retry` and `lane_sdc_retry2`; the command's own timing
   with `-D input_drive=transition` stands in).
 - The clock report fails on the plan's limits (`clock_report_2`).
 - The clean rebuild (`runs/rebuild.rst`) has not completed, so
@@ -110,9 +99,9 @@ reset checks, and `signoff run --only lock,design,bench,coverage,mutants`
 at both levels. CI runs `.ci/run`, which adds the lane's flow through
 placement with its floorplan and flow checks, and `signoff run --early` on
 the placed lane and the synthesized top, beside the test command. On
-this project's machine, with repeater runs beside it, a clean-checkout
-run with an empty HOME took 12 minutes, the test step 710 s (commit
-64df26c).
+this project's machine, with layout runs beside it, a clean-checkout
+run with an empty HOME took 14 minutes, the test step 830 s (commit
+150feeb).
 
 The top reads the lane's committed views (`views/arf_lane`), so the two
 levels build independently. `make signoff` builds both side by side to
@@ -136,7 +125,8 @@ takes several hours, and every failure is the next work.
 | `make flat-parasitics-demo` | flat loading on its two-level case, passing, and failing on a lane SPEF without the pin's net |
 | `make views-lane` | the lane's abstract and Liberty, with the budgets as pin limits, from its final layout, one corner per session |
 | `make lane-budgets` | lane pin measurements in both levels' sessions and the lane's budget views |
-| `make repeaters-top` | the top's repeater stage for the lane pin budgets, its detailed route and its hold round (routes clean; not yet in the final layout's chain) |
+| `make repeaters-top` | the top's repeater stage for the lane pin budgets, the buffers beside the lane pins, the detour pass and the hold rounds after them, the final layout's chain up to `5_19_hold` |
+| `make check-routed` | fails on any signal net of either final layout without a wire |
 | `make handoff-views` | each level's constraints by mode and corner and the lane's pin order |
 | `make handoff` | the hand-off folder with its manifest, after the stage records' content check |
 | `make unit-sizes` | cells by unit at synthesis |
