@@ -104,3 +104,18 @@ IFFT's delay lines (``u_ifft.u_delay32.g_word[30].value[8]``, pin
 committed, does not reach a closable top from the committed views at its
 global route, where the signed-off history was closed by ECO stages
 written for its own layout. This run was not taken further.
+
+The lane's synthesis database on this machine
+---------------------------------------------
+
+In this round a ``make`` of the top's GDS in a fresh clone, whose
+``build/`` pointed at the existing layouts, started the lane's synthesis
+through the order-only prerequisite on the lane's GDS, since the clone's
+sources were newer than the lane's databases; it was stopped within a
+minute. It had deleted ``build/arf_lane/1_*`` and the lane's synthesis
+logs. ``1_synth.v`` and ``1_synth.sdc`` were copied back from earlier
+copies of the same synthesis (all four copies have one checksum), so the
+lane's sign-off inputs are as before, but ``1_synth.odb`` is gone, and a
+``make`` on this machine's ``build/`` would now rebuild the lane. Later
+stage runs in clones pass ``-o`` for the lane's GDS, and the Makefile's
+note on order-only prerequisites says so.

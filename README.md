@@ -37,7 +37,7 @@ layouts that the checkout's flow did not build (doc/release.rst).
 | core clock, lane | 116 MHz (8.62 ns), slow corner | setup +0.002 ns; +0.014 ns with the budget's 0.5 ns transition at every input | `lane_signoff_10` on `lane_final_6`, e82dfe3; `lane_transition_1` |
 | core clock, top | 116 MHz (8.62 ns), slow corner | setup +0.0007 ns (lanes by their views); flat +0.001 ns | `top_signoff_14` on `top_pins_3`, `flat_12`, fc3a1be |
 | AXI4-Lite clock | 58 MHz (17.24 ns) | `aclk` paths: setup +3.194 ns at slow, hold +0.075 ns at fast (path group `aclk` of the run's reports) | `top_signoff_12`, 4be992e |
-| scan shift | 25 MHz (40 ns) | lane 8 chains, 5,358 flops; top 40 chains, 26,880 flops, shift correctly in the final netlists; timed in mode shift | `make scan-shift-lane`, `make scan-shift-top` on `lane_final_6`, `top_final_8` |
+| scan shift | 25 MHz (40 ns) | lane 8 chains, 5,358 flops; top 40 chains, 26,880 flops, shift correctly in the final netlists; timed in mode shift | `make scan-shift-lane` on `lane_final_6`; `scan_shift_p3` (the command of `make scan-shift-top`) on `top_pins_3` |
 | hold, fast corner | 50 ps uncertainty | lane +0.024 ns; top +0.033 ns; flat +0.033 ns | `lane_signoff_10`, `top_signoff_14`, `flat_12` |
 | lane pin budgets | 0.5 ns transition at each lane input (0.4 ns on `clk`), 20 fF of the top's load on each output | `top_pins_3`: no input over; 35 outputs over at slow, by up to 33 fF (`u_lane2/out_data[50]`, 63.58 fF against 30.6) (`top_final_8`: 563 inputs up to 2.402 ns and 351 outputs) | `top_signoff_14`; `top_signoff_13` |
 | snapshot, DMA, AXI port budgets | 5.6, 3.9, 8.6 ns | in the top's constraints, timed in every sign-off run | `top_signoff_12` |
