@@ -22,7 +22,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Port drive and load
-# Every output sees 2 to 20 fF of the top's wire and pins. The sign-off command wants a driving cell
+# Every output sees the table's load of the top's wire and pins: 2 fF at least, and at most 60 fF on
+# out_valid and out_data, 20 fF on the others. The sign-off command wants a driving cell
 # on every input, no stronger than the top's sg13g2_buf_2, and with a driving cell set the timer
 # ignores set_input_transition. So these constraints drive each input from that cell, and with
 # LANE_INPUT_DRIVE set to "transition" (signoff -D input_drive=transition) each input takes the
