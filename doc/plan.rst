@@ -233,7 +233,8 @@ the edge, because the top's capture registers are clocked later than the
 lane's. The lane's constraints take the measured split, and the
 integration notes give it with its margins (Clydesdale-ARF integration
 notes, Lane port budgets). The top presents at most 0.5 ns of transition
-at each lane input and at most 20 fF on each output.
+at each lane input and at most 20 fF on each output, 60 fF on ``out_valid``
+and ``out_data``.
 
 Power
 -----

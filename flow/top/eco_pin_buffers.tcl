@@ -2,7 +2,8 @@
 #
 # The lane's views carry its port budgets as limits on their pins (Clydesdale-ARF integration notes,
 # Lane port budgets): 0.5 ns of transition at each input (0.4 ns on clk) and, on each output, the
-# lane's own pin net plus 20 fF of the top's wire and pins. The repeater stage
+# lane's own pin net plus the budget's load of the top's wire and pins (20 fF when this stage was
+# written; 60 fF on out_valid and out_data since). The repeater stage
 # (flow/top/eco_repeaters.tcl) buffers the nets that reach a lane pin, but its buffers are legalized
 # with every other cell locked, and the spine's rows along the lanes' pin edges are full: in its
 # second round (run top_rep_9) the buffers meant to take a lane output's loads landed 44 to 128 um
