@@ -246,9 +246,9 @@ $(TOP)/5_14_hold.odb: $(TOP)/5_14_hold_routed.odb flow/top/eco_antenna.tcl flow/
 # lane pin is buffered to the transition and load limits that the lane's views carry on their pins
 # (flow/lane_views/pin_limits.py, flow/top/eco_repeaters.tcl), and a hold round follows. Then each
 # lane pin that still uses over 80% of its budget gets a buffer beside it, in rows kept for it along
-# the pin edge (flow/top/eco_pin_buffers.tcl), and a second hold round follows.
+# the pin edge (flow/top/eco_pin_buffers.tcl), two hold rounds follow, and a last detour pass.
 .PHONY: repeaters-top
-repeaters-top: $(TOP)/5_19_hold.odb
+repeaters-top: $(TOP)/5_20_detours.odb
 
 $(TOP)/5_14_hold.spef: $(TOP)/5_14_hold.odb flow/common/extract.tcl flow/common/stage.tcl
 	$(call top_stage,flow/common/extract.tcl,5_15_extract) EXTRACT_FROM=5_14_hold
@@ -347,10 +347,24 @@ $(TOP)/5_19_hold.odb: $(TOP)/5_19_hold_routed.odb flow/top/eco_antenna.tcl flow/
 	$(call top_stage,flow/top/eco_antenna.tcl,5_19_hold_antenna) NUM_CORES=8 \
 	  ANTENNA_FROM=5_19_hold_routed ANTENNA_TO=5_19_hold
 
-# The final layout finishes from the last hold round after the pin buffers.
-$(TOP)/6_final.odb: $(TOP)/5_19_hold.odb flow/top/finish.tcl flow/top/timing_report.tcl flow/common/stage.tcl \
+# Two nets were still routed round lane 2 or the spine's memories: net14325, the repeater net that
+# carries in_data[65] to lanes 2 and 3, took 6,228 um of wire for pins 1,615 um apart, and its two
+# loads had 3.6 and 3.7 ns of slew at slow against the kit's 2.507 (run top_signoff_14). A detour
+# pass with boxes up to 1,700 um, which on this layout finds these two nets and no other, routes
+# them inside their pins' box (flow/top/eco_detours.tcl).
+$(TOP)/5_20_detours_routed.odb: $(TOP)/5_19_hold.odb flow/top/eco_detours.tcl flow/common/guides.tcl flow/top/routing.tcl \
+  flow/common/stage.tcl
+	$(call top_stage,flow/top/eco_detours.tcl,5_20_detours) NUM_CORES=8 DETOUR_FROM=5_19_hold \
+	  DETOUR_TO=5_20_detours_routed DETOUR_RATIO=2.5 DETOUR_LEAST_UM=200 DETOUR_WIDEST_UM=1700
+
+$(TOP)/5_20_detours.odb: $(TOP)/5_20_detours_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
+	$(call top_stage,flow/top/eco_antenna.tcl,5_20_detours_antenna) NUM_CORES=8 \
+	  ANTENNA_FROM=5_20_detours_routed ANTENNA_TO=5_20_detours
+
+# The final layout finishes from the last detour pass.
+$(TOP)/6_final.odb: $(TOP)/5_20_detours.odb flow/top/finish.tcl flow/top/timing_report.tcl flow/common/stage.tcl \
   flow/top/arf_top.func.sdc
-	$(call top_stage,flow/top/finish.tcl,6_final) FINISH_FROM=5_19_hold
+	$(call top_stage,flow/top/finish.tcl,6_final) FINISH_FROM=5_20_detours
 
 # The GDS is streamed by the flow's KLayout step, which finds the LEFs from the DEF's folder. The lane
 # comes in as its own merged GDS, and the delay lines as the kit's memory. The lane's GDS is only an
