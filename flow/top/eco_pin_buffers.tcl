@@ -37,6 +37,11 @@ set pin_from [env_or PIN_FROM 5_16_hold]
 set pin_to [env_or PIN_TO 5_17_pins_grt]
 set prefix [env_or PIN_PREFIX pin]
 set share [env_or PIN_SHARE 0.8]
+# PIN_CLOCK_SHARE is the share for the lanes' clock pins; by default the same. The top's session
+# reads a lane's clock pin through the lane's view, which leaves out most of the lane's own clock
+# net: lanes 0 and 1's clk pins, on one leaf buffer, read 0.288 ns there and 0.438 ns in the flat
+# session against the 0.4 ns budget (runs top_pins_3 and lane_pin_slew_2).
+set clock_share [env_or PIN_CLOCK_SHARE $share]
 # Rows searched for a pin's buffer, from the pin edge (um)
 set depth [env_or PIN_DEPTH 30]
 open_stage $pin_from.odb
@@ -349,7 +354,7 @@ foreach lane $lanes {
   set iterm [$lane findITerm clk]
   set slew [get_property [get_pins [$lane getName]/clk] slew_max]
   set limit [dict get $table clk max_transition]
-  if {$slew <= $share * $limit} continue
+  if {$slew <= $clock_share * $limit} continue
   set net [$iterm getNet]
   set driver ""
   set sinks {}
