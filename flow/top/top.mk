@@ -246,9 +246,10 @@ $(TOP)/5_14_hold.odb: $(TOP)/5_14_hold_routed.odb flow/top/eco_antenna.tcl flow/
 # lane pin is buffered to the transition and load limits that the lane's views carry on their pins
 # (flow/lane_views/pin_limits.py, flow/top/eco_repeaters.tcl), and a hold round follows. Then each
 # lane pin that still uses over 80% of its budget gets a buffer beside it, in rows kept for it along
-# the pin edge (flow/top/eco_pin_buffers.tcl), two hold rounds follow, and a last detour pass.
+# the pin edge (flow/top/eco_pin_buffers.tcl), two hold rounds follow, a last detour pass, and a
+# round that gives lane 1's clock pin a leaf buffer of its own.
 .PHONY: repeaters-top
-repeaters-top: $(TOP)/5_20_detours.odb
+repeaters-top: $(TOP)/5_21_clock.odb
 
 $(TOP)/5_14_hold.spef: $(TOP)/5_14_hold.odb flow/common/extract.tcl flow/common/stage.tcl
 	$(call top_stage,flow/common/extract.tcl,5_15_extract) EXTRACT_FROM=5_14_hold
@@ -361,10 +362,32 @@ $(TOP)/5_20_detours.odb: $(TOP)/5_20_detours_routed.odb flow/top/eco_antenna.tcl
 	$(call top_stage,flow/top/eco_antenna.tcl,5_20_detours_antenna) NUM_CORES=8 \
 	  ANTENNA_FROM=5_20_detours_routed ANTENNA_TO=5_20_detours
 
-# The final layout finishes from the last detour pass.
-$(TOP)/6_final.odb: $(TOP)/5_20_detours.odb flow/top/finish.tcl flow/top/timing_report.tcl flow/common/stage.tcl \
+# Lanes 0 and 1's clock pins, 255 um apart on one leaf buffer in the channel, read 0.438 ns of slew
+# at slow in the flat session against the 0.4 ns budget, and 0.288 ns in the top's, whose view of
+# the lane leaves out most of the lane's own clock net (run lane_pin_slew_2). The pin buffer stage
+# with no data pin (share 100) and a clock share of 0.7 gives lane 1 a copy of that leaf buffer on
+# the same input net, as lanes 2 and 3 have, and puts both at their pins' edge.
+$(TOP)/5_20_detours.spef: $(TOP)/5_20_detours.odb flow/common/extract.tcl flow/common/stage.tcl
+	$(call top_stage,flow/common/extract.tcl,5_21_extract) EXTRACT_FROM=5_20_detours
+	touch $@
+
+$(TOP)/5_21_clock_grt.odb: $(TOP)/5_20_detours.spef flow/top/eco_pin_buffers.tcl flow/top/lane_edge.tcl flow/common/eco.tcl \
+  flow/top/routing.tcl flow/top/strip.tcl flow/top/timing_report.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc \
+  $(LANE_VIEW_FILES)
+	$(call top_stage,flow/top/eco_pin_buffers.tcl,5_21_clock) NUM_CORES=6 PIN_FROM=5_20_detours PIN_TO=5_21_clock_grt \
+	  PIN_PREFIX=pin3 PIN_SHARE=100 PIN_CLOCK_SHARE=0.7
+
+$(TOP)/5_21_clock_routed.odb: $(TOP)/5_21_clock_grt.odb flow/top/route.tcl flow/top/routing.tcl flow/common/stage.tcl
+	$(call top_stage,flow/top/route.tcl,5_21_clock_route) NUM_CORES=6 ROUTE_FROM=5_21_clock_grt ROUTE_TO=5_21_clock_routed
+
+$(TOP)/5_21_clock.odb: $(TOP)/5_21_clock_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
+	$(call top_stage,flow/top/eco_antenna.tcl,5_21_clock_antenna) NUM_CORES=6 \
+	  ANTENNA_FROM=5_21_clock_routed ANTENNA_TO=5_21_clock
+
+# The final layout finishes from the clock pins' round.
+$(TOP)/6_final.odb: $(TOP)/5_21_clock.odb flow/top/finish.tcl flow/top/timing_report.tcl flow/common/stage.tcl \
   flow/top/arf_top.func.sdc
-	$(call top_stage,flow/top/finish.tcl,6_final) FINISH_FROM=5_20_detours
+	$(call top_stage,flow/top/finish.tcl,6_final) FINISH_FROM=5_21_clock
 
 # The GDS is streamed by the flow's KLayout step, which finds the LEFs from the DEF's folder. The lane
 # comes in as its own merged GDS, and the delay lines as the kit's memory. The lane's GDS is only an
