@@ -321,10 +321,22 @@ edge, and at 0.4 ns its registers are clocked 0.12 ns later than that.
 
 Most of the lane's outputs are driven by ``sg13g2_buf_1`` cells (142 of
 172). In the lane's own session its ``out_data`` pins have up to 0.48 ns
-of slew at 20 fF and up to 0.58 ns at 40 fF. The load budget therefore
-stays at the 20 fF that the lane was closed with, which keeps them within
-the transition budget that the top's first cell gets too. That is a top
-buffer (3.6 fF) at most 80 um of wire from the lane's pin.
+of slew at 20 fF and up to 0.58 ns at 40 fF. The load budget was first
+set at the 20 fF that the lane was closed with, which keeps them within
+the transition budget that the top's first cell gets too: a top buffer
+(3.6 fF) at most 80 um of wire from the lane's pin. The top could not
+keep that on ``out_valid`` and ``out_data``. The spine's rows along the
+lanes' output edges are full, and with a buffer beside each pin that
+used over 80% of its budget, 35 outputs were still over it at slow, up
+to 53 fF of wire and pins on ``u_lane2/out_data[50]`` (``top_pins_3``,
+``top_signoff_14``). A second round of that stage put its buffers up to
+76.7 um from their pins and still left 31 over, with setup at -0.131 ns
+(``top_pins_4``). So ``out_valid`` and ``out_data`` have a load budget
+of 60 fF, 7 fF above the worst that the top gives them, and the other
+outputs keep 20 fF. The lane's whole sign-off with that load passes
+(``lane_signoff_11``). The top's first cell then takes a slower edge from
+those pins, which the lane's views give in their output transition
+tables, so the top's timing counts it.
 
 ==================  ======================  ==============  ==============  ==========  ==========
 ports               far end                 nearest         farthest        over today  worst

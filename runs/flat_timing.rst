@@ -303,3 +303,29 @@ clock pins, whose leaf buffer ``clkbuf_leaf_32_clk`` did not change, read
 the pin with the lane's own clock net (0.64 pF at slow), and the top's
 session, which reads the lane's view, gives 0.289 ns there, so neither
 level's sign-off sees it. It stays open.
+
+The last detour pass and lane 1's clock pin (``flat_13``, ``flat_14``, ``lane_pin_slew_3``)
+-------------------------------------------------------------------------------------------
+
+``flat_13`` ran the same four views on ``top_detours_1`` and
+``flat_14`` on the final layout ``top_clock_1`` (runs/top_signoff.rst),
+each with ``lane_final_6``, by the commands of ``make flat-timing`` in a
+clone whose ``build/`` points at the layouts:
+
+=============  ======================  ======================
+view           ``flat_13`` setup/hold  ``flat_14`` setup/hold
+=============  ======================  ======================
+slow/func      +0.001 / +0.148         +0.001 / +0.148
+slow/shift     +11.859 / +0.148        +11.863 / +0.148
+fast/func      +1.806 / +0.033         +1.805 / +0.033
+fast/shift     +16.976 / +0.033        +16.977 / +0.033
+=============  ======================  ======================
+
+Every view passes in both. ``lane_pin_slew_3`` is the command of ``make
+lane-pin-slew`` on ``top_clock_1``, into ``runs/lane_pin_slew_flat.csv``:
+the four lanes' ``clk`` pins read 0.303 to 0.306 ns at slow, lanes 0 and 1
+down from 0.438 ns now that each has its own leaf buffer; 42 of 648 lane
+inputs have over 0.3 ns at slow and none at fast, and every data input is
+inside the budget's 0.5 ns, the worst ``u_lane0/cfg_wdata[18]`` at 0.413
+ns. On ``top_detours_1`` (``flat_13``'s run of the same command) the
+clock pins of lanes 0 and 1 still read 0.438 ns.

@@ -404,3 +404,28 @@ checks passing and every figure as in ``lane_signoff_9`` (setup +0.002
 ns, 39.69 mW, IR 0.097%); ``rebuilt`` compared the 11 committed views,
 the three Liberty views with limits among them, with fresh ones, and
 ``runs/signoff.csv`` came out unchanged.
+
+The 60 fF output budget (``lane_views_1``, ``lane_signoff_11``)
+----------------------------------------------------------------
+
+From commit 797b387 ``out_valid`` and ``out_data`` have a load budget of
+60 fF in the lane's budget table, where the top's final layout could not
+keep 20 fF (runs/top_signoff.rst, "The output budget, and the last detour
+pass"). ``make views-lane`` wrote the three Liberty views again from
+``lane_final_6``, one corner a session (``lane_views_1``, 4 minutes):
+only ``max_capacitance`` on ``out_valid``, the ``out_data`` bus and its
+128 bits changed, by 40 fF, and the abstract is byte-identical. ``make
+handoff-views`` wrote the lane's constraint views again; only their
+``set_load -max`` on those ports changed.
+
+``lane_signoff_11`` is the whole run on ``lane_final_6`` with them, from
+a clean clone of commit 1d35d13 (``-j 7 --record``, 108 minutes beside
+the top's runs). The verdict is SIGNOFF PASS with 30 checks passing. The
+figures are those of ``lane_signoff_10``: setup +0.001728 ns at slow,
+hold +0.023717 ns at fast, IR 0.0965%, 0 DRC markers; only the power
+moved, from 39.6891 to 39.6929 mW, which ``runs/signoff.csv`` took. The
+``rebuilt`` check compared the 11 committed views with fresh ones.
+
+``lane_sdc_retry3`` tried the ``tool:`` row once more (``--only sdc -D
+input_drive=transition``, signoff 1.6d, 385 s): ``sdc`` still fails on
+the driver of 160 inputs in both modes.
