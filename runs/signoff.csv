@@ -7,7 +7,7 @@ arf_lane,exceptions,8
 arf_lane,hold_slack_ns,0.023717
 arf_lane,max_delays_ns,20.31
 arf_lane,period_ns,8.62
-arf_lane,power_mw,39.6891
+arf_lane,power_mw,39.6929
 arf_lane,setup_slack_ns,0.001728
 arf_lane,synth_cells,83801
 arf_lane,timed_endpoints,23559
