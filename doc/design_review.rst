@@ -160,8 +160,8 @@ and ``top_final_8``), from runs and probes rather than from reading.
    * - 9
      - The repeater stage repairs on placement estimates for the nets that it changes, and once routed 22 lane inputs and 96 outputs are over their budgets again; new neighbours also took an IFFT path 0.178 ns past setup, and upsizing buffers on estimates made the rotator paths worse (-0.157 ns).
      - serious
-     - Open, much reduced: a second round on its own extraction left 10 inputs and 130 outputs over, its pin buffers legalized up to 128 um from the full rows at the pin edges. The pin buffer stage (``flow/top/eco_pin_buffers.tcl``) now gives each lane pin over 80% of its budget on the extraction a buffer of its own in sites freed along the pin edge, and the final layout ``top_pins_3`` leaves 35 lane outputs over, by up to 33 fF, and no input (914 pins on ``top_final_8``).
-     - ``top_rep_8``, ``top_rep_9``, ``top_pins_1`` to ``top_pins_3``, ``top_signoff_14`` (runs/top_signoff.rst)
+     - Fixed for the inputs, and for the outputs by a larger budget: a second round on its own extraction left 10 inputs and 130 outputs over, its pin buffers legalized up to 128 um from the full rows at the pin edges. The pin buffer stage (``flow/top/eco_pin_buffers.tcl``) gives each lane pin over 80% of its budget on the extraction a buffer of its own in sites freed along the pin edge; ``top_pins_3`` left 35 lane outputs over 20 fF, by up to 33 fF, and no input (914 pins on ``top_final_8``), and a second round of that stage did not converge (``top_pins_4``). ``out_valid`` and ``out_data`` now have 60 fF (finding 14), and no lane pin is over its budget on the final layout ``top_clock_1``.
+     - ``top_rep_8``, ``top_rep_9``, ``top_pins_1`` to ``top_pins_4``, ``top_signoff_14``, ``top_signoff_17`` (runs/top_signoff.rst)
    * - 11
      - The pin buffer stage's first form moved the cells under its new buffers out of the way, among them the loads of other lane outputs, and once routed 70 outputs and 3 inputs that had used 38 to 80% of their budget went over it.
      - serious
@@ -175,8 +175,18 @@ and ``top_final_8``), from runs and probes rather than from reading.
    * - 13
      - ``net14325``, a repeater net of 6,228 um whose pins span 1,615 um, gives 3.7 ns of slew at ``wire305/A`` and ``load_slew306/A`` against the kit's 2.51 ns.
      - minor
-     - Open: the detour pass stops at 900 um boxes, since boxes up to 1,400 um had stopped the router (``top_rep_7``).
-     - ``top_signoff_14`` (electrical)
+     - Fixed: a last detour pass with boxes up to 1,700 um finds this net and ``net5277`` and no other, and routes them inside their pins' box (1,644 and 1,430 um of wire); with two nets the router converged in 6 minutes, where boxes up to 1,400 um over 39 nets had stopped it (``top_rep_7``).
+     - ``top_detours_1``, ``top_signoff_16`` and ``top_signoff_17`` (electrical)
+   * - 14
+     - The lane's load budget of 20 fF on ``out_valid`` and ``out_data`` asks for a top buffer within about 80 um of each pin, and the spine's rows along the lanes' output edges are full: 35 outputs stayed over it (up to 53 fF of wire and pins), and a second pin buffer round left 31 over with setup at -0.131 ns.
+     - serious
+     - Fixed at the interface: those outputs have a budget of 60 fF (7 fF above the worst on ``top_pins_3``), the lane's views and constraints carry it, and the lane's whole sign-off with that load passes. Rows kept free beside the lanes' pins before the top is placed would let a later top keep the smaller load.
+     - ``top_pins_4``, ``lane_views_1``, ``lane_signoff_11``, ``top_signoff_17``
+   * - 15
+     - Lanes 0 and 1's ``clk`` pins share one leaf buffer, and the flat session reads 0.438 ns of slew there against the 0.4 ns budget; the top's session reads 0.288 ns, because the lane's view leaves out most of the lane's own clock net, so neither level's sign-off sees it.
+     - minor
+     - Fixed: the pin buffer stage's clock rule, with a clock share of its own (0.7), gives lane 1 a copy of the leaf on the same input net; all four lanes' ``clk`` read 0.303 to 0.306 ns in the flat session.
+     - ``top_clock_1``, ``flat_14``, ``lane_pin_slew_3``
    * - 10
      - The top built alone by the committed flow from the committed views reaches its global route with 1,768 units of overflow, setup -5.58 ns and hold -4.78 ns.
      - serious

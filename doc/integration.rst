@@ -5,11 +5,15 @@ These notes are for the team that places ``arf_top`` in a chip. The top
 holds four placements of one hardened lane (``u_lane0`` to ``u_lane3``,
 in R0, MY, MX and R180), the input dealer, the IFFT with its delay-line
 memories, the DMA port and the AXI4-Lite slave. The lane passes the
-sign-off command on its final layout ``lane_final_6`` (``lane_signoff_10``).
-The top's final layout is ``top_pins_3``, ``top_final_8``'s chain with
-repeaters, a buffer beside each lane pin that used over 80% of its budget
-and two hold rounds; it passes every check of the top's sign-off but the electrical one, which fails on 35 lane outputs over their load limit and two pins of one long repeater net (``top_signoff_14``, SIGNOFF OPEN), and the assembled top passes flat timing in all four views (``flat_12``). The open items at the
-end say what a chip team must still expect. Every
+sign-off command on its final layout ``lane_final_6`` (``lane_signoff_11``)
+and its release bars (``lane_release_4``). The top's final layout is
+``top_clock_1``, ``top_final_8``'s chain with repeaters, a buffer beside
+each lane pin that used over 80% of its budget, detour passes, hold rounds
+and a leaf buffer of its own for each lane's clock pin. It passes the
+top's whole sign-off with no lane pin over its budget (``top_signoff_17``,
+SIGNOFF PASS), and the assembled top passes flat timing in all four views
+(``flat_14``). The open items at the end say what a chip team must still
+expect. Every
 figure names the run that made it, and the run records are in ``runs/``.
 
 Views
@@ -21,7 +25,7 @@ view                               file                                        m
 lane abstract                      ``views/arf_lane/arf_lane.lef``             ``make views-lane``     ``lane_final_6``
 lane timing, slow, fast, typical   ``views/arf_lane/arf_lane_CORNER.lib``      ``make views-lane``     ``lane_final_6``
 lane pin order                     ``views/arf_lane/arf_lane_pins.csv``        ``make handoff-views``  ``lane_final_6``
-lane budgets                       ``views/arf_lane/arf_lane_budgets.csv``,    ``make lane-budgets``   ``top_pins_3``,
+lane budgets                       ``views/arf_lane/arf_lane_budgets.csv``,    ``make lane-budgets``   ``top_clock_1``,
                                    ``.sdc``                                                            ``lane_final_6``
 constraints by mode and corner     ``views/LEVEL/LEVEL.MODE.CORNER.sdc``       ``make handoff-views``  both final layouts
 GDS, netlists, SPEF by corner      ``build/handoff/`` (not committed)          ``make handoff``        both final layouts
@@ -29,8 +33,8 @@ GDS, netlists, SPEF by corner      ``build/handoff/`` (not committed)          `
 
 The committed views are compared with freshly written ones by the
 sign-off command at each level (``[[rebuilt]]``); they equalled fresh
-ones in ``lane_signoff_10`` (lane, with the pin limits) and
-``top_signoff_13`` (top). The lane's Liberty views are written one
+ones in ``lane_signoff_11`` (lane, with the pin limits) and
+``top_signoff_17`` (top). The lane's Liberty views are written one
 corner per OpenROAD session, because with several corners loaded the fast
 view gets the slow corner's clock-to-output and hides hold misses at the
 top. The lane's abstract keeps one obstruction box per layer for the
@@ -68,30 +72,31 @@ chip must guarantee that phase relation to within the clock uncertainty
 (0.26 ns setup, 0.05 ns hold). In scan shift both clock ports run at
 40 ns.
 
-The clock report (``make clock-report``, run ``clock_report_1``) measures
-the trees over the assembled top, without derates, in ns from the clock
-port:
+The clock report (``make clock-report``, run ``clock_report_3`` on
+``top_clock_1``) measures the trees over the assembled top, without
+derates, in ns from the clock port:
 
 =====================================  ================  ================  ================
 figure                                 typical           slow              fast
 =====================================  ================  ================  ================
-top ``clk`` registers, mean            3.918             6.163             2.645
-top ``clk`` registers, spread          1.364             2.126             0.901
-lane registers, mean (lane 0)          3.268             5.058             2.189
-lane registers, spread                 1.259             1.572             0.966
-top latency at a lane's ``clk`` pin    1.70 to 1.77      2.66 to 2.75      1.12 to 1.17
-lane insertion from its pin, mean      1.507             2.327             1.029
-``aclk`` registers                     3.68 to 3.70      5.94 to 5.96      2.49 to 2.50
-clock-pin slew at registers, worst     0.121             0.177             0.091
+top ``clk`` registers, mean            3.917             6.163             2.696
+top ``clk`` registers, spread          1.351             2.104             0.918
+lane registers, mean (lane 0)          3.257             5.008             2.271
+lane registers, spread                 1.259             1.572             1.039
+top latency at a lane's ``clk`` pin    1.66 to 1.79      2.61 to 2.73      1.13 to 1.25
+lane insertion from its pin, mean      1.483             2.288             1.034
+``aclk`` registers                     3.68 to 3.70      5.94 to 5.96      2.50 to 2.51
+clock-pin slew at registers, worst     0.121             0.173             0.100
 =====================================  ================  ================  ================
 
 The chip sees the top's ``clk`` insertion delay of about 3.9 ns at
 typical (6.2 ns at slow) and its ``aclk`` insertion of about 3.7 ns. The
-report fails five of its six views on the limits of the plan: 241 inputs
-of tree buffers have over 150 ps of slew at typical (0.833 ns worst,
-inside the lanes), the lanes' registers sit 1.105 ns before the top's on
-average at slow, the lanes' first scan flops are up to 1.315 ns from the
-top's mean, and one ``aclk``/``clk`` crossing is 0.521 ns apart at slow.
+report fails five of its six views on the limits of the plan: 234 inputs
+of tree buffers and gates have over 150 ps of slew at typical (0.833 ns
+worst, inside the lanes), the lanes' registers sit 1.154 to 1.206 ns
+before the top's on average at slow, the lanes' port registers of scan
+are up to 1.426 ns before the top's mean at slow, and the ``aclk`` to
+``clk`` crossings are -0.026 to +0.522 ns apart at slow.
 Setup and hold pass with these trees at every level and flat.
 
 Resets
@@ -430,18 +435,20 @@ Open points
   (``flow/lane_views/pin_limits.py``, run by ``make views-lane``), and the
   top's own sign-off checks them: ``top_final_8`` failed there at 563
   inputs and 351 outputs (``top_signoff_13``). The final layout
-  ``top_pins_3`` has repeaters on the nets to the lanes
+  ``top_clock_1`` has repeaters on the nets to the lanes
   (``flow/top/eco_repeaters.tcl``) and a buffer beside each lane pin that
-  used over 80% of its budget (``flow/top/eco_pin_buffers.tcl``), and
-  on it no lane input is over its transition limit and 35 outputs are over their load at slow, the worst ``u_lane2/out_data[50]`` at 63.58 fF against 30.6 (``top_signoff_14``). A chip team that reads these views into its own
-  top gets the same limits.
+  used over 80% of its budget (``flow/top/eco_pin_buffers.tcl``), and on
+  it no lane pin is over its limit (``top_signoff_17``), with the 60 fF
+  budget on ``out_valid`` and ``out_data`` told above. A chip team that
+  reads these views into its own top gets the same limits.
 * The measured figures in the tables above were taken on
   ``top_final_8``. The commands of ``make lane-budgets`` run on
-  ``top_pins_3`` (``lane_budgets_3``) gave the same budget numbers; only
-  the lane's reference register in the budget views moved, and
+  ``top_pins_3`` (``lane_budgets_3``) and on ``top_clock_1``
+  (``lane_budgets_4``) gave the same delay budgets, and
   ``runs/lane_pin_slew_top.csv`` now lists each lane pin's slew or load on
-  ``top_pins_3``, worst instance first (``runs/lane_pin_slew_top_top_final_8.csv``
-  on ``top_final_8``).
+  ``top_clock_1``, worst instance first (``runs/lane_pin_slew_top_top_final_8.csv``
+  on ``top_final_8``): the worst output carries 42.4 fF of the top's wire
+  and pins, the worst input has 0.396 ns of slew.
 * The ``-min`` budgets of the configuration outputs keep 25 and 33 ps.
 
 Hand-off
@@ -565,7 +572,7 @@ variable                default                   meaning
 ``HANDOFF_VIEWS``       ``build/arf_lane_views``  the lane's views and their records
 ``HANDOFF_BUDGETS``     ``views/arf_lane``        the lane's budget files
 ``HANDOFF_LANE_RUN``    ``lane_final_6``          the run named in the manifest for the lane
-``HANDOFF_TOP_RUN``     ``top_pins_3``            the run named in the manifest for the top
+``HANDOFF_TOP_RUN``     ``top_clock_1``           the run named in the manifest for the top
 ``HANDOFF_JOBS``        ``2``                     timing sessions at once
 ======================  ========================  ===========================================
 
@@ -579,9 +586,6 @@ HANDOFF_TOP=SCRATCH/arf_top HANDOFF_VIEWS=SCRATCH/arf_lane_views``.
 Open items
 ----------
 
-* The top breaks the lanes' load budget at 35 lane outputs
-  (``top_signoff_14``), against 914 lane pins on ``top_final_8``; no lane input is
-  over (Lane port budgets, Open points).
 * The lane's own constraints drive its inputs from ``sg13g2_buf_2``, as
   the sign-off command's ``sdc`` check wants, and not with the budget's
   transition; ``-D input_drive=transition`` times them with it

@@ -329,3 +329,15 @@ inputs have over 0.3 ns at slow and none at fast, and every data input is
 inside the budget's 0.5 ns, the worst ``u_lane0/cfg_wdata[18]`` at 0.413
 ns. On ``top_detours_1`` (``flat_13``'s run of the same command) the
 clock pins of lanes 0 and 1 still read 0.438 ns.
+
+``clock_report_3`` ran the six views of ``make clock-report`` on
+``top_clock_1`` with ``lane_final_6``. It fails five of them, as
+``clock_report_2`` did on ``top_final_8``, and passes fast/shift. At
+typical, 234 tree-buffer and gate inputs are over 0.150 ns, the worst
+``u_lane0/clkbuf_leaf_12_clk_regs/A`` at 0.833 ns, inside the lane. At
+slow the lanes' register means are 1.154 to 1.206 ns before the top's
+(1.105 ns on ``top_final_8``), each lane's 16 port registers of scan are
+up to 1.426 ns before the ``clk`` mean, and the ``aclk`` to ``clk``
+crossing reads -0.026 to +0.522 ns against 0.500. At fast/func 2 to 9
+port registers per lane are up to 0.607 ns from the mean. Timing passes
+with these trees in the top's sign-off and in flat timing.
