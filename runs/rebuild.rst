@@ -119,3 +119,14 @@ lane's sign-off inputs are as before, but ``1_synth.odb`` is gone, and a
 ``make`` on this machine's ``build/`` would now rebuild the lane. Later
 stage runs in clones pass ``-o`` for the lane's GDS, and the Makefile's
 note on order-only prerequisites says so.
+
+The lane's constraints since the 60 fF output budget
+----------------------------------------------------
+
+From commit 797b387 the lane's constraints load ``out_valid`` and
+``out_data`` with 60 fF (runs/lane_signoff.rst). ``lane_final_6`` was
+built with 20 fF there and passes its whole sign-off with the new
+constraints (``lane_signoff_11``), but a clean rebuild of the lane reads
+the new load from its first timing repair on, so it is not expected to
+repeat ``lane_final_6`` instance by instance as ``rebuild_1`` did up to
+the first ECO. No rebuild was started in this round.
