@@ -5,14 +5,13 @@ Release 1.0 is the hand-off of ``arf_top`` with its hardened lane: both
 levels' GDS, the lane's abstract, Liberty, pin order and budgets, each
 level's netlist, SPEF and constraints, built by ``make handoff`` from
 layouts that pass the sign-off command's release bars. It has not been
-cut. The last candidate was the pair of layouts ``lane_final_6`` and
-``top_final_8`` at commit d04a473, the RTL as at 85cdc25 but for the
-solver's elaboration check, which passed both release bars. Since commit
-33d6b05 the lane's views carry the budget table's limits on their pins,
-and ``top_final_8`` fails the top's electrical check on them
-(``top_signoff_13``). The top's final layout is now ``top_pins_3``, with
-buffers beside the lane pins; its sign-off is SIGNOFF OPEN on 35 lane outputs and two pins of one repeater net (``top_signoff_14``), so there is no top
-layout that the release bars can pass yet.
+cut. The release candidates are the lane's ``lane_final_6`` with the
+60 fF output budget in its views and constraints, and the top's
+``top_clock_1``, the RTL as at 85cdc25 but for the solver's elaboration
+check. Both pass the whole sign-off (``lane_signoff_11``,
+``top_signoff_17``) and both release bars (``lane_release_4`` at commit
+d2b1588, ``top_release_3`` at commit 08c9e00). What still blocks the
+release is below.
 
 Release bars
 ------------
@@ -35,6 +34,11 @@ lane        ``lane_release_3``    SIGNOFF PASS: 31 pass, commit d04a473, with th
                                   constraints read from the budget table
 top         ``top_release_2``     SIGNOFF PASS: 32 pass, commit d04a473, the lane's
                                   whole run ``lane_signoff_9`` read for levels
+lane        ``lane_release_4``    SIGNOFF PASS: 31 pass, ``lane_final_6`` with the
+                                  60 fF output budget, commit d2b1588 (35 minutes)
+top         ``top_release_3``     SIGNOFF PASS: 32 pass, ``top_clock_1``, commit
+                                  08c9e00, the lane's whole run ``lane_signoff_11``
+                                  read for levels (42 minutes)
 ==========  ====================  ====================================================
 
 What blocks the release
@@ -42,16 +46,14 @@ What blocks the release
 
 * ``make handoff`` refuses the layouts in ``build/``, because they were
   built before the flow kept content records of each stage's inputs, and
-  the lane's constraints and the flow's extraction have changed since.
-  Both release bars pass on them, but a hand-off needs layouts that the
-  checkout's flow builds, and the clean rebuild (runs/rebuild.rst) has not
-  been run again from the current commit. There is therefore no hand-off
-  folder and no manifest to give checksums from.
-* The closure items that ``signoff/pending`` lists stay open: the top
-  breaks the lanes' transition and load budgets, which the lane's views
-  now carry (``top_signoff_13``: 563 inputs and 351 outputs on
-  ``top_final_8``; the final layout ``top_pins_3`` still breaks the load budget at 35 outputs (``top_signoff_14``)), and the clock report fails on
-  the plan's limits.
+  the flow has changed since (the lane's constraints carry the 60 fF
+  output budget, the top's chain has new stages). Both release bars pass
+  on them, but a hand-off needs layouts that the checkout's flow builds,
+  and the clean rebuild (runs/rebuild.rst) has not been run again from
+  the current commit. There is therefore no hand-off folder and no
+  manifest to give checksums from.
+* The clock report fails on the plan's limits in five of its six views
+  (``clock_report_3``), which ``signoff/pending`` lists.
 * The top built alone by the committed flow reaches its global route far
   from closure (``top_rebuild_2``), so the clean rebuild needs the top's
   flow closed again first.

@@ -12,7 +12,7 @@ input dealer, the IFFT, the DMA port and the AXI4-Lite registers.
 
 ![routed top with its four lanes (top_clock_1)](runs/top_clock_1.png)
 
-**Status: both levels SIGNOFF PASS, not released.** The lane's views
+**Status: both levels SIGNOFF PASS and pass their release bars; release 1.0 not cut.** The lane's views
 carry the budget table's limits on their pins (`max_transition` on each
 input, `max_capacitance` on each output), so the top's own sign-off holds
 the top to the lanes' budgets. `out_valid` and `out_data` have a load
@@ -23,7 +23,7 @@ The top's final layout is `top_clock_1`: `top_final_8`'s chain with the
 repeater stage, buffers beside the lane pins, detour passes, hold rounds
 and a leaf buffer of its own for lane 1's clock pin. It passes the whole
 top sign-off (`top_signoff_17`, SIGNOFF PASS, 31 checks) with no lane pin
-over its budget, and flat timing of the assembled top passes in all four
+over its budget, and its release bars (`top_release_3`), and flat timing of the assembled top passes in all four
 views (`flat_14`). The figures below come from commits 1d35d13 (lane)
 and d2b1588 (top) and the runs named with them; the RTL is as at 85cdc25
 but for the solver's elaboration check. Release 1.0 is not cut: the
@@ -78,7 +78,7 @@ Closed in this round:
   share of its own, gives lane 1 a copy of that leaf; all four lanes'
   `clk` now read 0.303 to 0.306 ns (`top_clock_1`, `lane_pin_slew_3`).
 - With these the top passes its whole sign-off (`top_signoff_17`), and
-  the lane passes its release bars (`lane_release_4`).
+  both levels pass their release bars (`lane_release_4`, `top_release_3`).
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -109,8 +109,8 @@ at both levels. CI runs `.ci/run`, which adds the lane's flow through
 placement with its floorplan and flow checks, and `signoff run --early` on
 the placed lane and the synthesized top, beside the test command. On
 this project's machine, with layout runs beside it, a clean-checkout
-run with an empty HOME took 14 minutes, the test step 830 s (commit
-150feeb).
+run with an empty HOME took 14 minutes, the test step 827 s (commit
+55f329c).
 
 The top reads the lane's committed views (`views/arf_lane`), so the two
 levels build independently. `make signoff` builds both side by side to
