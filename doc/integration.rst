@@ -189,8 +189,8 @@ ports                       dir  func -min, -max  shift -min, -max  transition  
 ``scan_en``, ``test_mode``  in   held at 0        held at 1         0.5
 ``in_valid``, ``in_data``   in   0, 5.0           0, 20             0.5
 ``in_ready``                out  -0.2, 4.31       -0.2, 20                      20
-``out_valid``               out  -0.4, 4.9        -0.4, 20                      20
-``out_data``                out  -0.1, 4.31       -0.1, 20                      20
+``out_valid``               out  -0.4, 4.9        -0.4, 20                      60
+``out_data``                out  -0.1, 4.31       -0.1, 20                      60
 ``out_ready``               in   0, 4.31          0, 20             0.5
 ``cfg_*`` inputs            in   0, 4.8           0, 20             0.5
 ``cfg_ack``, ``cfg_rdata``  out  -0.17, 4.31      -0.17, 20                     20
