@@ -341,3 +341,7 @@ up to 1.426 ns before the ``clk`` mean, and the ``aclk`` to ``clk``
 crossing reads -0.026 to +0.522 ns against 0.500. At fast/func 2 to 9
 port registers per lane are up to 0.607 ns from the mean. Timing passes
 with these trees in the top's sign-off and in flat timing.
+
+``scan_shift_p4`` ran ``tests/scan/run.sh`` (the command of ``make
+scan-shift-top``) on the final netlists of ``top_clock_1`` and
+``lane_final_6``: 40 chains, 26,880 flops, PASS.

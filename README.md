@@ -40,7 +40,7 @@ layouts that the checkout's flow did not build (doc/release.rst).
 | core clock, lane | 116 MHz (8.62 ns), slow corner | setup +0.002 ns; +0.014 ns with the budget's 0.5 ns transition at every input (with the earlier 20 fF output load) | `lane_signoff_11` on `lane_final_6`, 1d35d13; `lane_transition_1` |
 | core clock, top | 116 MHz (8.62 ns), slow corner | setup +0.001 ns (+0.00099, lanes by their views); flat +0.001 ns | `top_signoff_17` on `top_clock_1`, `flat_14`, d2b1588 |
 | AXI4-Lite clock | 58 MHz (17.24 ns) | `aclk` paths: setup +3.194 ns at slow, hold +0.075 ns at fast (path group `aclk` of the run's reports) | `top_signoff_17`, d2b1588 |
-| scan shift | 25 MHz (40 ns) | lane 8 chains, 5,358 flops; top 40 chains, 26,880 flops, shift correctly in the final netlists; timed in mode shift | `make scan-shift-lane` on `lane_final_6`; `scan_shift_p3` (the command of `make scan-shift-top`) on `top_pins_3` |
+| scan shift | 25 MHz (40 ns) | lane 8 chains, 5,358 flops; top 40 chains, 26,880 flops, shift correctly in the final netlists; timed in mode shift | `make scan-shift-lane` on `lane_final_6`; `scan_shift_p4` (the command of `make scan-shift-top`) on `top_clock_1` |
 | hold, fast corner | 50 ps uncertainty | lane +0.024 ns; top +0.033 ns; flat +0.033 ns | `lane_signoff_11`, `top_signoff_17`, `flat_14` |
 | lane pin budgets | 0.5 ns transition at each lane input (0.4 ns on `clk`); 60 fF of the top's load on `out_valid` and `out_data`, 20 fF on the other outputs | `top_clock_1`: no lane pin over its limit in the top's sign-off; in the flat session every data input inside 0.5 ns (worst 0.413 ns) and the four `clk` pins 0.303 to 0.306 ns (`top_final_8`: 563 inputs up to 2.402 ns and 351 outputs over) | `top_signoff_17`, `lane_pin_slew_3`; `top_signoff_13` |
 | snapshot, DMA, AXI port budgets | 5.6, 3.9, 8.6 ns | in the top's constraints, timed in every sign-off run | `top_signoff_17` |
@@ -109,8 +109,8 @@ at both levels. CI runs `.ci/run`, which adds the lane's flow through
 placement with its floorplan and flow checks, and `signoff run --early` on
 the placed lane and the synthesized top, beside the test command. On
 this project's machine, with layout runs beside it, a clean-checkout
-run with an empty HOME took 14 minutes, the test step 827 s (commit
-55f329c).
+run with an empty HOME took 15 minutes, the test step 838 s (commit
+e514abd).
 
 The top reads the lane's committed views (`views/arf_lane`), so the two
 levels build independently. `make signoff` builds both side by side to
