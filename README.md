@@ -12,8 +12,8 @@ input dealer, the IFFT, the DMA port and the AXI4-Lite registers.
 
 ![routed top with its four lanes (top_clock_1)](runs/top_clock_1.png)
 
-**Status: both levels SIGNOFF PASS and pass their release bars; release 1.0 not cut.** The lane's views
-carry the budget table's limits on their pins (`max_transition` on each
+**Status: both levels SIGNOFF PASS and pass their release bars; release
+1.0 not cut.** The lane's views carry the budget table's limits on their pins (`max_transition` on each
 input, `max_capacitance` on each output), so the top's own sign-off holds
 the top to the lanes' budgets. `out_valid` and `out_data` have a load
 budget of 60 fF, the other outputs 20 fF (doc/integration.rst, Lane port
@@ -23,8 +23,8 @@ The top's final layout is `top_clock_1`: `top_final_8`'s chain with the
 repeater stage, buffers beside the lane pins, detour passes, hold rounds
 and a leaf buffer of its own for lane 1's clock pin. It passes the whole
 top sign-off (`top_signoff_17`, SIGNOFF PASS, 31 checks) with no lane pin
-over its budget, and its release bars (`top_release_3`), and flat timing of the assembled top passes in all four
-views (`flat_14`). The figures below come from commits 1d35d13 (lane)
+over its budget, and its release bars (`top_release_3`). Flat timing of
+the assembled top passes in all four views (`flat_14`). The figures below come from commits 1d35d13 (lane)
 and d2b1588 (top) and the runs named with them; the RTL is as at 85cdc25
 but for the solver's elaboration check. Release 1.0 is not cut: the
 clock report fails on the plan's limits, and `make handoff` refuses
