@@ -345,3 +345,7 @@ with these trees in the top's sign-off and in flat timing.
 ``scan_shift_p4`` ran ``tests/scan/run.sh`` (the command of ``make
 scan-shift-top``) on the final netlists of ``top_clock_1`` and
 ``lane_final_6``: 40 chains, 26,880 flops, PASS.
+
+The four-state reset check of ``make fourstate-netlist-top``, run on the
+final netlists of ``top_clock_1`` and ``lane_final_6`` (``fourstate_p4``),
+passes: 9 control outputs known in all 214 samples after reset.
