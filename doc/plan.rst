@@ -203,18 +203,22 @@ apart, placed R0 (lower west), MY (lower east), MX (upper west) and R180
 (upper east). All four pin clusters then face the spine at the die centre
 and every instance sees the same distances, so one set of lane budgets
 serves all four. The top's four macros sit at the spine's ends, facing the
-lanes' weight macros, one above and one below the spine's middle band at
-each end with pins facing the band: the 512- and 256-word delay lines at
-the west end, the 128- and 64-word ones at the east end. The two at each
-end are staggered rather than stacked: stacked, they left their 750 pins a
-109 um channel, which the west pins' nets crossed too, and the top's first
-global route overflowed there (``top_grt_1`` and the probe on its clock-tree
-database, in the run record of the top placement). The outer one (512 west, 64 east) sits on the
-north side 20 um from the die edge with its pins down, and the inner one
-(256 west, 128 east) on the south side with its pins up, ending 30 um short
-of the lanes' pin clusters; each faces the spine's full height beside the
-other. The west and east pins sit below the outer ones. The centre of the
-spine, between the inner delay lines (x from about 1,411 to 2,229 um),
+lanes' weight macros, side by side on the spine's south side with their
+pins up: the 512- and 256-word delay lines at the west end, the 128- and
+64-word ones at the east end. Stacked across the spine, they left their 750
+pins a 109 um channel, which the west pins' nets crossed too, and the top's
+first global route overflowed there (``top_grt_1`` and the probe on its
+clock-tree database, in the run record of the top placement). Staggered,
+the outer one on the north side and the inner one on the south side, they
+left the region below the outer one joined to the rest of the spine on the
+vertical layers only through 20 um beside the die edge and 20 um between
+the two, and global route overflowed at that neck (``top_rebuild_7``). Side
+by side, the outer one (512 west, 64 east) 20 um from the die edge and the
+inner one (256 west, 128 east) 4 um beside it, so that no row lies between
+them, they leave the spine's north part, about 330 um tall, free from the
+west edge to the east edge, and the inner ones end 46 um short of the
+lanes' pin clusters. The west and east pins sit above the memories. The centre of the
+spine, between the inner delay lines (x from about 1,395 to 2,246 um),
 holds the lanes' pin clusters, and the spine beside it the dealer, the lane
 interfaces, the IFFT input register, the radix-4 stage and the flop delay
 lines. The

@@ -104,10 +104,11 @@ if {$region eq "NULL" || [$block findGroup north_strip] eq "NULL"} {
 }
 
 # Delay-line macros
-# Two at each end, one on each side of the band with its pins toward it, and
-# staggered so that no two face each other across the band: the outer one at
-# least 15 um from the die edge, the inner one at least 25 um clear of the
-# lanes' pin clusters.
+# Two at each end, side by side below the band with their pins up, so that no
+# two face each other across the band and the spine's north part runs free:
+# the outer one at least 15 um from the die edge, the inner one at least 25 um
+# clear of the lanes' pin clusters, and at most 5 um between the two, so that
+# no row lies between them.
 set delay_plan {u_delay512 west u_delay256 west u_delay128 east u_delay64 east}
 set delay_boxes [dict create]
 foreach inst [$block getInsts] {
@@ -157,13 +158,13 @@ foreach {first second} {u_delay512 u_delay256 u_delay128 u_delay64} {
     report 0 "$first and $second both placed"
     continue
   }
-  set first_side [expr {[centre_y [dict get $delay_boxes $first]] - $band_y}]
-  set second_side [expr {[centre_y [dict get $delay_boxes $second]] - $band_y}]
-  report [expr {$first_side * $second_side < 0}] "$first and $second on opposite sides of the band"
   set first_box [dict get $delay_boxes $first]
   set second_box [dict get $delay_boxes $second]
-  set overlap [expr {min([$first_box xMax], [$second_box xMax]) - max([$first_box xMin], [$second_box xMin])}]
-  report [expr {$overlap <= 0}] "$first and $second staggered, not facing each other across the band"
+  set below [expr {[centre_y $first_box] < $band_y && [centre_y $second_box] < $band_y}]
+  report $below "$first and $second both below the band"
+  set gap [expr {max([$second_box xMin] - [$first_box xMax], [$first_box xMin] - [$second_box xMax])}]
+  report [expr {$gap >= 0 && $gap <= [ord::microns_to_dbu 5.0]}] \
+    "$first and $second side by side, [microns $gap] um apart, at most 5 um"
 }
 
 # Pins

@@ -66,11 +66,16 @@ foreach name $lanes site $lane_sites {
 # Each memory has all its pins on one long edge. Facing each other across the
 # spine at one end, two memories left their 750 pins a 109 um channel, which
 # the west pins' nets crossed too, and global route overflowed there (probe on
-# run top_cts_1: 3,566 overflows, the worst tiles in those channels). So the
-# two at each end are staggered: the outer one on the spine's north side with
-# its pins down, the inner one on its south side with its pins up, each facing
-# the spine's full height beside the other. The inner ones end clear of the
-# lanes' pin clusters, and the west and east pins sit below the outer ones.
+# run top_cts_1: 3,566 overflows, the worst tiles in those channels).
+# Staggered, the outer one on the spine's north side and the inner one on its
+# south side, they closed off the region below the outer one: it reached the
+# rest of the spine on Metal2 and Metal4 only through the 20 um between the
+# two memories and the 20 um beside the die edge, and global route overflowed
+# at that neck (run top_rebuild_7). So the two at each end stand side by side
+# on the spine's south side with their pins up, the outer one 20 um from the
+# die edge and the inner one 4 um beside it, clear of the lanes' pin clusters; the
+# spine's north part runs free from the west edge to the east edge. The west
+# and east pins sit above the memories.
 set memory RM_IHPSG13_2P_512x32_c2_bm_bist
 set memory_master [$db findMaster $memory]
 set memory_width [microns [$memory_master getWidth]]
@@ -89,20 +94,29 @@ foreach mterm [$lane_master getMTerms] {
 }
 # The west lanes are R0 and MX, the east lanes MY and R180, so the clusters
 # mirror about the die's centre line.
+# The two at each end stand 4 um apart at most, so that the rows' halo of
+# 2 um round each leaves no row between them: a row there holds cells that
+# reach nothing, and its rails no strap (PDN-0179 with 20 um between them).
+set row_halo 2.0
 set west_outer_x [grid_up $edge_setback $site_width]
-set west_inner_x [grid_down [expr {$lane_pin_left - $pin_clearance - $memory_width}] $site_width]
-set east_inner_x [grid_up [expr {$east_lane_x + $lane_width - $lane_pin_left + $pin_clearance}] $site_width]
+set west_inner_x [grid_up [expr {$west_outer_x + $memory_width + 2 * $row_halo}] $site_width]
 set east_outer_x [grid_down [expr {$die_width - $edge_setback - $memory_width}] $site_width]
-if {$west_outer_x + $memory_width > $west_inner_x || $east_inner_x + $memory_width > $east_outer_x} {
-  error "the staggered delay lines overlap"
+set east_inner_x [grid_down [expr {$east_outer_x - 2 * $row_halo - $memory_width}] $site_width]
+set west_pin_clearance [expr {$lane_pin_left - $west_inner_x - $memory_width}]
+set east_pin_clearance [expr {$east_inner_x - ($east_lane_x + $lane_width - $lane_pin_left)}]
+if {min($west_pin_clearance, $east_pin_clearance) < $pin_clearance} {
+  error "the inner delay lines reach within $pin_clearance um of the lanes' pin clusters"
+}
+if {$west_inner_x - $west_outer_x - $memory_width > 2 * $row_halo + $site_width ||
+    $east_outer_x - $east_inner_x - $memory_width > 2 * $row_halo + $site_width} {
+  error "a row fits between the delay lines at one end"
 }
 set below_y [grid_up $lane_height $row_height]
-set above_y [grid_down [expr {$upper_lane_y - $memory_height}] $row_height]
 set delay_sites [list \
-  u_delay512 $west_outer_x $above_y R0 \
+  u_delay512 $west_outer_x $below_y MX \
   u_delay256 $west_inner_x $below_y MX \
   u_delay128 $east_inner_x $below_y MX \
-  u_delay64 $east_outer_x $above_y R0]
+  u_delay64 $east_outer_x $below_y MX]
 foreach {line x y orientation} $delay_sites {
   set inst [find_macro $memory $line]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
@@ -110,7 +124,7 @@ foreach {line x y orientation} $delay_sites {
 }
 
 # Rows
-cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+cut_rows -halo_width_x $row_halo -halo_width_y $row_halo
 
 # Channels
 # The channel between the upper lanes carries the configuration bus from the north strip down to
@@ -176,19 +190,19 @@ foreach inst $strip_cells {
 puts "north strip: [llength $strip_cells] cells fenced"
 
 # Pins
-# West and east pins stay within the spine below the outer delay lines, and the AXI pins are centred on
+# West and east pins stay within the spine above the delay lines, and the AXI pins are centred on
 # the north edge above the channel.
 proc port_names {patterns} {
   lmap port [get_ports $patterns] { get_full_name $port }
 }
-set spine_bottom [expr {int(ceil($lane_height))}]
-set side_pin_top [expr {int(floor($above_y)) - 10}]
+set side_pin_bottom [expr {int(ceil($below_y + $memory_height)) + 10}]
+set side_pin_top [expr {int(floor($upper_lane_y)) - 10}]
 set north_left [expr {int($die_width / 2 - 600)}]
 set north_right [expr {int($die_width / 2 + 600)}]
-set_io_pin_constraint -region left:$spine_bottom-$side_pin_top -pin_names [port_names {
+set_io_pin_constraint -region left:$side_pin_bottom-$side_pin_top -pin_names [port_names {
   clk rst_n snap_data[*] snap_first snap_valid snap_ready
   scan_en test_mode scan_in[*]}]
-set_io_pin_constraint -region right:$spine_bottom-$side_pin_top -pin_names [port_names {
+set_io_pin_constraint -region right:$side_pin_bottom-$side_pin_top -pin_names [port_names {
   dma_data[*] dma_index[*] dma_last dma_valid dma_ready scan_out[*]}]
 set_io_pin_constraint -region top:$north_left-$north_right -pin_names [port_names {
   aclk aresetn s_axi_* irq}]
