@@ -225,8 +225,8 @@ and ``top_final_8``), from runs and probes rather than from reading.
    * - 22
      - At the top's global route the clock gate of IFFT stage 1's ``end_clk`` reaches its tree's first buffer, 92 um away, by a route round the congested neck between ``u_delay512`` and ``u_delay256`` (0.369 pF), so the stage's registers are clocked 1.25 ns late and their scan and data inputs miss hold by up to 1.46 ns at slow; hold repair stops there.
      - serious
-     - Open: the first route gives that net 0.064 pF and hold -0.48 ns at fast; the detour comes with the stage's repairs and incremental routes, which give 115 registers later clocks, in a region west of ``u_delay256`` that holds 1,178 hold buffers. Restricting clock nets to Metal4 and Metal5 did not help (``top_rebuild_7`` probes). Delay cells at the scan inputs that hold repair leaves took hold to -0.199 ns at slow (``top_rebuild_8``), but the stage's last incremental route then put a memory enable net on a detour (7.47 ns, setup -2.676 ns): the congestion at the neck and the band's centre has to be relieved first. The floorplan makes that neck: the staggered delay memories leave the region west of ``u_delay256`` (8,137 cells) joined to the band's centre on Metal2 to Metal4 only through the 20 um between ``u_delay512`` (x to 705 um) and ``u_delay256`` (from x = 725 um), and through the 20 um strip between ``u_delay512`` and the die's west edge; the east end mirrors it. Widening those gaps moves the memories, which the plan places by the lanes' pin clusters (Clydesdale-ARF plan, Floorplan), so it is a floorplan change.
-     - ``top_rebuild_7``, ``top_rebuild_8``
+     - The first route gives that net 0.064 pF and hold -0.48 ns at fast; the detour comes with the stage's repairs and incremental routes, which give 115 registers later clocks, in a region west of ``u_delay256`` that holds 1,178 hold buffers. Restricting clock nets to Metal4 and Metal5 did not help (``top_rebuild_7`` probes). Delay cells at the scan inputs that hold repair leaves took hold to -0.199 ns at slow (``top_rebuild_8``), but the stage's last incremental route then put a memory enable net on a detour (7.47 ns, setup -2.676 ns): the congestion at the neck and the band's centre has to be relieved first. The floorplan makes that neck: the staggered delay memories leave the region west of ``u_delay256`` (8,137 cells) joined to the band's centre on Metal2 to Metal4 only through the 20 um between ``u_delay512`` (x to 705 um) and ``u_delay256`` (from x = 725 um), and through the 20 um strip between ``u_delay512`` and the die's west edge; the east end mirrors it. Widening those gaps moves the memories, which the plan places by the lanes' pin clusters (Clydesdale-ARF plan, Floorplan), so it is a floorplan change. Fixed in the floorplan, not yet in a final layout: the two memories at each end stand side by side on the spine's south side with their pins up, 4 um apart, so the spine's north part runs free; the first route leaves 14 units of overflow, and the global route stage ends at setup -0.302 ns and hold +0.051 ns at fast, with a register spread of 1.482 ns at slow (``top_rebuild_9``).
+     - ``top_rebuild_7``, ``top_rebuild_8``, ``top_rebuild_9``
 
 
 Faults found after sign-off

@@ -467,6 +467,56 @@ and the band centre's congestion relieved before its repairs can hold
 ``top_rebuild_7``'s global route: the band's centre and the neck are the
 hot parts.
 
+The top with the delay lines side by side (``top_rebuild_9``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The overflow of ``top_rebuild_7`` and ``top_rebuild_8`` lay where the
+floorplan closed off the region below ``u_delay512``: binned in tiles of
+200 x 100 um, 156 of ``top_rebuild_7``'s 307 units lay at x 600 to 800 um,
+y 1,300 to 1,600 um (the 20 um between the two west memories), 58 beside
+the die's west edge next to ``u_delay512``, and 46 at the east end of
+``u_delay256``. The floorplan now puts the two memories at each end side by
+side on the spine's south side with their pins up, 4 um apart so that no
+row lies between them (with 20 um between them the power grid stopped on
+the rails of that channel, PDN-0179), and the west and east pins above
+them (flow/top/floorplan.tcl; the plan, Floorplan, and
+flow/top/check_floorplan.tcl follow; the check fails the staggered
+floorplan of ``top_rebuild_8`` on four items). ``top_rebuild_9`` ran the
+committed flow with that floorplan from synthesis, with the committed lane
+views (commit 87b374f, synthesis to global route in 35 minutes):
+
+=================================  ====================  ====================
+figure                             ``top_rebuild_7``     ``top_rebuild_9``
+=================================  ====================  ====================
+placement: setup, slow (ideal)     -4.338 ns, TNS        -2.078 ns, TNS
+                                   -89.0 ns              -282.1 ns
+clock tree: setup, slow            -0.821 ns, TNS        +0.090 ns
+                                   -5.4 ns
+clock tree: hold, slow / fast      +0.043 / +0.036 ns    +0.057 / +0.038 ns
+clock tree: lanes from the top's   -0.010 / -0.105 ns    -0.017 to -0.023 /
+mean, slow / fast                                        -0.117 to -0.122 ns
+global route: overflow, first      204                   14
+route
+global route: setup, slow          -0.431 ns, TNS        -0.302 ns, TNS
+                                   -15.2 ns              -1.8 ns
+global route: hold, slow / fast    -1.455 / -0.871 ns    +0.077 / +0.051 ns
+global route: top registers'       2.465 ns              1.482 ns
+spread, slow
+=================================  ====================  ====================
+
+The placement's worst paths are now the reset's recovery into
+``u_cfg_hub``, behind a string of seven ``sg13g2_buf_1`` repair buffers
+(-2.078 ns), which the tree stage's repair mends; rotator 0 reads
+-2.028 ns there. At global route the worst setup path is the reset's
+recovery at ``u_ifft.u_delay32`` (-0.302 ns), then IFFT stage 4 and
+``u_cfg_hub.steer_rdata`` (-0.122 and -0.110 ns), and rotator 0 is within
+0.05 ns. The 14 units of overflow left lie at the upper west lane's edge
+beside the die's west edge and at the mouth of the channel between the
+upper lanes. Hold needed 171 buffers at global route, and no scan input
+was left for delay cells. ``runs/top_rebuild_9.png`` is the estimated
+congestion (RUDY) over the global route: the band's centre between the
+lanes' pin clusters stays the hot part, and the ends are cool.
+
 The lane (``rebuild_4``)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
