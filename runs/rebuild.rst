@@ -587,3 +587,43 @@ points. The stage was still routing when the session's work was landed,
 so no figure after it exists, and the second ECO, where ``rebuild_3``
 crashed, was not reached.
 
+
+The first ECO's full route then ended with 0 violations, and its antenna
+rounds left none (3,212,018 um of wire). The second ECO, where
+``rebuild_3`` had crashed, ran through on this layout: on the first ECO's
+extraction it read setup -0.364 ns at slow (TNS -1.7 ns) and hold
+-0.237 ns at fast, and its repair left setup +0.100 ns and hold -0.024 ns
+at fast, with slew misses kept at the steering memory's data inputs
+(1.17 ns against the memory's 0.6 ns) and on the ``cov_word`` nets that
+the memories' pins crowd. The third ECO, on the second's extraction, read
+setup -0.047 ns at slow and hold -0.023 ns at fast, and gave one register
+a later clock (+0.014 ns, hold +0.040 ns at fast).
+
+The fourth ECO (flow/lane/eco_drive.tcl) taps the late ``cfg_rdata``
+registers of the steering port from earlier tree nets. Its taps named the
+signed-off history's tree, so they were set again from a probe of this
+layout's clock arrivals: on the second ECO's extraction the registers'
+mean is 2.936 ns at slow, and fourteen ``cfg_rdata`` registers are clocked
+0.47 to 0.75 ns after it, in a group of ten at y 695 to 740 um and one of
+four at y 440 to 455 um; each group takes the nearest tree buffer whose
+input is early (2.650 ns, 2.651 ns and 2.900 ns). Its first run stopped
+the router with DRT-0222 on ``clkbuf_leaf_162_clk_regs``, a tree buffer
+whose loads had all gone to taps, so such a buffer now comes out with its
+net. The second run buffered 93 far clock pins and 36 drivers, took the
+taps' registers from 3.68 ns to 2.759 ns and from 3.40 to 3.45 ns to
+3.006 ns, and left hold +0.050 ns after repair; the detailed router then
+stopped in its pass over tiles of guides with an error from inside it
+(``vector<bool>::_M_fill_insert``) and nothing was saved. The top's
+repeater stage had met the same error, and routes in a session of its
+own; the drive stages now save their edited database and route it in a
+stage of their own (flow/lane/route.tcl with ``ROUTE_FROM``).
+
+The top from the side-by-side floorplan (``top_rebuild_9``) routed with 0
+violations (3,539,843 um of wire; antenna rounds 108, 1 and 1 nets). On
+its extraction the first ECO read setup -3.883 ns at slow (TNS -254 ns,
+reset recovery into ``u_cfg_hub`` and the hub's ``steer_rdata``), and its
+repair left -0.324 ns (TNS -5.3 ns, rotator 0's ``out_data[21]``) and hold
++0.113 ns at slow and +0.050 ns at fast; it routed with 0 violations and
+its antenna rounds found no net. The first detour pass routed 62 nets
+inside their pins' box; the second (146 nets) stopped in the detailed
+router with the same ``vector<bool>::_M_fill_insert`` error.

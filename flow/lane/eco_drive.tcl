@@ -206,6 +206,7 @@ foreach tap [split [expr {[info exists ::env(CLOCK_TAPS)] ? $::env(CLOCK_TAPS) :
   set source_net [[db_pin $source] getNet]
   foreach pin $clock_pins {
     set iterm [db_pin $pin]
+    lappend tapped_nets [$iterm getNet]
     $iterm disconnect
     $iterm connect $source_net
   }
@@ -219,6 +220,28 @@ foreach tap [split [expr {[info exists ::env(CLOCK_TAPS)] ? $::env(CLOCK_TAPS) :
   clock_report after $clock_pins
 }
 puts "drive: $taps taps for port registers"
+
+# A tree buffer whose every load went to a tap is left driving a net with no load, which the
+# detailed router stops on (DRT-0222 on clkbuf_leaf_162_clk_regs in rebuild_5). It comes out with
+# its net, and the net that fed it is routed again as a changed net.
+set emptied 0
+foreach net [lsort -unique [expr {[info exists tapped_nets] ? $tapped_nets : {}}]] {
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] || [llength [$net getBTerms]]} continue
+  set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
+  if {[llength $drivers] != 1 || ![[[lindex $drivers 0] getMaster] isCoreAutoPlaceable]} {
+    error "drive: [$net getName] has no load left and no single cell to take out"
+  }
+  set cell [lindex $drivers 0]
+  if {![get_property [lindex [get_lib_cells */[[$cell getMaster] getName]] 0] is_buffer]} {
+    error "drive: [$net getName] has no load left behind [$cell getName], which is no buffer"
+  }
+  puts "drive: [$cell getName] drove only tapped registers and comes out with [$net getName]"
+  odb::dbNet_destroy $net
+  odb::dbInst_destroy $cell
+  incr emptied
+}
+puts "drive: $emptied tree buffers left without loads taken out"
 
 # 3. Drivers over the slew or capacitance limits
 # Each driver of a net with a pin over its limit at slow gets an sg13g2_buf_8 beside it for the
@@ -303,4 +326,7 @@ foreach link $links {
 }
 unroute $changed
 puts "drive: [llength $changed] changed nets routed again, [llength $boxed] inside their pins' box ($clipped Metal4 guides off the memories), [llength $kept] on their old guides, [llength $links] links"
-lane_detailed_route $eco_to
+# The detailed route runs in a session of its own (flow/lane/route.tcl). In this one it stopped in
+# its pass over tiles of guides with an error from inside the router (vector<bool>::_M_fill_insert,
+# rebuild_5's fourth ECO) and nothing saved, as the top's repeater stage had (flow/top/eco_repeaters.tcl).
+save_stage ${eco_to}_edited

@@ -81,33 +81,43 @@ $(LANE)/5_6_eco_routed.odb: $(LANE)/5_5_eco.spef flow/lane/eco_extracted.tcl flo
 $(LANE)/5_6_eco.odb: $(LANE)/5_6_eco_routed.odb flow/lane/eco_antenna.tcl flow/lane/routing.tcl flow/common/stage.tcl
 	$(call lane_stage,flow/lane/eco_antenna.tcl,5_6_eco_antenna) ANTENNA_FROM=5_6_eco_routed ANTENNA_TO=5_6_eco
 
-# A third ECO gives the last setup misses a later clock where each register's hold allows it, and a
-# buffer to one slow register's long net (run lane_eco_14).
+# A third ECO gives the last setup misses a later clock where each register's hold allows it.
+# SKEW_BUFFERED may name register outputs whose whole net gets a buffer; the signed-off history
+# buffered u_solver.u_normalize_second.result[1] (run lane_eco_14), whose net in rebuild_5 has
+# 7 pins and +0.807 ns of slack on the second ECO's extraction, so none is named.
 $(LANE)/5_6_eco.spef: $(LANE)/5_6_eco.odb flow/common/extract.tcl flow/common/stage.tcl
 	$(call lane_stage,flow/common/extract.tcl,5_7_extract) EXTRACT_FROM=5_6_eco
 	touch $@
 
 $(LANE)/5_7_skew_routed.odb: $(LANE)/5_6_eco.spef flow/lane/eco_skew.tcl flow/common/eco.tcl flow/common/guides.tcl \
   flow/lane/routing.tcl flow/lane/timing_report.tcl flow/common/stage.tcl $(LANE_SDC)
-	$(call lane_stage,flow/lane/eco_skew.tcl,5_7_skew) SKEW_BUFFERED='u_solver.u_normalize_second.result[1]/Q'
+	$(call lane_stage,flow/lane/eco_skew.tcl,5_7_skew)
 
 $(LANE)/5_7_skew.odb: $(LANE)/5_7_skew_routed.odb flow/lane/eco_antenna.tcl flow/lane/routing.tcl flow/common/stage.tcl
 	$(call lane_stage,flow/lane/eco_antenna.tcl,5_7_skew_antenna) ANTENNA_FROM=5_7_skew_routed ANTENNA_TO=5_7_skew
 
 # A fourth ECO buffers the far clock pins of the tree nets that run round the covariance memory,
 # taps the late cfg_rdata port registers from earlier tree nets nearby, and buffers the drivers over
-# the slew or capacitance limits (lane_signoff_6: clocks and electrical open).
-DRIVE_TAPS := clkbuf_5_12_0_clk_regs/A $(foreach b,16 18 19 20 21 22,u_steer_port.cfg_rdata[$(b)]); \
-  clkbuf_5_13_0_clk_regs/A $(foreach b,23 24 25 26 27 28,u_steer_port.cfg_rdata[$(b)]); \
-  clkbuf_3_1_1_clk_regs/A $(foreach b,13 14 15 29 30 31,u_steer_port.cfg_rdata[$(b)])
+# the slew or capacitance limits (lane_signoff_6: clocks and electrical open). The taps suit one
+# clock tree: on rebuild_5's second ECO extraction (register mean 2.936 ns at slow) fourteen of the
+# steering port's cfg_rdata registers are clocked 0.47 to 0.75 ns late, ten at x 520 to 675 um,
+# y 695 to 740 um, and four at y 440 to 455 um; each group takes the tree buffer whose input is
+# nearest and early (2.650 ns and 2.651 ns at about y 833 um, 2.900 ns at y 461 um). cfg_rdata[31]
+# (+0.34 ns) joins the southern group.
+DRIVE_TAPS := clkbuf_5_12_0_clk_regs/A $(foreach b,15 17 18 19 20 21,u_steer_port.cfg_rdata[$(b)]); \
+  clkbuf_5_13_0_clk_regs/A $(foreach b,22 23 25 28,u_steer_port.cfg_rdata[$(b)]); \
+  clkbuf_3_1_1_clk_regs/A $(foreach b,13 14 29 30 31,u_steer_port.cfg_rdata[$(b)])
 
 $(LANE)/5_7_skew.spef: $(LANE)/5_7_skew.odb flow/common/extract.tcl flow/common/stage.tcl
 	$(call lane_stage,flow/common/extract.tcl,5_8_extract) EXTRACT_FROM=5_7_skew
 	touch $@
 
-$(LANE)/5_8_drive_routed.odb: $(LANE)/5_7_skew.spef flow/lane/eco_drive.tcl flow/common/eco.tcl flow/common/guides.tcl \
+$(LANE)/5_8_drive_edited.odb: $(LANE)/5_7_skew.spef flow/lane/eco_drive.tcl flow/common/eco.tcl flow/common/guides.tcl \
   flow/lane/routing.tcl flow/lane/timing_report.tcl flow/common/stage.tcl $(LANE_SDC)
 	$(call lane_stage,flow/lane/eco_drive.tcl,5_8_drive) NUM_CORES=8 CLOCK_TAPS='$(DRIVE_TAPS)'
+
+$(LANE)/5_8_drive_routed.odb: $(LANE)/5_8_drive_edited.odb flow/lane/route.tcl flow/lane/routing.tcl flow/common/stage.tcl
+	$(call lane_stage,flow/lane/route.tcl,5_8_drive_route) NUM_CORES=8 ROUTE_FROM=5_8_drive_edited ROUTE_TO=5_8_drive
 
 $(LANE)/5_8_drive.odb: $(LANE)/5_8_drive_routed.odb flow/lane/eco_antenna.tcl flow/lane/routing.tcl flow/common/stage.tcl
 	$(call lane_stage,flow/lane/eco_antenna.tcl,5_8_drive_antenna) ANTENNA_FROM=5_8_drive_routed ANTENNA_TO=5_8_drive
@@ -120,10 +130,13 @@ $(LANE)/5_8_drive.spef: $(LANE)/5_8_drive.odb flow/common/extract.tcl flow/commo
 	$(call lane_stage,flow/common/extract.tcl,5_9_extract) EXTRACT_FROM=5_8_drive
 	touch $@
 
-$(LANE)/5_9_drive_routed.odb: $(LANE)/5_8_drive.spef flow/lane/eco_drive.tcl flow/common/eco.tcl flow/common/guides.tcl \
+$(LANE)/5_9_drive_edited.odb: $(LANE)/5_8_drive.spef flow/lane/eco_drive.tcl flow/common/eco.tcl flow/common/guides.tcl \
   flow/lane/routing.tcl flow/lane/timing_report.tcl flow/common/stage.tcl $(LANE_SDC)
 	$(call lane_stage,flow/lane/eco_drive.tcl,5_9_drive) NUM_CORES=8 DRIVE_FROM=5_8_drive DRIVE_TO=5_9_drive \
 	  DRIVE_HOLD_MARGIN=0.065
+
+$(LANE)/5_9_drive_routed.odb: $(LANE)/5_9_drive_edited.odb flow/lane/route.tcl flow/lane/routing.tcl flow/common/stage.tcl
+	$(call lane_stage,flow/lane/route.tcl,5_9_drive_route) NUM_CORES=8 ROUTE_FROM=5_9_drive_edited ROUTE_TO=5_9_drive
 
 $(LANE)/5_9_drive.odb: $(LANE)/5_9_drive_routed.odb flow/lane/eco_antenna.tcl flow/lane/routing.tcl flow/common/stage.tcl
 	$(call lane_stage,flow/lane/eco_antenna.tcl,5_9_drive_antenna) ANTENNA_FROM=5_9_drive_routed ANTENNA_TO=5_9_drive

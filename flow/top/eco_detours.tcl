@@ -67,8 +67,9 @@ foreach net [$block getNets] {
 }
 puts "detour: [llength $detoured] nets"
 
-# New wires inside the pins' box
+# New wires inside the pins' box. The detailed route runs in a session of its own (flow/top/route.tcl
+# with ROUTE_FROM): in this one, the second pass of top_rebuild_9 stopped in the router's pass over
+# tiles of guides with an error from inside it (vector<bool>::_M_fill_insert) and nothing saved.
 box_guides $detoured
 global_connect
-detailed_route -output_drc $::env(REPORTS_DIR)/${detour_to}_drc.rpt -verbose 1
-save_stage $detour_to
+save_stage [string map {_routed _edited} $detour_to]

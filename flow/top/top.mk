@@ -117,8 +117,11 @@ $(TOP)/5_5_eco.odb: $(TOP)/5_5_eco_routed.odb flow/top/eco_antenna.tcl flow/top/
 	$(call top_stage,flow/top/eco_antenna.tcl,5_5_eco_antenna) NUM_CORES=8
 
 # Nets that the incremental route sent round the die are routed again inside their pins' box.
-$(TOP)/5_6_detours_routed.odb: $(TOP)/5_5_eco.odb flow/top/eco_detours.tcl flow/common/guides.tcl flow/top/routing.tcl flow/common/stage.tcl
+$(TOP)/5_6_detours_edited.odb: $(TOP)/5_5_eco.odb flow/top/eco_detours.tcl flow/common/guides.tcl flow/top/routing.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_detours.tcl,5_6_detours) NUM_CORES=8
+
+$(TOP)/5_6_detours_routed.odb: $(TOP)/5_6_detours_edited.odb flow/top/route.tcl flow/top/routing.tcl flow/common/stage.tcl
+	$(call top_stage,flow/top/route.tcl,5_6_detours_route) NUM_CORES=8 ROUTE_FROM=5_6_detours_edited ROUTE_TO=5_6_detours_routed
 
 $(TOP)/5_6_detours.odb: $(TOP)/5_6_detours_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl \
   flow/common/stage.tcl
@@ -126,10 +129,13 @@ $(TOP)/5_6_detours.odb: $(TOP)/5_6_detours_routed.odb flow/top/eco_antenna.tcl f
 	  ANTENNA_FROM=5_6_detours_routed ANTENNA_TO=5_6_detours
 
 # A second pass takes the nets over 2.5 times their box and 120 um, boxes up to 400 um.
-$(TOP)/5_7_detours_routed.odb: $(TOP)/5_6_detours.odb flow/top/eco_detours.tcl flow/common/guides.tcl flow/top/routing.tcl flow/common/stage.tcl
+$(TOP)/5_7_detours_edited.odb: $(TOP)/5_6_detours.odb flow/top/eco_detours.tcl flow/common/guides.tcl flow/top/routing.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_detours.tcl,5_7_detours) NUM_CORES=6 \
 	  DETOUR_FROM=5_6_detours DETOUR_TO=5_7_detours_routed DETOUR_RATIO=2.5 DETOUR_LEAST_UM=120 \
 	  DETOUR_WIDEST_UM=400 DETOUR_KEEP_MACRO_NETS=0
+
+$(TOP)/5_7_detours_routed.odb: $(TOP)/5_7_detours_edited.odb flow/top/route.tcl flow/top/routing.tcl flow/common/stage.tcl
+	$(call top_stage,flow/top/route.tcl,5_7_detours_route) NUM_CORES=6 ROUTE_FROM=5_7_detours_edited ROUTE_TO=5_7_detours_routed
 
 $(TOP)/5_7_detours.odb: $(TOP)/5_7_detours_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl \
   flow/common/stage.tcl
@@ -309,10 +315,13 @@ $(TOP)/5_17_pins.odb: $(TOP)/5_17_pins_routed.odb flow/top/eco_antenna.tcl flow/
 # register behind it missed setup by 0.572 ns (run top_pins_2). Nets over 2.5 times their pins'
 # half perimeter (plus 20 um) and 200 um long, with boxes up to 900 um, are routed again inside
 # their pins' box (flow/top/eco_detours.tcl).
-$(TOP)/5_17_detours_routed.odb: $(TOP)/5_17_pins.odb flow/top/eco_detours.tcl flow/common/guides.tcl flow/top/routing.tcl \
+$(TOP)/5_17_detours_edited.odb: $(TOP)/5_17_pins.odb flow/top/eco_detours.tcl flow/common/guides.tcl flow/top/routing.tcl \
   flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_detours.tcl,5_17_detours) NUM_CORES=8 DETOUR_FROM=5_17_pins \
 	  DETOUR_TO=5_17_detours_routed DETOUR_RATIO=2.5 DETOUR_LEAST_UM=200 DETOUR_WIDEST_UM=900
+
+$(TOP)/5_17_detours_routed.odb: $(TOP)/5_17_detours_edited.odb flow/top/route.tcl flow/top/routing.tcl flow/common/stage.tcl
+	$(call top_stage,flow/top/route.tcl,5_17_detours_route) NUM_CORES=8 ROUTE_FROM=5_17_detours_edited ROUTE_TO=5_17_detours_routed
 
 $(TOP)/5_17_detours.odb: $(TOP)/5_17_detours_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_antenna.tcl,5_17_detours_antenna) NUM_CORES=8 \
@@ -356,10 +365,13 @@ $(TOP)/5_19_hold.odb: $(TOP)/5_19_hold_routed.odb flow/top/eco_antenna.tcl flow/
 # loads had 3.6 and 3.7 ns of slew at slow against the kit's 2.507 (run top_signoff_14). A detour
 # pass with boxes up to 1,700 um, which on this layout finds these two nets and no other, routes
 # them inside their pins' box (flow/top/eco_detours.tcl).
-$(TOP)/5_20_detours_routed.odb: $(TOP)/5_19_hold.odb flow/top/eco_detours.tcl flow/common/guides.tcl flow/top/routing.tcl \
+$(TOP)/5_20_detours_edited.odb: $(TOP)/5_19_hold.odb flow/top/eco_detours.tcl flow/common/guides.tcl flow/top/routing.tcl \
   flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_detours.tcl,5_20_detours) NUM_CORES=8 DETOUR_FROM=5_19_hold \
 	  DETOUR_TO=5_20_detours_routed DETOUR_RATIO=2.5 DETOUR_LEAST_UM=200 DETOUR_WIDEST_UM=1700
+
+$(TOP)/5_20_detours_routed.odb: $(TOP)/5_20_detours_edited.odb flow/top/route.tcl flow/top/routing.tcl flow/common/stage.tcl
+	$(call top_stage,flow/top/route.tcl,5_20_detours_route) NUM_CORES=8 ROUTE_FROM=5_20_detours_edited ROUTE_TO=5_20_detours_routed
 
 $(TOP)/5_20_detours.odb: $(TOP)/5_20_detours_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_antenna.tcl,5_20_detours_antenna) NUM_CORES=8 \

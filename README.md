@@ -93,24 +93,31 @@ Done in this round:
   units of overflow (`rebuild_5`, against -1.089 and -3.939 ns and 98 units
   in `rebuild_4`). It routes with no violations, and its first ECO's
   repair on the routed lane's extraction takes setup from -2.000 ns to
-  +0.034 ns; that ECO's own route was still running when this round
-  landed.
+  +0.034 ns; after three ECOs, each routed with no violations, setup is
+  +0.014 ns and hold +0.040 ns at fast (`rebuild_5`).
+- The top's floorplan puts the two delay memories at each end side by
+  side on the spine's south side, which removes the neck between them:
+  the top from the committed lane views reaches its global route with 14
+  units of overflow, setup -0.302 ns and hold met, routes with no
+  violations, and reads setup -0.324 ns after its first ECO
+  (`top_rebuild_9`).
+- ECO stages whose detailed route crashed inside the router in the session
+  of their edits (the lane's drive stages, the top's detour passes) now
+  save the edited database and route it in a session of their own.
 
 Open, each listed in `signoff/pending` with its figure:
 
 - Layouts of the current RTL, and with them the clean rebuild
   (runs/rebuild.rst). `make handoff` has no database with stage records to
   hand off. At the top's global route the congestion at the neck between
-  two delay memories and at the band's centre lets the stage's incremental
-  routes put nets on long detours: a clock gate's net (hold -1.455 ns at
-  slow, `top_rebuild_7`), and, once delay cells at the scan inputs mend
-  that hold (-0.199 ns), a memory enable net (setup -2.676 ns,
-  `top_rebuild_8`); the register spread at slow (2.465 ns) is over the
-  plan's guard. The top was not routed further. The lane (`rebuild_5`) is
-  in its first ECO; an earlier lane from 11a3d35 crashed in
-  its second ECO, in OpenROAD's setup repair (`rebuild_3`, cause not
-  traced). The later ECO stages of both levels were written for the
-  signed-off layouts.
+  two delay memories and at the band's centre let the stage's incremental
+  routes put nets on long detours (`top_rebuild_7`, `top_rebuild_8`); the
+  side-by-side floorplan removes that neck (`top_rebuild_9`), but the top
+  must be built again from the lane's new views once the lane is final.
+  The lane (`rebuild_5`) is in its fourth ECO; an earlier lane from
+  11a3d35 crashed in its second ECO, in OpenROAD's setup repair
+  (`rebuild_3`, cause not traced). The top's later ECO stages name cells
+  of the signed-off history.
 - The clock report fails on the plan's limits in five of its six views
   on `top_clock_1` (`clock_report_3`). The top's clock-tree stage now feeds
   the lanes' pins by a trunk of their own, balanced on the lane's register
