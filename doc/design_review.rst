@@ -228,9 +228,9 @@ and ``top_final_8``), from runs and probes rather than from reading.
      - The first route gives that net 0.064 pF and hold -0.48 ns at fast; the detour comes with the stage's repairs and incremental routes, which give 115 registers later clocks, in a region west of ``u_delay256`` that holds 1,178 hold buffers. Restricting clock nets to Metal4 and Metal5 did not help (``top_rebuild_7`` probes). Delay cells at the scan inputs that hold repair leaves took hold to -0.199 ns at slow (``top_rebuild_8``), but the stage's last incremental route then put a memory enable net on a detour (7.47 ns, setup -2.676 ns): the congestion at the neck and the band's centre has to be relieved first. The floorplan makes that neck: the staggered delay memories leave the region west of ``u_delay256`` (8,137 cells) joined to the band's centre on Metal2 to Metal4 only through the 20 um between ``u_delay512`` (x to 705 um) and ``u_delay256`` (from x = 725 um), and through the 20 um strip between ``u_delay512`` and the die's west edge; the east end mirrors it. Widening those gaps moves the memories, which the plan places by the lanes' pin clusters (Clydesdale-ARF plan, Floorplan), so it is a floorplan change. Fixed in the floorplan, not yet in a final layout: the two memories at each end stand side by side on the spine's south side with their pins up, 4 um apart, so the spine's north part runs free; the first route leaves 14 units of overflow, and the global route stage ends at setup -0.302 ns and hold +0.051 ns at fast, with a register spread of 1.482 ns at slow (``top_rebuild_9``).
      - ``top_rebuild_7``, ``top_rebuild_8``, ``top_rebuild_9``
    * - 23
-     - ECO stages that route their changed nets in the session of their edits stop in the detailed router's pass over tiles of guides with ``vector<bool>::_M_fill_insert``, and save nothing: the lane's drive stage and the top's second detour pass. The drive stage's taps also left a tree buffer with no load, which stops the router with DRT-0222.
+     - ECO stages whose changed nets have guides over their pins' whole box stop in the detailed router's fourth iteration, its pass over tiles of guides, with ``vector<bool>::_M_fill_insert`` whenever violations are left after three iterations, and save nothing: the lane's drive stage and the top's second detour pass (the repeater stage of finding 8 too). Neither a session of its own, another seed, nor routes of three iterations from the state left (with the violations' nets ripped up) mended it. The drive stage's taps also left a tree buffer with no load, which stops the router with DRT-0222.
      - serious
-     - The drive stages save their edited database and route it in a session of their own (flow/lane/route.tcl with ``ROUTE_FROM``), as the top's repeater stage does, and a tree buffer left without loads comes out with its net. The top's detour passes still route in the session of their edits.
+     - Fixed in the flow: before an ECO's detailed route every guide wider than one global-routing cell both ways becomes strips one cell wide along its layer's direction (flow/common/reroute.tcl), as the global router's own guides are; the lane's drive route then passed that iteration with 0 violations (731 nets, 30,453 strips) and so did the top's second detour pass. ECO routes of the drive stages and the detour passes run in a session of their own. A tree buffer left without loads comes out with its net.
      - ``rebuild_5``, ``top_rebuild_9`` (runs/rebuild.rst)
 
 

@@ -125,3 +125,12 @@ lane-budgets:
 	done; done
 	openroad -no_init -exit flow/top/lane_pin_routes.tcl
 	python3 flow/lane_views/write_budgets.py
+
+# The lane's clock table alone, from the lane side of a new lane layout: the top's clock-tree stage
+# balances the lanes' pins on it (flow/top/cts.tcl), so it is written before the top is built again.
+.PHONY: lane-clock
+lane-clock:
+	for mode in func shift; do for corner in slow fast; do \
+		LANE_PINS_CORNER=$$corner LANE_PINS_MODE=$$mode openroad -no_init -exit flow/lane_views/lane_side_report.tcl || exit 1; \
+	done; done
+	python3 flow/lane_views/write_budgets.py --clock-only

@@ -116,7 +116,8 @@ $(LANE)/5_8_drive_edited.odb: $(LANE)/5_7_skew.spef flow/lane/eco_drive.tcl flow
   flow/lane/routing.tcl flow/lane/timing_report.tcl flow/common/stage.tcl $(LANE_SDC)
 	$(call lane_stage,flow/lane/eco_drive.tcl,5_8_drive) NUM_CORES=8 CLOCK_TAPS='$(DRIVE_TAPS)'
 
-$(LANE)/5_8_drive_routed.odb: $(LANE)/5_8_drive_edited.odb flow/lane/route.tcl flow/lane/routing.tcl flow/common/stage.tcl
+$(LANE)/5_8_drive_routed.odb: $(LANE)/5_8_drive_edited.odb flow/lane/route.tcl flow/common/reroute.tcl \
+  flow/lane/routing.tcl flow/common/stage.tcl
 	$(call lane_stage,flow/lane/route.tcl,5_8_drive_route) NUM_CORES=8 ROUTE_FROM=5_8_drive_edited ROUTE_TO=5_8_drive
 
 $(LANE)/5_8_drive.odb: $(LANE)/5_8_drive_routed.odb flow/lane/eco_antenna.tcl flow/lane/routing.tcl flow/common/stage.tcl
@@ -135,7 +136,8 @@ $(LANE)/5_9_drive_edited.odb: $(LANE)/5_8_drive.spef flow/lane/eco_drive.tcl flo
 	$(call lane_stage,flow/lane/eco_drive.tcl,5_9_drive) NUM_CORES=8 DRIVE_FROM=5_8_drive DRIVE_TO=5_9_drive \
 	  DRIVE_HOLD_MARGIN=0.065
 
-$(LANE)/5_9_drive_routed.odb: $(LANE)/5_9_drive_edited.odb flow/lane/route.tcl flow/lane/routing.tcl flow/common/stage.tcl
+$(LANE)/5_9_drive_routed.odb: $(LANE)/5_9_drive_edited.odb flow/lane/route.tcl flow/common/reroute.tcl \
+  flow/lane/routing.tcl flow/common/stage.tcl
 	$(call lane_stage,flow/lane/route.tcl,5_9_drive_route) NUM_CORES=8 ROUTE_FROM=5_9_drive_edited ROUTE_TO=5_9_drive
 
 $(LANE)/5_9_drive.odb: $(LANE)/5_9_drive_routed.odb flow/lane/eco_antenna.tcl flow/lane/routing.tcl flow/common/stage.tcl

@@ -389,7 +389,15 @@ def main():
     parser.add_argument("--sdc-mode", choices=MODES, default="func")
     parser.add_argument("--slews", type=Path, default=Path("runs/lane_pin_slew_top.csv"))
     parser.add_argument("--summary", type=Path, help="a table of the top-side delays against the budgets")
+    parser.add_argument("--clock-only", action="store_true",
+                        help="write only the clock table, from the lane side's tables: the top's clock tree needs it "
+                             "before there is a top to measure the other tables on")
     args = parser.parse_args()
+
+    if args.clock_only:
+        write_clock_table(args.clock, args.measured, "the lane side's clock tables (flow/lane_views/lane_side_report.tcl)")
+        print(f"clock table written: {args.clock}")
+        return
 
     ports = {row["port"]: row["direction"] for row in read_rows(args.measured / "lane_side_slow_func.csv")}
     budgets, clocks = read_budgets(args.budgets, ports)

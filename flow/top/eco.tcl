@@ -62,5 +62,5 @@ global_route -end_incremental -allow_congestion \
 place_fill
 global_connect
 release_congested_guides
-detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+eco_detailed_route $::env(REPORTS_DIR)/5_5_eco_drc.rpt -drc_report_iter_step 5
 save_stage 5_5_eco_routed

@@ -24,6 +24,7 @@ source flow/top/timing_report.tcl
 source flow/top/routing.tcl
 source flow/common/guides.tcl
 source flow/common/eco.tcl
+source flow/top/electrical.tcl
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_10_lef"}]
 set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_10_eco_routed"}]
 set advance [expr {[info exists ::env(ADVANCE_NS)] ? $::env(ADVANCE_NS) : 0.5}]
@@ -68,15 +69,6 @@ proc find_inst {name} {
   return $inst
 }
 
-proc driver_iterm {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 # A register's clock from higher up the tree
 # The tree is walked up from the register's leaf net, buffer by buffer, to the first net whose
 # arrival at slow is at least advance plus 0.15 ns (the new buffer and its wire) ahead of the
@@ -118,7 +110,14 @@ proc advance_clock {inst_name advance} {
     $inst_name [$from getName] $arrival [$chosen getName] $up_arrival [$child getName] \
     [pin_arrival [sta_pin $clock_iterm] clk slow]]
 }
-advance_clock {u_ifft.end_step$_DFF_PN0_} $advance
+# The end-step register's clock is advanced only where its paths out miss setup at slow.
+set end_step [get_cells {u_ifft.end_step$_DFF_PN0_}]
+set end_step_slack [worst_slack -path_delay max -from $end_step -corner slow]
+if {$end_step_slack < 0} {
+  advance_clock {u_ifft.end_step$_DFF_PN0_} $advance
+} else {
+  puts [format "clock: u_ifft.end_step kept, %.3f ns of setup slack on its paths out" $end_step_slack]
+}
 
 # Recovery: the slowest buffers on the worst reset path one size up
 # One at a time, the slowest sg13g2_buf_1 or sg13g2_buf_2 on the worst recovery path is upsized
@@ -127,71 +126,7 @@ advance_clock {u_ifft.end_step$_DFF_PN0_} $advance
 upsize_slowest_buffers {find_timing_paths -path_delay max -path_group asynchronous -corner slow} \
   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4} 0.05 10 recovery
 
-# Electrical misses on routed wires
-# The violators are read from the timer's report; a line that does not parse stops the stage.
-proc electrical_violators {} {
-  utl::teeStringBegin
-  report_check_types -max_slew -max_capacitance -violators
-  set text [utl::teeStringEnd]
-  set pins {}
-  foreach line [split $text \n] {
-    if {![string match *VIOLATED* $line]} continue
-    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      error "electrical: line not understood: $line"
-    }
-    lappend pins $pin
-  }
-  return [lsort -unique $pins]
-}
-
-# A buffer beside a driver takes the net's loads more than 30 um from it; one beside a memory's
-# input pin takes that pin and the loads within 30 um of it.
-proc buffer_loads {net at loads name} {
-  lassign $at x y
-  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
-    -load_pins [lmap iterm $loads { sta_pin $iterm }] -location [list [microns $x] [microns $y]] \
-    -buffer_name $name -net_name ${name}_net
-}
-proc repair_electrical {} {
-  set done [dict create]
-  set count 0
-  foreach pin_name [electrical_violators] {
-    set pin [get_pins $pin_name]
-    set iterm [sta::sta_to_db_pin $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [dict exists $done [$net getName]]} continue
-    dict set done [$net getName] 1
-    set driver [driver_iterm $net]
-    set macro_input [expr {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]}]
-    if {$macro_input} {
-      set at [iterm_xy $iterm]
-    } else {
-      set at [iterm_xy $driver]
-    }
-    lassign $at ax ay
-    set near {}
-    set far {}
-    foreach load [$net getITerms] {
-      if {$load eq $driver} continue
-      lassign [iterm_xy $load] lx ly
-      if {abs($lx - $ax) + abs($ly - $ay) <= [dbu 30]} {
-        lappend near $load
-      } else {
-        lappend far $load
-      }
-    }
-    set loads [expr {$macro_input ? $near : $far}]
-    if {[llength $loads] == 0} {
-      puts "electrical: $pin_name on [$net getName]: no load to buffer"
-      continue
-    }
-    incr count
-    puts [format "electrical: %s on %s, a buffer beside the %s for %d of %d loads" $pin_name [$net getName] \
-      [expr {$macro_input ? "memory's pin" : "driver"}] [llength $loads] [expr {[llength [$net getITerms]] - 1}]]
-    buffer_loads $net $at $loads eco_drive_$count
-  }
-  puts "electrical: $count buffers"
-}
+# Electrical misses on routed wires (flow/top/electrical.tcl)
 repair_electrical
 
 # Hold on the new and resized cells' estimates
@@ -253,7 +188,7 @@ release_congested_guides
 # 162), nor did repair on the worst endpoint alone (41 left, runs top_eco_17 and top_eco_18).
 # Without setup repair, 29 nets change and the route ends clean (run top_eco_20).
 set report $::env(REPORTS_DIR)/${eco_to}_drc.rpt
-detailed_route -output_drc $report -verbose 1
+eco_detailed_route $report
 save_stage $eco_to
 set file [open $report]
 set violations [regexp -all -line {^violation type:} [read $file]]

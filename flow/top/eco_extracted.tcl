@@ -84,7 +84,34 @@ proc move_to_leaf {inst_name} {
   puts [format "clock: %s moved from %s to %s, %.1f um from its buffer" $inst_name [$branch getName] \
     [$leaf_net getName] [microns $nearest_distance]]
 }
-move_to_leaf {u_cfg_hub.event_pulse[4]$_DFF_PN0_}
+# Every register that the tree left on such a branch net moves so; the signed-off history had one,
+# u_cfg_hub.event_pulse[4].
+proc registers_on_branches {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set leaves 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match clkbuf_leaf_* [$inst getName]]} {
+        incr leaves
+      } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] isSequential]} {
+        # move_to_leaf takes the name as the timer writes it, without the database's escapes.
+        lappend registers [string map {\\[ [ \\] ]} [$inst getName]]
+      }
+    }
+    if {$leaves} {
+      lappend names {*}$registers
+    }
+  }
+  return $names
+}
+set on_branches [registers_on_branches]
+puts "clock: [llength $on_branches] registers on branch nets of the tree"
+foreach name $on_branches {
+  move_to_leaf $name
+}
 
 # Useful skew at the rotators' adder
 # Each IFFT rotator sums its two products, rounds and saturates in one cycle into real_part (on the
@@ -196,5 +223,5 @@ puts "eco: [llength $changed_nets] changed nets, [llength $boxed] of them with g
 place_fill
 global_connect
 release_congested_guides
-detailed_route -output_drc $::env(REPORTS_DIR)/${eco_to}_drc.rpt -drc_report_iter_step 5 -verbose 1
+eco_detailed_route $::env(REPORTS_DIR)/${eco_to}_drc.rpt -drc_report_iter_step 5
 save_stage $eco_to

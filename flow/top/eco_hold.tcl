@@ -10,6 +10,7 @@
 source flow/common/stage.tcl
 source flow/common/guides.tcl
 source flow/common/eco.tcl
+source flow/top/electrical.tcl
 source flow/top/timing_report.tcl
 source flow/top/routing.tcl
 set hold_from [expr {[info exists ::env(HOLD_FROM)] ? $::env(HOLD_FROM) : "5_8_eco"}]
@@ -76,6 +77,14 @@ if {[info exists ::env(BUFFER_PINS)]} {
     incr count
   }
 }
+# Electrical misses
+# With HOLD_ELECTRICAL set, each net with a pin over its slew or capacitance limit on the
+# extraction gets a buffer for its far loads, or beside the memory pin that misses, as the third
+# ECO gives them (flow/top/electrical.tcl). BUFFER_PINS named such drivers in the signed-off
+# history; on a new layout the misses are found here.
+if {[info exists ::env(HOLD_ELECTRICAL)]} {
+  repair_electrical
+}
 utl::teeFileBegin $::env(REPORTS_DIR)/${hold_to}_setup.rpt
 report_corner_slack
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -format end
@@ -111,5 +120,5 @@ unroute $changed
 puts "hold: [llength $changed] changed nets routed again, [llength $boxed] inside their pins' box, [llength $kept] by a lane on their old guides"
 place_fill
 global_connect
-detailed_route -output_drc $::env(REPORTS_DIR)/${hold_to}_drc.rpt -verbose 1
+eco_detailed_route $::env(REPORTS_DIR)/${hold_to}_drc.rpt
 save_stage $hold_to

@@ -17,5 +17,10 @@ check_placement -verbose
 # a session of their own: the first route's antenna round stopped in the legalizer, with nothing
 # saved after 70 minutes of routing (run top_route_1).
 release_congested_guides
-detailed_route -output_drc $::env(REPORTS_DIR)/[string map {_routed ""} $route_to]_drc.rpt -drc_report_iter_step 5 -verbose 1
+set report $::env(REPORTS_DIR)/[string map {_routed ""} $route_to]_drc.rpt
+if {[info exists ::env(ROUTE_FROM)]} {
+  eco_detailed_route $report -drc_report_iter_step 5
+} else {
+  detailed_route -output_drc $report -drc_report_iter_step 5 -verbose 1
+}
 save_stage $route_to

@@ -1,6 +1,7 @@
 # Routing steps that the top's route and antenna stages share
 
 source flow/top/strip.tcl
+source flow/common/reroute.tcl
 
 # Global routing adjustments of the top, for its global route and for the ECO stages whose
 # incremental global route carries many nets (flow/top/eco_repeaters.tcl)

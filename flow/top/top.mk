@@ -93,10 +93,10 @@ $(TOP)/5_3_grt.odb: $(TOP)/5_2_cts.odb flow/top/global_route.tcl flow/top/useful
   flow/top/arf_top.func.sdc
 	$(call top_stage,flow/top/global_route.tcl,5_3_grt)
 
-$(TOP)/5_4_route_routed.odb: $(TOP)/5_3_grt.odb flow/top/route.tcl flow/top/routing.tcl flow/common/stage.tcl
+$(TOP)/5_4_route_routed.odb: $(TOP)/5_3_grt.odb flow/top/route.tcl flow/top/routing.tcl flow/common/reroute.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/route.tcl,5_4_route) NUM_CORES=8
 
-$(TOP)/5_4_route.odb: $(TOP)/5_4_route_routed.odb flow/top/route_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
+$(TOP)/5_4_route.odb: $(TOP)/5_4_route_routed.odb flow/top/route_antenna.tcl flow/top/routing.tcl flow/common/reroute.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/route_antenna.tcl,5_4_route_antenna) NUM_CORES=8
 
 # Timing ECO on the routed top: out as DEF and back with the lane's current abstract, repair, the
@@ -109,35 +109,35 @@ $(TOP)/5_5_route.def: $(TOP)/5_4_route.odb flow/top/eco_def.tcl flow/common/stag
 $(TOP)/5_5_lef.odb: $(TOP)/5_5_route.def flow/top/eco_lef.tcl flow/common/stage.tcl $(LANE_VIEWS)/arf_lane.lef
 	$(call top_stage,flow/top/eco_lef.tcl,5_5_lef)
 
-$(TOP)/5_5_eco_routed.odb: $(TOP)/5_5_lef.odb flow/top/eco.tcl flow/common/eco.tcl flow/top/routing.tcl flow/top/timing_report.tcl \
+$(TOP)/5_5_eco_routed.odb: $(TOP)/5_5_lef.odb flow/top/eco.tcl flow/common/eco.tcl flow/top/routing.tcl flow/common/reroute.tcl flow/top/timing_report.tcl \
   flow/common/stage.tcl flow/top/arf_top.func.sdc
 	$(call top_stage,flow/top/eco.tcl,5_5_eco) NUM_CORES=8
 
-$(TOP)/5_5_eco.odb: $(TOP)/5_5_eco_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
+$(TOP)/5_5_eco.odb: $(TOP)/5_5_eco_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/reroute.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_antenna.tcl,5_5_eco_antenna) NUM_CORES=8
 
 # Nets that the incremental route sent round the die are routed again inside their pins' box.
-$(TOP)/5_6_detours_edited.odb: $(TOP)/5_5_eco.odb flow/top/eco_detours.tcl flow/common/guides.tcl flow/top/routing.tcl flow/common/stage.tcl
+$(TOP)/5_6_detours_edited.odb: $(TOP)/5_5_eco.odb flow/top/eco_detours.tcl flow/common/guides.tcl flow/top/routing.tcl flow/common/reroute.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_detours.tcl,5_6_detours) NUM_CORES=8
 
-$(TOP)/5_6_detours_routed.odb: $(TOP)/5_6_detours_edited.odb flow/top/route.tcl flow/top/routing.tcl flow/common/stage.tcl
+$(TOP)/5_6_detours_routed.odb: $(TOP)/5_6_detours_edited.odb flow/top/route.tcl flow/top/routing.tcl flow/common/reroute.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/route.tcl,5_6_detours_route) NUM_CORES=8 ROUTE_FROM=5_6_detours_edited ROUTE_TO=5_6_detours_routed
 
-$(TOP)/5_6_detours.odb: $(TOP)/5_6_detours_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl \
+$(TOP)/5_6_detours.odb: $(TOP)/5_6_detours_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/reroute.tcl \
   flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_antenna.tcl,5_6_detours_antenna) NUM_CORES=8 \
 	  ANTENNA_FROM=5_6_detours_routed ANTENNA_TO=5_6_detours
 
 # A second pass takes the nets over 2.5 times their box and 120 um, boxes up to 400 um.
-$(TOP)/5_7_detours_edited.odb: $(TOP)/5_6_detours.odb flow/top/eco_detours.tcl flow/common/guides.tcl flow/top/routing.tcl flow/common/stage.tcl
+$(TOP)/5_7_detours_edited.odb: $(TOP)/5_6_detours.odb flow/top/eco_detours.tcl flow/common/guides.tcl flow/top/routing.tcl flow/common/reroute.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_detours.tcl,5_7_detours) NUM_CORES=6 \
 	  DETOUR_FROM=5_6_detours DETOUR_TO=5_7_detours_routed DETOUR_RATIO=2.5 DETOUR_LEAST_UM=120 \
 	  DETOUR_WIDEST_UM=400 DETOUR_KEEP_MACRO_NETS=0
 
-$(TOP)/5_7_detours_routed.odb: $(TOP)/5_7_detours_edited.odb flow/top/route.tcl flow/top/routing.tcl flow/common/stage.tcl
+$(TOP)/5_7_detours_routed.odb: $(TOP)/5_7_detours_edited.odb flow/top/route.tcl flow/top/routing.tcl flow/common/reroute.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/route.tcl,5_7_detours_route) NUM_CORES=6 ROUTE_FROM=5_7_detours_edited ROUTE_TO=5_7_detours_routed
 
-$(TOP)/5_7_detours.odb: $(TOP)/5_7_detours_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl \
+$(TOP)/5_7_detours.odb: $(TOP)/5_7_detours_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/reroute.tcl \
   flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_antenna.tcl,5_7_detours_antenna) NUM_CORES=6 \
 	  ANTENNA_FROM=5_7_detours_routed ANTENNA_TO=5_7_detours
@@ -149,11 +149,11 @@ $(TOP)/5_7_detours.spef: $(TOP)/5_7_detours.odb flow/common/extract.tcl flow/com
 	touch $@
 
 $(TOP)/5_8_eco_routed.odb: $(TOP)/5_7_detours.spef flow/top/eco_extracted.tcl flow/common/eco.tcl \
-  flow/common/guides.tcl flow/top/routing.tcl flow/top/timing_report.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc
+  flow/common/guides.tcl flow/top/routing.tcl flow/common/reroute.tcl flow/top/timing_report.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc
 	$(call top_stage,flow/top/eco_extracted.tcl,5_8_eco) NUM_CORES=8 \
 	  "ECO_SKEW=u_ifft.g_rotate*.u_rotate.real_part* u_ifft.g_rotate*.u_rotate.out_data* u_ifft.u_rotate_link.real_part* u_ifft.u_rotate_link.out_data*"
 
-$(TOP)/5_8_eco.odb: $(TOP)/5_8_eco_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
+$(TOP)/5_8_eco.odb: $(TOP)/5_8_eco_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/reroute.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_antenna.tcl,5_8_eco_antenna) NUM_CORES=8 \
 	  ANTENNA_FROM=5_8_eco_routed ANTENNA_TO=5_8_eco
 
@@ -162,11 +162,11 @@ $(TOP)/5_8_eco.spef: $(TOP)/5_8_eco.odb flow/common/extract.tcl flow/common/stag
 	$(call top_stage,flow/common/extract.tcl,5_9_extract) EXTRACT_FROM=5_8_eco
 	touch $@
 
-$(TOP)/5_9_hold_routed.odb: $(TOP)/5_8_eco.spef flow/top/eco_hold.tcl flow/common/eco.tcl flow/common/guides.tcl \
-  flow/top/routing.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc
+$(TOP)/5_9_hold_routed.odb: $(TOP)/5_8_eco.spef flow/top/eco_hold.tcl flow/top/electrical.tcl flow/common/eco.tcl flow/common/guides.tcl \
+  flow/top/routing.tcl flow/common/reroute.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc
 	$(call top_stage,flow/top/eco_hold.tcl,5_9_hold) NUM_CORES=8
 
-$(TOP)/5_9_hold.odb: $(TOP)/5_9_hold_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
+$(TOP)/5_9_hold.odb: $(TOP)/5_9_hold_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/reroute.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_antenna.tcl,5_9_hold_antenna) NUM_CORES=8 \
 	  ANTENNA_FROM=5_9_hold_routed ANTENNA_TO=5_9_hold
 
@@ -178,50 +178,43 @@ $(TOP)/5_10_route.def: $(TOP)/5_9_hold.odb flow/top/eco_def.tcl flow/common/stag
 $(TOP)/5_10_lef.odb: $(TOP)/5_10_route.def flow/top/eco_lef.tcl flow/common/stage.tcl $(LANE_VIEWS)/arf_lane.lef
 	$(call top_stage,flow/top/eco_lef.tcl,5_10_lef) LEF_FROM=5_10_route LEF_TO=5_10_lef
 
-$(TOP)/5_10_eco_routed.odb: $(TOP)/5_10_lef.odb flow/top/eco_abstract.tcl flow/common/eco.tcl flow/common/guides.tcl \
-  flow/top/routing.tcl flow/top/timing_report.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc
+$(TOP)/5_10_eco_routed.odb: $(TOP)/5_10_lef.odb flow/top/eco_abstract.tcl flow/top/electrical.tcl flow/common/eco.tcl flow/common/guides.tcl \
+  flow/top/routing.tcl flow/common/reroute.tcl flow/top/timing_report.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc
 	$(call top_stage,flow/top/eco_abstract.tcl,5_10_eco) NUM_CORES=4
 
-$(TOP)/5_10_eco.odb: $(TOP)/5_10_eco_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
+$(TOP)/5_10_eco.odb: $(TOP)/5_10_eco_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/reroute.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_antenna.tcl,5_10_eco_antenna) NUM_CORES=8 \
 	  ANTENNA_FROM=5_10_eco_routed ANTENNA_TO=5_10_eco
 
 # Hold alone again, on the third ECO's extraction: its hold repair read the old parasitics of the
-# nets whose far loads went to a new buffer, and one delay-line memory input then missed hold. The
-# buffer that sign-off's extraction found 0.3 fF over its limit goes one size up (top_signoff_6).
+# nets whose far loads went to a new buffer, and one delay-line memory input then missed hold.
+# Electrical misses on the extraction get buffers (flow/top/electrical.tcl).
 $(TOP)/5_10_eco.spef: $(TOP)/5_10_eco.odb flow/common/extract.tcl flow/common/stage.tcl
 	$(call top_stage,flow/common/extract.tcl,5_11_extract) EXTRACT_FROM=5_10_eco
 	touch $@
 
-$(TOP)/5_11_hold_routed.odb: $(TOP)/5_10_eco.spef flow/top/eco_hold.tcl flow/common/eco.tcl flow/common/guides.tcl \
-  flow/top/routing.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc
+$(TOP)/5_11_hold_routed.odb: $(TOP)/5_10_eco.spef flow/top/eco_hold.tcl flow/top/electrical.tcl flow/common/eco.tcl flow/common/guides.tcl \
+  flow/top/routing.tcl flow/common/reroute.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc
 	$(call top_stage,flow/top/eco_hold.tcl,5_11_hold) NUM_CORES=8 HOLD_FROM=5_10_eco HOLD_TO=5_11_hold_routed \
-	  UPSIZE_CELLS=place14358
+	  HOLD_ELECTRICAL=1
 
-$(TOP)/5_11_hold.odb: $(TOP)/5_11_hold_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
+$(TOP)/5_11_hold.odb: $(TOP)/5_11_hold_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/reroute.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_antenna.tcl,5_11_hold_antenna) NUM_CORES=8 \
 	  ANTENNA_FROM=5_11_hold_routed ANTENNA_TO=5_11_hold
 
-# Fourth ECO: useful skew at the IFFT's last setup misses, the slowest buffers of stage 4's read
-# address tree, a buffer at one delay-line output (runs top_signoff_7 and top_eco_23). Each
-# delayed group names its register prefix, its bits, the chain's cells and a name.
-SKEW_DELAYS := u_ifft.u_rotate_link. {out_data[16] out_data[17] out_data[18] out_data[19] out_data[20] \
-  out_data[22] out_data[23] out_data[24] out_data[25] out_data[30]} {sg13g2_buf_2 sg13g2_buf_2} skew_link_out \
-  u_ifft.g_rotate[0].u_rotate. {product_b[25] product_b[26] product_b[27] product_b[28] \
-  product_b[29] product_b[30] product_b[31]} {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_2} skew_first_product \
-  u_ifft.g_stage[1].u_stage.g_macro_read. {read_register[24] read_register[25]} {sg13g2_buf_2 sg13g2_buf_2} skew_read
-SKEW_CHAINS := u_ifft.g_stage[4].u_stage.stored[1] 0.15 u_ifft.g_stage[4].u_stage.stored[24] 0.15 \
-  u_ifft.g_stage[4].u_stage.stored[30] 0.15
-
+# Fourth ECO: later capture clocks at the last setup misses where hold allows, and the electrical
+# misses, on the hold round's extraction (flow/top/eco_hold.tcl). The signed-off history named its
+# registers, chains and buffers here (flow/top/history.mk).
 $(TOP)/5_11_hold.spef: $(TOP)/5_11_hold.odb flow/common/extract.tcl flow/common/stage.tcl
 	$(call top_stage,flow/common/extract.tcl,5_12_extract) EXTRACT_FROM=5_11_hold
 	touch $@
 
-$(TOP)/5_12_skew_routed.odb: $(TOP)/5_11_hold.spef flow/top/eco_skew.tcl flow/common/eco.tcl flow/common/guides.tcl \
-  flow/top/routing.tcl flow/top/timing_report.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc
-	$(call top_stage,flow/top/eco_skew.tcl,5_12_skew) NUM_CORES=4 SKEW_DELAYS='$(SKEW_DELAYS)' SKEW_CHAINS='$(SKEW_CHAINS)'
+$(TOP)/5_12_skew_routed.odb: $(TOP)/5_11_hold.spef flow/top/eco_hold.tcl flow/top/electrical.tcl flow/common/eco.tcl \
+  flow/common/guides.tcl flow/top/routing.tcl flow/common/reroute.tcl flow/top/timing_report.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc
+	$(call top_stage,flow/top/eco_hold.tcl,5_12_skew) NUM_CORES=8 HOLD_FROM=5_11_hold HOLD_TO=5_12_skew_routed \
+	  LATER_CAPTURE=0.05 HOLD_ELECTRICAL=1
 
-$(TOP)/5_12_skew.odb: $(TOP)/5_12_skew_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
+$(TOP)/5_12_skew.odb: $(TOP)/5_12_skew_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/reroute.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_antenna.tcl,5_12_skew_antenna) NUM_CORES=8 \
 	  ANTENNA_FROM=5_12_skew_routed ANTENNA_TO=5_12_skew
 
@@ -229,11 +222,11 @@ $(TOP)/5_12_skew.spef: $(TOP)/5_12_skew.odb flow/common/extract.tcl flow/common/
 	$(call top_stage,flow/common/extract.tcl,5_13_extract) EXTRACT_FROM=5_12_skew
 	touch $@
 
-$(TOP)/5_13_hold_routed.odb: $(TOP)/5_12_skew.spef flow/top/eco_hold.tcl flow/common/eco.tcl flow/common/guides.tcl \
-  flow/top/routing.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc
+$(TOP)/5_13_hold_routed.odb: $(TOP)/5_12_skew.spef flow/top/eco_hold.tcl flow/top/electrical.tcl flow/common/eco.tcl flow/common/guides.tcl \
+  flow/top/routing.tcl flow/common/reroute.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc
 	$(call top_stage,flow/top/eco_hold.tcl,5_13_hold) NUM_CORES=8 HOLD_FROM=5_12_skew HOLD_TO=5_13_hold_routed
 
-$(TOP)/5_13_hold.odb: $(TOP)/5_13_hold_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
+$(TOP)/5_13_hold.odb: $(TOP)/5_13_hold_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/reroute.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_antenna.tcl,5_13_hold_antenna) NUM_CORES=8 \
 	  ANTENNA_FROM=5_13_hold_routed ANTENNA_TO=5_13_hold
 
@@ -243,11 +236,11 @@ $(TOP)/5_13_hold.spef: $(TOP)/5_13_hold.odb flow/common/extract.tcl flow/common/
 	$(call top_stage,flow/common/extract.tcl,5_14_extract) EXTRACT_FROM=5_13_hold
 	touch $@
 
-$(TOP)/5_14_hold_routed.odb: $(TOP)/5_13_hold.spef flow/top/eco_hold.tcl flow/common/eco.tcl flow/common/guides.tcl \
-  flow/top/routing.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc
+$(TOP)/5_14_hold_routed.odb: $(TOP)/5_13_hold.spef flow/top/eco_hold.tcl flow/top/electrical.tcl flow/common/eco.tcl flow/common/guides.tcl \
+  flow/top/routing.tcl flow/common/reroute.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc
 	$(call top_stage,flow/top/eco_hold.tcl,5_14_hold) NUM_CORES=6 HOLD_FROM=5_13_hold HOLD_TO=5_14_hold_routed
 
-$(TOP)/5_14_hold.odb: $(TOP)/5_14_hold_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
+$(TOP)/5_14_hold.odb: $(TOP)/5_14_hold_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/reroute.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_antenna.tcl,5_14_hold_antenna) NUM_CORES=8 \
 	  ANTENNA_FROM=5_14_hold_routed ANTENNA_TO=5_14_hold
 
@@ -265,31 +258,31 @@ $(TOP)/5_14_hold.spef: $(TOP)/5_14_hold.odb flow/common/extract.tcl flow/common/
 	touch $@
 
 $(TOP)/5_15_rep_grt.odb: $(TOP)/5_14_hold.spef flow/top/eco_repeaters.tcl flow/top/lane_edge.tcl flow/common/eco.tcl \
-  flow/common/guides.tcl flow/top/routing.tcl flow/top/timing_report.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc \
+  flow/common/guides.tcl flow/top/routing.tcl flow/common/reroute.tcl flow/top/timing_report.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc \
   $(LANE_VIEW_FILES)
 	$(call top_stage,flow/top/eco_repeaters.tcl,5_15_rep) NUM_CORES=8 REP_FROM=5_14_hold REP_TO=5_15_rep_grt
 
-$(TOP)/5_15_rep_routed.odb: $(TOP)/5_15_rep_grt.odb flow/top/route.tcl flow/top/routing.tcl flow/common/stage.tcl
+$(TOP)/5_15_rep_routed.odb: $(TOP)/5_15_rep_grt.odb flow/top/route.tcl flow/top/routing.tcl flow/common/reroute.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/route.tcl,5_15_rep_route) NUM_CORES=8 ROUTE_FROM=5_15_rep_grt ROUTE_TO=5_15_rep_routed
 
-$(TOP)/5_15_rep.odb: $(TOP)/5_15_rep_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
+$(TOP)/5_15_rep.odb: $(TOP)/5_15_rep_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/reroute.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_antenna.tcl,5_15_rep_antenna) NUM_CORES=8 \
 	  ANTENNA_FROM=5_15_rep_routed ANTENNA_TO=5_15_rep
 
 # Hold, on the repeaters' routed and extracted layout: faster nets into the lanes took hold from
-# their paths. The setup miss that the new wires' neighbours caused at
-# u_ifft.g_stage[4].u_stage.stored[1] is mended here too, by a buffer after _72159_, the a22oi that
-# drives it over 371 um (run top_rep_8, flow/top/eco_hold.tcl).
+# their paths. New wires' neighbours can take a gate's net over its limits or a path past setup
+# (a22oi _72159_ over 371 um in run top_rep_8): electrical misses get buffers and setup misses later
+# capture clocks here (flow/top/eco_hold.tcl).
 $(TOP)/5_15_rep.spef: $(TOP)/5_15_rep.odb flow/common/extract.tcl flow/common/stage.tcl
 	$(call top_stage,flow/common/extract.tcl,5_16_extract) EXTRACT_FROM=5_15_rep
 	touch $@
 
-$(TOP)/5_16_hold_routed.odb: $(TOP)/5_15_rep.spef flow/top/eco_hold.tcl flow/common/eco.tcl flow/common/guides.tcl \
-  flow/top/routing.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc $(LANE_VIEW_FILES)
+$(TOP)/5_16_hold_routed.odb: $(TOP)/5_15_rep.spef flow/top/eco_hold.tcl flow/top/electrical.tcl flow/common/eco.tcl flow/common/guides.tcl \
+  flow/top/routing.tcl flow/common/reroute.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc $(LANE_VIEW_FILES)
 	$(call top_stage,flow/top/eco_hold.tcl,5_16_hold) NUM_CORES=8 HOLD_FROM=5_15_rep HOLD_TO=5_16_hold_routed \
-	  BUFFER_PINS=_72159_/Y
+	  LATER_CAPTURE=0.05 HOLD_ELECTRICAL=1
 
-$(TOP)/5_16_hold.odb: $(TOP)/5_16_hold_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
+$(TOP)/5_16_hold.odb: $(TOP)/5_16_hold_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/reroute.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_antenna.tcl,5_16_hold_antenna) NUM_CORES=8 \
 	  ANTENNA_FROM=5_16_hold_routed ANTENNA_TO=5_16_hold
 
@@ -299,14 +292,14 @@ $(TOP)/5_16_hold.spef: $(TOP)/5_16_hold.odb flow/common/extract.tcl flow/common/
 	touch $@
 
 $(TOP)/5_17_pins_grt.odb: $(TOP)/5_16_hold.spef flow/top/eco_pin_buffers.tcl flow/top/lane_edge.tcl flow/common/eco.tcl \
-  flow/top/routing.tcl flow/top/strip.tcl flow/top/timing_report.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc \
+  flow/top/routing.tcl flow/common/reroute.tcl flow/top/strip.tcl flow/top/timing_report.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc \
   $(LANE_VIEW_FILES)
 	$(call top_stage,flow/top/eco_pin_buffers.tcl,5_17_pins) NUM_CORES=8 PIN_FROM=5_16_hold PIN_TO=5_17_pins_grt
 
-$(TOP)/5_17_pins_routed.odb: $(TOP)/5_17_pins_grt.odb flow/top/route.tcl flow/top/routing.tcl flow/common/stage.tcl
+$(TOP)/5_17_pins_routed.odb: $(TOP)/5_17_pins_grt.odb flow/top/route.tcl flow/top/routing.tcl flow/common/reroute.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/route.tcl,5_17_pins_route) NUM_CORES=8 ROUTE_FROM=5_17_pins_grt ROUTE_TO=5_17_pins_routed
 
-$(TOP)/5_17_pins.odb: $(TOP)/5_17_pins_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
+$(TOP)/5_17_pins.odb: $(TOP)/5_17_pins_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/reroute.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_antenna.tcl,5_17_pins_antenna) NUM_CORES=8 \
 	  ANTENNA_FROM=5_17_pins_routed ANTENNA_TO=5_17_pins
 
@@ -315,33 +308,32 @@ $(TOP)/5_17_pins.odb: $(TOP)/5_17_pins_routed.odb flow/top/eco_antenna.tcl flow/
 # register behind it missed setup by 0.572 ns (run top_pins_2). Nets over 2.5 times their pins'
 # half perimeter (plus 20 um) and 200 um long, with boxes up to 900 um, are routed again inside
 # their pins' box (flow/top/eco_detours.tcl).
-$(TOP)/5_17_detours_edited.odb: $(TOP)/5_17_pins.odb flow/top/eco_detours.tcl flow/common/guides.tcl flow/top/routing.tcl \
+$(TOP)/5_17_detours_edited.odb: $(TOP)/5_17_pins.odb flow/top/eco_detours.tcl flow/common/guides.tcl flow/top/routing.tcl flow/common/reroute.tcl \
   flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_detours.tcl,5_17_detours) NUM_CORES=8 DETOUR_FROM=5_17_pins \
 	  DETOUR_TO=5_17_detours_routed DETOUR_RATIO=2.5 DETOUR_LEAST_UM=200 DETOUR_WIDEST_UM=900
 
-$(TOP)/5_17_detours_routed.odb: $(TOP)/5_17_detours_edited.odb flow/top/route.tcl flow/top/routing.tcl flow/common/stage.tcl
+$(TOP)/5_17_detours_routed.odb: $(TOP)/5_17_detours_edited.odb flow/top/route.tcl flow/top/routing.tcl flow/common/reroute.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/route.tcl,5_17_detours_route) NUM_CORES=8 ROUTE_FROM=5_17_detours_edited ROUTE_TO=5_17_detours_routed
 
-$(TOP)/5_17_detours.odb: $(TOP)/5_17_detours_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
+$(TOP)/5_17_detours.odb: $(TOP)/5_17_detours_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/reroute.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_antenna.tcl,5_17_detours_antenna) NUM_CORES=8 \
 	  ANTENNA_FROM=5_17_detours_routed ANTENNA_TO=5_17_detours
 
 # Hold again, on the pin buffers' routed and extracted layout, with later capture clocks for the
-# registers that still miss setup there (two rotator outputs by 10 and 16 ps in run top_pins_1). The
-# four sg13g2_a21oi_1 that drive the collector's nets across the spine (about 500 um each) had 3.2
-# to 3.4 ns of slew at their loads after the detour pass, and _78173_ (sg13g2_nor4_1) 2.57 ns at a
-# delay-line clock gate's enable, against the kit's 2.51 ns: each gets a buffer beside it.
+# registers that still miss setup there (two rotator outputs by 10 and 16 ps in run top_pins_1), and
+# buffers at the electrical misses: after the detour pass the collector's a21oi drivers across the
+# spine gave 3.2 to 3.4 ns of slew against the kit's 2.51 ns in run top_pins_2.
 $(TOP)/5_17_detours.spef: $(TOP)/5_17_detours.odb flow/common/extract.tcl flow/common/stage.tcl
 	$(call top_stage,flow/common/extract.tcl,5_18_extract) EXTRACT_FROM=5_17_detours
 	touch $@
 
-$(TOP)/5_18_hold_routed.odb: $(TOP)/5_17_detours.spef flow/top/eco_hold.tcl flow/common/eco.tcl flow/common/guides.tcl \
-  flow/top/routing.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc $(LANE_VIEW_FILES)
+$(TOP)/5_18_hold_routed.odb: $(TOP)/5_17_detours.spef flow/top/eco_hold.tcl flow/top/electrical.tcl flow/common/eco.tcl flow/common/guides.tcl \
+  flow/top/routing.tcl flow/common/reroute.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc $(LANE_VIEW_FILES)
 	$(call top_stage,flow/top/eco_hold.tcl,5_18_hold) NUM_CORES=8 HOLD_FROM=5_17_detours HOLD_TO=5_18_hold_routed \
-	  LATER_CAPTURE=0.05 "BUFFER_PINS=_76598_/Y _76793_/Y _76989_/Y _77023_/Y _78173_/Y"
+	  LATER_CAPTURE=0.05 HOLD_ELECTRICAL=1
 
-$(TOP)/5_18_hold.odb: $(TOP)/5_18_hold_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
+$(TOP)/5_18_hold.odb: $(TOP)/5_18_hold_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/reroute.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_antenna.tcl,5_18_hold_antenna) NUM_CORES=8 \
 	  ANTENNA_FROM=5_18_hold_routed ANTENNA_TO=5_18_hold
 
@@ -351,12 +343,12 @@ $(TOP)/5_18_hold.spef: $(TOP)/5_18_hold.odb flow/common/extract.tcl flow/common/
 	$(call top_stage,flow/common/extract.tcl,5_19_extract) EXTRACT_FROM=5_18_hold
 	touch $@
 
-$(TOP)/5_19_hold_routed.odb: $(TOP)/5_18_hold.spef flow/top/eco_hold.tcl flow/common/eco.tcl flow/common/guides.tcl \
-  flow/top/routing.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc $(LANE_VIEW_FILES)
+$(TOP)/5_19_hold_routed.odb: $(TOP)/5_18_hold.spef flow/top/eco_hold.tcl flow/top/electrical.tcl flow/common/eco.tcl flow/common/guides.tcl \
+  flow/top/routing.tcl flow/common/reroute.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc $(LANE_VIEW_FILES)
 	$(call top_stage,flow/top/eco_hold.tcl,5_19_hold) NUM_CORES=8 HOLD_FROM=5_18_hold HOLD_TO=5_19_hold_routed \
 	  LATER_CAPTURE=0.05
 
-$(TOP)/5_19_hold.odb: $(TOP)/5_19_hold_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
+$(TOP)/5_19_hold.odb: $(TOP)/5_19_hold_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/reroute.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_antenna.tcl,5_19_hold_antenna) NUM_CORES=8 \
 	  ANTENNA_FROM=5_19_hold_routed ANTENNA_TO=5_19_hold
 
@@ -365,15 +357,15 @@ $(TOP)/5_19_hold.odb: $(TOP)/5_19_hold_routed.odb flow/top/eco_antenna.tcl flow/
 # loads had 3.6 and 3.7 ns of slew at slow against the kit's 2.507 (run top_signoff_14). A detour
 # pass with boxes up to 1,700 um, which on this layout finds these two nets and no other, routes
 # them inside their pins' box (flow/top/eco_detours.tcl).
-$(TOP)/5_20_detours_edited.odb: $(TOP)/5_19_hold.odb flow/top/eco_detours.tcl flow/common/guides.tcl flow/top/routing.tcl \
+$(TOP)/5_20_detours_edited.odb: $(TOP)/5_19_hold.odb flow/top/eco_detours.tcl flow/common/guides.tcl flow/top/routing.tcl flow/common/reroute.tcl \
   flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_detours.tcl,5_20_detours) NUM_CORES=8 DETOUR_FROM=5_19_hold \
 	  DETOUR_TO=5_20_detours_routed DETOUR_RATIO=2.5 DETOUR_LEAST_UM=200 DETOUR_WIDEST_UM=1700
 
-$(TOP)/5_20_detours_routed.odb: $(TOP)/5_20_detours_edited.odb flow/top/route.tcl flow/top/routing.tcl flow/common/stage.tcl
+$(TOP)/5_20_detours_routed.odb: $(TOP)/5_20_detours_edited.odb flow/top/route.tcl flow/top/routing.tcl flow/common/reroute.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/route.tcl,5_20_detours_route) NUM_CORES=8 ROUTE_FROM=5_20_detours_edited ROUTE_TO=5_20_detours_routed
 
-$(TOP)/5_20_detours.odb: $(TOP)/5_20_detours_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
+$(TOP)/5_20_detours.odb: $(TOP)/5_20_detours_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/reroute.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_antenna.tcl,5_20_detours_antenna) NUM_CORES=8 \
 	  ANTENNA_FROM=5_20_detours_routed ANTENNA_TO=5_20_detours
 
@@ -387,15 +379,15 @@ $(TOP)/5_20_detours.spef: $(TOP)/5_20_detours.odb flow/common/extract.tcl flow/c
 	touch $@
 
 $(TOP)/5_21_clock_grt.odb: $(TOP)/5_20_detours.spef flow/top/eco_pin_buffers.tcl flow/top/lane_edge.tcl flow/common/eco.tcl \
-  flow/top/routing.tcl flow/top/strip.tcl flow/top/timing_report.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc \
+  flow/top/routing.tcl flow/common/reroute.tcl flow/top/strip.tcl flow/top/timing_report.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc \
   $(LANE_VIEW_FILES)
 	$(call top_stage,flow/top/eco_pin_buffers.tcl,5_21_clock) NUM_CORES=6 PIN_FROM=5_20_detours PIN_TO=5_21_clock_grt \
 	  PIN_PREFIX=pin3 PIN_SHARE=100 PIN_CLOCK_SHARE=0.7
 
-$(TOP)/5_21_clock_routed.odb: $(TOP)/5_21_clock_grt.odb flow/top/route.tcl flow/top/routing.tcl flow/common/stage.tcl
+$(TOP)/5_21_clock_routed.odb: $(TOP)/5_21_clock_grt.odb flow/top/route.tcl flow/top/routing.tcl flow/common/reroute.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/route.tcl,5_21_clock_route) NUM_CORES=6 ROUTE_FROM=5_21_clock_grt ROUTE_TO=5_21_clock_routed
 
-$(TOP)/5_21_clock.odb: $(TOP)/5_21_clock_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/stage.tcl
+$(TOP)/5_21_clock.odb: $(TOP)/5_21_clock_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/reroute.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_antenna.tcl,5_21_clock_antenna) NUM_CORES=6 \
 	  ANTENNA_FROM=5_21_clock_routed ANTENNA_TO=5_21_clock
 

@@ -158,7 +158,7 @@ takes several hours, and every failure is the next work.
 | `make check-floorplan-lane` | holds the placed lane to the floorplan and scan targets |
 | `make synth-top place-top` | top synthesis and placement with the lane as a hard macro |
 | `make route-lane eco-lane finish-lane` | lane clock tree, routing, four ECOs (the second on the routed lane's extraction, the third with later capture clocks and a buffer for one long net, the fourth in two rounds with buffers at far clock pins, taps for late port registers and buffers for drivers over their limits), extraction and GDS |
-| `make cts-top grt-top route-top eco-top finish-top` | the top's scan, clock tree, routing, four timing ECOs (the second on the routed top's extraction, with useful skew at the IFFT rotators; the third with the lane's current abstract and `end_step`'s clock taken earlier; the fourth with register-level useful skew and faster read-address buffers; the last three each followed by hold alone, and hold once more on the lane's current views) and GDS |
+| `make cts-top grt-top route-top eco-top finish-top` | the top's scan, clock tree, routing, four timing ECOs (the second on the routed top's extraction, with useful skew at the IFFT rotators; the third with the lane's current abstract and `end_step`'s clock taken earlier; the fourth with later capture clocks and buffers at the electrical misses found on its extraction; the last three each followed by hold alone, and hold once more on the lane's current views) and GDS; the named edits of the signed-off history are kept in `flow/top/history.mk`, which no make file includes and which names the commit at which they run |
 | `make scan-shift-lane fourstate-netlist-lane` | scan shift and four-state reset simulations on the lane's netlists |
 | `make netlist-checks-demo` | the netlist checks, each failing on a broken copy |
 | `make flat-timing` | flat timing of the assembled top (needs routed levels) |
@@ -167,6 +167,7 @@ takes several hours, and every failure is the next work.
 | `make flat-parasitics-demo` | flat loading on its two-level case, passing, and failing on a lane SPEF without the pin's net |
 | `make views-lane` | the lane's abstract and Liberty, with the budgets as pin limits, from its final layout, one corner per session |
 | `make lane-budgets` | lane pin measurements in both levels' sessions and the lane's budget views |
+| `make lane-clock` | the lane's clock table alone (`views/arf_lane/arf_lane_clock.csv`), from the lane side of a new lane layout, before the top is built on it |
 | `make repeaters-top` | the top's repeater stage for the lane pin budgets, the buffers beside the lane pins, the detour passes, the hold rounds and lane 1's clock leaf, the final layout's chain up to `5_21_clock` |
 | `make check-routed` | fails on any signal net of either final layout without a wire |
 | `make handoff-views` | each level's constraints by mode and corner and the lane's pin order |
