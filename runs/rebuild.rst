@@ -627,3 +627,20 @@ repair left -0.324 ns (TNS -5.3 ns, rotator 0's ``out_data[21]``) and hold
 its antenna rounds found no net. The first detour pass routed 62 nets
 inside their pins' box; the second (146 nets) stopped in the detailed
 router with the same ``vector<bool>::_M_fill_insert`` error.
+
+Routed in a session of its own, the drive ECO's edited lane stopped at the
+same point (90% of the router's fourth iteration, its pass over tiles of
+guides), and so did the top's second detour pass (at the start of that
+iteration); another seed (``-or_seed 7``) changed nothing on the lane.
+Routes of three iterations (``-droute_end_iter 2``) from the state that
+the last one left, with the nets of the violations ripped up, did not
+converge: 45, 52, 58 and 64 violations on the lane, 77, 135 and 217 on
+the top. A second call of the router in one session also keeps the first
+call's last iteration. Every crash of that iteration, here and in the
+signed-off history's repeater stage, came on nets whose guides cover their
+pins' whole box on every layer, while the global router's guides are one
+cell wide across their layer's direction. With each guide wider than one
+cell both ways cut into one-cell strips along its layer's direction before
+the route (flow/common/reroute.tcl: 731 nets and 30,453 strips on the
+lane), the lane's drive route went from 45 violations after the third
+iteration to 0 after the fourth, and the top's detour pass from 77 to 0.
