@@ -22,20 +22,23 @@ Views
 =================================  ==========================================  ======================  ==================
 view                               file                                        made by                 run
 =================================  ==========================================  ======================  ==================
-lane abstract                      ``views/arf_lane/arf_lane.lef``             ``make views-lane``     ``lane_final_6``
-lane timing, slow, fast, typical   ``views/arf_lane/arf_lane_CORNER.lib``      ``make views-lane``     ``lane_final_6``
-lane pin order                     ``views/arf_lane/arf_lane_pins.csv``        ``make handoff-views``  ``lane_final_6``
+lane abstract                      ``views/arf_lane/arf_lane.lef``             ``make views-lane``     ``lane_final_8``
+lane timing, slow, fast, typical   ``views/arf_lane/arf_lane_CORNER.lib``      ``make views-lane``     ``lane_final_8``
+lane pin order                     ``views/arf_lane/arf_lane_pins.csv``        ``make handoff-views``  ``lane_final_8``
 lane budgets                       ``views/arf_lane/arf_lane_budgets.csv``,    ``make lane-budgets``   ``top_clock_1``,
                                    ``.sdc``                                                            ``lane_final_6``
-lane clock insertion               ``views/arf_lane/arf_lane_clock.csv``       ``make lane-budgets``   ``lane_final_6``
+lane clock insertion               ``views/arf_lane/arf_lane_clock.csv``       ``make lane-clock``     ``lane_final_8``
 constraints by mode and corner     ``views/LEVEL/LEVEL.MODE.CORNER.sdc``       ``make handoff-views``  both final layouts
 GDS, netlists, SPEF by corner      ``build/handoff/`` (not committed)          ``make handoff``        both final layouts
 =================================  ==========================================  ======================  ==================
 
 The committed views are compared with freshly written ones by the
-sign-off command at each level (``[[rebuilt]]``); they equalled fresh
-ones in ``lane_signoff_11`` (lane, with the pin limits) and
-``top_signoff_17`` (top). The lane's Liberty views are written one
+sign-off command at each level (``[[rebuilt]]``). The lane's views are
+those of ``lane_final_8``, the lane of the current RTL, which no top layout
+has read yet; the lane budgets above are still those measured on the
+signed-off layouts (``top_clock_1``, ``lane_final_6``). The history's
+views equalled fresh ones in ``lane_signoff_11`` (lane, with the pin
+limits) and ``top_signoff_17`` (top). The lane's Liberty views are written one
 corner per OpenROAD session, because with several corners loaded the fast
 view gets the slow corner's clock-to-output and hides hold misses at the
 top. The lane's abstract keeps one obstruction box per layer for the

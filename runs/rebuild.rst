@@ -644,3 +644,42 @@ cell both ways cut into one-cell strips along its layer's direction before
 the route (flow/common/reroute.tcl: 731 nets and 30,453 strips on the
 lane), the lane's drive route went from 45 violations after the third
 iteration to 0 after the fourth, and the top's detour pass from 77 to 0.
+
+With the strips, the first drive round ran on (its route from 45 to 0
+violations in the fourth iteration; antenna rounds 3 and 0 nets), and the
+second round, on the first's extraction (setup +0.013 ns at slow, hold
+-0.068 ns at slow and -0.052 ns at fast before it), buffered 10 far clock
+pins, repaired hold to +0.065 ns at fast, and routed its 250 changed nets
+(248 nets as 11,771 strips) to 0 violations. The finished lane
+``lane_final_7`` (runs/lane_final_7.png) read setup +0.013 ns at slow and hold
+-0.002 ns at fast on one scan input, with its registers spread over
+1.355 ns at slow and the memories clocked 0.35 to 0.45 ns before the
+registers' mean. Sign-off's timing group on it (``lane_timing7``, signoff
+1.6d) read the same hold miss, and failed electrical on two tree buffers
+of ``u_output.hold_clk`` with 16 loads against the kit's 8; sdc, clocks,
+constrained, exceptions and corners passed. With ``-D
+input_drive=transition`` (``lane_sdc_retry7``) sdc failed on the driver of
+160 inputs again, and setup read +0.017 ns.
+
+A third drive round (lane.mk, ``5_10_drive``) repairs hold to 0.12 ns and
+gives each tree buffer over 8 pins a copy of itself on the same input net
+for its farther half. It inserted 86 hold buffers for 702 endpoints under
+the margin and copied three buffers (the two of ``hold_clk`` and one of
+``cov_word_clk``, whose 24 pins include antenna diodes). The legalization
+of the new cells took 1,283 nets into the route, which left 4 violations
+after 64 iterations; the antenna rounds (10, 1 and 0 nets) ended at 0.
+The finished lane ``lane_final_8`` (runs/lane_final_8.png) reads setup
++0.011 ns at slow, hold +0.294 ns at slow and +0.058 ns at fast, and a
+register spread of 1.345 ns at slow (228,659 cells, 10,221 buffers, 66%
+utilization). Its views, clock table and hand-off constraints are the
+committed ones.
+
+The top of ``top_rebuild_9`` (committed lane views before these) ran on
+through the generic rounds as a trial of the flow: the second detour
+pass routed on strips, the second ECO read setup -4.985 ns at slow on its
+extraction (TNS -665 ns, slew misses up to 4.8 ns on delay-line reset and
+enable nets after the detour passes) and -0.319 ns after its repair, moved
+one register from a branch net to a leaf, and the hold round after it read
+-2.549 ns on the routed extraction; the third ECO advanced ``end_step``'s
+clock and buffered seven electrical misses. The top is to be built again
+on the lane's new views.

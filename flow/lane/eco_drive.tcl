@@ -191,6 +191,63 @@ dict for {net pins} $far {
 }
 puts "drive: $clock_buffers buffers for far clock pins"
 
+# 1b. Tree buffers over the fanout limit
+# With DRIVE_FANOUT set, each tree buffer that drives more than the kit's 8 pins gets a copy of its
+# own master on the same input net, beside the half of its loads farthest from it, which then
+# drives that half. rebuild_5's clock tree left clkbuf_1_0_0_u_output.hold_clk and
+# clkbuf_1_1_0_u_output.hold_clk with 16 loads each (sign-off run lane_timing7); a copy keeps the
+# loads' insertion delay, where a buffer after the driver would add one stage to half of them.
+# The count takes every input pin, antenna diodes too, which sign-off leaves out of fanout: in
+# lane_final_8 the cov_word_clk tree buffer clkbuf_4_5_0 (24 pins with its diodes) was copied too.
+set fanout_copies 0
+if {[info exists ::env(DRIVE_FANOUT)]} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {$driver eq "" || [llength $loads] <= 8} continue
+    set cell [$driver getInst]
+    set master [$cell getMaster]
+    if {![get_property [lindex [get_lib_cells */[$master getName]] 0] is_buffer]} {
+      error "drive: [$net getName] has [llength $loads] loads behind [$cell getName], which is no buffer"
+    }
+    lassign [iterm_xy $driver] dx dy
+    set ranked [lsort -integer -index 1 [lmap iterm $loads {
+      lassign [iterm_xy $iterm] x y
+      list $iterm [expr {abs($x - $dx) + abs($y - $dy)}]
+    }]]
+    set moved [lmap entry [lrange $ranked [expr {[llength $ranked] / 2}] end] { lindex $entry 0 }]
+    set cx 0
+    set cy 0
+    foreach iterm $moved {
+      lassign [iterm_xy $iterm] x y
+      incr cx $x
+      incr cy $y
+    }
+    set name [$cell getName]_copy
+    set copy [odb::dbInst_create $block $master $name]
+    $copy setLocation [expr {$cx / [llength $moved]}] [expr {$cy / [llength $moved]}]
+    $copy setPlacementStatus PLACED
+    set input_net [[$cell findITerm A] getNet]
+    [$copy findITerm A] connect $input_net
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm X] connect $copy_net
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    lappend links [list [$input_net getName] $name/A [$cell getName]/A]
+    incr fanout_copies
+    puts "drive: $name drives [llength $moved] of the [llength $loads] loads of [$net getName]"
+  }
+}
+puts "drive: $fanout_copies tree buffers copied for fanout"
+
 # 2. Port registers on a late branch
 # Each tap is an sg13g2_buf_8 beside its source pin, on the source pin's net, and clocks the
 # registers named with it.

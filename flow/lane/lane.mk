@@ -20,7 +20,7 @@ stitch-lane: $(LANE)/5_1_scan.odb
 cts-lane: $(LANE)/5_2_cts.odb
 grt-lane: $(LANE)/5_3_grt.odb
 route-lane: $(LANE)/5_4_route.odb
-eco-lane: $(LANE)/5_9_drive.odb
+eco-lane: $(LANE)/5_10_drive.odb
 finish-lane: $(LANE)/6_final.gds
 
 # Synthesis is rerun from scratch whenever the RTL, the settings or the clock change.
@@ -143,9 +143,30 @@ $(LANE)/5_9_drive_routed.odb: $(LANE)/5_9_drive_edited.odb flow/lane/route.tcl f
 $(LANE)/5_9_drive.odb: $(LANE)/5_9_drive_routed.odb flow/lane/eco_antenna.tcl flow/lane/routing.tcl flow/common/stage.tcl
 	$(call lane_stage,flow/lane/eco_antenna.tcl,5_9_drive_antenna) ANTENNA_FROM=5_9_drive_routed ANTENNA_TO=5_9_drive
 
-$(LANE)/6_final.odb: $(LANE)/5_9_drive.odb flow/lane/finish.tcl flow/lane/timing_report.tcl flow/common/stage.tcl \
+# A third drive round, for hold: the second round's repair left +0.065 ns at fast before its route,
+# and the routed and extracted lane read -0.002 ns (run lane_final_7), while sign-off's extraction
+# has read fast hold up to 0.05 ns below the flow's (lane_signoff_6). This round repairs hold to
+# 0.12 ns on the second round's extraction, and copies the two tree buffers that drive 16 pins
+# against the kit's 8 (sign-off run lane_timing7, electrical).
+$(LANE)/5_9_drive.spef: $(LANE)/5_9_drive.odb flow/common/extract.tcl flow/common/stage.tcl
+	$(call lane_stage,flow/common/extract.tcl,5_10_extract) EXTRACT_FROM=5_9_drive
+	touch $@
+
+$(LANE)/5_10_drive_edited.odb: $(LANE)/5_9_drive.spef flow/lane/eco_drive.tcl flow/common/eco.tcl flow/common/guides.tcl \
+  flow/lane/routing.tcl flow/lane/timing_report.tcl flow/common/stage.tcl $(LANE_SDC)
+	$(call lane_stage,flow/lane/eco_drive.tcl,5_10_drive) NUM_CORES=8 DRIVE_FROM=5_9_drive DRIVE_TO=5_10_drive \
+	  DRIVE_HOLD_MARGIN=0.12 DRIVE_FANOUT=1
+
+$(LANE)/5_10_drive_routed.odb: $(LANE)/5_10_drive_edited.odb flow/lane/route.tcl flow/common/reroute.tcl \
+  flow/lane/routing.tcl flow/common/stage.tcl
+	$(call lane_stage,flow/lane/route.tcl,5_10_drive_route) NUM_CORES=8 ROUTE_FROM=5_10_drive_edited ROUTE_TO=5_10_drive
+
+$(LANE)/5_10_drive.odb: $(LANE)/5_10_drive_routed.odb flow/lane/eco_antenna.tcl flow/lane/routing.tcl flow/common/stage.tcl
+	$(call lane_stage,flow/lane/eco_antenna.tcl,5_10_drive_antenna) ANTENNA_FROM=5_10_drive_routed ANTENNA_TO=5_10_drive
+
+$(LANE)/6_final.odb: $(LANE)/5_10_drive.odb flow/lane/finish.tcl flow/lane/timing_report.tcl flow/common/stage.tcl \
   $(LANE_SDC)
-	$(call lane_stage,flow/lane/finish.tcl,6_final) FINISH_FROM=5_9_drive.odb
+	$(call lane_stage,flow/lane/finish.tcl,6_final) FINISH_FROM=5_10_drive.odb
 
 # The GDS is streamed by the flow's KLayout step, which finds the LEFs from the DEF's folder.
 $(LANE)/6_final.gds: $(LANE)/6_final.odb

@@ -93,17 +93,24 @@ Done in this round:
   units of overflow (`rebuild_5`, against -1.089 and -3.939 ns and 98 units
   in `rebuild_4`). It routes with no violations, and its first ECO's
   repair on the routed lane's extraction takes setup from -2.000 ns to
-  +0.034 ns; after three ECOs, each routed with no violations, setup is
-  +0.014 ns and hold +0.040 ns at fast (`rebuild_5`).
+  +0.034 ns. After six ECOs, each routed with no violations, the lane's
+  final layout `lane_final_8` reads setup +0.011 ns at slow and hold
+  +0.058 ns at fast in the flow; its views are the committed ones
+  (`views/arf_lane`).
 - The top's floorplan puts the two delay memories at each end side by
   side on the spine's south side, which removes the neck between them:
   the top from the committed lane views reaches its global route with 14
   units of overflow, setup -0.302 ns and hold met, routes with no
   violations, and reads setup -0.324 ns after its first ECO
   (`top_rebuild_9`).
-- ECO stages whose detailed route crashed inside the router in the session
-  of their edits (the lane's drive stages, the top's detour passes) now
-  save the edited database and route it in a session of their own.
+- ECO routes no longer crash in the router's pass over tiles of guides:
+  guides wider than one cell both ways become one-cell strips before the
+  route (flow/common/reroute.tcl); the lane's drive route and the top's
+  detour pass then ended with no violations.
+- The top's later ECO stages repair what each extraction shows
+  (electrical misses, later capture clocks) in place of the signed-off
+  history's named cells, which `flow/top/history.mk` keeps with the commit
+  at which they run.
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -114,10 +121,11 @@ Open, each listed in `signoff/pending` with its figure:
   routes put nets on long detours (`top_rebuild_7`, `top_rebuild_8`); the
   side-by-side floorplan removes that neck (`top_rebuild_9`), but the top
   must be built again from the lane's new views once the lane is final.
-  The lane (`rebuild_5`) is in its fourth ECO; an earlier lane from
-  11a3d35 crashed in its second ECO, in OpenROAD's setup repair
-  (`rebuild_3`, cause not traced). The top's later ECO stages name cells
-  of the signed-off history.
+  The lane `lane_final_8` is not yet signed off (its sign-off timing
+  before the last hold round, `lane_timing7`, missed hold by 0.002 ns and
+  fanout on two tree buffers). On the committed views before these, the
+  top's generic ECO rounds read setup -2.549 ns after its second ECO
+  (`top_rebuild_9`), so the top's ECO chain still has to be closed.
 - The clock report fails on the plan's limits in five of its six views
   on `top_clock_1` (`clock_report_3`). The top's clock-tree stage now feeds
   the lanes' pins by a trunk of their own, balanced on the lane's register
@@ -157,7 +165,7 @@ takes several hours, and every failure is the next work.
 | `make synth-lane place-lane` | lane synthesis, floorplan, scan replacement, grid, placement |
 | `make check-floorplan-lane` | holds the placed lane to the floorplan and scan targets |
 | `make synth-top place-top` | top synthesis and placement with the lane as a hard macro |
-| `make route-lane eco-lane finish-lane` | lane clock tree, routing, four ECOs (the second on the routed lane's extraction, the third with later capture clocks and a buffer for one long net, the fourth in two rounds with buffers at far clock pins, taps for late port registers and buffers for drivers over their limits), extraction and GDS |
+| `make route-lane eco-lane finish-lane` | lane clock tree, routing, four ECOs (the second on the routed lane's extraction, the third with later capture clocks and a buffer for one long net, the fourth in three rounds with buffers at far clock pins, taps for late port registers, buffers for drivers over their limits, copies of tree buffers over the fanout limit and, last, hold to 0.12 ns), extraction and GDS |
 | `make cts-top grt-top route-top eco-top finish-top` | the top's scan, clock tree, routing, four timing ECOs (the second on the routed top's extraction, with useful skew at the IFFT rotators; the third with the lane's current abstract and `end_step`'s clock taken earlier; the fourth with later capture clocks and buffers at the electrical misses found on its extraction; the last three each followed by hold alone, and hold once more on the lane's current views) and GDS; the named edits of the signed-off history are kept in `flow/top/history.mk`, which no make file includes and which names the commit at which they run |
 | `make scan-shift-lane fourstate-netlist-lane` | scan shift and four-state reset simulations on the lane's netlists |
 | `make netlist-checks-demo` | the netlist checks, each failing on a broken copy |
