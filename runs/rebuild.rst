@@ -683,3 +683,11 @@ one register from a branch net to a leaf, and the hold round after it read
 -2.549 ns on the routed extraction; the third ECO advanced ``end_step``'s
 clock and buffered seven electrical misses. The top is to be built again
 on the lane's new views.
+
+The top built from synthesis on those views (``top_rebuild_10``, commit
+06f804f, the side-by-side floorplan) ended its clock-tree stage at setup
+-0.234 ns at slow and hold +0.038 ns at fast, with the lanes' registers
+0.11 ns after the top's register mean at slow and 0.07 ns before it at
+fast, and its global route stage at setup -0.317 ns (TNS -1.9 ns), hold
++0.107 ns at slow and +0.050 ns at fast (188 hold buffers), no overflow in
+its last route, and a register spread of 1.619 ns at slow.

@@ -121,9 +121,11 @@ Open, each listed in `signoff/pending` with its figure:
   routes put nets on long detours (`top_rebuild_7`, `top_rebuild_8`); the
   side-by-side floorplan removes that neck (`top_rebuild_9`), but the top
   must be built again from the lane's new views once the lane is final.
-  The lane `lane_final_8` is not yet signed off (its sign-off timing
-  before the last hold round, `lane_timing7`, missed hold by 0.002 ns and
-  fanout on two tree buffers). On the committed views before these, the
+  The lane `lane_final_8` is not yet signed off: its whole sign-off
+  (`lane_signoff_12`) had passed every check that had ended, all but drc,
+  levels, goals, faults and record, when this round landed. The top built
+  on its views reaches its global route at setup -0.317 ns with hold met
+  and no overflow (`top_rebuild_10`). On the committed views before these, the
   top's generic ECO rounds read setup -2.549 ns after its second ECO
   (`top_rebuild_9`), so the top's ECO chain still has to be closed.
 - The clock report fails on the plan's limits in five of its six views
