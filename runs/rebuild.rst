@@ -691,3 +691,15 @@ The top built from synthesis on those views (``top_rebuild_10``, commit
 fast, and its global route stage at setup -0.317 ns (TNS -1.9 ns), hold
 +0.107 ns at slow and +0.050 ns at fast (188 hold buffers), no overflow in
 its last route, and a register spread of 1.619 ns at slow.
+
+The whole sign-off of ``lane_final_8`` (``lane_signoff_12``, signoff 1.6d,
+from a clean clone of 06f804f with the lane's build folders, ``-j 7
+--record``) passed 28 checks: timing in every mode and corner (setup
++0.011 ns, hold +0.058 ns), electrical, clocks, sdc, drc (2,912 s), lvs,
+antenna, routing, ir, power, gatesim, equiv, rtl, mutants and the views'
+comparison among them. It failed only the goal on the die area: the lane's
+floorplan sizes its outline from the synthesized cells at 54%, and the
+current RTL synthesizes to 84,374 cells (83,801 for the signed-off
+history), so the die is 1802.40 x 1152.90 um, 2.0780e+06 um2 against the
+goal's 2,076,400 um2 (0.08% over). The lock check was N/A, because the
+clone had no lock folder beside it. runs/signoff.csv holds its figures.

@@ -1,17 +1,17 @@
 name,figure,value
-arf_lane,cell_area_um2,882074
-arf_lane,core_area_um2,2.01215e+06
-arf_lane,die_area_um2,2.07577e+06
-arf_lane,excepted_endpoints,1446
+arf_lane,cell_area_um2,887610
+arf_lane,core_area_um2,2.01432e+06
+arf_lane,die_area_um2,2.07799e+06
+arf_lane,excepted_endpoints,1442
 arf_lane,exceptions,8
-arf_lane,hold_slack_ns,0.023717
+arf_lane,hold_slack_ns,0.058101
 arf_lane,max_delays_ns,20.31
 arf_lane,period_ns,8.62
-arf_lane,power_mw,39.6929
-arf_lane,setup_slack_ns,0.001728
-arf_lane,synth_cells,83801
-arf_lane,timed_endpoints,23559
-arf_lane,wire_length_um,3.12845e+06
+arf_lane,power_mw,39.6578
+arf_lane,setup_slack_ns,0.010996
+arf_lane,synth_cells,84374
+arf_lane,timed_endpoints,23577
+arf_lane,wire_length_um,3.27923e+06
 arf_top,bench_range_sample_cycles,2048
 arf_top,cell_area_um2,916658
 arf_top,core_area_um2,1.06244e+07

@@ -121,9 +121,11 @@ Open, each listed in `signoff/pending` with its figure:
   routes put nets on long detours (`top_rebuild_7`, `top_rebuild_8`); the
   side-by-side floorplan removes that neck (`top_rebuild_9`), but the top
   must be built again from the lane's new views once the lane is final.
-  The lane `lane_final_8` is not yet signed off: its whole sign-off
-  (`lane_signoff_12`) had passed every check that had ended, all but drc,
-  levels, goals, faults and record, when this round landed. The top built
+  The lane `lane_final_8` is not signed off: its whole sign-off
+  (`lane_signoff_12`) passes 28 checks, timing (setup +0.011 ns, hold
+  +0.058 ns), electrical, drc and lvs among them, and fails only the die
+  area goal, 0.08% over (2.0780e+06 against 2,076,400 um2), because its
+  outline follows the synthesized cells. The top built
   on its views reaches its global route at setup -0.317 ns with hold met
   and no overflow (`top_rebuild_10`). On the committed views before these, the
   top's generic ECO rounds read setup -2.549 ns after its second ECO
