@@ -703,3 +703,7 @@ current RTL synthesizes to 84,374 cells (83,801 for the signed-off
 history), so the die is 1802.40 x 1152.90 um, 2.0780e+06 um2 against the
 goal's 2,076,400 um2 (0.08% over). The lock check was N/A, because the
 clone had no lock folder beside it. runs/signoff.csv holds its figures.
+
+Its detailed route ended with 0 violations after five iterations
+(3,227,372 um of wire); the antenna rounds that follow had not ended when
+this round landed.

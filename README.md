@@ -127,7 +127,8 @@ Open, each listed in `signoff/pending` with its figure:
   area goal, 0.08% over (2.0780e+06 against 2,076,400 um2), because its
   outline follows the synthesized cells. The top built
   on its views reaches its global route at setup -0.317 ns with hold met
-  and no overflow (`top_rebuild_10`). On the committed views before these, the
+  and no overflow, and routes with no violations (`top_rebuild_10`); no
+  ECO round has run on it. On the committed views before these, the
   top's generic ECO rounds read setup -2.549 ns after its second ECO
   (`top_rebuild_9`), so the top's ECO chain still has to be closed.
 - The clock report fails on the plan's limits in five of its six views
