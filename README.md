@@ -119,8 +119,7 @@ Open, each listed in `signoff/pending` with its figure:
   hand off. At the top's global route the congestion at the neck between
   two delay memories and at the band's centre let the stage's incremental
   routes put nets on long detours (`top_rebuild_7`, `top_rebuild_8`); the
-  side-by-side floorplan removes that neck (`top_rebuild_9`), but the top
-  must be built again from the lane's new views once the lane is final.
+  side-by-side floorplan removes that neck (`top_rebuild_9`).
   The lane `lane_final_8` is not signed off: its whole sign-off
   (`lane_signoff_12`) passes 28 checks, timing (setup +0.011 ns, hold
   +0.058 ns), electrical, drc and lvs among them, and fails only the die
