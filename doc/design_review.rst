@@ -190,8 +190,8 @@ and ``top_final_8``), from runs and probes rather than from reading.
    * - 10
      - The top built alone by the committed flow from the committed views reaches its global route with 1,768 units of overflow, setup -5.58 ns and hold -4.78 ns.
      - serious
-     - Open: the top's flow is to be closed again from its clock tree before a clean rebuild can sign off. With the clock-tree stage of findings 16 and 17 the top reaches its global route from the committed views with 102 units of overflow, setup -1.81 ns at slow in the IFFT rotators and hold met (``top_rebuild_3``); with later capture clocks found by query at the clock tree (flow/top/useful_skew.tcl), 83 units, setup -1.35 ns in the rotator link and hold -0.135 ns (``top_rebuild_4``); with them at global route too, setup -1.28 ns and hold met, and the top's register spread at slow 0.023 ns over the plan's guard (``top_rebuild_5``). From the RTL of 0503c2a, with the stray cells of finding 19 pulled back and the chains of finding 20 taken out, setup -0.43 ns and 204 units of overflow, but hold -1.46 ns at slow (finding 22, ``top_rebuild_7``). The later ECO stages name cells of the signed-off history.
-     - ``top_rebuild_2`` to ``top_rebuild_7`` (runs/rebuild.rst)
+     - Open: the top's flow is to be closed again from its clock tree before a clean rebuild can sign off. With the clock-tree stage of findings 16 and 17 the top reaches its global route from the committed views with 102 units of overflow, setup -1.81 ns at slow in the IFFT rotators and hold met (``top_rebuild_3``); with later capture clocks found by query at the clock tree (flow/top/useful_skew.tcl), 83 units, setup -1.35 ns in the rotator link and hold -0.135 ns (``top_rebuild_4``); with them at global route too, setup -1.28 ns and hold met, and the top's register spread at slow 0.023 ns over the plan's guard (``top_rebuild_5``). From the RTL of 0503c2a, with the stray cells of finding 19 pulled back and the chains of finding 20 taken out, setup -0.43 ns and 204 units of overflow, but hold -1.46 ns at slow (finding 22, ``top_rebuild_7``). With the side-by-side floorplan and the lane's new views, the global route stage ends at setup -0.317 ns with hold met and no overflow, and the route has 0 violations (``top_rebuild_10``). The later ECO stages repair what each extraction shows in place of the history's named cells (flow/top/history.mk); on the earlier views they read setup -2.549 ns after the second ECO (``top_rebuild_9``).
+     - ``top_rebuild_2`` to ``top_rebuild_10`` (runs/rebuild.rst)
    * - 16
      - The tree builder balances each lane's ``clk`` pin on the lane's latest register (the view's maximum clock-tree path, 3.575 ns at slow) and delays the top's register tree with about 300 delay buffers to match: the lanes' registers sit 1.15 to 1.21 ns before the top's at slow, and the top's 6.2 ns after the port, 43 to 52 cells deep.
      - serious
