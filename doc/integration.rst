@@ -22,19 +22,20 @@ Views
 =================================  ==========================================  ======================  ==================
 view                               file                                        made by                 run
 =================================  ==========================================  ======================  ==================
-lane abstract                      ``views/arf_lane/arf_lane.lef``             ``make views-lane``     ``lane_final_8``
-lane timing, slow, fast, typical   ``views/arf_lane/arf_lane_CORNER.lib``      ``make views-lane``     ``lane_final_8``
-lane pin order                     ``views/arf_lane/arf_lane_pins.csv``        ``make handoff-views``  ``lane_final_8``
+lane abstract                      ``views/arf_lane/arf_lane.lef``             ``make views-lane``     ``lane_final_9``
+lane timing, slow, fast, typical   ``views/arf_lane/arf_lane_CORNER.lib``      ``make views-lane``     ``lane_final_9``
+lane pin order                     ``views/arf_lane/arf_lane_pins.csv``        ``make handoff-views``  ``lane_final_9``
 lane budgets                       ``views/arf_lane/arf_lane_budgets.csv``,    ``make lane-budgets``   ``top_clock_1``,
                                    ``.sdc``                                                            ``lane_final_6``
-lane clock insertion               ``views/arf_lane/arf_lane_clock.csv``       ``make lane-clock``     ``lane_final_8``
+lane clock insertion               ``views/arf_lane/arf_lane_clock.csv``       ``make lane-clock``     ``lane_final_9``
 constraints by mode and corner     ``views/LEVEL/LEVEL.MODE.CORNER.sdc``       ``make handoff-views``  both final layouts
 GDS, netlists, SPEF by corner      ``build/handoff/`` (not committed)          ``make handoff``        both final layouts
 =================================  ==========================================  ======================  ==================
 
 The committed views are compared with freshly written ones by the
 sign-off command at each level (``[[rebuilt]]``). The lane's views are
-those of ``lane_final_8``, the lane of the current RTL, which no top layout
+those of ``lane_final_9``, the lane of the current RTL (``lane_final_8``
+with its east edge moved in to 8.16 um past the core), which no top layout
 has read yet; the lane budgets above are still those measured on the
 signed-off layouts (``top_clock_1``, ``lane_final_6``). The history's
 views equalled fresh ones in ``lane_signoff_11`` (lane, with the pin

@@ -190,14 +190,17 @@ steering macro is on the south edge with its pins up into a second channel
 for the solver. The east part of the lane, about 700 um wide, carries the
 solver's datapath and joins the channels. The lane's pins are on its north
 edge at its east end, with the scan pins beside them. The outline is
-resized from each synthesis, keeping 54%.
+resized from each synthesis, keeping 54%. Nothing is placed or routed in
+the east margin, so the final stage moves the east edge in to 8.16 um past
+the core. The current RTL's core of 1782.24 x 1130.22 um then gives a die
+of 1800.48 x 1152.90 um, inside the goal below.
 
 The top's outline follows from the lane's. Across are two lanes and a
 40 um channel, about 2 x 1,800 + 40 = 3,640 um. The east lanes' position is
 rounded down to the site grid, so the channel comes out at 39.84 um. Up are two lanes, a spine about 550 um tall
 and a strip about 60 um tall along the north edge, 2 x 1,152.90 + 552 + 60
-= 2,918 um. The die is 3641.28 x 2918.16 um (1.25:1, against at most
-1.4:1). A horizontal spine runs across the middle, with two lanes above it
+= 2,918 um. On the current lane the die is 3640.80 x 2918.16 um (1.25:1,
+against at most 1.4:1). A horizontal spine runs across the middle, with two lanes above it
 and two below. The lanes stand 40 um
 apart, placed R0 (lower west), MY (lower east), MX (upper west) and R180
 (upper east). All four pin clusters then face the spine at the die centre

@@ -6,6 +6,60 @@ source flow/lane/timing_report.tcl
 open_stage [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "5_6_eco.odb"}]
 global_connect
 
+# Outline
+# The floorplan leaves 10.08 um beyond the core on both sides. The east margin carries no cell,
+# pin or wire, so the die's east edge moves in to 8.16 um (17 sites) past the core. That keeps
+# the lane, and the top that two lane widths and the channel set, inside their die area goals.
+# Anything placed or routed beyond the new edge stops the stage.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set east_edge [expr {[[$block getCoreArea] xMax] + round([ord::microns_to_dbu 8.16])}]
+set beyond {}
+foreach inst [$block getInsts] {
+  if {[[$inst getBBox] xMax] > $east_edge} {
+    lappend beyond "cell [$inst getName]"
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box xMax] > $east_edge} {
+        lappend beyond "pin [$bterm getName]"
+      }
+    }
+  }
+}
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box xMax] > $east_edge} {
+        lappend beyond "supply [$net getName]"
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      if {[[$path_shape cget -shape] xMax] > $east_edge} {
+        lappend beyond "wire [$net getName]"
+      }
+    }
+  }
+}
+if {[llength $beyond]} {
+  set beyond [lsort -unique $beyond]
+  error "[llength $beyond] objects beyond the east edge at [microns $east_edge] um: [lrange $beyond 0 9]"
+}
+set outline [odb::Rect]
+$outline init [$die xMin] [$die yMin] $east_edge [$die yMax]
+$block setDieArea $outline
+puts [format "die %.2f x %.2f um" [microns [expr {$east_edge - [$die xMin]}]] [microns [$die dy]]]
+
 # Recoded register names
 # Yosys's FSM pass recoded the multiplier's 3-bit init_group register into four one-hot flops and
 # named them, and their outputs, after bits 1 to 4 of the output that the register drives,
@@ -14,7 +68,6 @@ global_connect
 # lane_signoff_3). The four flops and their output nets take the name acc_init_onehot, which no
 # RTL signal has, here and in the scan chain list. Synthesis with -nofsm keeps the register binary
 # under the RTL's names; that waits for the lane's next layout.
-set block [ord::get_db_block]
 set chain_names {}
 foreach bit {1 2 3 4} {
   set inst [$block findInst "u_solver.u_cmac.acc_init_group\\\[$bit\\\]\$_DFF_P_"]
