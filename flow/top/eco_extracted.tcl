@@ -53,9 +53,11 @@ proc move_to_leaf {inst_name} {
   set branch [$clock_pin getNet]
   lassign [$inst getLocation] x y
   set nearest ""
+  set leaf_master ""
   foreach iterm [$branch getITerms] {
     set leaf [$iterm getInst]
     if {![string match clkbuf_leaf_* [$leaf getName]] || [$iterm isOutputSignal]} continue
+    set leaf_master [$leaf getMaster]
     # The kit's fanout limit of 8 holds on clock nets too: a full leaf took a ninth sink in run
     # top_eco_8.
     if {[llength [[[$leaf findITerm X] getNet] getITerms]] > 8} continue
@@ -76,7 +78,28 @@ proc move_to_leaf {inst_name} {
       puts "clock: $inst_name is on the leaf net [$branch getName]"
       return
     }
-    error "clock: $inst_name is on [$branch getName], which feeds no leaf buffer"
+    if {$leaf_master eq ""} {
+      error "clock: $inst_name is on [$branch getName], which feeds no leaf buffer"
+    }
+
+    # Every leaf on the branch is full, so the register gets a leaf buffer of its own beside it.
+    set buffer [odb::dbInst_create $block $leaf_master "clkbuf_leaf_eco_[$clock_pin getId]"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set leaf_net [odb::dbNet_create $block "clknet_leaf_eco_[$clock_pin getId]"]
+    $leaf_net setSigType CLOCK
+    foreach mterm [$leaf_master getMTerms] {
+      if {[$mterm getSigType] ne "SIGNAL"} continue
+      if {[$mterm getIoType] eq "OUTPUT"} {
+        [$buffer findITerm [$mterm getName]] connect $leaf_net
+      } else {
+        [$buffer findITerm [$mterm getName]] connect $branch
+      }
+    }
+    $clock_pin disconnect
+    $clock_pin connect $leaf_net
+    puts "clock: $inst_name moved from [$branch getName] behind a new [$leaf_master getName], [$buffer getName]"
+    return
   }
   set leaf_net [[$nearest findITerm X] getNet]
   $clock_pin disconnect
