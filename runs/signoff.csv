@@ -1,7 +1,7 @@
 name,figure,value
 arf_lane,cell_area_um2,887610
 arf_lane,core_area_um2,2.01432e+06
-arf_lane,die_area_um2,2.07799e+06
+arf_lane,die_area_um2,2.07577e+06
 arf_lane,excepted_endpoints,1442
 arf_lane,exceptions,8
 arf_lane,hold_slack_ns,0.058101

@@ -12,25 +12,31 @@ input dealer, the IFFT, the DMA port and the AXI4-Lite registers.
 
 ![routed top with its four lanes (top_clock_1)](runs/top_clock_1.png)
 
-**Status: the current RTL is not signed off; release 1.0 not cut.**
+**Status: the lane of the current RTL is signed off (`lane_signoff_14`,
+SIGNOFF PASS); the top of the current RTL is not, and release 1.0 is not
+cut.**
 Commit 0503c2a fixes three RTL faults found after sign-off: `snap_ready`
 stayed high at the first `clk` edge of `rst_n`, the updater's floored
 forgetting biased every covariance value low, and a `FORGET` write could
 split an update between two shifts (doc/design_review.rst, Faults found
 after sign-off). The benches test each fix, and both levels' benches,
-coverage and mutants pass on the new RTL. No layout of it exists yet, so
-both levels have to be built and signed off again from clean, which the
-committed flow does not yet do (below).
+coverage and mutants pass on the new RTL. The lane's layout of it,
+`lane_final_9`, passed the whole sign-off (`lane_signoff_14`) and the
+project's own checks on layouts (scan shift, four-state netlist runs,
+routed nets, current density). The top built on its views stops at its
+third ECO (`top_rebuild_11`, below), so the top is not yet rebuilt.
 
-The last signed-off layouts are of the RTL before the fixes (85cdc25 but
-for the solver's elaboration check), from commits 1d35d13 (lane) and
-d2b1588 (top). The lane's layout `lane_final_6` passed the whole sign-off
+The top's last signed-off layout, and the lane's before `lane_final_9`,
+are of the RTL before the fixes (85cdc25 but for the solver's elaboration
+check), from commits 1d35d13 (lane) and d2b1588 (top). The lane's layout
+`lane_final_6` passed the whole sign-off
 (`lane_signoff_11`) and its release bars (`lane_release_4`), and the top's
 final layout `top_clock_1` passed the whole top sign-off (`top_signoff_17`,
 SIGNOFF PASS, 31 checks) with no lane pin over its budget, and its release
 bars (`top_release_3`). Flat timing of the assembled top passed in all four
 views (`flat_14`), judged then on setup at slow and hold at fast only. The
-figures below are those runs'. The lane's views carry the budget table's
+lane's figures below are `lane_signoff_14`'s, and the top's those of the
+history's runs. The lane's views carry the budget table's
 limits on their pins (`max_transition` on each input, `max_capacitance` on
 each output), so the top's own sign-off holds the top to the lanes'
 budgets; `out_valid` and `out_data` have a load budget of 60 fF, the other
@@ -43,18 +49,18 @@ outputs 20 fF (doc/integration.rst, Lane port budgets).
 | throughput | at most 2,048 cycles per range sample | 2,048 | `bench_power_top`, 02110e3 |
 | solve latency | at most 256 cycles | 202 to 225 cycles (assertion live in every bench run) | solver unit bench, 85cdc25 |
 | lane to IFFT | at most 3 cycles | assertion live, never fired (DMA stalls of 1 to 300 cycles) | top bench `dma_stall`, `bench_power_top`, 02110e3 |
-| core clock, lane | 116 MHz (8.62 ns), slow corner | setup +0.002 ns; +0.014 ns with the budget's 0.5 ns transition at every input (with the earlier 20 fF output load) | `lane_signoff_11` on `lane_final_6`, 1d35d13; `lane_transition_1` |
+| core clock, lane | 116 MHz (8.62 ns), slow corner | setup +0.011 ns; +0.013 ns with the budget's 0.5 ns transition at every input | `lane_signoff_14` on `lane_final_9`, 0c781e9; `lane_sdc_retry8` |
 | core clock, top | 116 MHz (8.62 ns), slow corner | setup +0.001 ns (+0.00099, lanes by their views); flat +0.001 ns | `top_signoff_17` on `top_clock_1`, `flat_14`, d2b1588 |
 | AXI4-Lite clock | 58 MHz (17.24 ns) | `aclk` paths: setup +3.194 ns at slow, hold +0.075 ns at fast (path group `aclk` of the run's reports) | `top_signoff_17`, d2b1588 |
-| scan shift | 25 MHz (40 ns) | lane 8 chains, 5,358 flops; top 40 chains, 26,880 flops, shift correctly in the final netlists; timed in mode shift | `make scan-shift-lane` on `lane_final_6`; `scan_shift_p4` (the command of `make scan-shift-top`) on `top_clock_1` |
-| hold, fast corner | 50 ps uncertainty | lane +0.024 ns; top +0.033 ns; flat +0.033 ns | `lane_signoff_11`, `top_signoff_17`, `flat_14` |
+| scan shift | 25 MHz (40 ns) | lane 8 chains, 5,363 flops; top 40 chains, 26,880 flops, shift correctly in the final netlists; timed in mode shift | tests/scan/run.sh (the command of `make scan-shift-lane`) on `lane_final_9`; `scan_shift_p4` (the command of `make scan-shift-top`) on `top_clock_1` |
+| hold, fast corner | 50 ps uncertainty | lane +0.058 ns; top +0.033 ns; flat +0.033 ns | `lane_signoff_14`, `top_signoff_17`, `flat_14` |
 | lane pin budgets | 0.5 ns transition at each lane input (0.4 ns on `clk`); 60 fF of the top's load on `out_valid` and `out_data`, 20 fF on the other outputs | `top_clock_1`: no lane pin over its limit in the top's sign-off; in the flat session every data input inside 0.5 ns (worst 0.413 ns) and the four `clk` pins 0.303 to 0.306 ns (`top_final_8`: 563 inputs up to 2.402 ns and 351 outputs over) | `top_signoff_17`, `lane_pin_slew_3`; `top_signoff_13` |
 | snapshot, DMA, AXI port budgets | 5.6, 3.9, 8.6 ns | in the top's constraints, timed in every sign-off run | `top_signoff_17` |
-| lane outline | rectangle up to 1.6:1, 54% starting, at most 2,076,400 um2 | 1800.96 x 1152.90 um, 1.56:1, 54.0%, 2,075,773 um2 | `lane_place_2`, `lane_signoff_11` |
+| lane outline | rectangle up to 1.6:1, 54% starting, at most 2,076,400 um2 | 1800.48 x 1152.90 um, 1.56:1, core at 54% from synthesis, 2,075,773 um2 | `lane_signoff_14` |
 | top outline | rectangle up to 1.4:1, channels at most 40 um, at most 10,626,000 um2 | 3640.80 x 2918.16 um, 1.25:1, channels 39.84 um, 10,624,437 um2 | `top_place_4`, `top_signoff_17` |
 | lane layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified (floorplan check) | `lane_place_2` |
-| static IR drop | 3% (1.5% per level) | lane 0.097%, top 0.22% | `lane_signoff_11`, `top_signoff_17` |
-| grid current density | technology LEF DC limits | lane worst 30.9%, top 62.8% of the limit (Metal1 rails) | `make current-density-lane` and `-top`'s commands on `lane_signoff_11` and `top_signoff_17` |
+| static IR drop | 3% (1.5% per level) | lane 0.09%, top 0.22% | `lane_signoff_14`, `top_signoff_17` |
+| grid current density | technology LEF DC limits | lane worst 40.7%, top 62.8% of the limit (Metal1 rails) | `make current-density-lane` and `-top`'s commands on `lane_signoff_14` and `top_signoff_17` |
 | lane size | planned about 41,000 cells (the specification estimated 16,000) | 41,331 cells at synthesis, buffers aside | `make synth-lane`, 85cdc25 |
 | top size | planned about 38,000 cells of its own (the specification estimated 18,000) | 37,877 cells at synthesis, buffers aside | `make synth-top`, 85cdc25 |
 
@@ -111,6 +117,17 @@ Done in this round:
   (electrical misses, later capture clocks) in place of the signed-off
   history's named cells, which `flow/top/history.mk` keeps with the commit
   at which they run.
+- The lane's final stage moves its east edge in to 8.16 um past the core,
+  where nothing is placed or routed, and stops if anything lies beyond
+  it. The lane of the current RTL, `lane_final_9`, is then 1800.48 x
+  1152.90 um, inside the die area goal, and passes the whole sign-off
+  (`lane_signoff_14`, SIGNOFF PASS, 30 checks) and the own checks on its
+  layout (runs/rebuild.rst).
+- The top from synthesis on `lane_final_9`'s views reaches its global
+  route at setup -0.013 ns with hold met (`top_rebuild_11`). Its first
+  two ECOs and a hold round route with no violations, and the hold
+  round's routed extraction reads setup -0.145 ns at slow and hold
+  +0.016 ns at fast.
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -120,16 +137,11 @@ Open, each listed in `signoff/pending` with its figure:
   two delay memories and at the band's centre let the stage's incremental
   routes put nets on long detours (`top_rebuild_7`, `top_rebuild_8`); the
   side-by-side floorplan removes that neck (`top_rebuild_9`).
-  The lane `lane_final_8` is not signed off: its whole sign-off
-  (`lane_signoff_12`) passes 28 checks, timing (setup +0.011 ns, hold
-  +0.058 ns), electrical, drc and lvs among them, and fails only the die
-  area goal, 0.08% over (2.0780e+06 against 2,076,400 um2), because its
-  outline follows the synthesized cells. The top built
-  on its views reaches its global route at setup -0.317 ns with hold met
-  and no overflow, and routes with no violations (`top_rebuild_10`); no
-  ECO round has run on it. On the committed views before these, the
-  top's generic ECO rounds read setup -2.549 ns after its second ECO
-  (`top_rebuild_9`), so the top's ECO chain still has to be closed.
+  The top of the current RTL is not finished: `top_rebuild_11` stopped
+  at the end of its third ECO on 5 rerouted lane pin nets that come within
+  spacing of the lane's obstructions, which the stage now lists instead
+  of stopping on, and its later ECO rounds, final stage, sign-off and
+  flat timing have not run.
 - The clock report fails on the plan's limits in five of its six views
   on `top_clock_1` (`clock_report_3`). The top's clock-tree stage now feeds
   the lanes' pins by a trunk of their own, balanced on the lane's register
@@ -138,7 +150,7 @@ Open, each listed in `signoff/pending` with its figure:
 - The lane's committed constraints cannot state the input transition:
   the sign-off command's `sdc` check wants a driving cell on every input,
   and the timer then ignores `set_input_transition` (a `tool:` item, tried
-  again with signoff 1.6d in `lane_sdc_retry` to `lane_sdc_retry5`; the
+  again with signoff 1.6d in `lane_sdc_retry` to `lane_sdc_retry8`; the
   command's own timing with `-D input_drive=transition` stands in).
 
 ## Using the repository
