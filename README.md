@@ -127,7 +127,9 @@ Done in this round:
   route at setup -0.013 ns with hold met (`top_rebuild_11`). Its first
   two ECOs and a hold round route with no violations, and the hold
   round's routed extraction reads setup -0.145 ns at slow and hold
-  +0.016 ns at fast.
+  +0.016 ns at fast. The rest of the chain then ran to its final database,
+  which reads setup -0.098 ns at slow and hold +0.016 ns at fast in the
+  flow's report (runs/top_rebuild_11.png).
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -137,11 +139,9 @@ Open, each listed in `signoff/pending` with its figure:
   two delay memories and at the band's centre let the stage's incremental
   routes put nets on long detours (`top_rebuild_7`, `top_rebuild_8`); the
   side-by-side floorplan removes that neck (`top_rebuild_9`).
-  The top of the current RTL is not finished: `top_rebuild_11` stopped
-  at the end of its third ECO on 5 rerouted lane pin nets that come within
-  spacing of the lane's obstructions, which the stage now lists instead
-  of stopping on, and its later ECO rounds, final stage, sign-off and
-  flat timing have not run.
+  The top of the current RTL is not signed off: `top_rebuild_11` reached
+  its final database at setup -0.098 ns at slow, and its GDS merge,
+  sign-off, flat timing and the top's own checks have not run.
 - The clock report fails on the plan's limits in five of its six views
   on `top_clock_1` (`clock_report_3`). The top's clock-tree stage now feeds
   the lanes' pins by a trunk of their own, balanced on the lane's register
