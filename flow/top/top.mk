@@ -249,9 +249,9 @@ $(TOP)/5_14_hold.odb: $(TOP)/5_14_hold_routed.odb flow/top/eco_antenna.tcl flow/
 # (flow/lane_views/pin_limits.py, flow/top/eco_repeaters.tcl), and a hold round follows. Then each
 # lane pin that still uses over 80% of its budget gets a buffer beside it, in rows kept for it along
 # the pin edge (flow/top/eco_pin_buffers.tcl), two hold rounds follow, a last detour pass, and a
-# round that gives lane 1's clock pin a leaf buffer of its own.
+# round that gives lane 1's clock pin a leaf buffer of its own, and a setup round.
 .PHONY: repeaters-top
-repeaters-top: $(TOP)/5_21_clock.odb
+repeaters-top: $(TOP)/5_22_ports.odb
 
 $(TOP)/5_14_hold.spef: $(TOP)/5_14_hold.odb flow/common/extract.tcl flow/common/stage.tcl
 	$(call top_stage,flow/common/extract.tcl,5_15_extract) EXTRACT_FROM=5_14_hold
@@ -391,10 +391,29 @@ $(TOP)/5_21_clock.odb: $(TOP)/5_21_clock_routed.odb flow/top/eco_antenna.tcl flo
 	$(call top_stage,flow/top/eco_antenna.tcl,5_21_clock_antenna) NUM_CORES=6 \
 	  ANTENNA_FROM=5_21_clock_routed ANTENNA_TO=5_21_clock
 
-# The final layout finishes from the clock pins' round.
-$(TOP)/6_final.odb: $(TOP)/5_21_clock.odb flow/top/finish.tcl flow/top/timing_report.tcl flow/common/stage.tcl \
+# Setup on the clock pins' routed and extracted layout, with the port budgets' reference register
+# chosen on the extraction, as the final report and sign-off choose it: buffers on each path under
+# the margin go up in size where that gains the path, then a hold round (flow/top/eco_ports.tcl).
+# The final layout finished straight from the clock pins' round missed setup at slow on four
+# scan_out ports from lane 1 (-0.098 ns in the final report, run top_rebuild_12).
+$(TOP)/5_21_clock.spef: $(TOP)/5_21_clock.odb flow/common/extract.tcl flow/common/stage.tcl
+	$(call top_stage,flow/common/extract.tcl,5_22_extract) EXTRACT_FROM=5_21_clock
+	touch $@
+
+$(TOP)/5_22_ports_routed.odb: $(TOP)/5_21_clock.spef flow/top/eco_ports.tcl flow/common/eco.tcl flow/common/guides.tcl \
+  flow/top/routing.tcl flow/common/reroute.tcl flow/top/timing_report.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc \
+  $(LANE_VIEW_FILES)
+	$(call top_stage,flow/top/eco_ports.tcl,5_22_ports) NUM_CORES=8 PORTS_FROM=5_21_clock PORTS_TO=5_22_ports_routed \
+	  PORTS_MARGIN=0.03
+
+$(TOP)/5_22_ports.odb: $(TOP)/5_22_ports_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/reroute.tcl flow/common/stage.tcl
+	$(call top_stage,flow/top/eco_antenna.tcl,5_22_ports_antenna) NUM_CORES=8 \
+	  ANTENNA_FROM=5_22_ports_routed ANTENNA_TO=5_22_ports
+
+# The final layout finishes from the setup round.
+$(TOP)/6_final.odb: $(TOP)/5_22_ports.odb flow/top/finish.tcl flow/top/timing_report.tcl flow/common/stage.tcl \
   flow/top/arf_top.func.sdc
-	$(call top_stage,flow/top/finish.tcl,6_final) FINISH_FROM=5_21_clock
+	$(call top_stage,flow/top/finish.tcl,6_final) FINISH_FROM=5_22_ports
 
 # The GDS is streamed by the flow's KLayout step, which finds the LEFs from the DEF's folder. The lane
 # comes in as its own merged GDS, and the delay lines as the kit's memory. The lane's GDS is only an

@@ -1,0 +1,169 @@
+# arf_top setup repair on the routed layout, with the port budgets read as the final report reads them
+#
+# The port budgets are set against the register whose clock arrival lies nearest the mean
+# (at_mean_arrival in the constraints), and that register is chosen when the constraints are read.
+# The hold rounds read the constraints before the extraction, and chose a register 0.19 ns later at
+# slow than the final report and sign-off, which read them on the extraction: after the clock pin
+# buffers, u_lane1/scan_out[7] to scan_out[15] read +0.021 ns in the hold round's session and
+# -0.098 ns in the final report (run top_rebuild_12; sign-off -0.088 ns, 4 scan_out ports by
+# 0.213 ns in all, run top_slack_1). This stage reads the constraints again after the parasitics, as
+# the final report does, and then sizes up buffers on each path at slow that has less than the
+# margin, one buffer at a time: of every buffer on the path and every larger size, the one that
+# gains the path most is kept, while the corner's worst slack and total negative slack get no worse
+# and no new slew or capacitance miss appears. A hold repair follows, then legalization of the
+# changed cells only, and the changed nets are routed inside their pins' box, as the hold rounds do.
+# Resizing leaves every net's extracted parasitics in place. In top_rebuild_12 the flow's own setup
+# repair (repair_timing -setup) crashed this stage with signal 11.
+# PORTS_FROM and PORTS_TO name the databases; PORTS_MARGIN is the setup margin (ns).
+
+source flow/common/stage.tcl
+source flow/common/guides.tcl
+source flow/common/eco.tcl
+source flow/top/timing_report.tcl
+source flow/top/routing.tcl
+set ports_from $::env(PORTS_FROM)
+set ports_to $::env(PORTS_TO)
+set margin $::env(PORTS_MARGIN)
+open_stage $ports_from.odb
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Parasitics first, extracted in a session of their own (flow/common/extract.tcl), then the
+# constraints again, so that the budgets' reference register is chosen on the extraction.
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_corner_spefs $ports_from
+read_constraints $::env(SDC_FILE)
+utl::teeFileBegin $::env(REPORTS_DIR)/${ports_to}_before.rpt
+report_corner_slack
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end
+report_checks -path_delay max -corner slow -digits 3 -fields {cap slew fanout}
+utl::teeFileEnd
+
+set before [net_connections]
+set places [cell_places]
+
+set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set slow_scene [sta::find_scene slow]
+
+proc slow_figures {} {
+  list [sta::time_sta_ui [sta::worst_slack_scene $::slow_scene max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $::slow_scene max]]
+}
+
+# The pins that miss a slew or capacitance limit, by name
+proc electrical_misses {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set pins {}
+  foreach line [split [utl::teeStringEnd] \n] {
+    if {[string match *VIOLATED* $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  lsort -unique $pins
+}
+
+proc endpoint_slack {endpoint} {
+  worst_slack -path_delay max -to $endpoint -corner slow
+}
+
+# The buffers on the worst path at slow to an endpoint, with their masters
+proc path_buffers {endpoint} {
+  set path [lindex [find_timing_paths -path_delay max -to $endpoint -corner slow] 0]
+  set buffers {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set cell [get_cells -of_objects $pin]
+    set master [get_name [get_lib_cells -of_objects $cell]]
+    if {$master in $::buffer_sizes} {
+      lappend buffers [list [get_full_name $cell] $master]
+    }
+  }
+  return $buffers
+}
+
+# One buffer one or more sizes up on the path to an endpoint: the best trial, or "" when none gains
+proc best_upsize {endpoint} {
+  set start [endpoint_slack $endpoint]
+  lassign [slow_figures] worst tns
+  set best ""
+  set best_slack [expr {$start + 0.002}]
+  foreach entry [path_buffers $endpoint] {
+    lassign $entry name master
+    set cell [get_cells $name]
+    foreach size [lrange $::buffer_sizes [expr {[lsearch $::buffer_sizes $master] + 1}] end] {
+      replace_cell $cell [lindex [get_lib_cells */$size] 0]
+      set slack [endpoint_slack $endpoint]
+      lassign [slow_figures] trial_worst trial_tns
+      if {$slack > $best_slack && $trial_worst >= $worst - 1e-6 && $trial_tns >= $tns - 1e-6} {
+        set best [list $name $master $size]
+        set best_slack $slack
+      }
+    }
+    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+  }
+  return $best
+}
+
+set misses [electrical_misses]
+set endpoints [lmap path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100 \
+    -endpoint_path_count 1 -corner slow] { get_full_name [get_property $path endpoint] }]
+puts "ports: [llength $endpoints] endpoints under [format %.3f $margin] ns at slow"
+foreach endpoint_name $endpoints {
+  set endpoint [get_pins -quiet $endpoint_name]
+  if {$endpoint eq ""} {
+    set endpoint [get_ports $endpoint_name]
+  }
+  while {[endpoint_slack $endpoint] < $margin} {
+    set move [best_upsize $endpoint]
+    if {$move eq ""} break
+    lassign $move name master size
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$size] 0]
+    if {[electrical_misses] ne $misses} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+      puts "ports: $name to $size adds a slew or capacitance miss; left at $master"
+      break
+    }
+    puts [format "ports: %s from %s to %s, %s at %.3f ns" $name $master $size $endpoint_name \
+      [endpoint_slack $endpoint]]
+  }
+  puts [format "ports: %s at %.3f ns" $endpoint_name [endpoint_slack $endpoint]]
+}
+utl::teeFileBegin $::env(REPORTS_DIR)/${ports_to}_sized.rpt
+report_corner_slack
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end
+utl::teeFileEnd
+
+# The hold repair's new nets are estimated; every other net keeps its extracted values.
+remove_fillers
+estimate_parasitics -placement
+read_corner_spefs $ports_from
+repair_timing -hold -hold_margin 0.0 -max_buffer_percent 1 -verbose
+fence_strip_cells
+legalize_changed $places
+report_edits $::env(REPORTS_DIR)/${ports_to}_repaired.rpt
+
+# Changed nets, routed inside their pins' box; one by a lane keeps the guides it was routed on
+set changed [changed_nets $before $places]
+if {[llength $changed] == 0} {
+  error "ports: the repair changed no net"
+}
+set lanes [macro_boxes arf_lane]
+set boxed {}
+set kept {}
+foreach net $changed {
+  if {[pins_near_boxes $net [dbu 30] $lanes] && [llength [$net getGuides]] > 0} {
+    lappend kept $net
+  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend boxed $net
+  }
+}
+box_guides $boxed
+unroute $changed
+puts "ports: [llength $changed] changed nets routed again, [llength $boxed] inside their pins' box, [llength $kept] by a lane on their old guides"
+place_fill
+global_connect
+eco_detailed_route $::env(REPORTS_DIR)/${ports_to}_drc.rpt
+save_stage $ports_to
