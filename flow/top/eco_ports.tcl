@@ -7,18 +7,21 @@
 # buffers, u_lane1/scan_out[7] to scan_out[15] read +0.021 ns in the hold round's session and
 # -0.098 ns in the final report (run top_rebuild_12; sign-off -0.088 ns, 4 scan_out ports by
 # 0.213 ns in all, run top_slack_1). This stage reads the constraints again after the parasitics, as
-# the final report does, and then sizes up buffers on each path at slow that has less than the
-# margin, one buffer at a time: of every buffer on the path and every larger size, the one that
-# gains the path most is kept, while the corner's worst slack and total negative slack get no worse
-# and no new slew or capacitance miss appears. A hold repair follows, then legalization of the
-# changed cells only, and the changed nets are routed inside their pins' box, as the hold rounds do.
-# Resizing leaves every net's extracted parasitics in place. In top_rebuild_12 the flow's own setup
-# repair (repair_timing -setup) crashed this stage with signal 11.
+# the final report does. It takes out the repeaters that PORTS_UNBUFFER names, buffers the lane pins
+# that miss a slew or capacitance limit, and then sizes up buffers on each path at slow that has
+# less than the margin, one buffer at a time: of every buffer on the path and every larger size, the
+# one that gains the path most is kept, while the corner's worst slack and total negative slack get
+# no worse and no new slew or capacitance miss appears. A hold repair follows, then legalization of
+# the changed cells only, and the changed nets are routed inside their pins' box, as the hold rounds
+# do. Resizing leaves every net's extracted parasitics in place; new and merged nets are estimated.
+# The flow's own setup repair (repair_timing -setup) crashes in this session with signal 11 in
+# grt::GlobalRouter::getPinGridPositions, from its buffer and unbuffer moves (probes on 5_21_clock).
 # PORTS_FROM and PORTS_TO name the databases; PORTS_MARGIN is the setup margin (ns).
 
 source flow/common/stage.tcl
 source flow/common/guides.tcl
 source flow/common/eco.tcl
+source flow/top/electrical.tcl
 source flow/top/timing_report.tcl
 source flow/top/routing.tcl
 set ports_from $::env(PORTS_FROM)
@@ -84,8 +87,9 @@ proc path_buffers {endpoint} {
   return $buffers
 }
 
-# One buffer one or more sizes up on the path to an endpoint: the best trial, or "" when none gains
-proc best_upsize {endpoint} {
+# One buffer one or more sizes up on the path to an endpoint: the best trial that banned does not
+# name (as cell/master), or "" when none gains
+proc best_upsize {endpoint banned} {
   set start [endpoint_slack $endpoint]
   lassign [slow_figures] worst tns
   set best ""
@@ -94,6 +98,7 @@ proc best_upsize {endpoint} {
     lassign $entry name master
     set cell [get_cells $name]
     foreach size [lrange $::buffer_sizes [expr {[lsearch $::buffer_sizes $master] + 1}] end] {
+      if {"$name/$size" in $banned} continue
       replace_cell $cell [lindex [get_lib_cells */$size] 0]
       set slack [endpoint_slack $endpoint]
       lassign [slow_figures] trial_worst trial_tns
@@ -107,24 +112,69 @@ proc best_upsize {endpoint} {
   return $best
 }
 
+# New nets are estimated; every other net keeps its extracted values.
+remove_fillers
+estimate_parasitics -placement
+read_corner_spefs $ports_from
+
+# Repeaters that slow a path more than their wire would
+# PORTS_UNBUFFER names repeaters to take out. On the clock pins' extraction of top_rebuild_12 the
+# route from u_lane1/scan_out[7] to scan_out[15] (1.7 mm) has buf_16 repeaters 107 and 117 um apart
+# (wire16360, wire16359), 0.11 ns each, and the one from u_lane0/scan_out[7] to scan_out[7] a buf_8
+# (wire5283) 12 um before the port's own buffer. Taking them out read +0.092 and -0.071 ns on
+# those ports in a probe session (from -0.098 and -0.078 ns); the port buffer output16234
+# (sg13g2_buf_2) then gains by its size, which the sizing below finds.
+if {[info exists ::env(PORTS_UNBUFFER)] && [llength $::env(PORTS_UNBUFFER)]} {
+  foreach name $::env(PORTS_UNBUFFER) {
+    if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+      error "ports: no repeater $name"
+    }
+  }
+  remove_buffers {*}$::env(PORTS_UNBUFFER)
+  puts "ports: [llength $::env(PORTS_UNBUFFER)] repeaters taken out"
+}
+
+# Slew and capacitance misses on the extraction: the clock pins' round leaves three, at lane pins
+# (u_lane3/in_data[52] 0.53 ns of slew against 0.5 ns, u_lane1/out_data[16] and u_lane0/cfg_rdata[21]
+# at their capacitance limits, top_rebuild_12), which get buffers as the hold rounds give them.
+repair_electrical
+
+# A lane output whose load outside the lane is all within 30 um can still miss its capacitance limit
+# on the wire to antenna diodes placed further out: u_lane0/cfg_rdata[21] drives 176 fF of its own
+# pin and 22 fF on the top, 17 fF of it wire to two diodes 18 and 23 um away on either side and a pin
+# buffer 21 um away (top_rebuild_12). The diodes of such a net move beside the lane's pin.
+foreach pin_name [electrical_violators] {
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  if {![$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isBlock]} continue
+  lassign [iterm_xy $iterm] px py
+  foreach load [[$iterm getNet] getITerms] {
+    set inst [$load getInst]
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+    $inst setLocation $px $py
+    puts "ports: [$inst getName] beside $pin_name"
+  }
+}
+
 set misses [electrical_misses]
 set endpoints [lmap path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100 \
     -endpoint_path_count 1 -corner slow] { get_full_name [get_property $path endpoint] }]
 puts "ports: [llength $endpoints] endpoints under [format %.3f $margin] ns at slow"
+set banned {}
 foreach endpoint_name $endpoints {
   set endpoint [get_pins -quiet $endpoint_name]
   if {$endpoint eq ""} {
     set endpoint [get_ports $endpoint_name]
   }
   while {[endpoint_slack $endpoint] < $margin} {
-    set move [best_upsize $endpoint]
+    set move [best_upsize $endpoint $banned]
     if {$move eq ""} break
     lassign $move name master size
     replace_cell [get_cells $name] [lindex [get_lib_cells */$size] 0]
     if {[electrical_misses] ne $misses} {
       replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+      lappend banned $name/$size
       puts "ports: $name to $size adds a slew or capacitance miss; left at $master"
-      break
+      continue
     }
     puts [format "ports: %s from %s to %s, %s at %.3f ns" $name $master $size $endpoint_name \
       [endpoint_slack $endpoint]]
@@ -136,10 +186,6 @@ report_corner_slack
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end
 utl::teeFileEnd
 
-# The hold repair's new nets are estimated; every other net keeps its extracted values.
-remove_fillers
-estimate_parasitics -placement
-read_corner_spefs $ports_from
 repair_timing -hold -hold_margin 0.0 -max_buffer_percent 1 -verbose
 fence_strip_cells
 legalize_changed $places

@@ -392,8 +392,9 @@ $(TOP)/5_21_clock.odb: $(TOP)/5_21_clock_routed.odb flow/top/eco_antenna.tcl flo
 	  ANTENNA_FROM=5_21_clock_routed ANTENNA_TO=5_21_clock
 
 # Setup on the clock pins' routed and extracted layout, with the port budgets' reference register
-# chosen on the extraction, as the final report and sign-off choose it: buffers on each path under
-# the margin go up in size where that gains the path, then a hold round (flow/top/eco_ports.tcl).
+# chosen on the extraction, as the final report and sign-off choose it: three repeaters out, buffers
+# at the lane pins that miss a slew or capacitance limit, buffers on each path under the margin up in
+# size where that gains the path, then a hold round (flow/top/eco_ports.tcl).
 # The final layout finished straight from the clock pins' round missed setup at slow on four
 # scan_out ports from lane 1 (-0.098 ns in the final report, run top_rebuild_12).
 $(TOP)/5_21_clock.spef: $(TOP)/5_21_clock.odb flow/common/extract.tcl flow/common/stage.tcl
@@ -401,10 +402,10 @@ $(TOP)/5_21_clock.spef: $(TOP)/5_21_clock.odb flow/common/extract.tcl flow/commo
 	touch $@
 
 $(TOP)/5_22_ports_routed.odb: $(TOP)/5_21_clock.spef flow/top/eco_ports.tcl flow/common/eco.tcl flow/common/guides.tcl \
-  flow/top/routing.tcl flow/common/reroute.tcl flow/top/timing_report.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc \
+  flow/top/electrical.tcl flow/top/routing.tcl flow/common/reroute.tcl flow/top/timing_report.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc \
   $(LANE_VIEW_FILES)
 	$(call top_stage,flow/top/eco_ports.tcl,5_22_ports) NUM_CORES=8 PORTS_FROM=5_21_clock PORTS_TO=5_22_ports_routed \
-	  PORTS_MARGIN=0.03
+	  PORTS_MARGIN=0.03 PORTS_UNBUFFER='wire16360 wire16359 wire5283'
 
 $(TOP)/5_22_ports.odb: $(TOP)/5_22_ports_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/reroute.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_antenna.tcl,5_22_ports_antenna) NUM_CORES=8 \
