@@ -7,11 +7,12 @@
 # buffers, u_lane1/scan_out[7] to scan_out[15] read +0.021 ns in the hold round's session and
 # -0.098 ns in the final report (run top_rebuild_12; sign-off -0.088 ns, 4 scan_out ports by
 # 0.213 ns in all, run top_slack_1). This stage reads the constraints again after the parasitics, as
-# the final report does. It takes out the repeaters that PORTS_UNBUFFER names, buffers the lane pins
-# that miss a slew or capacitance limit, and then sizes up buffers on each path at slow that has
-# less than the margin, one buffer at a time: of every buffer on the path and every larger size, the
-# one that gains the path most is kept, while the corner's worst slack and total negative slack get
-# no worse and no new slew or capacitance miss appears. A hold repair follows, then legalization of
+# the final report does. It takes out the repeaters that PORTS_UNBUFFER names, copies tree buffers
+# over the fanout limit, buffers the lane pins that miss a slew or capacitance limit, and then sizes
+# up buffers on each path at slow that has less than the margin, one buffer at a time: of every
+# buffer on the path and every larger size, the one that gains the path most is kept, while the
+# corner's worst slack and total negative slack get no worse and no new slew or capacitance miss
+# appears. A hold repair follows, then legalization of
 # the changed cells only, and the changed nets are routed inside their pins' box, as the hold rounds
 # do. Resizing leaves every net's extracted parasitics in place; new and merged nets are estimated.
 # The flow's own setup repair (repair_timing -setup) crashes in this session with signal 11 in
@@ -133,6 +134,62 @@ if {[info exists ::env(PORTS_UNBUFFER)] && [llength $::env(PORTS_UNBUFFER)]} {
   remove_buffers {*}$::env(PORTS_UNBUFFER)
   puts "ports: [llength $::env(PORTS_UNBUFFER)] repeaters taken out"
 }
+
+# Tree buffers over the fanout limit
+# Each clock tree buffer that drives more than the kit's 8 pins, antenna diodes left out as
+# sign-off leaves them out, gets a copy of its own master on the same input net, beside the half of
+# those pins farthest from it, which the copy then drives, as the lane's drive round does
+# (flow/lane/eco_drive.tcl): the top's tree left clkbuf_1_0_0_u_ifft.u_radix4.pop_clk and
+# clkbuf_1_1_0_u_ifft.u_radix4.pop_clk with 16 each (sign-off run top_slack_2 on top_rebuild_12).
+# A copy keeps the pins' insertion delay, where a buffer after the driver would add a stage.
+set block [ord::get_db_block]
+set fanout_copies 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= 8} continue
+  set cell [$driver getInst]
+  set master [$cell getMaster]
+  if {![get_property [lindex [get_lib_cells */[$master getName]] 0] is_buffer]} {
+    error "ports: [$net getName] has [llength $loads] loads behind [$cell getName], which is no buffer"
+  }
+  lassign [iterm_xy $driver] dx dy
+  set ranked [lsort -integer -index 1 [lmap iterm $loads {
+    lassign [iterm_xy $iterm] x y
+    list $iterm [expr {abs($x - $dx) + abs($y - $dy)}]
+  }]]
+  set moved [lmap entry [lrange $ranked [expr {[llength $ranked] / 2}] end] { lindex $entry 0 }]
+  set cx 0
+  set cy 0
+  foreach iterm $moved {
+    lassign [iterm_xy $iterm] x y
+    incr cx $x
+    incr cy $y
+  }
+  set name [$cell getName]_copy
+  set copy [odb::dbInst_create $block $master $name]
+  $copy setLocation [expr {$cx / [llength $moved]}] [expr {$cy / [llength $moved]}]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$cell findITerm A] getNet]
+  set copy_net [odb::dbNet_create $block ${name}_net]
+  $copy_net setSigType CLOCK
+  [$copy findITerm X] connect $copy_net
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  incr fanout_copies
+  puts "ports: $name drives [llength $moved] of the [llength $loads] loads of [$net getName]"
+}
+puts "ports: $fanout_copies tree buffers copied for fanout"
 
 # Slew and capacitance misses on the extraction: the clock pins' round leaves three, at lane pins
 # (u_lane3/in_data[52] 0.53 ns of slew against 0.5 ns, u_lane1/out_data[16] and u_lane0/cfg_rdata[21]
