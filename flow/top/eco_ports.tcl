@@ -5,17 +5,17 @@
 # The hold rounds read the constraints before the extraction, and chose a register 0.19 ns later at
 # slow than the final report and sign-off, which read them on the extraction: after the clock pin
 # buffers, u_lane1/scan_out[7] to scan_out[15] read +0.021 ns in the hold round's session and
-# -0.098 ns in the final report (run top_rebuild_12; sign-off -0.088 ns, 4 scan_out ports by
-# 0.213 ns in all, run top_slack_1). This stage reads the constraints again after the parasitics, as
-# the final report does. It takes out the repeaters that PORTS_UNBUFFER names, copies tree buffers
-# over the fanout limit, buffers the lane pins that miss a slew or capacitance limit, and then sizes
-# up buffers on each path at slow that has less than the margin, one buffer at a time: of every
-# buffer on the path and every larger size, the one that gains the path most is kept, while the
-# corner's worst slack and total negative slack get no worse and no new slew or capacitance miss
-# appears. A hold repair follows, then legalization of
-# the changed cells only, and the changed nets are routed inside their pins' box, as the hold rounds
-# do. Resizing leaves every net's extracted parasitics in place; new and merged nets are estimated.
-# The flow's own setup repair (repair_timing -setup) crashes in this session with signal 11 in
+# -0.098 ns in the final report (run top_rebuild_12; sign-off -0.088 ns, 4 scan_out ports by 0.213
+# ns in all, run top_slack_1). This stage reads the constraints again after the parasitics, as the
+# final report does. It takes out the repeaters that PORTS_UNBUFFER names, copies tree buffers over
+# the fanout limit, moves late port registers ahead of their leaf buffer, buffers the lane pins that
+# miss a slew or capacitance limit, and then sizes up buffers on each path at slow that has less
+# than the margin, one buffer at a time: of every buffer on the path and every larger size, the one
+# that gains the path most is kept, while the corner's worst slack and total negative slack get no
+# worse and no new slew or capacitance miss appears. A hold repair follows, then legalization of the
+# changed cells only, and the changed nets are routed inside their pins' box, as the hold rounds do.
+# Resizing leaves every net's extracted parasitics in place; new and merged nets are estimated. The
+# flow's own setup repair (repair_timing -setup) crashes in this session with signal 11 in
 # grt::GlobalRouter::getPinGridPositions, from its buffer and unbuffer moves (probes on 5_21_clock).
 # PORTS_FROM and PORTS_TO name the databases; PORTS_MARGIN is the setup margin (ns).
 
@@ -190,6 +190,64 @@ foreach net [$block getNets] {
   puts "ports: $name drives [llength $moved] of the [llength $loads] loads of [$net getName]"
 }
 puts "ports: $fanout_copies tree buffers copied for fanout"
+
+# Port registers clocked late
+# Sign-off holds each register that a port's path starts or ends at to within 0.5 ns of the clk
+# registers' mean arrival. On top_rebuild_12, u_ifft.u_output.spare_valid (from dma_ready) came
+# 0.62 ns after the mean at slow (sign-off run top_slack_3), its leaf buffer clkbuf_leaf_100_clk_regs
+# standing two clock repeaters beyond its branch. Each port register whose arrival at slow lies more
+# than PORTS_LATE (ns) after the mean moves from its leaf buffer's output to that buffer's input.
+if {[info exists ::env(PORTS_LATE)]} {
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set arrivals [dict create]
+  set clock_pins [dict create]
+  dict for {pin corners} $latencies {
+    dict set arrivals [get_full_name $pin] [sta::time_sta_ui [dict get $corners slow]]
+    dict set clock_pins [get_full_name $pin] $pin
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  # Data inputs and outputs only: resets, scan and test controls reach every register.
+  set data_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![regexp {^(scan_|test_mode|rst_n|aresetn)} [get_name $port]]} {
+      lappend data_inputs $port
+    }
+  }
+  set port_registers {}
+  foreach path [find_timing_paths -from $data_inputs -path_delay max -corner slow -group_path_count 20000 \
+      -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+      lappend port_registers [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -corner slow -group_path_count 20000 \
+      -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if {![get_property $pin is_port]} {
+      lappend port_registers [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  set port_registers [lsort -unique $port_registers]
+  set late 0
+  foreach name $port_registers {
+    if {![dict exists $arrivals $name/CLK]} continue
+    set offset [expr {[dict get $arrivals $name/CLK] - $mean}]
+    if {$offset <= $::env(PORTS_LATE)} continue
+    set clock_iterm [sta::sta_to_db_pin [dict get $clock_pins $name/CLK]]
+    set leaf [driver_iterm [$clock_iterm getNet]]
+    if {$leaf eq "NULL" || [[$leaf getInst] findITerm A] eq "NULL"} {
+      error "ports: $name is clocked [format %.3f $offset] ns after the mean with no buffer before it"
+    }
+    set upstream [[[$leaf getInst] findITerm A] getNet]
+    $clock_iterm disconnect
+    $clock_iterm connect $upstream
+    incr late
+    puts [format "ports: %s from %s to %s, %.3f ns after the clk mean at slow" $name \
+      [[$leaf getInst] getName] [$upstream getName] $offset]
+  }
+  puts [format "ports: %d port registers, mean %.3f ns at slow, %d moved" [llength $port_registers] $mean $late]
+}
 
 # Slew and capacitance misses on the extraction: the clock pins' round leaves three, at lane pins
 # (u_lane3/in_data[52] 0.53 ns of slew against 0.5 ns, u_lane1/out_data[16] and u_lane0/cfg_rdata[21]
