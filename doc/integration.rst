@@ -595,8 +595,8 @@ variable                default                   meaning
 ``HANDOFF_TOP``         ``build/arf_top``         the top's final database and its records
 ``HANDOFF_VIEWS``       ``build/arf_lane_views``  the lane's views and their records
 ``HANDOFF_BUDGETS``     ``views/arf_lane``        the lane's budget files
-``HANDOFF_LANE_RUN``    ``lane_final_6``          the run named in the manifest for the lane
-``HANDOFF_TOP_RUN``     ``top_clock_1``           the run named in the manifest for the top
+``HANDOFF_LANE_RUN``    ``lane_final_9``          the run named in the manifest for the lane
+``HANDOFF_TOP_RUN``     ``top_rebuild_12``        the run named in the manifest for the top
 ``HANDOFF_JOBS``        ``2``                     timing sessions at once
 ======================  ========================  ===========================================
 

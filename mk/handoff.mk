@@ -6,7 +6,7 @@ HANDOFF_TOP ?= build/arf_top
 HANDOFF_VIEWS ?= build/arf_lane_views
 HANDOFF_BUDGETS ?= views/arf_lane
 HANDOFF_LANE_RUN ?= lane_final_9
-HANDOFF_TOP_RUN ?= top_clock_1
+HANDOFF_TOP_RUN ?= top_rebuild_12
 HANDOFF_JOBS ?= 2
 HANDOFF_VIEWS_OUT ?= build/handoff_views
 
