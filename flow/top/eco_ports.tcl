@@ -196,7 +196,9 @@ puts "ports: $fanout_copies tree buffers copied for fanout"
 # registers' mean arrival. On top_rebuild_12, u_ifft.u_output.spare_valid (from dma_ready) came
 # 0.62 ns after the mean at slow (sign-off run top_slack_3), its leaf buffer clkbuf_leaf_100_clk_regs
 # standing two clock repeaters beyond its branch. Each port register whose arrival at slow lies more
-# than PORTS_LATE (ns) after the mean moves from its leaf buffer's output to that buffer's input.
+# than PORTS_LATE (ns) after the mean gets a copy of its leaf buffer at the leaf's place, on the
+# same input net, which drives that register alone. Moved to the leaf's input net itself, the register's clock
+# pin read 320 ps of slew at typical against 150 ps (top_slack_4).
 if {[info exists ::env(PORTS_LATE)]} {
   set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
   set arrivals [dict create]
@@ -230,6 +232,7 @@ if {[info exists ::env(PORTS_LATE)]} {
   }
   set port_registers [lsort -unique $port_registers]
   set late 0
+  set copies {}
   foreach name $port_registers {
     if {![dict exists $arrivals $name/CLK]} continue
     set offset [expr {[dict get $arrivals $name/CLK] - $mean}]
@@ -239,12 +242,30 @@ if {[info exists ::env(PORTS_LATE)]} {
     if {$leaf eq "NULL" || [[$leaf getInst] findITerm A] eq "NULL"} {
       error "ports: $name is clocked [format %.3f $offset] ns after the mean with no buffer before it"
     }
-    set upstream [[[$leaf getInst] findITerm A] getNet]
+    set leaf_inst [$leaf getInst]
+    set upstream [[$leaf_inst findITerm A] getNet]
+    set copy_name [$leaf_inst getName]_port_$late
+    set copy [odb::dbInst_create $block [$leaf_inst getMaster] $copy_name]
+    $copy setLocation {*}[$leaf_inst getLocation]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect $upstream
+    set copy_net [odb::dbNet_create $block ${copy_name}_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm X] connect $copy_net
     $clock_iterm disconnect
-    $clock_iterm connect $upstream
+    $clock_iterm connect $copy_net
+    lappend copies $copy_name
     incr late
-    puts [format "ports: %s from %s to %s, %.3f ns after the clk mean at slow" $name \
-      [[$leaf getInst] getName] [$upstream getName] $offset]
+    puts [format "ports: %s from %s to its copy %s, %.3f ns after the clk mean at slow" $name \
+      [$leaf_inst getName] $copy_name $offset]
+  }
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  dict for {pin corners} $latencies {
+    set register [get_full_name [get_cells -of_objects $pin]]
+    if {[get_full_name [get_nets -of_objects $pin]] in [lmap copy $copies { string cat $copy _net }]} {
+      puts [format "ports: %s now %.3f ns after the clk mean at slow" $register \
+        [expr {[sta::time_sta_ui [dict get $corners slow]] - $mean}]]
+    }
   }
   puts [format "ports: %d port registers, mean %.3f ns at slow, %d moved" [llength $port_registers] $mean $late]
 }
