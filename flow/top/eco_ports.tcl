@@ -196,9 +196,13 @@ puts "ports: $fanout_copies tree buffers copied for fanout"
 # registers' mean arrival. On top_rebuild_12, u_ifft.u_output.spare_valid (from dma_ready) came
 # 0.62 ns after the mean at slow (sign-off run top_slack_3), its leaf buffer clkbuf_leaf_100_clk_regs
 # standing two clock repeaters beyond its branch. Each port register whose arrival at slow lies more
-# than PORTS_LATE (ns) after the mean gets a copy of its leaf buffer at the leaf's place, on the
-# same input net, which drives that register alone. Moved to the leaf's input net itself, the register's clock
-# pin read 320 ps of slew at typical against 150 ps (top_slack_4).
+# than PORTS_LATE (ns) after the mean gets a buffer of its own: a copy of the nearest leaf buffer whose
+# registers lie within PORTS_LEAF_WINDOW (ns) of the mean on average, at that leaf's place and on its
+# input net. spare_valid's own leaf stands 260 um from it at the end of a 2 mm branch; moved to that
+# leaf's input net, its clock pin read 320 ps of slew at typical against 150 ps (top_slack_4), and
+# with a copy of that leaf it read 0.69 ns after the mean (top_slack_5). Every leaf within 250 um of
+# either register drives registers 0.29 to 0.61 ns after the mean on average at slow, and the
+# nearest within 0.15 ns of it stands 1.8 mm away (top_rebuild_12).
 if {[info exists ::env(PORTS_LATE)]} {
   set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
   set arrivals [dict create]
@@ -231,6 +235,16 @@ if {[info exists ::env(PORTS_LATE)]} {
     }
   }
   set port_registers [lsort -unique $port_registers]
+  # Each clk leaf buffer with the offsets of its registers from the mean
+  set leaf_offsets [dict create]
+  dict for {pin_name arrival} $arrivals {
+    set driver [driver_iterm [[sta::sta_to_db_pin [dict get $clock_pins $pin_name]] getNet]]
+    if {$driver eq "NULL"} continue
+    set driver_name [[$driver getInst] getName]
+    if {[string match clkbuf_leaf_*_clk_regs $driver_name]} {
+      dict lappend leaf_offsets $driver_name [expr {$arrival - $mean}]
+    }
+  }
   set late 0
   set copies {}
   foreach name $port_registers {
@@ -238,26 +252,39 @@ if {[info exists ::env(PORTS_LATE)]} {
     set offset [expr {[dict get $arrivals $name/CLK] - $mean}]
     if {$offset <= $::env(PORTS_LATE)} continue
     set clock_iterm [sta::sta_to_db_pin [dict get $clock_pins $name/CLK]]
-    set leaf [driver_iterm [$clock_iterm getNet]]
-    if {$leaf eq "NULL" || [[$leaf getInst] findITerm A] eq "NULL"} {
-      error "ports: $name is clocked [format %.3f $offset] ns after the mean with no buffer before it"
+    lassign [iterm_xy $clock_iterm] rx ry
+    # The nearest leaf whose registers' mean lies within PORTS_LEAF_WINDOW of the clk mean
+    set best ""
+    set best_distance 0
+    dict for {leaf_name offsets} $leaf_offsets {
+      set leaf_mean [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+      if {abs($leaf_mean) > $::env(PORTS_LEAF_WINDOW)} continue
+      lassign [iterm_xy [[$block findInst $leaf_name] findITerm X]] lx ly
+      set distance [expr {abs($lx - $rx) + abs($ly - $ry)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf_name
+        set best_distance $distance
+        set best_mean $leaf_mean
+      }
     }
-    set leaf_inst [$leaf getInst]
-    set upstream [[$leaf_inst findITerm A] getNet]
-    set copy_name [$leaf_inst getName]_port_$late
+    if {$best eq ""} {
+      error "ports: no leaf buffer within [format %.3f $::env(PORTS_LEAF_WINDOW)] ns of the clk mean"
+    }
+    set leaf_inst [$block findInst $best]
+    set copy_name ${best}_port_$late
     set copy [odb::dbInst_create $block [$leaf_inst getMaster] $copy_name]
     $copy setLocation {*}[$leaf_inst getLocation]
     $copy setPlacementStatus PLACED
-    [$copy findITerm A] connect $upstream
+    [$copy findITerm A] connect [[$leaf_inst findITerm A] getNet]
     set copy_net [odb::dbNet_create $block ${copy_name}_net]
     $copy_net setSigType CLOCK
     [$copy findITerm X] connect $copy_net
     $clock_iterm disconnect
     $clock_iterm connect $copy_net
+    puts [format "ports: %s, %.3f ns after the clk mean at slow, to a copy of %s (its registers %+.3f ns), %.1f um away" \
+      $name $offset $best $best_mean [microns $best_distance]]
     lappend copies $copy_name
     incr late
-    puts [format "ports: %s from %s to its copy %s, %.3f ns after the clk mean at slow" $name \
-      [$leaf_inst getName] $copy_name $offset]
   }
   set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
   dict for {pin corners} $latencies {

@@ -405,7 +405,8 @@ $(TOP)/5_22_ports_routed.odb: $(TOP)/5_21_clock.spef flow/top/eco_ports.tcl flow
   flow/top/electrical.tcl flow/top/routing.tcl flow/common/reroute.tcl flow/top/timing_report.tcl flow/common/stage.tcl flow/top/arf_top.func.sdc \
   $(LANE_VIEW_FILES)
 	$(call top_stage,flow/top/eco_ports.tcl,5_22_ports) NUM_CORES=8 PORTS_FROM=5_21_clock PORTS_TO=5_22_ports_routed \
-	  PORTS_MARGIN=0.03 PORTS_UNBUFFER='wire16360 wire16359 wire5283' PORTS_LATE=0.45
+	  PORTS_MARGIN=0.03 PORTS_UNBUFFER='wire16360 wire16359 wire5283' PORTS_LATE=0.45 \
+	  PORTS_LEAF_WINDOW=0.30
 
 $(TOP)/5_22_ports.odb: $(TOP)/5_22_ports_routed.odb flow/top/eco_antenna.tcl flow/top/routing.tcl flow/common/reroute.tcl flow/common/stage.tcl
 	$(call top_stage,flow/top/eco_antenna.tcl,5_22_ports_antenna) NUM_CORES=8 \
