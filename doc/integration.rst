@@ -2,19 +2,21 @@ Clydesdale-ARF integration notes
 ================================
 
 These notes are for the team that places ``arf_top`` in a chip. The top
-holds four placements of one hardened lane (``u_lane0`` to ``u_lane3``,
-in R0, MY, MX and R180), the input dealer, the IFFT with its delay-line
-memories, the DMA port and the AXI4-Lite slave. The lane passes the
-sign-off command on its final layout ``lane_final_6`` (``lane_signoff_11``)
-and its release bars (``lane_release_4``). The top's final layout is
-``top_clock_1``, ``top_final_8``'s chain with repeaters, a buffer beside
-each lane pin that used over 80% of its budget, detour passes, hold rounds
-and a leaf buffer of its own for each lane's clock pin. It passes the
-top's whole sign-off with no lane pin over its budget (``top_signoff_17``,
-SIGNOFF PASS), and the assembled top passes flat timing in all four views
-(``flat_14``). The open items at the end say what a chip team must still
-expect. Every
-figure names the run that made it, and the run records are in ``runs/``.
+holds four placements of one hardened lane (``u_lane0`` to ``u_lane3``, in
+R0, MY, MX and R180), the input dealer, the IFFT with its delay-line
+memories, the DMA port and the AXI4-Lite slave. The lane of the current
+RTL passes the sign-off command on its final layout ``lane_final_9``
+(``lane_signoff_15``, SIGNOFF PASS). The top's final layout of the current
+RTL is ``top_rebuild_12``, built from synthesis on the lane's committed
+views: its timing ECOs, hold rounds, repeaters, pin buffers, detour
+passes, the lanes' clock leaves and a setup round on the routed
+extraction. Sign-off's clocks, slack and electrical groups pass on it
+(``top_slack_6``); its whole sign-off and flat timing have no result yet.
+The last top layout with a whole sign-off, ``top_clock_1``
+(``top_signoff_17``, SIGNOFF PASS, flat timing ``flat_14``), carries the
+RTL before the fixes of commit 0503c2a. The open items at the end say what
+a chip team must still expect. Every figure names the run that made it,
+and the run records are in ``runs/``.
 
 Views
 -----
@@ -35,9 +37,10 @@ GDS, netlists, SPEF by corner      ``build/handoff/`` (not committed)          `
 The committed views are compared with freshly written ones by the
 sign-off command at each level (``[[rebuilt]]``). The lane's views are
 those of ``lane_final_9``, the lane of the current RTL (``lane_final_8``
-with its east edge moved in to 8.16 um past the core), which no top layout
-has read yet; the lane budgets above are still those measured on the
-signed-off layouts (``top_clock_1``, ``lane_final_6``). The history's
+with its east edge moved in to 8.16 um past the core), which
+``top_rebuild_11`` and ``top_rebuild_12`` read; the lane budgets above are
+still those measured on the layouts of the RTL before the fixes
+(``top_clock_1``, ``lane_final_6``). The history's
 views equalled fresh ones in ``lane_signoff_11`` (lane, with the pin
 limits) and ``top_signoff_17`` (top). The lane's Liberty views are written one
 corner per OpenROAD session, because with several corners loaded the fast

@@ -10,37 +10,39 @@ spectrum for the DMA. Four identical lanes (`arf_lane`, one layout placed
 four times) do the adaptive filtering, and the top (`arf_top`) holds the
 input dealer, the IFFT, the DMA port and the AXI4-Lite registers.
 
-![routed top with its four lanes (top_clock_1)](runs/top_clock_1.png)
+![routed top of the current RTL with its four lanes (top_rebuild_12)](runs/top_rebuild_12.png)
 
-**Status: the lane of the current RTL is signed off (`lane_signoff_14`,
-SIGNOFF PASS); the top of the current RTL is not, and release 1.0 is not
-cut.**
+**Status: the lane of the current RTL is signed off (`lane_final_9`,
+`lane_signoff_15`, SIGNOFF PASS); the top of the current RTL,
+`top_rebuild_12`, has a finished layout and GDS but no SIGNOFF PASS yet,
+and release 1.0 is not cut.**
 Commit 0503c2a fixes three RTL faults found after sign-off: `snap_ready`
 stayed high at the first `clk` edge of `rst_n`, the updater's floored
 forgetting biased every covariance value low, and a `FORGET` write could
 split an update between two shifts (doc/design_review.rst, Faults found
 after sign-off). The benches test each fix, and both levels' benches,
-coverage and mutants pass on the new RTL. The lane's layout of it,
-`lane_final_9`, passed the whole sign-off (`lane_signoff_14`) and the
-project's own checks on layouts (scan shift, four-state netlist runs,
-routed nets, current density). The top built on its views stops at its
-third ECO (`top_rebuild_11`, below), so the top is not yet rebuilt.
+coverage and mutants pass on the new RTL.
 
-The top's last signed-off layout, and the lane's before `lane_final_9`,
-are of the RTL before the fixes (85cdc25 but for the solver's elaboration
-check), from commits 1d35d13 (lane) and d2b1588 (top). The lane's layout
-`lane_final_6` passed the whole sign-off
-(`lane_signoff_11`) and its release bars (`lane_release_4`), and the top's
-final layout `top_clock_1` passed the whole top sign-off (`top_signoff_17`,
-SIGNOFF PASS, 31 checks) with no lane pin over its budget, and its release
-bars (`top_release_3`). Flat timing of the assembled top passed in all four
-views (`flat_14`), judged then on setup at slow and hold at fast only. The
-lane's figures below are `lane_signoff_14`'s, and the top's those of the
-history's runs. The lane's views carry the budget table's
-limits on their pins (`max_transition` on each input, `max_capacitance` on
-each output), so the top's own sign-off holds the top to the lanes'
-budgets; `out_valid` and `out_data` have a load budget of 60 fF, the other
-outputs 20 fF (doc/integration.rst, Lane port budgets).
+The last finished layouts: the lane `lane_final_9` (flow of 0c781e9,
+built again as `rebuild_6` from c8926ac with byte-equal views), and the
+top `top_rebuild_12` (f86b372), built from synthesis on the lane's
+committed views. The top's final report reads setup +0.056 ns at slow and
+hold +0.016 ns at fast with no slew, capacitance or fanout miss, and
+sign-off's clocks, slack and electrical groups pass on it (`top_slack_6`).
+The top's whole sign-off, flat timing in the four views and the project's
+own checks on the top's netlists have no result on it yet
+(`signoff/pending`, row `clean_rebuild`).
+
+The top's last signed-off layout is of the RTL before the fixes:
+`top_clock_1` (d2b1588) passed the whole top sign-off (`top_signoff_17`,
+SIGNOFF PASS, 31 checks) and flat timing in all four views (`flat_14`),
+judged then on setup at slow and hold at fast only. The top's figures
+below are still that run's, except where a row names `top_rebuild_12`.
+The lane's views carry the budget table's limits on their pins
+(`max_transition` on each input, `max_capacitance` on each output), so
+the top's own sign-off holds the top to the lanes' budgets; `out_valid`
+and `out_data` have a load budget of 60 fF, the other outputs 20 fF
+(doc/integration.rst, Lane port budgets).
 
 ## Targets and results
 
@@ -49,11 +51,11 @@ outputs 20 fF (doc/integration.rst, Lane port budgets).
 | throughput | at most 2,048 cycles per range sample | 2,048 | `bench_power_top`, 02110e3 |
 | solve latency | at most 256 cycles | 202 to 225 cycles (assertion live in every bench run) | solver unit bench, 85cdc25 |
 | lane to IFFT | at most 3 cycles | assertion live, never fired (DMA stalls of 1 to 300 cycles) | top bench `dma_stall`, `bench_power_top`, 02110e3 |
-| core clock, lane | 116 MHz (8.62 ns), slow corner | setup +0.011 ns; +0.013 ns with the budget's 0.5 ns transition at every input | `lane_signoff_14` on `lane_final_9`, 0c781e9; `lane_sdc_retry8` |
-| core clock, top | 116 MHz (8.62 ns), slow corner | setup +0.001 ns (+0.00099, lanes by their views); flat +0.001 ns | `top_signoff_17` on `top_clock_1`, `flat_14`, d2b1588 |
+| core clock, lane | 116 MHz (8.62 ns), slow corner | setup +0.011 ns; +0.013 ns with the budget's 0.5 ns transition at every input | `lane_signoff_15` on `lane_final_9` (`rebuild_6`), c8926ac; `lane_sdc_retry8` |
+| core clock, top | 116 MHz (8.62 ns), slow corner | current RTL: setup +0.056 ns (lanes by their views), hold +0.016 ns at fast, sign-off's slack group; no flat run yet. RTL before the fixes: setup +0.001 ns, flat +0.001 ns | `top_slack_6` on `top_rebuild_12`, f86b372; `top_signoff_17` on `top_clock_1`, `flat_14`, d2b1588 |
 | AXI4-Lite clock | 58 MHz (17.24 ns) | `aclk` paths: setup +3.194 ns at slow, hold +0.075 ns at fast (path group `aclk` of the run's reports) | `top_signoff_17`, d2b1588 |
 | scan shift | 25 MHz (40 ns) | lane 8 chains, 5,363 flops; top 40 chains, 26,880 flops, shift correctly in the final netlists; timed in mode shift | tests/scan/run.sh (the command of `make scan-shift-lane`) on `lane_final_9`; `scan_shift_p4` (the command of `make scan-shift-top`) on `top_clock_1` |
-| hold, fast corner | 50 ps uncertainty | lane +0.058 ns; top +0.033 ns; flat +0.033 ns | `lane_signoff_14`, `top_signoff_17`, `flat_14` |
+| hold, fast corner | 50 ps uncertainty | lane +0.058 ns; top of the current RTL +0.016 ns; RTL before the fixes: top +0.033 ns, flat +0.033 ns | `lane_signoff_15`, `top_slack_6`, `top_signoff_17`, `flat_14` |
 | lane pin budgets | 0.5 ns transition at each lane input (0.4 ns on `clk`); 60 fF of the top's load on `out_valid` and `out_data`, 20 fF on the other outputs | `top_clock_1`: no lane pin over its limit in the top's sign-off; in the flat session every data input inside 0.5 ns (worst 0.413 ns) and the four `clk` pins 0.303 to 0.306 ns (`top_final_8`: 563 inputs up to 2.402 ns and 351 outputs over) | `top_signoff_17`, `lane_pin_slew_3`; `top_signoff_13` |
 | snapshot, DMA, AXI port budgets | 5.6, 3.9, 8.6 ns | in the top's constraints, timed in every sign-off run | `top_signoff_17` |
 | lane outline | rectangle up to 1.6:1, 54% starting, at most 2,076,400 um2 | 1800.48 x 1152.90 um, 1.56:1, core at 54% from synthesis, 2,075,773 um2 | `lane_signoff_14` |
@@ -123,25 +125,29 @@ Done in this round:
   1152.90 um, inside the die area goal, and passes the whole sign-off
   (`lane_signoff_14`, SIGNOFF PASS, 30 checks) and the own checks on its
   layout (runs/rebuild.rst).
-- The top from synthesis on `lane_final_9`'s views reaches its global
-  route at setup -0.013 ns with hold met (`top_rebuild_11`). Its first
-  two ECOs and a hold round route with no violations, and the hold
-  round's routed extraction reads setup -0.145 ns at slow and hold
-  +0.016 ns at fast. The rest of the chain then ran to its final database,
-  which reads setup -0.098 ns at slow and hold +0.016 ns at fast in the
-  flow's report (runs/top_rebuild_11.png).
+- The top from synthesis on `lane_final_9`'s views (`top_rebuild_12`)
+  reaches its global route at setup -0.013 ns with hold met and runs the
+  whole ECO chain, each route with 0 violations, to a setup round on the
+  clock pins' extraction (flow/top/eco_ports.tcl). That round reads the
+  port budgets as sign-off reads them, takes out three named repeaters,
+  copies two tree buffers over the fanout limit, gives two late port
+  registers a leaf buffer of their own, buffers two lane pins at their
+  limits and sizes up port buffers. The final layout reads setup
+  +0.056 ns at slow and hold +0.016 ns at fast (from -0.098 ns before the
+  round), its GDS is merged with the lane's, and sign-off's clocks, slack
+  and electrical groups pass on it (`top_slack_6`; runs/rebuild.rst).
+- The lane, built again from synthesis on a new machine (`rebuild_6`),
+  gives views, constraints and pin order byte-equal to the committed ones
+  and passes the whole sign-off (`lane_signoff_15`, SIGNOFF PASS).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Layouts of the current RTL, and with them the clean rebuild
-  (runs/rebuild.rst). `make handoff` has no database with stage records to
-  hand off. At the top's global route the congestion at the neck between
-  two delay memories and at the band's centre let the stage's incremental
-  routes put nets on long detours (`top_rebuild_7`, `top_rebuild_8`); the
-  side-by-side floorplan removes that neck (`top_rebuild_9`).
-  The top of the current RTL is not signed off: `top_rebuild_11` reached
-  its final database at setup -0.098 ns at slow, and its GDS merge,
-  sign-off, flat timing and the top's own checks have not run.
+- The top of the current RTL is not signed off: the whole sign-off run on
+  `top_rebuild_12`, flat timing in the four views and the project's own
+  checks on its netlists (scan shift, four-state runs, current density,
+  clock report, lane pin slews) have no result yet. Its every net has a
+  wire (flow/common/check_routed.tcl). `make handoff` names
+  `top_rebuild_12`; its views are committed (`views/arf_top`).
 - The clock report fails on the plan's limits in five of its six views
   on `top_clock_1` (`clock_report_3`). The top's clock-tree stage now feeds
   the lanes' pins by a trunk of their own, balanced on the lane's register
@@ -192,7 +198,7 @@ takes several hours, and every failure is the next work.
 | `make views-lane` | the lane's abstract and Liberty, with the budgets as pin limits, from its final layout, one corner per session |
 | `make lane-budgets` | lane pin measurements in both levels' sessions and the lane's budget views |
 | `make lane-clock` | the lane's clock table alone (`views/arf_lane/arf_lane_clock.csv`), from the lane side of a new lane layout, before the top is built on it |
-| `make repeaters-top` | the top's repeater stage for the lane pin budgets, the buffers beside the lane pins, the detour passes, the hold rounds and lane 1's clock leaf, the final layout's chain up to `5_21_clock` |
+| `make repeaters-top` | the top's repeater stage for the lane pin budgets, the buffers beside the lane pins, the detour passes, the hold rounds, lane 1's clock leaf and the setup round on the extraction, the final layout's chain up to `5_22_ports` |
 | `make check-routed` | fails on any signal net of either final layout without a wire |
 | `make handoff-views` | each level's constraints by mode and corner and the lane's pin order |
 | `make handoff` | the hand-off folder with its manifest, after the stage records' content check |
