@@ -29,9 +29,10 @@ top `top_rebuild_12` (f86b372), built from synthesis on the lane's
 committed views. The top's final report reads setup +0.056 ns at slow and
 hold +0.016 ns at fast with no slew, capacitance or fanout miss, and
 sign-off's clocks, slack and electrical groups pass on it (`top_slack_6`).
-The top's whole sign-off, flat timing in the four views and the project's
-own checks on the top's netlists have no result on it yet
-(`signoff/pending`, row `clean_rebuild`).
+Scan shift and the four-state runs pass on its netlists. The top's whole
+sign-off, flat timing in the four views, the current density, the clock
+report and the lane pin slews have no result on it yet (`signoff/pending`,
+row `clean_rebuild`).
 
 The top's last signed-off layout is of the RTL before the fixes:
 `top_clock_1` (d2b1588) passed the whole top sign-off (`top_signoff_17`,
@@ -54,7 +55,7 @@ and `out_data` have a load budget of 60 fF, the other outputs 20 fF
 | core clock, lane | 116 MHz (8.62 ns), slow corner | setup +0.011 ns; +0.013 ns with the budget's 0.5 ns transition at every input | `lane_signoff_15` on `lane_final_9` (`rebuild_6`), c8926ac; `lane_sdc_retry8` |
 | core clock, top | 116 MHz (8.62 ns), slow corner | current RTL: setup +0.056 ns (lanes by their views), hold +0.016 ns at fast, sign-off's slack group; no flat run yet. RTL before the fixes: setup +0.001 ns, flat +0.001 ns | `top_slack_6` on `top_rebuild_12`, f86b372; `top_signoff_17` on `top_clock_1`, `flat_14`, d2b1588 |
 | AXI4-Lite clock | 58 MHz (17.24 ns) | `aclk` paths: setup +3.194 ns at slow, hold +0.075 ns at fast (path group `aclk` of the run's reports) | `top_signoff_17`, d2b1588 |
-| scan shift | 25 MHz (40 ns) | lane 8 chains, 5,363 flops; top 40 chains, 26,880 flops, shift correctly in the final netlists; timed in mode shift | tests/scan/run.sh (the command of `make scan-shift-lane`) on `lane_final_9`; `scan_shift_p4` (the command of `make scan-shift-top`) on `top_clock_1` |
+| scan shift | 25 MHz (40 ns) | lane 8 chains, 5,363 flops; top 40 chains, 26,900 flops, shift correctly in the final netlists; timed in mode shift | tests/scan/run.sh (the commands of `make scan-shift-lane` and `make scan-shift-top`) on `lane_final_9` and `top_rebuild_12` |
 | hold, fast corner | 50 ps uncertainty | lane +0.058 ns; top of the current RTL +0.016 ns; RTL before the fixes: top +0.033 ns, flat +0.033 ns | `lane_signoff_15`, `top_slack_6`, `top_signoff_17`, `flat_14` |
 | lane pin budgets | 0.5 ns transition at each lane input (0.4 ns on `clk`); 60 fF of the top's load on `out_valid` and `out_data`, 20 fF on the other outputs | `top_clock_1`: no lane pin over its limit in the top's sign-off; in the flat session every data input inside 0.5 ns (worst 0.413 ns) and the four `clk` pins 0.303 to 0.306 ns (`top_final_8`: 563 inputs up to 2.402 ns and 351 outputs over) | `top_signoff_17`, `lane_pin_slew_3`; `top_signoff_13` |
 | snapshot, DMA, AXI port budgets | 5.6, 3.9, 8.6 ns | in the top's constraints, timed in every sign-off run | `top_signoff_17` |
@@ -143,10 +144,10 @@ Done in this round:
 Open, each listed in `signoff/pending` with its figure:
 
 - The top of the current RTL is not signed off: the whole sign-off run on
-  `top_rebuild_12`, flat timing in the four views and the project's own
-  checks on its netlists (scan shift, four-state runs, current density,
-  clock report, lane pin slews) have no result yet. Its every net has a
-  wire (flow/common/check_routed.tcl). `make handoff` names
+  `top_rebuild_12`, flat timing in the four views, the current density,
+  the clock report and the lane pin slews have no result on it yet. Scan
+  shift and the four-state runs pass on its netlists, and its every net
+  has a wire (flow/common/check_routed.tcl). `make handoff` names
   `top_rebuild_12`; its views are committed (`views/arf_top`).
 - The clock report fails on the plan's limits in five of its six views
   on `top_clock_1` (`clock_report_3`). The top's clock-tree stage now feeds
