@@ -30,8 +30,9 @@ committed views. The top's final report reads setup +0.056 ns at slow and
 hold +0.016 ns at fast with no slew, capacitance or fanout miss, and
 sign-off's clocks, slack and electrical groups pass on it (`top_slack_6`).
 Scan shift and the four-state runs pass on its netlists. The top's whole
-sign-off, flat timing in the four views, the current density, the clock
-report and the lane pin slews have no result on it yet (`signoff/pending`,
+sign-off, flat timing in the four views, the clock report and the lane
+pin slews have no result on it yet; the grid's current density passes on
+it (47.1% of the limit at worst) (`signoff/pending`,
 row `clean_rebuild`).
 
 The top's last signed-off layout is of the RTL before the fixes:
@@ -63,7 +64,7 @@ and `out_data` have a load budget of 60 fF, the other outputs 20 fF
 | top outline | rectangle up to 1.4:1, channels at most 40 um, at most 10,626,000 um2 | 3640.80 x 2918.16 um, 1.25:1, channels 39.84 um, 10,624,437 um2 | `top_place_4`, `top_signoff_17` |
 | lane layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified (floorplan check) | `lane_place_2` |
 | static IR drop | 3% (1.5% per level) | lane 0.09%, top 0.22% | `lane_signoff_14`, `top_signoff_17` |
-| grid current density | technology LEF DC limits | lane worst 40.7%, top 62.8% of the limit (Metal1 rails) | `make current-density-lane` and `-top`'s commands on `lane_signoff_14` and `top_signoff_17` |
+| grid current density | technology LEF DC limits | lane worst 40.7%; top of the current RTL worst 47.1% (VSS), 41.0% (VDD) of the limit | `make current-density-lane` and `-top`'s commands on `lane_signoff_14` and on the IR results of the top's sign-off run on `top_rebuild_12` |
 | lane size | planned about 41,000 cells (the specification estimated 16,000) | 41,331 cells at synthesis, buffers aside | `make synth-lane`, 85cdc25 |
 | top size | planned about 38,000 cells of its own (the specification estimated 18,000) | 37,877 cells at synthesis, buffers aside | `make synth-top`, 85cdc25 |
 
@@ -144,8 +145,8 @@ Done in this round:
 Open, each listed in `signoff/pending` with its figure:
 
 - The top of the current RTL is not signed off: the whole sign-off run on
-  `top_rebuild_12`, flat timing in the four views, the current density,
-  the clock report and the lane pin slews have no result on it yet. Scan
+  `top_rebuild_12`, flat timing in the four views, the clock report and
+  the lane pin slews have no result on it yet; its current density passes. Scan
   shift and the four-state runs pass on its netlists, and its every net
   has a wire (flow/common/check_routed.tcl). `make handoff` names
   `top_rebuild_12`; its views are committed (`views/arf_top`).
