@@ -29,8 +29,10 @@ top `top_rebuild_12` (f86b372), built from synthesis on the lane's
 committed views. The top's final report reads setup +0.056 ns at slow and
 hold +0.016 ns at fast with no slew, capacitance or fanout miss, and
 sign-off's clocks, slack and electrical groups pass on it (`top_slack_6`).
-Scan shift and the four-state runs pass on its netlists. The top's whole
-sign-off, flat timing in the four views, the clock report and the lane
+Its whole sign-off run (`top_signoff_18`) passes 31 checks and fails only
+`record`, whose stored figures are still `top_clock_1`'s (power, wire
+length); no run with `--record` has written this layout's. Scan shift and
+the four-state runs pass on its netlists. The top's flat timing in the four views, the clock report and the lane
 pin slews have no result on it yet; the grid's current density passes on
 it (47.1% of the limit at worst) (`signoff/pending`,
 row `clean_rebuild`).
