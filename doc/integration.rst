@@ -6,12 +6,18 @@ holds four placements of one hardened lane (``u_lane0`` to ``u_lane3``, in
 R0, MY, MX and R180), the input dealer, the IFFT with its delay-line
 memories, the DMA port and the AXI4-Lite slave. The lane of the current
 RTL passes the sign-off command on its final layout ``lane_final_9``
-(``lane_signoff_15``, SIGNOFF PASS). The top's final layout of the current
+(``lane_signoff_15``, SIGNOFF PASS). The hand-off's top of the current
 RTL is ``top_rebuild_12``, built from synthesis on the lane's committed
 views: its timing ECOs, hold rounds, repeaters, pin buffers, detour
 passes, the lanes' clock leaves and a setup round on the routed
-extraction. Sign-off's clocks, slack and electrical groups pass on it
-(``top_slack_6``); its whole sign-off and flat timing have no result yet.
+extraction. Its whole sign-off run (``top_signoff_18``) fails only the
+comparison with the recorded figures, which are ``top_clock_1``'s; flat
+timing has no result on it, and its GDS breaks the kit's rule ``TM2.bR``
+and the antenna rule (Design rules). The flow now ends each level with
+antenna diodes and the top with spaced TopMetal2 pairs; its final
+layouts ``lane_final_10`` and ``top_rebuild_13`` are finished but not
+signed off, and the lane's views from ``lane_final_10`` are not
+committed.
 The last top layout with a whole sign-off, ``top_clock_1``
 (``top_signoff_17``, SIGNOFF PASS, flat timing ``flat_14``), carries the
 RTL before the fixes of commit 0503c2a. The open items at the end say what
@@ -214,12 +220,12 @@ rule ``TM2.bR`` wants beside a line wider than 5.0 um over a run of more
 than 50 um: the upper strap and its pin shapes stand 1.0 um above the
 grid stage's place (``make drc-top-metal`` checks the rule).
 
-The last finished layouts predate these stages: the GDS of
-``top_rebuild_12`` breaks ``TM2.bR`` at each of its 48 pairs and has one
-net over the antenna limit (the repository's front page, Clydesdale-ARF,
-Known issues). On trial layouts from later routes the stages left no
-antenna marker at a lane input or a memory and no TopMetal marker
-(``runs/antenna.rst``).
+The hand-off's top ``top_rebuild_12`` predates these stages: its GDS
+breaks ``TM2.bR`` at each of its 48 pairs and has one net over the
+antenna limit (the repository's front page, Clydesdale-ARF, Known
+issues). The flow's final layouts with the stages, ``lane_final_10`` and
+``top_rebuild_13``, are described in ``runs/antenna.rst`` (Finished
+layouts), with the checks run on their GDS.
 
 Lane port budgets
 -----------------

@@ -97,14 +97,11 @@ on the kit's ``antenna.drc`` as installed, on the same two GDS).
 Trial layouts
 -------------
 
-No finished layout has the new stages yet: the build of this session
-(lane ``rebuild_7``, top ``top_rebuild_13``, both from synthesis on
-commit 7fd766d and later with no change to the stages they had reached)
-was in both levels' ECO stages, short of the diode stages, at the
-landing. The stages were tried on the two levels' detailed routes
-(``5_4_route``) of that build, then finished and streamed to GDS outside
-the flow's folders, without the timing ECOs that come between; the
-trials are for the diodes and the grid, not for timing.
+The stages were first tried on the two levels' detailed routes
+(``5_4_route``) of the build ``rebuild_7`` (lane) and ``top_rebuild_13``
+(top), both from synthesis on commit 7fd766d, then finished and streamed
+to GDS outside the flow's folders, without the timing ECOs that come
+between; the trials are for the diodes and the grid, not for timing.
 
 ======================  ====================================================================
 run                     what was tried, and what it gave
@@ -155,3 +152,77 @@ run                     what was tried, and what it gave
 diode in its pin's column 15.62 um below the pin in ``top_diodes_3``
 (the diode stage's cell report of that run). Layout of
 ``top_diodes_3``: ``runs/top_diodes_3.png``.
+
+Finished layouts
+----------------
+
+The same build then ran every stage of the flow to both levels' final
+layouts and GDS: the lane ``lane_final_10`` (the build ``rebuild_7``) and
+the top ``top_rebuild_13``, the top on the lane's committed views (those
+of ``lane_final_9``) and merged with ``lane_final_10``'s GDS. The stages
+up to the top's ``5_17_pins`` and the lane's ``5_6_eco`` ran at commit
+69fde73, the rest at 67ab16d, whose only change to the scripts of the
+earlier stages is the antenna margin, which those stages do not set.
+
+Top, ``top_rebuild_13``:
+
+* ``5_23_diodes``: 377 diodes beside lane inputs and 203 beside
+  delay-line memory inputs, 514 in their pin's column and 66 placed by
+  the legalizer; 542 nets routed again with 0 violations. The rounds at
+  the lowered limits found 15 nets and added 25 diodes, 8 of them on one
+  net (``net15653``); the next rounds, at the lowered and at the real
+  limits, found none.
+* ``5_24_grid``: 48 straps moved with 144 pin shapes and 2,122 vias, and
+  96 patches beside vias over the memories.
+* Final report: setup +0.056 ns at slow, hold +0.016 ns at fast. It
+  reports one fanout of 16 against 8 at ``place15653/X``: 7 gates and
+  the 8 diodes of ``net15653``. The sign-off command counts diodes as
+  capacitance and not as fanout, and its clocks, slack and electrical
+  groups pass (``top_slack_7``).
+
+Lane, ``lane_final_10``:
+
+* ``5_10_drive``'s detailed route ended after its 64 iterations with 4
+  shorts between the clock net ``clknet_3_2_0_u_solver.cov_word_clk`` and
+  the Metal5 supply straps; the first antenna round's detailed route
+  cleared them (0 violations).
+* ``5_11_diodes``: 289 diodes beside memory inputs, 240 in their pin's
+  column and 49 placed by the legalizer; 205 nets routed again with 0
+  violations. The rounds at the lowered limits found 27 nets, then 1,
+  then none; the round at the real limits found none.
+* Final report: setup +0.012 ns at slow, hold +0.058 ns at fast, and
+  slew misses at the steering memory's inputs, which ``lane_final_9`` did
+  not have: ``A_BM[56]`` to ``A_BM[63]`` at 0.63 ns against 0.60 ns,
+  whose net ``net21550`` is driven by one ``sg13g2_buf_1`` and now has 8
+  diodes beside its 8 memory pins, and ``A_DIN[1]``, ``A_DIN[33]``,
+  ``A_DIN[5]`` and ``A_DIN[37]`` at 0.60 to 0.61 ns. The diode stage does
+  not yet size up a driver whose load it raises past a limit.
+* The lane's views written from this layout differ from the committed
+  ones: 248 lines of the abstract (pin shapes, among them at the north
+  edge near x = 1,661 to 1,713 um) and 1,242 lines of the slow Liberty
+  (area 1,969,489.875 against 1,969,470.375 um2, pin capacitances and
+  limits, and arc delays, such as a few ps on the first arc). ``top_rebuild_13`` was built on the
+  committed views, so it does not match this lane; the top has to be
+  built again on the lane's new views once the lane is signed off.
+
+Checks on the final GDS:
+
+* ``top_final_checks_1``: ``top_rebuild_13``'s final layout streamed
+  outside the flow's folders with the trial lane ``lane_diodes_3``'s GDS,
+  before ``lane_final_10`` was there: the own TM2.bR check passes (0
+  markers), the kit's TopMetal1, TopMetal2, TopVia1 and TopVia2 tables
+  (``run_drc.py --table``) report no marker, and the strict antenna check
+  passes (0 markers, 52 minutes).
+* ``top_final_checks_2``: the flow's merged GDS of ``top_rebuild_13``
+  with ``lane_final_10``: the own TM2.bR check passes (0 markers);
+  the strict antenna check had not ended when this record was written.
+* ``lane_gds_checks_1``: ``lane_final_10``'s GDS: the strict antenna check passes, 0 markers (23 minutes).
+
+* ``lane_decks_1``: sign-off's LVS passes on ``lane_final_10``; its DRC
+  had not ended when this record was written.
+* ``top_lvs_1``: sign-off's LVS fails on the merged top, with 2 faults at
+  the lane's edge, a top wire touching the lane's inner Metal3 at
+  (1982.40, 1705.20) and (1731.36, 1151.22): the top was routed on
+  ``lane_final_9``'s abstract, whose pin shapes differ from
+  ``lane_final_10``'s. The top's DRC has not run. Layouts: ``runs/top_rebuild_13.png`` and
+``runs/lane_final_10.png``.

@@ -10,11 +10,12 @@ spectrum for the DMA. Four identical lanes (`arf_lane`, one layout placed
 four times) do the adaptive filtering, and the top (`arf_top`) holds the
 input dealer, the IFFT, the DMA port and the AXI4-Lite registers.
 
-![routed top of the current RTL with its four lanes (top_rebuild_12)](runs/top_rebuild_12.png)
+![routed top of the current RTL with its four lanes, diodes and spaced TopMetal2 pairs (top_rebuild_13)](runs/top_rebuild_13.png)
 
 **Status: the lane of the current RTL is signed off (`lane_final_9`,
-`lane_signoff_15`, SIGNOFF PASS); the top of the current RTL,
-`top_rebuild_12`, has a finished layout and GDS but no SIGNOFF PASS yet,
+`lane_signoff_15`, SIGNOFF PASS); the flow's final layouts of both
+levels with the antenna diode and TopMetal2 spacing stages
+(`lane_final_10`, `top_rebuild_13`) are finished but not signed off,
 and release 1.0 is not cut.**
 Commit 0503c2a fixes three RTL faults found after sign-off: `snap_ready`
 stayed high at the first `clk` edge of `rst_n`, the updater's floored
@@ -23,20 +24,30 @@ split an update between two shifts (doc/design_review.rst, Faults found
 after sign-off). The benches test each fix, and both levels' benches,
 coverage and mutants pass on the new RTL.
 
-The last finished layouts: the lane `lane_final_9` (flow of 0c781e9,
-built again as `rebuild_6` from c8926ac with byte-equal views), and the
-top `top_rebuild_12` (f86b372), built from synthesis on the lane's
-committed views. The top's final report reads setup +0.056 ns at slow and
-hold +0.016 ns at fast with no slew, capacitance or fanout miss, and
-sign-off's clocks, slack and electrical groups pass on it (`top_slack_6`).
-Its whole sign-off run (`top_signoff_18`) passes 31 checks and fails only
-`record`, whose stored figures are still `top_clock_1`'s (power, wire
-length); no run with `--record` has written this layout's. Scan shift and
-the four-state runs pass on its netlists. The top's flat timing in the
-four views, the clock report and the lane pin slews have no result on it
-yet; the grid's current density passes on it (47.1% of the limit at
-worst) (`signoff/pending`, row `clean_rebuild`). Its GDS breaks two of
-the kit's rules that the sign-off command does not show (Known issues).
+The last finished layouts were built from synthesis by the flow of
+commit 67ab16d (the earlier stages at 69fde73, whose scripts differ
+only by a margin that those stages do not set): the lane
+`lane_final_10` and the top `top_rebuild_13`, on the lane views
+committed from `lane_final_9`, its GDS merged with `lane_final_10`'s
+(runs/antenna.rst, Finished layouts).
+
+- `top_rebuild_13` reads setup +0.056 ns at slow and hold +0.016 ns at
+  fast, and sign-off's clocks, slack and electrical groups pass on it
+  (`top_slack_7`), as do 14 more checks run on it before the lane's GDS
+  was there (`top_partial_1`). No whole sign-off run has judged it. The
+  own TM2.bR check passes on its merged GDS.
+- `lane_final_10` reads setup +0.012 ns at slow and hold +0.058 ns at
+  fast, but sign-off's electrical group fails on it: 19 steering-memory
+  inputs over their slew limit at slow, worst `A_BM[63]` at 0.6254 ns
+  against 0.5952 ns, where the diode stage added a diode beside each of
+  a `sg13g2_buf_1`'s 8 memory pins (`lane_slack_1`). Its views differ
+  from the committed ones, so the top must be built again on them once
+  the lane passes.
+- The signed-off layouts: the lane `lane_final_9` (flow of 0c781e9,
+  built again as `rebuild_6` from c8926ac with byte-equal views); the
+  top's last signed-off layout is of the RTL before the fixes (below).
+  `top_rebuild_12` (f86b372), the hand-off's top, has no diodes and
+  breaks the two rules under Known issues.
 
 The top's last signed-off layout is of the RTL before the fixes:
 `top_clock_1` (d2b1588) passed the whole top sign-off (`top_signoff_17`,
@@ -153,12 +164,10 @@ Done in this round:
   and every delay-line memory input but the clocks. Their antenna rounds
   run first at limits 10% below the kit's. The top's stage `5_24_grid`
   then sets its TopMetal2 pairs 5.0 um apart, with the narrow vias moved
-  or patched. On trial layouts from this session's routes, before the
-  timing ECOs (runs/antenna.rst): no antenna marker at a memory or at a
-  lane input (`lane_diodes_2`, `top_diodes_3`), none at all in the lane
-  with the margin (`lane_diodes_3`), and no TM2.bR or other TopMetal
-  marker (`top_grid_2`). No finished layout has these stages
-  yet. Own checks stand in where the sign-off command does not look:
+  or patched. Both levels' final layouts `lane_final_10` and
+  `top_rebuild_13` have these stages (runs/antenna.rst, Finished
+  layouts); the lane's diodes push 19 memory inputs past their slew
+  limit (Open, below). Own checks stand in where the sign-off command does not look:
   `make antenna-lane` and `make antenna-top` (the kit's antenna deck with
   diodes and drivers counted only where they join) and `make
   drc-top-metal` (rule TM2.bR, which the kit's deck as run reports on no
@@ -167,12 +176,19 @@ Done in this round:
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The top of the current RTL is not signed off: the whole sign-off run on
-  `top_rebuild_12`, flat timing in the four views, the clock report and
-  the lane pin slews have no result on it yet; its current density passes. Scan
-  shift and the four-state runs pass on its netlists, and its every net
-  has a wire (flow/common/check_routed.tcl). `make handoff` names
-  `top_rebuild_12`; its views are committed (`views/arf_top`).
+- Neither level's final layout with the diode and grid stages is signed
+  off. `lane_final_10` fails sign-off's electrical group on 19
+  steering-memory input slews (worst 0.6254 ns against 0.5952 ns,
+  `lane_slack_1`): the diode stage must size up a driver whose load its
+  diodes raise past a limit, and the lane be signed off again with its
+  views committed. `top_rebuild_13` was built on the old views and must
+  be built again on the new ones; its whole sign-off, flat timing in the
+  four views, the clock report, the lane pin slews and the current
+  density have no result yet. `make handoff` names `lane_final_9` and
+  `top_rebuild_12`, whose views are committed (`views/arf_lane`,
+  `views/arf_top`); `top_rebuild_12`'s whole sign-off run
+  (`top_signoff_18`) fails only `record`, whose stored figures are
+  `top_clock_1`'s, and its GDS breaks the two rules under Known issues.
 - The clock report fails on the plan's limits in five of its six views
   on `top_clock_1` (`clock_report_3`). The top's clock-tree stage now feeds
   the lanes' pins by a trunk of their own, balanced on the lane's register
@@ -181,29 +197,30 @@ Open, each listed in `signoff/pending` with its figure:
 - The lane's committed constraints cannot state the input transition:
   the sign-off command's `sdc` check wants a driving cell on every input,
   and the timer then ignores `set_input_transition` (a `tool:` item, tried
-  again with signoff 1.6d in `lane_sdc_retry` to `lane_sdc_retry9`; the
+  again with signoff 1.6d in `lane_sdc_retry` to `lane_sdc_retry10`; the
   command's own timing with `-D input_drive=transition` stands in).
 
 ## Known issues
 
-Faults in the last finished top layout, `top_rebuild_12`, that the
-sign-off command does not show, under the names by which they were
-reported:
+Faults in the GDS of `top_rebuild_12`, the top that `make handoff`
+names, that the sign-off command does not show, under the names by
+which they were reported:
 
 - `arf_top:drc:rule/TM2.bR`: 48 of 'Min. space beside a line wider than
   5.0 um, over a run of more than 50.0 um, is 5.0 um' at (1820.40, 63.92)
   in arf_top, (1820.40, 123.92) in arf_top, (1820.40, 183.92) in arf_top
   and 45 more: one at the gap of each TopMetal2 pair, whose 8 um straps
-  stand 4.0 um apart. The stage `5_24_grid` removes them on the trial
-  layout `top_grid_2`; no finished layout has it yet.
+  stand 4.0 um apart.
 - antenna: `u_lane3/cfg_forget_shift[3]` (net `net15837`): 220 on
   Metal2, against 200, with diodes and drivers counted only from the metal
-  that joins them and the lanes' metal and gates included. The diode
-  stages put a diode in that pin's column (`top_diodes_3`); no finished
-  layout has them yet. The strict check on the trial top `top_diodes_3`,
-  whose antenna rounds ran without the margin, left one top gate over the
-  limit, `_77163_` at 200.39 from Metal3 up, and nothing at a lane input
-  or a memory; the trial lane with the margin, `lane_diodes_3`, passes it.
+  that joins them and the lanes' metal and gates included.
+
+The flow's final layouts with the diode and grid stages have neither.
+On the GDS of `top_rebuild_13` merged with `lane_final_10`'s, `make
+drc-top-metal`'s check finds no TM2.bR marker (`top_final_checks_2`),
+and the strict antenna check had not ended when these records were written; on the same top streamed with a trial lane GDS it passes with 0 markers (`top_final_checks_1`). On `lane_final_10`'s own
+GDS the strict antenna check passes with 0 markers (`lane_gds_checks_1`).
+These layouts are not signed off (Open, above); sign-off's LVS passes on the lane (`lane_decks_1`) and fails on the merged top at two lane pins, since the top was routed on the old lane abstract (`top_lvs_1`).
 
 ## Using the repository
 
